@@ -1,0 +1,487 @@
+Grimma-OP interface
+===================
+
+This page fixes what the block shows at its ports and registers. A testbench written from it alone must be able to
+predict every transfer, or know that the order of two transfers is free. Bit 0 is the least significant bit of every
+field. Parity is even over the whole word, so the XOR of all its bits, parity bit included, is 0.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``core_clk``
+     - in
+     - core clock, 1.25 ns (800 MHz); 10 ns in scan shift
+   * - ``core_rst_n``
+     - in
+     - core reset, active low, may change at any time; sampled by a synchronizer on ``core_clk``
+   * - ``fabric_clk``
+     - in
+     - AHB-Lite clock (HCLK), 2.5 ns (400 MHz); 10 ns in scan shift
+   * - ``fabric_rst_n``
+     - in
+     - HRESETn, active low; its release is synchronous to ``fabric_clk``
+   * - ``tap_tck``
+     - in
+     - TCK, 20 ns (50 MHz)
+   * - ``tap_trst_n``
+     - in
+     - TRST*, active low, asynchronous
+
+The three clocks are asynchronous to each other in the functional modes. In scan shift ``core_clk`` and ``fabric_clk``
+run at 100 MHz in phase.
+
+Core reset
+~~~~~~~~~~
+
+``core_rst_n`` passes through a three-stage synchronizer on ``core_clk``, so both its edges act on clock edges.
+Let edge *k* be the first ``core_clk`` edge at which the second stage samples 0.
+
+* From edge *k* every ready output of the core (``xbar_req_ready``, ``xbar_rel_ready``, ``xbar_birsp_ready``) is 0.
+  A transfer is therefore never accepted at an edge after *k*-1 until the reset is over.
+* From edge *k*+1 the core logic is held in reset. Everything in flight is discarded: transfers accepted before *k*
+  and not yet granted, snoops not yet sent, the lock table's contents, wait lists, tracker entries and queued grants.
+  ``xbar_snoop_valid`` and ``mc_grant_valid`` are 0 from edge *k*+2 until the reset is over.
+* After ``core_rst_n`` rises, the logic leaves reset three edges later and runs the init sweep, which writes an empty
+  entry into each of the 128 sets of the four ways (128 cycles). The ready outputs rise at the edge after the sweep
+  ends, and a transfer in that first ready cycle is accepted and served normally.
+
+The minimum core reset is 16 ``core_clk`` cycles with the clock running. In addition, the crossbar must discard every
+snoop that the slice sent before the reset and every response to such a snoop: no ``xbar_birsp`` transfer after the
+reset may answer a snoop sent before it. This is the crossbar's part of the reset, because a response carries no
+generation count. The slice also drops any response whose set and tag bits do not match the tracker entry that it
+names (see below), which catches most stale responses, but not one for the same set and low tag bits.
+
+A core reset alone leaves the register file, the counters and the TAP as they are. ``STATUS.core_reset`` reads 1
+while the core is in reset or sweeping. A BIST run in progress is abandoned (``done`` stays 0) and a start request
+that was not yet answered is answered after the reset. A start is never carried out twice.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``fabric_rst_n`` is AHB-Lite's HRESETn. The AHB front end leaves reset with the pin, so an address phase in the first
+cycle after the release is captured. The register file behind it leaves reset two ``fabric_clk`` edges later, and
+the front end holds ``ahb_hreadyout`` low in the data phase until then. A fabric reset alone returns every register to
+its reset value (``CONFIG`` included, so the slice id reads 0 until it is written again) and clears the counters.
+The core is not reset. Events in the core during the fabric reset are not counted. The minimum fabric reset is
+4 ``fabric_clk`` cycles. While ``fabric_rst_n`` is low ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
+
+TAP reset
+~~~~~~~~~
+
+``tap_trst_n`` resets the TAP controller and its registers asynchronously, as IEEE 1149.1 requires. ``tap_tms``
+must be 1 at the first rising ``tap_tck`` edge after ``tap_trst_n`` rises and at every edge while it is low, so that
+the controller stays in Test-Logic-Reset across the release. The controller then follows TMS from the first edge
+after the release. The minimum TAP reset is 1 TCK period. A TAP reset alone clears ``SCAN_CTRL`` (test mode off) and
+``BIST_CTRL``. It does not stop a BIST run in progress.
+
+Crossbar ports (north edge, ``core_clk``)
+-----------------------------------------
+
+Every stream is valid/ready: a transfer happens at a rising edge at which both are 1. Once ``valid`` is 1 the sender
+holds it and the data until the transfer. The slice's ``ready`` outputs come straight from registers (gated only by
+the reset synchronizer's second stage) and its ``valid`` outputs straight from registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+   * - ``xbar_req_valid``, ``xbar_req_ready``, ``xbar_req_data``
+     - 1, 1, 96
+     - in, out, in
+   * - ``xbar_rel_valid``, ``xbar_rel_ready``, ``xbar_rel_data``
+     - 1, 1, 48
+     - in, out, in
+   * - ``xbar_birsp_valid``, ``xbar_birsp_ready``, ``xbar_birsp_data``
+     - 1, 1, 32
+     - in, out, in
+   * - ``xbar_snoop_valid``, ``xbar_snoop_ready``, ``xbar_snoop_data``
+     - 1, 1, 48
+     - out, in, out
+
+A line address has 41 bits. Bits [2:0] select the slice, bits [9:3] are the set and bits [40:10] the 31-bit tag.
+
+Request (``xbar_req_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - use
+   * - [40:0]
+     - line address
+     - slice bits checked against ``CONFIG.slice_id``; set and tag stored
+   * - [43:41]
+     - host
+     - stored, forwarded in the grant
+   * - [47:44]
+     - opcode
+     - 4'h1 ``WRITE``, 4'h2 ``LOCK``; any other value is an error
+   * - [63:48]
+     - transaction id
+     - stored, forwarded in the grant
+   * - [71:64]
+     - sharer vector
+     - bit *h* set when host *h* may hold the line; snooped
+   * - [94:72]
+     - reserved
+     - must be 0, checked
+   * - [95]
+     - parity
+     - even parity over [95:0], checked
+
+Release (``xbar_rel_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - use
+   * - [40:0]
+     - line address
+     - slice bits checked; set and tag looked up
+   * - [43:41]
+     - host
+     - must be the line's ``LOCK`` holder
+   * - [46:44]
+     - reserved
+     - must be 0, checked
+   * - [47]
+     - parity
+     - even parity over [47:0], checked
+
+Back-invalidate response (``xbar_birsp_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - use
+   * - [5:0]
+     - tracker entry
+     - copied from the snoop
+   * - [8:6]
+     - host
+     - the acknowledging host
+   * - [15:9]
+     - set
+     - line address bits [9:3], copied from the snoop; checked against the entry
+   * - [30:16]
+     - tag low bits
+     - line address bits [24:10], copied from the snoop; checked against the entry
+   * - [31]
+     - parity
+     - even parity over [31:0], checked
+
+Snoop (``xbar_snoop_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [37:0]
+     - line address bits [40:3] (the slice bits are implied by the slice)
+   * - [40:38]
+     - destination host
+   * - [46:41]
+     - tracker entry, to be returned in the response
+   * - [47]
+     - even parity over [47:0]
+
+Memory-controller port (south edge, ``core_clk``)
+-------------------------------------------------
+
+``mc_grant_valid`` (out), ``mc_grant_ready`` (in) and ``mc_grant_data[127:0]`` (out) form one valid/ready stream.
+Grants leave in the order in which they were decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [40:0]
+     - line address; bits [2:0] are ``CONFIG.slice_id`` as the slice saw it when it accepted the request
+   * - [43:41]
+     - host
+   * - [47:44]
+     - opcode (``WRITE`` or ``LOCK``)
+   * - [63:48]
+     - transaction id
+   * - [95:64]
+     - grant sequence number: 0 for the first grant after a core reset, one more for each later grant
+   * - [126:96]
+     - core cycle count when the grant was decided, bits [30:0] of a counter cleared by the core reset
+   * - [127]
+     - even parity over [127:0]
+
+Operations
+----------
+
+The slice serves the operations one at a time in its own order, one per ``core_clk`` cycle. Within one port the order
+is that of the port's transfers. Between ports the order is free: the arbiter serves the three ports round-robin,
+behind wakes and replays, so a release and a request for the same line that arrive within a few cycles of each other
+may be served in either order. Each operation's outcome is then the one that the rules below give in the served
+order.
+
+Per line the slice keeps at most one lock-table entry with its holder (a host that holds a ``LOCK``), its wait list
+(requests in arrival order) and its pending-acknowledgement vector (hosts that were snooped and have not answered).
+
+Request
+~~~~~~~
+
+A request with a slice, opcode, reserved or parity error is dropped and counted (``PROTOCOL_ERRORS`` for the first
+three, ``PARITY_ERRORS`` for parity). A correct request for line L from host H with sharer vector S:
+
+1. The hosts to snoop are S without H and without the current holder of L. Hosts already pending on L are not snooped
+   again unless their earlier snoop has already been sent: such a host is marked for a second snoop, which goes out
+   after its first acknowledgement, and it stays pending until the second acknowledgement. Every snoop therefore gets
+   exactly one acknowledgement.
+2. If L has no entry and no host to snoop, the request is granted at once. A ``WRITE`` leaves no entry. A ``LOCK``
+   leaves an entry with H as holder.
+3. Otherwise the request is appended to L's wait list, after allocating L's entry if it has none, and its snoops are
+   added to the entry's pending vector and sent through L's tracker entry (allocated if L has none).
+4. If the set has no free way, the wait lists no free node, or the tracker no free entry when one is needed, the
+   request is replayed: it is retried after a later release, response or wake. Replays keep the port's order on each
+   set, and a later request to a set that has replays waiting is held at the port until they are served. Requests to
+   other sets go on.
+
+The head waiter of L is granted when L has no holder and no pending host. One operation grants at most one waiter. If
+the next waiter is grantable too, a wake operation grants it in a later cycle. A granted ``WRITE`` leaves the list
+and is forgotten. A granted ``LOCK`` becomes the holder. An entry with no holder, no waiter and no pending host is
+freed, and so is a tracker entry with nothing pending and nothing left to send.
+
+Release
+~~~~~~~
+
+A release for line L from host H, where H holds L, clears the holder. The head waiter is then granted if nothing is
+pending. A release from a host that does not hold L, or for a line without an entry, is counted in
+``PROTOCOL_ERRORS`` and dropped. Slice, reserved and parity errors are treated as for a request.
+
+Back-invalidate response
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A response naming tracker entry E and host H is valid when E is in use, its set and tag low bits equal those of E's
+line, and H is pending on that line. It clears H's pending bit, or, where H is marked for a second snoop, queues that
+snoop instead. When the last pending bit clears and the line has no holder, its head waiter is granted. Any other
+response is counted in ``PROTOCOL_ERRORS`` and dropped. A parity error is counted in ``PARITY_ERRORS``.
+
+Snoops
+~~~~~~
+
+Snoops leave one per cycle at most, each to one host, in the order in which the tracker queued them. A stalled
+``xbar_snoop_ready`` stalls only the snoop output. Requests that need no tracker entry go on, and requests that need a
+new one are replayed once the tracker is full.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+An uncontended request without sharers, to a line with no entry, reaches ``mc_grant_valid`` at most 7 ``core_clk``
+cycles after the cycle in which the port accepts it, when no other port competes in that cycle and ``mc_grant_ready``
+is 1. A stream of such ``WRITE`` requests is accepted and granted at one per cycle. ``xbar_req_ready`` falls when the
+grant queue cannot take one grant for every operation in flight, or when the replay queue could not take every request
+in flight.
+
+Memory parity
+~~~~~~~~~~~~~
+
+Lock-table entries and wait-list nodes carry even parity, checked on every read in traffic. A parity error is counted
+in ``PARITY_ERRORS`` and the operation goes on with the data as read. ``ERR_INJECT`` flips the parity bit of the next
+entry or node write, so that the check can be seen to act.
+
+Pass-through (west to east, ``core_clk``)
+-----------------------------------------
+
+``neighbor_wdata_out[287:0]`` is ``neighbor_wdata_in[287:0]`` delayed by one ``core_clk`` edge. The stage has no reset
+and no enable. Bit *i* enters on the west edge and leaves on the east edge at the same height.
+
+AHB-Lite slave (north edge, ``fabric_clk``)
+-------------------------------------------
+
+``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]`` and
+``ahb_hready`` are inputs. ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata[31:0]`` are outputs. Only 32-bit
+transfers (``hsize`` 2) to word addresses in the map are accepted, with zero wait states and an OKAY response. Any
+other NONSEQ or SEQ transfer gets the two-cycle ERROR response and changes nothing. IDLE and BUSY transfers get a
+zero-wait OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - access
+     - bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 32'h4752_0001
+   * - 0x004
+     - ``CONFIG``
+     - RW
+     - [2:0] slice id, reset 0. Written only while no traffic is in flight.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - [0] core_reset: the core is in reset or sweeping; [1] bist_busy; [2] bist_done: the last run finished;
+       [3] bist_pass: it found no fault; [4] bist_refused: the last start from AHB-Lite was refused
+   * - 0x00C
+     - ``BIST_CTRL``
+     - RW
+     - [0] start: writing 1 issues one start request, reads 0; [4] inject; [11:8] inject macro; [18:12] inject
+       address; [24:19] inject bit
+   * - 0x010
+     - ``BIST_FAIL``
+     - RO
+     - [9:0] fail flag of each macro, from the last finished run
+   * - 0x014
+     - ``ERR_INJECT``
+     - WO
+     - [0] flip the parity of the next lock-table write in traffic; [1] of the next wait-list node write
+   * - 0x018
+     - ``PARAMS``
+     - RO
+     - [5:0] tracker depth (``TRACKER_DEPTH``), [15:8] 8'd64 grant-queue depth, [25:16] 10'd512 wait-list nodes
+   * - 0x040 + 4 *n*
+     - ``BIST_ADDR`` *n*, *n* = 0 to 9
+     - RO
+     - [6:0] first failing address of macro *n* in the last finished run (0 if it passed)
+   * - 0x080 to 0x09C
+     - counters
+     - RW
+     - 32-bit event counts, see below; any write clears the counter
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - address
+     - counts
+   * - 0x080
+     - ``REQUESTS``: request transfers accepted
+   * - 0x084
+     - ``GRANTS``: grant transfers on the memory-controller port
+   * - 0x088
+     - ``RELEASES``: release transfers accepted
+   * - 0x08C
+     - ``RESPONSES``: response transfers accepted
+   * - 0x090
+     - ``SNOOPS``: snoop transfers
+   * - 0x094
+     - ``REPLAYS``: requests put into the replay queue
+   * - 0x098
+     - ``PROTOCOL_ERRORS``
+   * - 0x09C
+     - ``PARITY_ERRORS``: port and memory parity errors
+
+A counter shows an event at most 16 ``fabric_clk`` cycles after it happens in the core. Counters wrap.
+
+Macros and BIST
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instance
+     - size
+   * - 0 to 3
+     - lock table, ways 0 to 3
+     - 128 x 64
+   * - 4 to 7
+     - wait list, banks 0 to 3 (nodes 128 *b* to 128 *b* + 127)
+     - 128 x 64
+   * - 8, 9
+     - grant queue, low and high halves
+     - 64 x 64
+
+A BIST start from either source is passed to the core by a request and acknowledge handshake. On a start the core
+drops every ready output, lets the skid buffers, pipeline and output registers drain, and then tests for idle: no
+lock-table entry, no waiter, no tracker entry, no replay and no grant in the queue or the output register. If the slice
+is not idle, the start is refused (``bist_refused``), the ready outputs rise again and traffic goes on. Otherwise
+March C- runs on all ten macros at once: ⇑(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇑(r0), with whole-word
+backgrounds of zeros and ones, writing through the write port and reading through the read port at 800 MHz. It
+records for each macro a fail flag and the first failing address. With inject set, bit *inject bit* of every write to
+address *inject address* of macro *inject macro* is inverted, so that March C- fails there. After the run the init
+sweep clears the sets and the free list, tracker and grant queue are reset. The ready outputs stay low from the start
+to the end of that sweep. Two starts that meet are served one after the other; the second finds the slice busy and is
+refused.
+
+TAP (south edge, ``tap_tck``)
+-----------------------------
+
+``tap_tms`` and ``tap_tdi`` are sampled on the rising edge of ``tap_tck``. ``tap_tdo`` and ``tap_tdo_enable`` change on
+the falling edge. ``tap_tdo_enable`` is 1 in Shift-IR and Shift-DR. The instruction register has 4 bits and captures
+4'b0001. Test-Logic-Reset selects ``IDCODE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - register
+     - length
+     - capture
+     - update
+   * - ``IDCODE``
+     - 4'b0001
+     - IDCODE
+     - 32
+     - 32'h1475_2001
+     - none
+   * - ``BIST_CTRL``
+     - 4'b0100
+     - BIST_CTRL
+     - 32
+     - current value
+     - written when at least 32 bits were shifted
+   * - ``BIST_STATUS``
+     - 4'b0101
+     - BIST_STATUS
+     - 84
+     - current status
+     - none
+   * - ``SCAN_CTRL``
+     - 4'b0110
+     - SCAN_CTRL
+     - 32
+     - current value
+     - written when at least 32 bits were shifted
+   * - ``BYPASS``
+     - 4'b1111 and every unlisted code
+     - BYPASS
+     - 1
+     - 0
+     - none
+
+A data register shifts from ``tap_tdi`` at its most significant end towards ``tap_tdo`` at bit 0. A control register
+counts the Shift-DR cycles of each scan in a counter that saturates at its length, and it is written at Update-DR only
+when that count reached its length. A zero-bit scan (Capture-DR to Update-DR without Shift-DR) and the 1149.7
+adapter's command scans of 0 to 31 shifts therefore change nothing, and a scan through several TAPs in series, longer
+than the register, still writes the last 32 bits shifted in.
+
+``BIST_CTRL`` has the layout of the AHB-Lite register. A write with bit 0 set issues one start request, and the bit
+reads back as written, so a later scan that captures and writes the same value starts again only if it was shifted in
+full. ``SCAN_CTRL`` [0] is test mode, which takes effect only when [31:16] is 16'h5CA7 and [15:1] is 0 in the same
+write. ``BIST_STATUS`` holds [9:0] the fail flags, [10] busy, [11] done, [12] pass, [13] refused (the last start
+from the TAP) and [83:14] the first failing address of macro *n* in bits [14 + 7 *n* +: 7].
+
+Scan (south edge)
+-----------------
+
+``scan_en`` and ``scan_in[15:0]`` are inputs and ``scan_out[15:0]`` outputs. In the RTL ``scan_out`` is tied low and
+``scan_in`` is unused; the flow stitches 16 chains. ``scan_en`` also drives the test enable of every clock gate. Test
+mode (``SCAN_CTRL``) makes the core reset follow ``core_rst_n`` without its synchronizer and the register file's reset
+follow ``fabric_rst_n`` directly.
