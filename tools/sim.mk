@@ -1,0 +1,25 @@
+# The team's simulator (Poppy) for the bench, and the plusargs of every run from design.json.
+
+SIM_DIR := build/sim
+SIM_SEED ?= 1
+SIM_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+$(SIM_DIR)/files.f: design.json scripts/filelist.py
+	mkdir -p $(SIM_DIR)
+	python3 scripts/filelist.py $(SIM_MODELS) > $@
+
+# make sim RUN=test=workload    one run
+# make sim-all                  every run of design.json, in sequence
+sim: $(SIM_DIR)/files.f
+	poppy sim -f $(SIM_DIR)/files.f --top grimma_op_tb --seed $(SIM_SEED) $(addprefix +,$(subst $(comma), +,$(RUN))) +period_ns=1.25
+
+sim-all: $(SIM_DIR)/files.f
+	@for run in $(SIM_RUNS); do \
+	    echo "== $$run"; \
+	    poppy sim -f $(SIM_DIR)/files.f --top grimma_op_tb --seed $(SIM_SEED) $$(echo +$$run | sed 's/,/ +/g') +period_ns=1.25 \
+	        > $(SIM_DIR)/$$run.log 2>&1; status=$$?; tail -n 1 $(SIM_DIR)/$$run.log; \
+	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(SIM_DIR)/$$run.log)" != "BENCH PASS" ]; then failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+.PHONY: sim sim-all
