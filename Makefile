@@ -1,0 +1,23 @@
+# grimma_op: RTL to GDS, the bench, the protocol models and the sign-off run.
+# make help lists the targets.
+
+SHELL := /bin/bash
+comma := ,
+export FLOW_HOME ?= /opt/orfs/flow
+
+CONFIG := signoff/grimma_op.toml
+
+help:
+	@echo "make ci         what CI runs: bench and mutants in sign-off, the flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make sim RUN=test=workload   one bench run in the team's simulator; make sim-all for every run"
+	@echo "make model      the two Murphi protocol models (outside CI)"
+	@echo "make synth | floorplan | place | eqcheck | check-floorplan"
+	@echo "make signoff    the whole sign-off run on the routed design"
+
+include tools/sim.mk
+
+# sign-off groups on the sources alone
+check-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+.PHONY: help check-function
