@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A
+second review of the plan followed. Each failing case below holds for the plan as first written, and each row names the
+fix and the test or run that covers it. Bench runs are named by their plusargs (``bench test=contention`` is the run
+``+test=contention`` of the top-level testbench). A row whose test fails on the current design says so under
+*status*; the README's table of open items lists the same.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - A ``WRITE`` is appended to the only waiter N while the holder's release, one cycle behind, reads N at the edge at
+       which N's next pointer is written. The release grants N with a stale next pointer, so the appended waiter is
+       lost and its node leaks.
+     - high
+     - Node writes, whole or masked, are forwarded into P3's node data, matched on node index.
+     - bench test=contention (append and pop on one line at offsets 0 to 3); pipeline model
+   * - DR-02
+     - Two requests for one line both name host C as a sharer. C is snooped twice, its first acknowledgement frees the
+       tracker entry, the entry is reused for another line, and C's second acknowledgement clears a bit there, whose
+       writer is then granted while C holds the line.
+     - high
+     - Hosts already pending are not snooped again; a tracker entry is freed only with nothing pending and nothing to
+       send.
+     - bench test=contention (repeated sharers, tracker reuse); message model
+   * - DR-03
+     - A ``LOCK`` allocates a way in P3. The operation three behind on the same set reads at the edge at which the write
+       lands, after forwarding has ended, finds no entry, and a second host is granted the line.
+     - high
+     - The forwarding window covers every operation whose read was sampled at or before the edge at which the write
+       lands.
+     - bench test=contention (same-set spacing 1 to 4 cycles); pipeline model
+   * - DR-04
+     - An append rewrites only the old tail's next pointer by mask, so a single node parity bit goes wrong and about
+       half of all pops report parity errors in clean traffic.
+     - medium
+     - The entry keeps the tail body's parity, and the masked write sets the node's parity bit from it and the new
+       next pointer.
+     - every bench run checks ``PARITY_ERRORS`` stays 0 in clean traffic; bench test=errors injects node and entry
+       errors through ``ERR_INJECT``
+   * - DR-05
+     - R1 (``LOCK``, line L) finds its set full in P2 and is replayed while R2 (``WRITE``, L, no sharers) is in P1. R2
+       finds no entry and is granted first.
+     - high
+     - Younger requests to the set in P1 or P2 are replayed too, in order; requests to that set are held at the port
+       while replays wait.
+     - bench test=full (full set and full tracker, then same-line requests); pipeline model
+   * - DR-06
+     - With TCK stopped and ``tap_trst_n`` low at power-up, a synchronously reset TAP comes up with random registers,
+       and test mode may come up set.
+     - high
+     - The TAP controller and registers reset asynchronously from ``tap_trst_n`` and are not scanned.
+     - four-state reset simulation with TCK held low; bench test=tap (TAP reset alone)
+   * - DR-07
+     - BIST started while a ``LOCK`` is held with a waiter and a tracker entry live wipes the tables; the waiter is never
+       granted and a later ``LOCK`` is granted beside the first holder. A waiting replay can also keep a start from
+       completing.
+     - high
+     - A start is accepted only on an idle slice, else refused with a status bit. After BIST the sets, free bitmap,
+       tracker and grant queue are cleared.
+     - bench test=bist (starts from TAP and AHB-Lite in mid-traffic, idle, and both at once)
+   * - DR-08
+     - ``core_rst_n`` falls in mid-cycle while the registered ready is still high, so the crossbar completes a transfer
+       that the reset discards. After a fabric reset the first AHB address phase comes before the register file is out
+       of its synchronizer and is lost with OKAY.
+     - high
+     - The core reset is synchronized on both edges and ready falls one edge before the logic enters reset. The AHB
+       front end leaves reset with HRESETn and holds HREADYOUT low until the register file is ready.
+     - bench test=resets (each reset alone in mid-traffic, an access in the first cycle after each)
+   * - DR-09
+     - The 1149.7 adapter's command parts are data-register scans of 3 and 16 shifts ending in Update-DR; capturing the
+       current value does not stop them from overwriting the selected control register.
+     - high
+     - A control register is written only when at least its length (32) was shifted (see R2-5).
+     - bench test=tap (two zero-bit scans, then scans of 3 and 16 shifts with each control register selected)
+   * - DR-10
+     - A core reset clears the core's start-edge detector while the TAP's start bit stays 1, so a finished run starts
+       again, or a start written during the reset is lost.
+     - medium
+     - Each source passes its start by four-phase request and acknowledge; the core's acknowledge survives the core
+       reset.
+     - bench test=bist (core reset during and after runs from each source)
+   * - DR-11
+     - With VDD and VSS alternating on the 50 um bump array, each rail's bumps are 71 um apart, and the ten macros alone
+       drop about 3.5% with one source point per bump.
+     - high
+     - Each bump feeds the M9 straps over its pad footprint; the M8 and M9 mesh is sized from a drop run on the first
+       placed design; clock gating keeps logic power down.
+     - static IR run on the placed design and at every full pass (runs/)
+   * - DR-12
+     - A replay waiting on a full tracker held every new request, and fixed priority put many responses ahead of
+       requests, so an uncontended request to another set could wait without bound.
+     - high
+     - Only requests to the replay's set are held; the three ports are served round-robin behind wake and replay.
+     - bench test=workload figure ``uncontended_latency_cycles``; bench test=full (replay pending, uncontended requests
+       to other sets)
+   * - DR-13
+     - At 175 by 110 um the outline leaves about 185 um2 free at 50%, while hold buffers, scan, tree and repair add 8 to
+       24% to the cells.
+     - medium
+     - The outline is fixed at RTL freeze from the first routed design's area.
+     - utilization check on the first routed design
+   * - DR-14
+     - A hand-built ``core_clk`` trunk with gated branches was seen at 84 ps of skew over 72 gates against a 30 ps
+       target.
+     - medium
+     - The tree builder balances every register from the pin; the SRAM clock pins join the register tree afterwards.
+     - skew script on the first clock tree; sign-off's clocks check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - With every tracker entry in use, requests with sharers to three different sets are accepted in consecutive
+       cycles. Each fails in P2 and needs a replay, but the replay queue was only as deep as P1 to P2, so the third
+       accepted request is lost or overwrites another.
+     - high
+     - A port request enters P1 only when the replay queue has a slot for it and for every request in P1 or P2; the
+       queue is four deep.
+     - bench test=full (three requests with sharers to three sets while the tracker is full); pipeline model
+   * - R2-2
+     - A ``LOCK`` accepted one cycle before a BIST start is still in the skid buffer or P1 when the idle test passes; BIST
+       or the init sweep then clears its entry, and a second host is granted the line.
+     - high
+     - On a start the core first drops every ready and drains the skid buffers and pipeline, then tests for idle, and
+       refuses the start if the slice is not idle.
+     - bench test=bist (``LOCK`` accepted the cycle before a start)
+   * - R2-3
+     - After a core reset, a response to a snoop sent before the reset names a tracker entry that has since been reused
+       for another line with the same host pending, and releases that write early.
+     - high
+     - The crossbar discards snoops and responses from before a core reset as part of the reset's specified length;
+       the slice also checks the response's set and low tag bits against the entry's line.
+     - bench test=resets (responses delayed beyond the init sweep)
+   * - R2-4
+     - A pending host answers its snoop, reads the line again, and is named as a sharer by a later ``WRITE`` before its
+       acknowledgement is processed. It is not snooped again, and both writes are granted while it holds a copy.
+     - high
+     - A pending host whose snoop was already sent is marked for a second snoop, sent after its first acknowledgement,
+       and stays pending until the second.
+     - bench test=contention (sharer named again after its snoop was sent); message model
+   * - R2-5
+     - With several TAPs in series behind the 1149.7 adapter, a 32-bit control register is shifted 32 + 7 times, so an
+       exact-length rule never writes it and test mode and TAP-started BIST cannot be reached.
+     - high
+     - Written at Update-DR when at least its length was shifted, by a saturating count; scans of 0 to 31 shifts still
+       change nothing.
+     - bench test=tap (39-shift scan through seven bypassed TAPs)
+   * - R2-6
+     - With a two-flop synchronizer on the TRST release, the TAP ignores the first TCK edges after TRST and is left in
+       Run-Test/Idle when its controller expects Shift-IR.
+     - high
+     - Every TAP flop resets directly from ``tap_trst_n``; TMS is specified high across the release.
+     - bench test=tap (TMS 0,1,1,0,0 right after the release reaches Shift-IR)

@@ -1,0 +1,329 @@
+Grimma-OP specification
+=======================
+
+Grimma-OP is one slice of the line-lock ordering point of a CXL 3 shared-memory appliance. The appliance serves eight
+hosts from pooled DRAM through eight such slices, interleaved by line address. A slice sits between the host crossbar
+and a memory controller. It orders conflicting writes to shared lines: a write is granted only after every host that
+holds the line has acknowledged a back-invalidate, and later writers queue behind it. The block ``grimma_op`` is built
+flat in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), with about 48,000 cells and ten two-port SRAM macros, full scan, a
+March C- memory BIST and an IEEE 1149.1 TAP.
+
+What is seen at the ports and registers, with every field map, is in the interface document (*Grimma-OP interface*).
+This page explains how the slice works and why it is sized as it is.
+
+Addresses and operations
+------------------------
+
+The pool holds 128 TiB of 64-byte lines, so a line address has 41 bits. Bits [2:0] select the slice, bits [9:3] the
+set and bits [40:10] form the 31-bit tag. A slice tracks lines in a 4-way, 128-set lock table. An entry exists only
+while a line has a ``LOCK`` holder, waiters or hosts that still owe an acknowledgement, so the table holds the
+lines under contention, not every line that was ever written.
+
+There are two request opcodes. A ``WRITE`` is an ordered write: once granted, the slice forgets it, because the memory
+controller executes grants in queue order. A ``LOCK`` is held by its host until that host sends a release. Both wait for
+back-invalidate acknowledgements and queue behind earlier writers in the same way.
+
+For example, host 2 sends ``WRITE`` to line L with sharer vector 0b0001_0100 (hosts 2 and 4). Host 2 is the requester,
+so only host 4 is snooped. L gets an entry with host 4 pending and the request as its only waiter, and a tracker entry
+sends the snoop. When host 4's response arrives, nothing is pending and nobody holds L, so the waiter is granted, the
+entry and the tracker entry are freed, and the grant goes to the memory controller.
+
+The rules in full are in the interface document's section *Operations*. Three of them deserve a word here.
+
+* Hosts already pending on a line are not snooped again, so every snoop gets exactly one acknowledgement. Otherwise
+  a second acknowledgement could free a tracker entry that was already reused for another line (DR-02). The
+  exception is a host whose snoop has already been sent and which is named again: it may have taken a new copy after
+  it answered, so it gets a second snoop after its first acknowledgement and stays pending until the second.
+* A response is accepted only if its tracker entry is in use, the set and low tag bits that it echoes match that
+  entry's line, and its host is pending. A late response from before a core reset therefore cannot release a write to
+  another line, as long as the crossbar discards stale responses over the reset as the interface requires.
+* One operation grants at most one waiter. A second grantable waiter is granted by a wake, an internal operation that
+  the arbiter issues ahead of the ports.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - contents
+   * - ingress
+     - core
+     - three port skid buffers with registered ready, the arbiter (wake and replay first, then round-robin over the
+       three ports), grant-queue credits
+   * - lock pipeline
+     - core
+     - stages P1 to P4, forwarding, parity checks, the init sweep
+   * - lock table
+     - core
+     - four ``fakeregfile_128x64``, one per way, addressed by set
+   * - wait list
+     - core
+     - four ``fakeregfile_128x64`` as four banks of 128 nodes, with a 512-bit free bitmap in flops
+   * - back-invalidate tracker
+     - core
+     - ``TRACKER_DEPTH`` entries and the snoop scheduler
+   * - grant engine
+     - core
+     - 64-entry queue in two ``fakeregfile_64x64`` (low and high halves of each grant), bypass register when empty
+   * - pass-through
+     - core
+     - 288 flops between ``neighbor_wdata_in`` and ``neighbor_wdata_out``
+   * - register file
+     - fabric
+     - AHB-Lite slave, control and status, 32-bit event counters
+   * - memory BIST
+     - core
+     - one March C- controller for all ten macros, per-macro result registers
+   * - TAP
+     - TCK
+     - IEEE 1149.1 controller, IR, BYPASS, IDCODE, BIST_CTRL, BIST_STATUS, SCAN_CTRL
+   * - clock and reset
+     - each
+     - reset synchronizers, synchronizers, clock gates and the test-mode and BIST-select keep buffers, all behind
+       wrappers
+
+Memory layouts
+~~~~~~~~~~~~~~
+
+.. list-table:: Lock-table entry (64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [30:0]
+     - tag
+   * - [31]
+     - holder valid
+   * - [34:32]
+     - holder host
+   * - [43:35]
+     - wait-list head node
+   * - [52:44]
+     - wait-list tail node
+   * - [60:53]
+     - pending-acknowledgement vector
+   * - [61]
+     - list valid
+   * - [62]
+     - parity of the tail node's body (the node without its next pointer)
+   * - [63]
+     - even parity over the entry
+
+.. list-table:: Wait-list node (64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [8:0]
+     - next node
+   * - [11:9]
+     - host
+   * - [42:12]
+     - tag
+   * - [46:43]
+     - opcode
+   * - [62:47]
+     - transaction id
+   * - [63]
+     - even parity over the node
+
+An append writes the new node whole and rewrites only the old tail's next pointer and parity bit, by write mask. The
+new parity bit is the tail body's parity, kept in the entry, XOR the parity of the new next pointer, so parity stays
+right without reading the old tail (DR-04).
+
+A tracker entry, in flops, holds its set and way, the hosts still to be snooped and the hosts marked for a second
+snoop. It is freed when its line has nothing pending and nothing left to send.
+
+Lock pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - P0
+     - port skid buffers, registered ready
+   * - P1
+     - arbitration; the chosen operation's set drives the lock-table read address
+   * - P2
+     - entry data from the macros or forwarded, tag compare, hit and way, resource checks, node read address for a
+       grant
+   * - P3
+     - node data, the new entry, lock-table and wait-list writes, grant, tracker update, wake
+   * - P4
+     - grant into the queue or the bypass register, then the output register
+
+Each lock update reaches the next operation on the same set in the following cycle by forwarding from P3 into P2.
+The forwarding window covers every operation whose lock-table read was sampled at or before the edge at which the
+update's write lands, because a read and a write of one address at the same edge are never relied upon (DR-03). Node
+writes, whole or masked, are forwarded the same way into the node data that P3 uses, matched on node index, so a pop
+right after an append sees the appended node (DR-01). The pipeline never stalls for a same-set hazard.
+
+The same-set loop runs from the P3 update through the P2 compare. Tags and the set-equal select come from registers,
+and only the late fields (head, holder, pending) ride the late path. The plan's estimate for this loop was about
+970 ps at SS in LVT, against a 1,250 ps period less 37.5 ps of uncertainty and 5% derate, so it is the first path to
+watch at placement.
+
+Replays
+~~~~~~~
+
+A request that finds no free way, node or tracker entry is replayed. When P2 decides a replay, every younger request
+to the same set already in P1 is replayed too, in order, into the replay queue. While replays wait, a request to their
+set is held at the head of the request port, so no later request passes an earlier one on a line (DR-05). Requests to
+other sets go on (DR-12). The replays are retried after each release, response or wake leaves P3, because only those
+free resources.
+
+A port request enters P1 only when the replay queue has a free slot for it and for every request already in P1 or P2.
+Requests to different sets can all fail in P2 in consecutive cycles, so a queue that only covered one set's replays
+could overflow and lose an accepted request. The queue is four deep, which lets a stream of requests run at one per
+cycle while it is empty.
+
+Resets
+------
+
+The three domains reset separately. Each reset's minimum length and what it does alone are in the interface
+document's section *Clocks and resets*. The reasoning behind them:
+
+* The core flops reset synchronously or not at all, because no ASAP7 scan flop has an asynchronous reset.
+  ``core_rst_n`` therefore passes through a three-stage synchronizer that acts on both edges. The ready outputs fall
+  with the second stage, one edge before the logic enters reset with the third, so no transfer is accepted into logic
+  that is being reset (DR-08). The minimum length of 16 cycles covers the synchronizer, the pipeline (P0 to P4 and the
+  output registers) and the handshakes into the core with margin.
+* ``fabric_rst_n`` is HRESETn, already synchronous. The AHB front end leaves reset with the pin and holds
+  ``ahb_hreadyout`` low in the first data phase until the register file, two stages later, is out of reset (DR-08).
+* The TAP controller and its registers reset asynchronously and directly from ``tap_trst_n``, as IEEE 1149.1
+  requires (DR-06). TMS is held high across the release, so every TAP flop keeps its reset value at the first edge,
+  and the controller follows TMS from the first edge after the release. A synchronizer on the release would make the
+  TAP miss the first TCK edges and lose step with its controller.
+* BIST starts cross into the core by four-phase request and acknowledge. The core's acknowledge flop is not cleared
+  by the core reset, so a reset between acknowledge and the source's drop of its request neither repeats a finished
+  run nor loses a start (DR-10).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - relation
+   * - ``core_clk``
+     - 1.25 ns, 10 ns in shift
+     - asynchronous to the others in the functional modes
+   * - ``fabric_clk``
+     - 2.5 ns, 10 ns in shift
+     - asynchronous to the others in the functional modes; in phase with ``core_clk`` in shift
+   * - ``tap_tck``
+     - 20 ns
+     - asynchronous to both
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks
+   * - ``func``
+     - ``scan_en`` 0, test mode 0
+     - 800, 400, 50 MHz
+   * - ``shift``
+     - ``scan_en`` 1, test mode 1
+     - core and fabric 100 MHz
+   * - ``capture``
+     - ``scan_en`` 0, test mode 1
+     - 800 and 400 MHz launch-off-capture
+   * - ``bist``
+     - ``scan_en`` 0, test mode 0, BIST select 1
+     - 800, 400, 50 MHz
+
+Setup uncertainty is 3% of each period and hold uncertainty 10 ps. Test mode is bit 0 of ``SCAN_CTRL`` and BIST select
+is the BIST controller's run flag. Each leaves its register through one kept buffer, so that the constraints can put
+case analysis on a fixed pin.
+
+Test
+----
+
+Full scan uses 16 chains of nearly equal length (within 5 flops), stitched by location after the first global
+placement, with a lockup latch wherever a chain passes between ``core_clk`` and ``fabric_clk``. The pass-through flops
+are in the chains. The TAP's own flops are not scanned, because they hold test mode during shift and reset
+asynchronously. Clock gates are ``ICGx1`` cells behind a wrapper, with their test enable driven by ``scan_en``.
+
+The memory BIST runs March C- on all ten macros at once at 800 MHz, writing through the write port and reading through
+the read port. Its start and refusal rules are in the interface document's section *Macros and BIST*. Starting only on
+an idle slice, after the skid buffers and pipeline have drained, keeps a run from wiping a line that a host holds or
+waits for (DR-07). The readiness drop comes first and the idle test after the drain, so a request accepted one cycle
+before the start is either served before the test or makes the test fail.
+
+TAP control registers capture their current value, so a zero-bit scan changes nothing. The 1149.7 adapter sends its
+commands as data-register scans of 0 to 31 shifts, so a control register is written only when at least its own length
+(32) was shifted, counted by a saturating counter (DR-09). A scan through several TAPs in series, with the others in
+BYPASS, shifts more than 32 times and still writes the register.
+
+Floorplan
+---------
+
+Data flows from the crossbar on the north edge to the memory controller on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - north centre
+     - ingress and lock pipeline, under the crossbar pins
+   * - flanking the pipeline
+     - lock-table macros in two columns of two, pins facing the pipeline (west column mirrored)
+   * - outside those
+     - wait-list macros in two columns of two, pins facing the centre, with a 5 um channel for their pins
+   * - south centre
+     - grant engine between the two grant-queue macros, above the ``mc_`` pins
+   * - south west
+     - TAP and BIST, near the TAP and scan pins
+   * - north east
+     - register file, under the AHB pins
+   * - west edge
+     - the 288 pass-through flops in a column region, each beside its input pin
+
+Main sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - macro area
+     - 2,715 um2
+     - eight 128 x 64 macros of 8.36 x 33.6 um and two 64 x 64 macros of 8.36 x 28 um
+   * - first die estimate
+     - 175 x 110 um
+     - (6,700 um2 of cells + 2,715 um2 of macros) / 50%, at 1.6:1
+   * - pass-through pitch
+     - about 0.38 um per bit
+     - 288 bits on a 110 um edge, on M4 and M6 tracks
+   * - macro power density
+     - about 1 W/mm2
+     - 10 x 1.5 mW x 1.25 over about 0.019 mm2
+
+The outline is fixed at RTL freeze from the first routed design's area (DR-13).
+
+Power grid
+----------
+
+Rails run on M1 and M2, straps on M5 and M6 over the logic and on M5 over each macro's M4 supply pins. A dense M8 and M9
+mesh ties to bumps on a 50 um array, with VDD and VSS alternating in a checkerboard, so each rail's nearest bumps are
+about 71 um apart. Each bump feeds the M9 straps over its pad footprint. The IR limit is 3% per rail at 1.25 times the
+power of the sustained workload, which sign-off holds as 2.4% at the workload's own power, because static drop is
+linear in current (DR-11).
+
+Clock tree
+----------
+
+The tree builder balances every ``core_clk`` register from the north pin, with clock wires estimated on M5. The SRAM
+clock pins are taken off before the tree is built and joined to the register tree afterwards, so the macros are not
+clocked ahead of the flops (DR-14). The fabric and TCK trees are local to their corners.
