@@ -57,9 +57,11 @@ reset may answer a snoop sent before it. This is the crossbar's part of the rese
 generation count. The slice also drops any response whose set and tag bits do not match the tracker entry that it
 names (see below), which catches most stale responses, but not one for the same set and low tag bits.
 
-A core reset alone leaves the register file, the counters and the TAP as they are. ``STATUS.core_reset`` reads 1
-while the core is in reset or sweeping. A BIST run in progress is abandoned (``done`` stays 0) and a start request
-that was not yet answered is answered after the reset. A start is never carried out twice.
+A core reset alone leaves the register file, the counters and the TAP's registers as they are. ``STATUS.core_reset``
+reads 1 while the core is in reset or sweeping. A BIST run in progress is abandoned, and the BIST controller's done,
+pass and fail results are cleared, so ``bist_done`` then reads 0 in ``STATUS`` and ``BIST_STATUS`` while the copies
+of the fail flags and addresses already taken by the register file and the TAP stay. A start request that was not yet
+answered is answered after the reset. A start is never carried out twice.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -68,7 +70,9 @@ Fabric reset
 cycle after the release is captured. The register file behind it leaves reset two ``fabric_clk`` edges later, and
 the front end holds ``ahb_hreadyout`` low in the data phase until then. A fabric reset alone returns every register to
 its reset value (``CONFIG`` included, so the slice id reads 0 until it is written again) and clears the counters.
-The core is not reset. Events in the core during the fabric reset are not counted. The minimum fabric reset is
+The core is not reset. Events in the core during the fabric reset and in the first 6 ``fabric_clk`` cycles after
+its release are not counted. The BIST results in ``STATUS``, ``BIST_FAIL`` and ``BIST_ADDR`` read 0 after a fabric
+reset and are taken again from the BIST controller if its last run is still marked done. The minimum fabric reset is
 4 ``fabric_clk`` cycles. While ``fabric_rst_n`` is low ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
 
 TAP reset
@@ -77,8 +81,8 @@ TAP reset
 ``tap_trst_n`` resets the TAP controller and its registers asynchronously, as IEEE 1149.1 requires. ``tap_tms``
 must be 1 at the first rising ``tap_tck`` edge after ``tap_trst_n`` rises and at every edge while it is low, so that
 the controller stays in Test-Logic-Reset across the release. The controller then follows TMS from the first edge
-after the release. The minimum TAP reset is 1 TCK period. A TAP reset alone clears ``SCAN_CTRL`` (test mode off) and
-``BIST_CTRL``. It does not stop a BIST run in progress.
+after the release. The minimum TAP reset is 1 TCK period. A TAP reset alone, or Test-Logic-Reset reached through TMS,
+clears ``SCAN_CTRL`` (test mode off) and ``BIST_CTRL``. It does not stop a BIST run in progress.
 
 Crossbar ports (north edge, ``core_clk``)
 -----------------------------------------
@@ -316,7 +320,9 @@ AHB-Lite slave (north edge, ``fabric_clk``)
 ``ahb_hready`` are inputs. ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata[31:0]`` are outputs. Only 32-bit
 transfers (``hsize`` 2) to word addresses in the map are accepted, with zero wait states and an OKAY response. Any
 other NONSEQ or SEQ transfer gets the two-cycle ERROR response and changes nothing. IDLE and BUSY transfers get a
-zero-wait OKAY.
+zero-wait OKAY. A write to a read-only register is accepted with OKAY and changes nothing, ``ERR_INJECT`` reads 0,
+and bits that the table does not name read 0. A start or an injection written while an earlier one is still
+being passed to the core waits and follows it; further writes in that time merge with the waiting one.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +392,8 @@ zero-wait OKAY.
    * - 0x09C
      - ``PARITY_ERRORS``: port and memory parity errors
 
-A counter shows an event at most 16 ``fabric_clk`` cycles after it happens in the core. Counters wrap.
+A counter shows an event at most 16 ``fabric_clk`` cycles after it happens in the core. Counters wrap. A write clears
+the counter, and events that reach it in the same cycle are still counted.
 
 Macros and BIST
 ---------------
@@ -423,7 +430,7 @@ TAP (south edge, ``tap_tck``)
 -----------------------------
 
 ``tap_tms`` and ``tap_tdi`` are sampled on the rising edge of ``tap_tck``. ``tap_tdo`` and ``tap_tdo_enable`` change on
-the falling edge. ``tap_tdo_enable`` is 1 in Shift-IR and Shift-DR. The instruction register has 4 bits and captures
+the falling edge. Update-IR and Update-DR take effect at the rising edge that leaves the Update state. ``tap_tdo_enable`` is 1 in Shift-IR and Shift-DR. The instruction register has 4 bits and captures
 4'b0001. Test-Logic-Reset selects ``IDCODE``.
 
 .. list-table::
