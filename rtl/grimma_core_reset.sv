@@ -17,8 +17,19 @@ module grimma_core_reset (
     end
 
     // The readies drop one edge before the logic enters reset, so no transfer is taken into logic being reset
-    assign ready_block = test_mode ? ~rst_n : ~stage[1];
-    assign rst = test_mode ? ~rst_n : ~stage[2];
+    grimma_test_mux u_ready_mux (
+        .test_mode  (test_mode),
+        .functional (~stage[1]),
+        .test       (~rst_n),
+        .y          (ready_block)
+    );
+
+    grimma_test_mux u_reset_mux (
+        .test_mode  (test_mode),
+        .functional (~stage[2]),
+        .test       (~rst_n),
+        .y          (rst)
+    );
 
     // Registered so that the register file synchronizes a glitch-free level
     always_ff @(posedge clk) begin

@@ -19,6 +19,11 @@ module grimma_reset_sync #(
         end
     end
 
-    assign rst_n_sync = test_mode ? rst_n : stage[STAGES-1];
+    grimma_test_mux u_bypass (
+        .test_mode  (test_mode),
+        .functional (stage[STAGES-1]),
+        .test       (rst_n),
+        .y          (rst_n_sync)
+    );
 
 endmodule

@@ -1,0 +1,17 @@
+# Launch-off-capture mode
+
+set timing_mode capture
+set core_period 1250
+set fabric_period 2500
+set core_reset_bound 10000
+set constraint_dir [file dirname [info script]]
+source $constraint_dir/clocks.tcl
+
+# Capture holds scan enable low and test mode high, so the resets follow their pins, and leaves the macros on the
+# core's ports
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_pins u_test_mode_keep.u_cell/Y]
+set_case_analysis 0 [get_pins u_bist_select_keep.u_cell/Y]
+
+source $constraint_dir/interfaces.tcl
+source $constraint_dir/exceptions.tcl

@@ -1,0 +1,16 @@
+# Functional mode
+
+set timing_mode func
+set core_period 1250
+set fabric_period 2500
+set core_reset_bound 1250
+set constraint_dir [file dirname [info script]]
+source $constraint_dir/clocks.tcl
+
+# Functional traffic holds scan enable, test mode and BIST select low
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_pins u_test_mode_keep.u_cell/Y]
+set_case_analysis 0 [get_pins u_bist_select_keep.u_cell/Y]
+
+source $constraint_dir/interfaces.tcl
+source $constraint_dir/exceptions.tcl
