@@ -11,7 +11,7 @@ help:
 	@echo "make ci         what CI runs: bench and mutants in sign-off, the flow to placement, equivalence, early sign-off, floorplan check"
 	@echo "make sim RUN=test=workload   one bench run in the team's simulator; make sim-all for every run"
 	@echo "make model      the two Murphi protocol models (outside CI)"
-	@echo "make synth | floorplan | place | eqcheck | check-floorplan"
+	@echo "make synth | floorplan | place | equivalence | check-floorplan"
 	@echo "make signoff    the whole sign-off run on the routed design"
 
 include tools/sim.mk

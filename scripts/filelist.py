@@ -13,7 +13,7 @@ for inc in design.get("inc", []) + design["bench"].get("inc", []):
     lines.append(f"+incdir+{inc}")
 
 # kit cells instantiated in the RTL (clock gates, keep buffers, TAP flops)
-for name in ("asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v"):
+for name in ("asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_AO_RVT_TT_201020.v"):
     lines.append(f"-v {os.path.join(cells, name)}")
 
 lines += sys.argv[1:]

@@ -1,0 +1,48 @@
+# Design settings for the stock flow, grouped by stage. flow/flow.mk passes the paths in FLOW_*.
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = grimma_op
+export DESIGN_NICKNAME  = grimma_op
+
+# Libraries and corners
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export MACRO_LEFS       = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export MACRO_LIBS       = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# Synthesized netlist, and the constraints read through a check that every query matches
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE         = $(FLOW_SDC)
+export FLOW_CONSTRAINTS
+
+# Floorplan
+export FLOORPLAN_UTILIZATION = 50
+export FLOORPLAN_ASPECT      = 1.6
+export FLOORPLAN_MARGIN      = 2.16
+export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/pre_floorplan.tcl
+export FOOTPRINT_TCL         = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_ROWS_HALO_X     = 1.0
+export MACRO_ROWS_HALO_Y     = 1.62
+export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL          = $(FLOW_SCRIPTS)/post_pdn.tcl
+
+# Routing layers: signals on M1 to M7, with M1 left to the cells' own pins; supplies up to M9
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
+
+# Reports
+export SKIP_REPORT_METRICS   = 1

@@ -1,0 +1,106 @@
+# Synthesis and the physical flow to placement, equivalence of its netlist, and the floorplan check.
+# Every stage keeps a hash of its inputs and runs again only when that hash changes.
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/flow_tools.mk
+
+FLOW_TOP := grimma_op
+FLOW_DIR := $(CURDIR)/build/flow
+FLOW_THREADS := 4
+FLOW_RESULTS = $(FLOW_DIR)/results/asap7/$(FLOW_TOP)/base
+FLOW_LOGS = $(FLOW_DIR)/logs/asap7/$(FLOW_TOP)/base
+FLOW_REPORTS = $(FLOW_DIR)/reports/asap7/$(FLOW_TOP)/base
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# Sources: the RTL files of design.json in its order, else every file of rtl/ with the package first
+FLOW_SOURCES ?= $(if $(wildcard design.json),$(shell python3 -c "import json; print(' '.join(f for f in json.load(open('design.json'))['files'] if f.startswith('rtl/')))"),rtl/grimma_pkg.sv $(filter-out rtl/grimma_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+FLOW_CONSTRAINTS ?= $(CURDIR)/constraints/flow.sdc
+FLOW_CONSTRAINT_FILES = $(FLOW_CONSTRAINTS) $(filter-out $(FLOW_CONSTRAINTS),$(wildcard $(dir $(FLOW_CONSTRAINTS))*.tcl))
+
+# Cells: slow-corner Liberty of three flavours, the macros' views last, and the cells no step may use
+FLOW_FLAVOURS := L R SL
+FLOW_MACRO_LIBS := $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+FLOW_EQUIVALENCE_LIBS = $(foreach flavour,$(FLOW_FLAVOURS),$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_SS_nldm_2*.lib*)) $(FLOW_MACRO_LIBS)
+FLOW_SCAN_OUTPUTS := scan_out
+
+FLOW_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
+FLOW_PLACED_NETLIST := $(FLOW_DIR)/place/$(FLOW_TOP).v
+FLOW_PLACED_DEF := $(FLOW_DIR)/place/$(FLOW_TOP).def
+
+FLOW_FLOORPLAN_HOOKS := $(addprefix flow/,config.mk read_constraints.tcl pre_floorplan.tcl floorplan.tcl pins.tcl pdn.tcl scan.tcl checks.tcl post_floorplan.tcl post_pdn.tcl)
+FLOW_PLACE_HOOKS := $(addprefix flow/,config.mk scan.tcl checks.tcl post_global_place.tcl post_detail_place.tcl)
+
+# Writes the hash of files and settings; the file changes only when the hash does
+define flow_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+# Wall time of each stage, in build/flow/runtimes.txt
+flow_clock_start = @mkdir -p $(FLOW_DIR) && date +%s > $(FLOW_DIR)/$(1).start
+flow_clock_stop = @echo "$(1): $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/$(1).start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
+
+.PHONY: synth floorplan place equivalence check-floorplan place-image FORCE
+FORCE:
+
+# Synthesis
+$(FLOW_DIR)/hash/synth: FORCE
+	$(call flow_hash,$(FLOW_SOURCES) $(FLOW_CONSTRAINT_FILES) tools/synth.tcl tools/flow_tools.mk,$(FLOW_FLAVOURS) $(FLOW_DONT_USE) $(FLOW_THREADS))
+
+$(FLOW_NETLIST): $(FLOW_DIR)/hash/synth
+	$(call flow_clock_start,synth)
+	$(flow_synthesize)
+	$(call flow_clock_stop,synth)
+
+synth: $(FLOW_NETLIST)
+
+# Floorplan: die, pins, scan flops, macros, taps and power grid
+$(FLOW_DIR)/hash/floorplan: $(FLOW_NETLIST) FORCE
+	$(call flow_hash,$(FLOW_NETLIST) $(FLOW_CONSTRAINT_FILES) $(FLOW_FLOORPLAN_HOOKS) tools/flow_tools.mk,$(FLOW_DONT_USE) $(FLOW_THREADS))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_DIR)/hash/floorplan
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
+	rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp flow/read_constraints.tcl $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(call flow_clock_start,floorplan)
+	$(FLOW_ORFS) do-1_synth do-floorplan
+	$(call flow_clock_stop,floorplan)
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+# Placement: global placement, scan stitching, repair and detailed placement
+$(FLOW_DIR)/hash/place: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(call flow_hash,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PLACE_HOOKS) tools/flow_tools.mk,$(FLOW_DONT_USE) $(FLOW_THREADS))
+
+$(FLOW_PLACED_DEF): $(FLOW_DIR)/hash/place
+	@mkdir -p $(FLOW_DIR)/place
+	rm -f $(FLOW_RESULTS)/3_*
+	$(call flow_clock_start,place)
+	$(FLOW_ORFS) do-place
+	cp $(FLOW_RESULTS)/3_place.v $(FLOW_PLACED_NETLIST)
+	cp $(FLOW_RESULTS)/3_place.sdc $(FLOW_DIR)/place/$(FLOW_TOP).sdc
+	cp $(FLOW_REPORTS)/3_place_*.rpt $(FLOW_REPORTS)/3_scan_chains.rpt $(FLOW_DIR)/place/
+	cp $(FLOW_RESULTS)/3_place.def $(FLOW_PLACED_DEF)
+	$(call flow_clock_stop,place)
+
+place: $(FLOW_PLACED_DEF)
+
+# Equivalence of the placed netlist with the RTL
+equivalence: $(FLOW_PLACED_DEF)
+	$(flow_equivalence)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_PLACED_DEF)
+	FLOW_DEF=$(FLOW_PLACED_DEF) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CONFIG=$(CURDIR)/flow/config.mk \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+
+# Picture of the placed design
+$(FLOW_DIR)/place/$(FLOW_TOP).png: $(FLOW_PLACED_DEF) flow/image.py
+	FLOW_DEF=$(FLOW_PLACED_DEF) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_IMAGE=$@ \
+	    klayout -zz -r flow/image.py > $(FLOW_DIR)/place/image.log 2>&1 || { tail -n 20 $(FLOW_DIR)/place/image.log; exit 1; }
+
+place-image: $(FLOW_DIR)/place/$(FLOW_TOP).png

@@ -1,0 +1,63 @@
+# Picture of the placed design: cells, macros, pins, the pass-through region and the pin channels
+import os
+
+import pya
+
+platform = os.environ["FLOW_PLATFORM"]
+options = pya.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = [os.path.join(platform, "lef", name) for name in (
+    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_128x64.lef", "fakeregfile_64x64.lef")]
+config.macro_resolution_mode = 1
+options.lefdef_config = config
+layout = pya.Layout(True)
+layout.read(os.environ["FLOW_DEF"], options)
+
+# Each instance becomes its box on a layer of its own kind, and the instances go
+top = layout.top_cell()
+kinds = {"macro": layout.layer(100, 0, "MACROS"), "tap": layout.layer(101, 0, "TAPS"),
+         "flop": layout.layer(102, 0, "FLOPS"), "cell": layout.layer(103, 0, "CELLS")}
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("VIA"):
+        continue
+    if name.startswith("fakeregfile"):
+        kind = "macro"
+    elif name.startswith("TAPCELL"):
+        kind = "tap"
+    elif name.startswith(("SDF", "DFF", "DLL")):
+        kind = "flop"
+    else:
+        kind = "cell"
+    top.shapes(kinds[kind]).insert(instance.bbox())
+top.clear_insts()
+
+view = pya.LayoutView()
+view.show_layout(layout, False)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+
+# Layer, colour and fill pattern (0 solid, 1 hollow, others dotted)
+shown = {
+    "CELLS": (0xb8bcc8, 0),
+    "FLOPS": (0x7080a8, 0),
+    "TAPS": (0xd8d8d8, 0),
+    "MACROS": (0x303848, 0),
+    "REGIONS": (0x2060d0, 1),
+    "PLACEMENT_BLK": (0x20a040, 1),
+    "M4.PIN": (0xd02020, 0),
+    "M5.PIN": (0xd02020, 0),
+}
+for layer in view.each_layer():
+    name = layer.source.split()[0].split("(")[0].strip()
+    name = name if name in shown else layout.get_info(layer.layer_index()).name
+    layer.visible = name in shown
+    if name in shown:
+        layer.frame_color, layer.dither_pattern = shown[name]
+        layer.fill_color = layer.frame_color
+
+view.zoom_fit()
+view.save_image(os.environ["FLOW_IMAGE"], 1600, 1000)

@@ -1,0 +1,278 @@
+# Scan insertion on the database
+
+# Port that clocks a flop, followed back through buffers, inverters and clock gates; empty if none is found
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set master [[$driver getInst] getMaster]
+        set input [expr {[string match ICG* [$master getName]] ? "CLK" : "A"}]
+        set through [[$driver getInst] findITerm $input]
+        if {$through eq "NULL"} {
+            return ""
+        }
+        set net [$through getNet]
+    }
+    return ""
+}
+
+# Domain of a flop: its clock port and edge, so that rising and falling flops of one clock differ too
+proc scan_domain {inst} {
+    set edge [expr {[string match SDFL* [[$inst getMaster] getName]] || [string match DFFL* [[$inst getMaster] getName]] ? "fall" : "rise"}]
+    return "[clock_port $inst] $edge"
+}
+
+proc swap_scan_flops {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set scan_enable [port_net [$block findBTerm scan_en]]
+    set swapped 0
+    set skipped 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> edge drive flavour]} {
+            continue
+        }
+
+        # The TAP holds test mode during shift and stays out of the chains
+        if {[clock_port $inst] eq "tap_tck"} {
+            incr skipped
+            continue
+        }
+
+        set twin [$db findMaster SDF${edge}x${drive}_ASAP7_75t_${flavour}]
+        set nets {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        $inst rename ${name}__unscanned
+        set scan [odb::dbInst_create $block $twin $name]
+        foreach pin {D CLK QN} {
+            if {[dict get $nets $pin] ne "NULL"} {
+                [$scan findITerm $pin] connect [dict get $nets $pin]
+            }
+        }
+        [$scan findITerm SE] connect $scan_enable
+        odb::dbInst_destroy $inst
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped for scan flops, $skipped TAP flops left out"
+    return $swapped
+}
+
+# Driver of a net, looking back through buffers and inverters (a flop's QN reaches the next D through one)
+proc source_of {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return $bterm
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+            return $driver
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return "NULL"
+}
+
+# A synchronizer's first stage samples a reset pin or a flop of another domain
+proc first_sync_stage {inst domains} {
+    set source [source_of [[$inst findITerm D] getNet]]
+    if {$source eq "NULL"} {
+        return 0
+    }
+    if {[string match *odb__dbBTerm $source]} {
+        return [expr {[$source getName] in {core_rst_n fabric_rst_n tap_trst_n}}]
+    }
+    set driver [$source getInst]
+    if {![regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+        return 0
+    }
+    set other [expr {[dict exists $domains [$driver getName]] ? [dict get $domains [$driver getName]] : [scan_domain $driver]}]
+    return [expr {[lindex $other 0] ne [lindex [dict get $domains [$inst getName]] 0]}]
+}
+
+# Net that reaches the chain from a port: through the port buffer, if there is one
+proc port_net {bterm} {
+    set block [ord::get_db_block]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$bterm getName]]
+        $bterm connect $net
+    }
+    while {[llength [$net getITerms]] == 1} {
+        set load [lindex [$net getITerms] 0]
+        if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$load getInst] findITerm Y] getNet]
+    }
+    return $net
+}
+
+# Hands the loads of an output port's constant driver to a chain's last flop, and removes the tie cells
+proc drive_port {bterm net} {
+    set old [$bterm getNet]
+    while {$old ne "NULL"} {
+        set driver [$old getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set old [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$old eq "NULL"} {
+        $bterm connect $net
+        return
+    }
+    set tie [$old getFirstOutput]
+    foreach load [$old getITerms] {
+        if {$load ne $tie} {
+            $load connect $net
+        }
+    }
+    foreach port [$old getBTerms] {
+        $port connect $net
+    }
+    if {$tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$tie getInst]
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+        odb::dbNet_destroy $old
+    }
+}
+
+# Comparison of two flops by one coordinate of their places (0 for x, 1 for y)
+proc by_coordinate {places axis a b} {
+    set difference [expr {[lindex [dict get $places $a] $axis] - [lindex [dict get $places $b] $axis]}]
+    return [expr {$difference < 0 ? -1 : ($difference > 0 ? 1 : 0)}]
+}
+
+# Order of a strip that starts and ends at its south edge: north along its west half, back along its east half
+proc u_order {flops places} {
+    set by_x [lsort -command [list by_coordinate $places 0] $flops]
+    set half [expr {[llength $by_x] / 2}]
+    set west [lrange $by_x 0 [expr {$half - 1}]]
+    set east [lrange $by_x $half end]
+    return [concat [lsort -command [list by_coordinate $places 1] $west] \
+        [lsort -decreasing -command [list by_coordinate $places 1] $east]]
+}
+
+proc stitch_scan_chains {chain_count report} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+
+    # Scan flops with their place and domain
+    set places {}
+    set domains {}
+    set by_domain {}
+    set instances {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set name [$inst getName]
+        set box [$inst getBBox]
+        dict set places $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set domain [scan_domain $inst]
+        dict set domains $name $domain
+        dict lappend by_domain $domain $name
+        dict set instances $name $inst
+    }
+    set total [dict size $places]
+    if {$total < $chain_count} {
+        error "scan: only $total scan flops for $chain_count chains"
+    }
+
+    # Domains one after the other, largest first, each from west to east, then cut into equal chains
+    set sequence {}
+    foreach domain [lsort -command [list apply {{by_domain a b} {
+        expr {[llength [dict get $by_domain $b]] - [llength [dict get $by_domain $a]]}
+    }} $by_domain] [dict keys $by_domain]] {
+        lappend sequence {*}[lsort -command [list by_coordinate $places 0] [dict get $by_domain $domain]]
+    }
+    set length [expr {$total / $chain_count}]
+    set longer [expr {$total % $chain_count}]
+    set start 0
+    set lockups 0
+    set lengths {}
+    set summary [open $report w]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set size [expr {$length + ($chain < $longer ? 1 : 0)}]
+        set members [lrange $sequence $start [expr {$start + $size - 1}]]
+        incr start $size
+
+        # Within a chain each domain runs as one stretch
+        set parts {}
+        foreach name $members {
+            dict lappend parts [dict get $domains $name] $name
+        }
+        set order {}
+        set breaks {}
+        foreach domain [dict keys $parts] {
+            if {[llength $order] > 0} {
+                lappend breaks [llength $order]
+            }
+            lappend order {*}[u_order [dict get $parts $domain] $places]
+        }
+
+        # No chain ends on a synchronizer's first stage: swap it with the nearest flop before it in its stretch
+        set last [expr {[llength $order] - 1}]
+        set floor [expr {[llength $breaks] ? [lindex $breaks end] : 0}]
+        for {set index $last} {$index >= $floor} {incr index -1} {
+            if {![first_sync_stage [dict get $instances [lindex $order $index]] $domains]} {
+                break
+            }
+        }
+        if {$index < $floor} {
+            error "scan: chain $chain holds only synchronizer first stages at its end"
+        }
+        if {$index != $last} {
+            set keep [lindex $order $index]
+            lset order $index [lindex $order $last]
+            lset order $last $keep
+        }
+
+        # Wire the chain: scan_in, each flop's QN into the next SI, a lockup latch at each change of domain, scan_out
+        set previous [port_net [$block findBTerm "scan_in\[$chain\]"]]
+        set previous_inst ""
+        foreach name $order {
+            set inst [dict get $instances $name]
+            if {$previous_inst ne "" && [dict get $domains [$previous_inst getName]] ne [dict get $domains $name]} {
+                set flavour [lindex [split [[$previous_inst getMaster] getName] _] end]
+                set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_$flavour] "scan_lockup_${chain}_[incr lockups]"]
+                [$latch findITerm D] connect $previous
+                [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+                set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+                [$latch findITerm Q] connect $latch_net
+                set box [$previous_inst getBBox]
+                $latch setLocation [$box xMin] [$box yMin]
+                $latch setPlacementStatus PLACED
+                set previous $latch_net
+            }
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "${name}__scan_q"]
+                [$inst findITerm QN] connect $previous
+            }
+            set previous_inst $inst
+        }
+        drive_port [$block findBTerm "scan_out\[$chain\]"] $previous
+        lappend lengths [llength $order]
+        puts $summary "chain $chain: [llength $order] flops, [llength $breaks] lockup latches,\
+            scan_in\[$chain\] -> [lindex $order 0] ... [lindex $order end] -> scan_out\[$chain\]"
+    }
+    close $summary
+    puts "scan: $total flops in $chain_count chains of [lsort -integer -unique $lengths] flops, $lockups lockup latches"
+    return $lengths
+}
