@@ -282,12 +282,16 @@ Back-invalidate response
 A response naming tracker entry E and host H is valid when E is in use, its set and tag low bits equal those of E's
 line, and H is pending on that line. It clears H's pending bit, or, where H is marked for a second snoop, queues that
 snoop instead. When the last pending bit clears and the line has no holder, its head waiter is granted. Any other
-response is counted in ``PROTOCOL_ERRORS`` and dropped. A parity error is counted in ``PARITY_ERRORS``.
+response, including one from a host whose snoop has not been sent yet, is counted in ``PROTOCOL_ERRORS`` and
+dropped. A parity error is counted in ``PARITY_ERRORS``. A transfer with a parity error and another error is counted
+once, as a parity error.
 
 Snoops
 ~~~~~~
 
-Snoops leave one per cycle at most, each to one host, in the order in which the tracker queued them. A stalled
+Snoops leave one per cycle at most, each to one host. Tracker entries are served in the order in which they first
+had a snoop to send, and within an entry the lowest host number goes first. The order between lines is therefore
+not the order of the requests. A stalled
 ``xbar_snoop_ready`` stalls only the snoop output. Requests that need no tracker entry go on, and requests that need a
 new one are replayed once the tracker is full.
 
@@ -304,7 +308,7 @@ Memory parity
 ~~~~~~~~~~~~~
 
 Lock-table entries and wait-list nodes carry even parity, checked on every read in traffic. A parity error is counted
-in ``PARITY_ERRORS`` and the operation goes on with the data as read. ``ERR_INJECT`` flips the parity bit of the next
+in ``PARITY_ERRORS``, at most once per operation, and the operation goes on with the data as read. ``ERR_INJECT`` flips the parity bit of the next
 entry or node write, so that the check can be seen to act.
 
 Pass-through (west to east, ``core_clk``)
@@ -386,7 +390,7 @@ being passed to the core waits and follows it; further writes in that time merge
    * - 0x090
      - ``SNOOPS``: snoop transfers
    * - 0x094
-     - ``REPLAYS``: requests put into the replay queue
+     - ``REPLAYS``: requests put into the replay queue, each counted at its first replay only
    * - 0x098
      - ``PROTOCOL_ERRORS``
    * - 0x09C

@@ -174,8 +174,10 @@ Replays
 A request that finds no free way, node or tracker entry is replayed. When P2 decides a replay, every younger request
 to the same set already in P1 is replayed too, in order, into the replay queue. While replays wait, a request to their
 set is held at the head of the request port, so no later request passes an earlier one on a line (DR-05). Requests to
-other sets go on (DR-12). The replays are retried after each release, response or wake leaves P3, because only those
-free resources.
+other sets go on (DR-12). A replay that found no free way, no free node at all or no free tracker entry is retried
+after the next release, response or wake leaves P3, because only those free such resources. A replay that missed
+only because a bank's ready free node was still being refilled, or that was replayed only to stay behind an older
+replay of its set, is retried at once. Waiting for a release there could hang the queue once traffic stops.
 
 A port request enters P1 only when the replay queue has a free slot for it and for every request already in P1 or P2.
 Requests to different sets can all fail in P2 in consecutive cycles, so a queue that only covered one set's replays
