@@ -251,10 +251,11 @@ Request
 A request with a slice, opcode, reserved or parity error is dropped and counted (``PROTOCOL_ERRORS`` for the first
 three, ``PARITY_ERRORS`` for parity). A correct request for line L from host H with sharer vector S:
 
-1. The hosts to snoop are S without H and without the current holder of L. Hosts already pending on L are not snooped
-   again unless their earlier snoop has already been sent: such a host is marked for a second snoop, which goes out
-   after its first acknowledgement, and it stays pending until the second acknowledgement. Every snoop therefore gets
-   exactly one acknowledgement.
+1. The hosts to snoop are S without H. Hosts already pending on L are not snooped again unless their earlier snoop has
+   already been sent: such a host is marked for a second snoop, which goes out after its first acknowledgement, and it
+   stays pending until the second acknowledgement. Every snoop therefore gets exactly one acknowledgement. The current
+   ``LOCK`` holder of L, if S names it, is marked pending at once, but its snoop is held until its own release has
+   been served, because it may have sent the release and read the line again before this request was served.
 2. If L has no entry and no host to snoop, the request is granted at once. A ``WRITE`` leaves no entry. A ``LOCK``
    leaves an entry with H as holder.
 3. Otherwise the request is appended to L's wait list, after allocating L's entry if it has none, and its snoops are
@@ -272,15 +273,16 @@ freed, and so is a tracker entry with nothing pending and nothing left to send.
 Release
 ~~~~~~~
 
-A release for line L from host H, where H holds L, clears the holder. The head waiter is then granted if nothing is
-pending. A release from a host that does not hold L, or for a line without an entry, is counted in
+A release for line L from host H, where H holds L, clears the holder. If a request named H as a sharer while it held
+L, H's held snoop is queued now and H stays pending until it answers. Otherwise the head waiter is granted if nothing
+is pending. A release from a host that does not hold L, or for a line without an entry, is counted in
 ``PROTOCOL_ERRORS`` and dropped. Slice, reserved and parity errors are treated as for a request.
 
 Back-invalidate response
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A response naming tracker entry E and host H is valid when E is in use, its set and tag low bits equal those of E's
-line, and H is pending on that line. It clears H's pending bit, or, where H is marked for a second snoop, queues that
+line, H is pending on that line and H's snoop has been sent (not still queued, and not held until a release). It clears H's pending bit, or, where H is marked for a second snoop, queues that
 snoop instead. When the last pending bit clears and the line has no holder, its head waiter is granted. Any other
 response, including one from a host whose snoop has not been sent yet, is counted in ``PROTOCOL_ERRORS`` and
 dropped. A parity error is counted in ``PARITY_ERRORS``. A transfer with a parity error and another error is counted

@@ -37,6 +37,10 @@ The rules in full are in the interface document's section *Operations*. Three of
 * A response is accepted only if its tracker entry is in use, the set and low tag bits that it echoes match that
   entry's line, and its host is pending. A late response from before a core reset therefore cannot release a write to
   another line, as long as the crossbar discards stale responses over the reset as the interface requires.
+* A ``LOCK`` holder is normally left out of the snoops, since it is writing the line and drops its copy when it
+  releases. The message model found the case where that fails: the holder sends its release, reads the line again,
+  and another host's ``WRITE`` naming it is served before the release. So a holder that a request names is marked
+  pending at once, and its snoop goes out after its own release has been served.
 * One operation grants at most one waiter. A second grantable waiter is granted by a wake, an internal operation that
   the arbiter issues ahead of the ports.
 
@@ -183,6 +187,25 @@ A port request enters P1 only when the replay queue has a free slot for it and f
 Requests to different sets can all fail in P2 in consecutive cycles, so a queue that only covered one set's replays
 could overflow and lose an accepted request. The queue is four deep, which lets a stream of requests run at one per
 cycle while it is empty.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models, run by ``make model``, check the protocol before and beside the RTL. The message model takes one
+operation at a time with hosts that re-read lines at any time. The pipeline model takes one ``core_clk`` cycle at a
+time with the lock table, nodes, free bitmap, tracker, replay and wake queues and grant-queue credits. Their sizes,
+what they leave out and their results are in ``model/README.rst``. Besides reproducing DR-01, DR-02, DR-03 and DR-05
+when a fix is taken out, they settled these rules:
+
+* the holder rule above
+* the P2 resource check sees the free bitmap and the tracker as P3 leaves them in the same cycle, with its allocations
+  and frees, so two back-to-back requests cannot both take the last tracker entry
+* a release, response or wake that leaves P3 in the cycle in which a replay is decided also triggers that replay's
+  retry
+* a response is accepted only when its host's snoop has been sent
+
+An uncontended request without sharers reaches ``mc_grant_valid`` five cycles after its accept cycle in the pipeline
+model, and six in the RTL, whose P4 output register adds one. Both are within the limit of seven.
 
 Resets
 ------
