@@ -15,9 +15,19 @@ help:
 	@echo "make signoff    the whole sign-off run on the routed design"
 
 include tools/sim.mk
+include flow/flow.mk
+-include model/model.mk
+include scripts/checks.mk
 
 # sign-off groups on the sources alone
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
-.PHONY: help check-function
+# constraints and taps of the placed design in every mode and corner
+early: $(FLOW_PLACED_DEF)
+	signoff run $(CONFIG) --early $(FLOW_PLACED_DEF) --out build/signoff/early
+
+# what CI runs, in order of cost
+ci: check-function place equivalence check-floorplan early
+
+.PHONY: help check-function early ci
