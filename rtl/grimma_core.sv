@@ -171,8 +171,8 @@ module grimma_core
 
     // ------------------------------------------------------------------
     // Lock pipeline
-    logic [3:0]      node_ready_valid;
-    logic [3:0][6:0] node_ready_index;
+    logic [3:0]      node_next_valid;
+    logic [3:0][6:0] node_next_index;
     logic [3:0]      node_bank_free;
     logic            node_allocate;
     logic [1:0]      node_allocate_bank;
@@ -188,9 +188,8 @@ module grimma_core
     logic [TRACKER_DEPTH-1:0] tracker_state_select;
     logic [7:0]      tracker_state_to_send;
     logic [7:0]      tracker_state_second;
-    logic            tracker_ready_valid;
     logic [5:0]      tracker_ready_index;
-    logic            tracker_spare_valid;
+    logic            tracker_next_valid;
     logic            tracker_allocate;
     logic [6:0]      tracker_set;
     logic [1:0]      tracker_way;
@@ -204,6 +203,10 @@ module grimma_core
     logic            tracker_answer_resnoop;
     logic            tracker_answer_free;
     logic            tracker_any_valid;
+
+    logic [1:0]      snoop_waiting_valid;
+    logic [1:0][5:0] snoop_waiting_entry;
+    logic [1:0][2:0] snoop_waiting_host;
 
     logic            replay_push;
     request_t        replay_request;
@@ -246,8 +249,8 @@ module grimma_core
         .node_wen               (node_wen),
         .node_wdata             (node_wdata),
         .node_wmask             (node_wmask),
-        .node_ready_valid       (node_ready_valid),
-        .node_ready_index       (node_ready_index),
+        .node_next_valid        (node_next_valid),
+        .node_next_index        (node_next_index),
         .node_bank_free         (node_bank_free),
         .node_allocate          (node_allocate),
         .node_allocate_bank     (node_allocate_bank),
@@ -261,9 +264,8 @@ module grimma_core
         .tracker_state_select   (tracker_state_select),
         .tracker_state_to_send  (tracker_state_to_send),
         .tracker_state_second   (tracker_state_second),
-        .tracker_ready_valid    (tracker_ready_valid),
         .tracker_ready_index    (tracker_ready_index),
-        .tracker_spare_valid    (tracker_spare_valid),
+        .tracker_next_valid     (tracker_next_valid),
         .tracker_allocate       (tracker_allocate),
         .tracker_set            (tracker_set),
         .tracker_way            (tracker_way),
@@ -276,6 +278,9 @@ module grimma_core
         .tracker_answer_host    (tracker_answer_host),
         .tracker_answer_resnoop (tracker_answer_resnoop),
         .tracker_answer_free    (tracker_answer_free),
+        .snoop_waiting_valid    (snoop_waiting_valid),
+        .snoop_waiting_entry    (snoop_waiting_entry),
+        .snoop_waiting_host     (snoop_waiting_host),
         .replay_push            (replay_push),
         .replay_request         (replay_request),
         .replay_retire          (replay_retire),
@@ -345,8 +350,8 @@ module grimma_core
         .allocate_bank  (node_allocate_bank),
         .release_node   (node_release),
         .release_index  (node_release_index),
-        .ready_valid    (node_ready_valid),
-        .ready_index    (node_ready_index),
+        .next_valid     (node_next_valid),
+        .next_index     (node_next_index),
         .bank_free      (node_bank_free),
         .nodes_in_use   (nodes_in_use)
     );
@@ -393,9 +398,8 @@ module grimma_core
         .state_select    (tracker_state_select),
         .state_to_send   (tracker_state_to_send),
         .state_second    (tracker_state_second),
-        .ready_valid     (tracker_ready_valid),
         .ready_index     (tracker_ready_index),
-        .spare_valid     (tracker_spare_valid),
+        .next_valid      (tracker_next_valid),
         .any_valid       (tracker_any_valid)
     );
 
@@ -418,6 +422,9 @@ module grimma_core
         .xbar_snoop_ready (xbar_snoop_ready),
         .xbar_snoop_data  (xbar_snoop_data),
         .snoop_transfer   (snoop_transfer),
+        .waiting_valid    (snoop_waiting_valid),
+        .waiting_entry    (snoop_waiting_entry),
+        .waiting_host     (snoop_waiting_host),
         .busy             (snoop_busy)
     );
 

@@ -13,13 +13,15 @@ module grimma_free_list (
     input  logic            release_node,
     input  logic [8:0]      release_index,
 
-    output logic [3:0]      ready_valid,
-    output logic [3:0][6:0] ready_index,
+    output logic [3:0]      next_valid,
+    output logic [3:0][6:0] next_index,
     output logic [3:0]      bank_free,
     output logic            nodes_in_use
 );
 
-    logic [9:0] used_count;
+    logic [3:0]      ready_valid;
+    logic [3:0][6:0] ready_index;
+    logic [9:0]      used_count;
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
         logic [127:0]     in_use;
@@ -104,25 +106,32 @@ module grimma_free_list (
         assign load_freed = ready_empty_next && give;
         assign load_search = ready_empty_next && !give && search_valid && !loaded_last;
 
+        // Ready node as this cycle's take and give leave it, for the resource check in P2
+        assign next_valid[bank] = load_freed || load_search || (ready_valid[bank] && !take);
+
+        always_comb begin
+            if (load_freed) begin
+                next_index[bank] = release_index[6:0];
+            end else if (load_search) begin
+                next_index[bank] = search_index;
+            end else begin
+                next_index[bank] = ready_index[bank];
+            end
+        end
+
         always_ff @(posedge clk) begin
             if (rst) begin
                 ready_valid[bank] <= 1'b0;
                 loaded_last <= 1'b1;
             end else begin
                 loaded_last <= load_freed || load_search;
-                if (load_freed || load_search) begin
-                    ready_valid[bank] <= 1'b1;
-                end else if (take) begin
-                    ready_valid[bank] <= 1'b0;
-                end
+                ready_valid[bank] <= next_valid[bank];
             end
         end
 
         always_ff @(posedge clk) begin
-            if (load_freed) begin
-                ready_index[bank] <= release_index[6:0];
-            end else if (load_search) begin
-                ready_index[bank] <= search_index;
+            if (load_freed || load_search) begin
+                ready_index[bank] <= next_index[bank];
             end
         end
     end

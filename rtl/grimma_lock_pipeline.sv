@@ -38,8 +38,8 @@ module grimma_lock_pipeline
     output logic [255:0]        node_wmask,
 
     // free list
-    input  logic [3:0]          node_ready_valid,
-    input  logic [3:0][6:0]     node_ready_index,
+    input  logic [3:0]          node_next_valid,
+    input  logic [3:0][6:0]     node_next_index,
     input  logic [3:0]          node_bank_free,
     output logic                node_allocate,
     output logic [1:0]          node_allocate_bank,
@@ -55,9 +55,8 @@ module grimma_lock_pipeline
     output logic [TRACKER_DEPTH-1:0] tracker_state_select,
     input  logic [7:0]          tracker_state_to_send,
     input  logic [7:0]          tracker_state_second,
-    input  logic                tracker_ready_valid,
     input  logic [5:0]          tracker_ready_index,
-    input  logic                tracker_spare_valid,
+    input  logic                tracker_next_valid,
     output logic                tracker_allocate,
     output logic [6:0]          tracker_set,
     output logic [1:0]          tracker_way,
@@ -70,6 +69,11 @@ module grimma_lock_pipeline
     output logic [2:0]          tracker_answer_host,
     output logic                tracker_answer_resnoop,
     output logic                tracker_answer_free,
+
+    // snoops in the output stage, not yet taken
+    input  logic [1:0]          snoop_waiting_valid,
+    input  logic [1:0][5:0]     snoop_waiting_entry,
+    input  logic [1:0][2:0]     snoop_waiting_host,
 
     // replay queue
     output logic                replay_push,
@@ -150,12 +154,14 @@ module grimma_lock_pipeline
     logic          p3_grant_now;
     logic          p3_append;
     logic          p3_release_ok;
+    logic          p3_release_held;
     logic          p3_response_ok;
     logic          p3_resnoop;
     logic          p3_free_tracker;
     logic          p3_grant_head;
     logic          p3_new_tracker;
     logic [7:0]    p3_new_snoops;
+    logic [7:0]    p3_hold;
     logic [7:0]    p3_repeat;
     logic [1:0]    p3_node_bank;
     logic [6:0]    p3_node_index;
@@ -312,11 +318,12 @@ module grimma_lock_pipeline
 
     // ------------------------------------------------------------------
     // P2: request
-    logic [7:0] requester_bit;
+    logic [7:0] host_bit;
     logic [7:0] holder_bit;
     logic [7:0] snoop_hosts;
     logic [7:0] line_pending;
     logic [7:0] new_snoops;
+    logic [7:0] hold_hosts;
     logic [7:0] repeat_hosts;
     logic       grant_now;
     logic       need_way;
@@ -329,25 +336,27 @@ module grimma_lock_pipeline
     logic       request_replay;
     logic       request_go;
 
-    assign requester_bit = 8'(1) << p2_op.host;
+    assign host_bit = 8'(1) << p2_op.host;
     assign holder_bit = (hit_any && line_entry.holder_valid) ? (8'(1) << line_entry.holder) : 8'h00;
-    assign snoop_hosts = p2_op.sharers & ~requester_bit & ~holder_bit;
+    assign snoop_hosts = p2_op.sharers & ~host_bit & ~holder_bit;
     assign line_pending = hit_any ? line_entry.pending : 8'h00;
     assign new_snoops = snoop_hosts & ~line_pending;
     assign repeat_hosts = snoop_hosts & line_pending;
 
+    // A holder that the request names is marked pending at once and needs the line's tracker entry, but its
+    // snoop is queued only by its own release. A holder that is already pending is held already.
+    assign hold_hosts = p2_op.sharers & holder_bit & ~host_bit & ~line_pending;
+
     assign grant_now = !hit_any && snoop_hosts == '0;
     assign need_way = !hit_any && (!grant_now || p2_op.opcode == OPCODE_LOCK);
-    assign need_tracker = !grant_now && new_snoops != '0 && line_pending == '0;
-    assign tracker_ok = (p3_new_tracker && p3_valid) ? tracker_spare_valid : tracker_ready_valid;
+    assign need_tracker = !grant_now && (new_snoops | hold_hosts) != '0 && line_pending == '0;
+    assign tracker_ok = tracker_next_valid;
     assign links_tail = hit_any && line_entry.list_valid;
 
-    // New node: a bank with a ready node that P3 is not taking now and that the tail link does not use
+    // New node: a bank whose ready node, as P3 leaves it, is not in the bank of the tail link
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            bank_ok[b] = node_ready_valid[b]
-                      && !(node_allocate && node_allocate_bank == 2'(b))
-                      && !(links_tail && line_entry.tail[8:7] == 2'(b));
+            bank_ok[b] = node_next_valid[b] && !(links_tail && line_entry.tail[8:7] == 2'(b));
         end
     end
 
@@ -384,10 +393,11 @@ module grimma_lock_pipeline
     // ------------------------------------------------------------------
     // P2: release, response and wake
     logic       release_ok;
-    logic [7:0] answer_bit;
+    logic       release_held;
     logic       same_tracker_p3;
     logic [7:0] to_send_view;
     logic [7:0] second_view;
+    logic       snoop_unsent;
     logic       response_ok;
     logic       resnoop;
     logic [7:0] pending_after;
@@ -398,9 +408,9 @@ module grimma_lock_pipeline
 
     assign release_ok = p2_is_release && !p2_port_error && hit_any
                      && line_entry.holder_valid && line_entry.holder == p2_op.host;
+    assign release_held = release_ok && (line_entry.pending & host_bit) != '0;
 
     // Tracker bits that the P3 operation sets for the same entry in this cycle
-    assign answer_bit = 8'(1) << p2_op.host;
     assign same_tracker_p3 = (tracker_allocate && tracker_ready_index == p2_op.entry_index)
                           || (tracker_extend && p2_response_set == p3_op.set && p2_response_way == p3_way)
                           || (tracker_answer && tracker_answer_index == p2_op.entry_index);
@@ -418,11 +428,25 @@ module grimma_lock_pipeline
         end
     end
 
+    // A response counts only for a snoop that has left the slice: not one still to send, one in the output
+    // stage, or the snoop of a holder, which is held until its release
+    always_comb begin
+        snoop_unsent = 1'b0;
+        for (int s = 0; s < 2; s++) begin
+            if (snoop_waiting_valid[s] && snoop_waiting_entry[s] == p2_op.entry_index
+                && snoop_waiting_host[s] == p2_op.host) begin
+                snoop_unsent = 1'b1;
+            end
+        end
+    end
+
     assign response_ok = p2_is_response && !p2_op.parity_error && hit_any
-                      && (line_entry.pending & answer_bit) != '0
-                      && (to_send_view & answer_bit) == '0;
-    assign resnoop = (second_view & answer_bit) != '0;
-    assign pending_after = line_entry.pending & ~answer_bit;
+                      && (line_entry.pending & host_bit) != '0
+                      && (holder_bit & host_bit) == '0
+                      && (to_send_view & host_bit) == '0
+                      && !snoop_unsent;
+    assign resnoop = (second_view & host_bit) != '0;
+    assign pending_after = line_entry.pending & ~host_bit;
 
     assign wake_ok = p2_is_wake && hit_any;
 
@@ -511,6 +535,7 @@ module grimma_lock_pipeline
             p3_grant_now <= 1'b0;
             p3_append <= 1'b0;
             p3_release_ok <= 1'b0;
+            p3_release_held <= 1'b0;
             p3_response_ok <= 1'b0;
             p3_grant_head <= 1'b0;
             p3_new_tracker <= 1'b0;
@@ -521,7 +546,8 @@ module grimma_lock_pipeline
             p3_rearm <= 1'b0;
             p3_port_request <= 1'b0;
         end else begin
-            p3_rearm <= p2_forced || !shortage;
+            // A release, response or wake leaving P3 now may free what the replay lacks
+            p3_rearm <= p2_forced || !shortage || replay_trigger;
             p3_replay <= request_replay;
             p3_replay_done <= request_go && p2_op.from_replay;
             p3_port_request <= p2_is_request && !p2_op.from_replay;
@@ -529,6 +555,7 @@ module grimma_lock_pipeline
             p3_grant_now <= request_go && grant_now;
             p3_append <= request_go && !grant_now;
             p3_release_ok <= release_ok;
+            p3_release_held <= release_held;
             p3_response_ok <= response_ok;
             p3_grant_head <= grant_head;
             p3_new_tracker <= request_go && need_tracker;
@@ -548,9 +575,10 @@ module grimma_lock_pipeline
             p3_resnoop <= resnoop;
             p3_free_tracker <= !resnoop && pending_after == '0;
             p3_new_snoops <= new_snoops;
+            p3_hold <= hold_hosts;
             p3_repeat <= repeat_hosts;
             p3_node_bank <= node_bank;
-            p3_node_index <= node_ready_index[node_bank];
+            p3_node_index <= node_next_index[node_bank];
             p3_node_from_write <= node_read_blocked;
         end
     end
@@ -581,10 +609,10 @@ module grimma_lock_pipeline
     logic       new_body_parity;
     logic       inject_entry_pending;
     logic       inject_node_pending;
-    logic [7:0] p3_answer_bit;
+    logic [7:0] p3_host_bit;
 
     assign new_node_index = {p3_node_bank, p3_node_index};
-    assign p3_answer_bit = 8'(1) << p3_op.host;
+    assign p3_host_bit = 8'(1) << p3_op.host;
 
     always_comb begin
         new_node = '0;
@@ -612,7 +640,7 @@ module grimma_lock_pipeline
         end
 
         if (p3_append) begin
-            p3_new_entry.pending = p3_new_entry.pending | p3_new_snoops;
+            p3_new_entry.pending = p3_new_entry.pending | p3_new_snoops | p3_hold;
             p3_new_entry.tail = new_node_index;
             p3_new_entry.tail_parity = new_body_parity;
             if (!p3_links_tail) begin
@@ -626,7 +654,7 @@ module grimma_lock_pipeline
         end
 
         if (p3_response_ok && !p3_resnoop) begin
-            p3_new_entry.pending = p3_new_entry.pending & ~p3_answer_bit;
+            p3_new_entry.pending = p3_new_entry.pending & ~p3_host_bit;
         end
 
         // pop the head waiter
@@ -761,9 +789,10 @@ module grimma_lock_pipeline
     assign tracker_set = p3_op.set;
     assign tracker_way = p3_way;
     assign tracker_tag = p3_op.tag;
-    assign tracker_snoops = p3_append ? p3_new_snoops : 8'h00;
-    assign tracker_extend = p3_append && !p3_new_tracker && p3_entry.pending != '0 && p3_hit;
-    assign tracker_repeat = tracker_extend ? p3_repeat : 8'h00;
+    // A release by a held holder queues its snoop, and the holder stays pending until it answers
+    assign tracker_snoops = p3_append ? p3_new_snoops : p3_release_held ? p3_host_bit : 8'h00;
+    assign tracker_extend = (p3_append && !p3_new_tracker && p3_entry.pending != '0 && p3_hit) || p3_release_held;
+    assign tracker_repeat = p3_append ? p3_repeat : 8'h00;
     assign tracker_answer = p3_response_ok;
     assign tracker_answer_index = p3_op.entry_index;
     assign tracker_answer_host = p3_op.host;
@@ -786,6 +815,8 @@ module grimma_lock_pipeline
     // ------------------------------------------------------------------
     // P3: grant
     logic [31:0] grant_sequence;
+    logic [15:0] cycle_low;
+    logic [14:0] cycle_high;
     logic [30:0] cycle_count;
     logic [40:0] grant_line;
     logic [2:0]  grant_host;
@@ -811,17 +842,24 @@ module grimma_lock_pipeline
     assign grant_data = {cycle_count, grant_sequence, grant_transaction, grant_opcode, grant_host, grant_line};
     assign operation_done = p3_valid && !grant;
 
+    // The cycle count runs in two halves, to keep its carry chain short
     always_ff @(posedge clk) begin
         if (rst) begin
             grant_sequence <= '0;
-            cycle_count <= '0;
+            cycle_low <= '0;
+            cycle_high <= '0;
         end else begin
-            cycle_count <= cycle_count + 31'd1;
+            cycle_low <= cycle_low + 16'd1;
+            if (&cycle_low) begin
+                cycle_high <= cycle_high + 15'd1;
+            end
             if (grant) begin
                 grant_sequence <= grant_sequence + 32'd1;
             end
         end
     end
+
+    assign cycle_count = {cycle_high, cycle_low};
 
     // ------------------------------------------------------------------
     // Events and the count of entries in use

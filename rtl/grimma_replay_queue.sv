@@ -146,7 +146,7 @@ module grimma_replay_queue
             if (push) begin
                 valid[push_index] <= 1'b1;
                 in_flight[push_index] <= 1'b0;
-                armed[push_index] <= rearm || trigger;
+                armed[push_index] <= rearm;
                 for (int j = 0; j < DEPTH; j++) begin
                     older[push_index][j] <= valid[j];
                     older[j][push_index] <= 1'b0;

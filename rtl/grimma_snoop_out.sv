@@ -1,5 +1,7 @@
 // Snoop scheduler and output register. Tracker entries are served in the order in which they first got
-// a snoop to send; the entry being served sends its hosts lowest first, one per cycle.
+// a snoop to send; the entry being served sends its hosts lowest first, one per cycle. A spare register
+// behind the output register catches a snoop while the port stalls, so the scheduler waits on a
+// registered flag and xbar_snoop_ready only steers the two registers.
 
 module grimma_snoop_out #(
     parameter int DEPTH = 32
@@ -19,6 +21,11 @@ module grimma_snoop_out #(
     input  logic                   xbar_snoop_ready,
     output logic [47:0]            xbar_snoop_data,
     output logic                   snoop_transfer,
+
+    // snoops in the output and spare registers, not yet taken
+    output logic [1:0]             waiting_valid,
+    output logic [1:0][5:0]        waiting_entry,
+    output logic [1:0][2:0]        waiting_host,
     output logic                   busy
 );
 
@@ -42,6 +49,9 @@ module grimma_snoop_out #(
     logic                     host_found;
     logic [2:0]               host;
     logic                     output_free;
+    logic                     spare_valid;
+    logic [47:0]              spare_data;
+    logic [47:0]              send_data;
     logic                     send;
     logic [7:0]               remaining;
     logic                     retire;
@@ -105,8 +115,7 @@ module grimma_snoop_out #(
         end
     end
 
-    assign output_free = !xbar_snoop_valid || xbar_snoop_ready;
-    assign send = current_valid && host_found && output_free;
+    assign send = current_valid && host_found && !spare_valid;
     assign sent_host = send ? 8'(1) << host : 8'h00;
     assign sent_entry = send ? current_onehot : '0;
     assign remaining = hosts & ~sent_host;
@@ -143,22 +152,38 @@ module grimma_snoop_out #(
         end
     end
 
-    // Output register
+    // Output and spare registers. A send finds the spare empty, so the spare is loaded only while the
+    // output register stalls, and the output register then takes the spare before any new snoop.
+    assign output_free = !xbar_snoop_valid || xbar_snoop_ready;
+    assign send_data = {current_parity ^ (^host), current_index, host, current_line};
+
     always_ff @(posedge clk) begin
         if (rst) begin
             xbar_snoop_valid <= 1'b0;
+            spare_valid <= 1'b0;
         end else if (output_free) begin
-            xbar_snoop_valid <= send;
+            xbar_snoop_valid <= spare_valid || send;
+            spare_valid <= 1'b0;
+        end else if (send) begin
+            spare_valid <= 1'b1;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (send) begin
-            xbar_snoop_data <= {current_parity ^ (^host), current_index, host, current_line};
+        if (output_free && spare_valid) begin
+            xbar_snoop_data <= spare_data;
+        end else if (output_free && send) begin
+            xbar_snoop_data <= send_data;
+        end
+        if (!output_free && send) begin
+            spare_data <= send_data;
         end
     end
 
     assign snoop_transfer = xbar_snoop_valid && xbar_snoop_ready;
-    assign busy = xbar_snoop_valid || current_valid || count != '0;
+    assign waiting_valid = {spare_valid, xbar_snoop_valid};
+    assign waiting_entry = {spare_data[46:41], xbar_snoop_data[46:41]};
+    assign waiting_host = {spare_data[40:38], xbar_snoop_data[40:38]};
+    assign busy = xbar_snoop_valid || spare_valid || current_valid || count != '0;
 
 endmodule

@@ -50,13 +50,13 @@ module grimma_tracker #(
     output logic [7:0]             state_to_send,
     output logic [7:0]             state_second,
 
-    output logic                   ready_valid,
     output logic [5:0]             ready_index,
-    output logic                   spare_valid,
+    output logic                   next_valid,
     output logic                   any_valid
 );
 
     logic [DEPTH-1:0]      valid;
+    logic                  ready_valid;
     logic [DEPTH-1:0][1:0] line_way;
     logic [DEPTH-1:0][7:0] second;
     logic [DEPTH-1:0]      allocate_onehot;
@@ -64,6 +64,7 @@ module grimma_tracker #(
     logic [DEPTH-1:0]      answer_onehot;
     logic [DEPTH-1:0]      ready_onehot;
     logic [DEPTH-1:0]      free_now;
+    logic [DEPTH-1:0]      freed;
     logic [DEPTH-1:0]      candidates;
     logic                  candidate_valid;
     logic [5:0]            candidate_index;
@@ -78,6 +79,7 @@ module grimma_tracker #(
             ready_onehot[t] = ready_valid && ready_index == 6'(t);
             allocate_onehot[t] = allocate && ready_onehot[t];
             answer_onehot[t] = answer && answer_index == 6'(t);
+            freed[t] = answer_onehot[t] && answer_free;
             extend_match[t] = extend && valid[t] && line_set[t] == extend_set && line_way[t] == extend_way;
         end
     end
@@ -152,9 +154,9 @@ module grimma_tracker #(
                  || (answer && answer_resnoop);
     assign added_index = allocate ? ready_index : (answer && answer_resnoop) ? answer_index : extend_index;
 
-    // Ready free entry, refreshed every cycle
+    // Ready free entry, refreshed every cycle with this cycle's allocation and free
     assign free_now = ~valid;
-    assign candidates = free_now & ~allocate_onehot;
+    assign candidates = (free_now | freed) & ~allocate_onehot;
 
     always_comb begin
         candidate_valid = 1'b0;
@@ -177,7 +179,8 @@ module grimma_tracker #(
         end
     end
 
-    assign spare_valid = |(free_now & ~ready_onehot);
+    // The resource check in P2 sees the tracker as P3 leaves it
+    assign next_valid = candidate_valid;
     assign any_valid = |valid;
 
     // Lookups for responses

@@ -17,6 +17,7 @@ for name in ("asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_INVBUF_RVT_TT_20102
     lines.append(f"-v {os.path.join(cells, name)}")
 
 lines += sys.argv[1:]
+lines += [f"macros/{name}.v" for name in design["macros"]]
 lines += design["files"]
 lines += design["bench"]["files"]
 print("\n".join(lines))
