@@ -42,11 +42,12 @@ Core reset
 ``core_rst_n`` passes through a three-stage synchronizer on ``core_clk``, so both its edges act on clock edges.
 Let edge *k* be the first ``core_clk`` edge at which the second stage samples 0.
 
-* From edge *k* every ready output of the core (``xbar_req_ready``, ``xbar_rel_ready``, ``xbar_birsp_ready``) is 0.
-  A transfer is therefore never accepted at an edge after *k*-1 until the reset is over.
-* From edge *k*+1 the core logic is held in reset. Everything in flight is discarded: transfers accepted before *k*
-  and not yet granted, snoops not yet sent, the lock table's contents, wait lists, tracker entries and queued grants.
-  ``xbar_snoop_valid`` and ``mc_grant_valid`` are 0 from edge *k*+2 until the reset is over.
+* Right after edge *k* every ready output of the core (``xbar_req_ready``, ``xbar_rel_ready``, ``xbar_birsp_ready``)
+  falls to 0, so no transfer is accepted at edge *k*+1 or later until the reset is over. A transfer at edge *k* itself
+  is accepted and then discarded by the reset.
+* The core logic is reset at edge *k*+2 and held in reset from then on. Everything in flight is discarded: accepted
+  transfers not yet granted, snoops not yet sent, the lock table's contents, wait lists, tracker entries and queued
+  grants. ``xbar_snoop_valid`` and ``mc_grant_valid`` are 0 after edge *k*+2 until the reset is over.
 * After ``core_rst_n`` rises, the logic leaves reset three edges later and runs the init sweep, which writes an empty
   entry into each of the 128 sets of the four ways (128 cycles). The ready outputs rise at the edge after the sweep
   ends, and a transfer in that first ready cycle is accepted and served normally.
@@ -262,8 +263,9 @@ three, ``PARITY_ERRORS`` for parity). A correct request for line L from host H w
    added to the entry's pending vector and sent through L's tracker entry (allocated if L has none).
 4. If the set has no free way, the wait lists no free node, or the tracker no free entry when one is needed, the
    request is replayed: it is retried after a later release, response or wake. Replays keep the port's order on each
-   set, and a later request to a set that has replays waiting is held at the port until they are served. Requests to
-   other sets go on.
+   set, and a later request to a set that has replays waiting is held at the head of the request port until they are
+   served. Requests to other sets that are already past the port go on, and the held request blocks the port only
+   until the replays of its set have been served.
 
 The head waiter of L is granted when L has no holder and no pending host. One operation grants at most one waiter. If
 the next waiter is grantable too, a wake operation grants it in a later cycle. A granted ``WRITE`` leaves the list
@@ -429,8 +431,8 @@ backgrounds of zeros and ones, writing through the write port and reading throug
 records for each macro a fail flag and the first failing address. With inject set, bit *inject bit* of every write to
 address *inject address* of macro *inject macro* is inverted, so that March C- fails there. After the run the init
 sweep clears the sets and the free list, tracker and grant queue are reset. The ready outputs stay low from the start
-to the end of that sweep. Two starts that meet are served one after the other; the second finds the slice busy and is
-refused.
+to the end of that sweep. A start is in service from its acceptance to its refusal or to the end of the init sweep
+after its run. A start from the other source that arrives in that time is refused at once as busy.
 
 TAP (south edge, ``tap_tck``)
 -----------------------------

@@ -89,6 +89,8 @@ module grimma_bist (
     logic        write_background;
     logic [6:0]  record_address;
     logic        finish;
+    logic        after_run;
+    logic        sweeping_before;
 
     // Start requests
     grimma_sync #(
@@ -102,15 +104,27 @@ module grimma_bist (
     assign tap_pending = tap_req_sync && !tap_start_ack;
     assign ahb_pending = ahb_req_sync && !ahb_start_ack;
 
-    assign accept_tap = !rst && state == IDLE && tap_pending;
-    assign accept_ahb = !rst && state == IDLE && !tap_pending && ahb_pending;
+    // A run stays in service until the init sweep behind it ends, so a start in that time is refused as busy
+    always_ff @(posedge clk) begin
+        sweeping_before <= sweeping;
+        if (rst) begin
+            after_run <= 1'b0;
+        end else if (finish) begin
+            after_run <= 1'b1;
+        end else if (sweeping_before && !sweeping) begin
+            after_run <= 1'b0;
+        end
+    end
+
+    assign accept_tap = !rst && state == IDLE && !after_run && tap_pending;
+    assign accept_ahb = !rst && state == IDLE && !after_run && !tap_pending && ahb_pending;
     assign decide = !rst && state == QUIESCE && quiesce_done && !sweeping;
 
     // A request that finds another start in service is refused at once as busy
     assign decide_tap = decide && !serving_ahb;
     assign decide_ahb = decide && serving_ahb;
-    assign busy_tap = !rst && tap_pending && (state == RUN || state == FINISH || (state == QUIESCE && serving_ahb));
-    assign busy_ahb = !rst && ahb_pending && (state == RUN || state == FINISH || (state == QUIESCE && !serving_ahb));
+    assign busy_tap = !rst && tap_pending && (after_run || state == RUN || state == FINISH || (state == QUIESCE && serving_ahb));
+    assign busy_ahb = !rst && ahb_pending && (after_run || state == RUN || state == FINISH || (state == QUIESCE && !serving_ahb));
 
     // The acknowledges ignore the core reset, so a start answered before a reset is not taken again after it
     always_ff @(posedge clk) begin
