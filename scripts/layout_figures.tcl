@@ -270,6 +270,9 @@ if {[llength $treed] == 0} {
     read_sdc $::env(FIGURES_SDC)
     set_propagated_clock [all_clocks]
 
+    # Skew is the spread of nominal arrivals: the SDC's early and late derates would add on-chip variation to it
+    unset_timing_derate
+
     # Extracted wires once routed; before that, wires estimated from placement, clock wires on M5
     source $platform/setRC.tcl
     set routed 0
