@@ -29,6 +29,11 @@ define flow_synthesize
 	grep -h "FLOW-040\|PROOF-001" $(FLOW_DIR)/synth/synth.log
 endef
 
+# The tree builder trades skew for setup slack unless a bound is given, and sign-off holds the registers on port
+# paths to 30 ps of the mean arrival, so the whole skew is bounded at 50 ps. A bound of 25 ps made the tree about
+# 60 ps deeper, which costs more in on-chip variation than it saves in skew.
+FLOW_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 50
+
 # Place and route: the stock flow's Makefile, with the router for OpenROAD
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -39,7 +44,8 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_CONSTRAINTS=$(FLOW_CONSTRAINTS) \
 	NUM_CORES=$(FLOW_THREADS) \
 	OPENROAD_EXE=$(FLOW_PNR_TOOL) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	CTS_ARGS="$(FLOW_CTS_ARGS)"
 
 # Equivalence of the placed netlist with the RTL, scan held off and the scan outputs taken off both sides.
 # The checker refuses links and inputs in its working folder, so it runs in the real folder with inputs below it.
