@@ -16,6 +16,9 @@ export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY  = fake.*
 
+# Reports: the hooks write their own
+export SKIP_REPORT_METRICS   = 1
+
 # Synthesized netlist, and the constraints read through a check that every query matches
 export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
 export SDC_FILE         = $(FLOW_SDC)
@@ -44,5 +47,27 @@ export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 
-# Reports
-export SKIP_REPORT_METRICS   = 1
+# Clock tree. Timing is repaired in POST_CTS_TCL, after the constraints are read again against the built tree,
+# and SDC_FILE is unset by then, so the constraints come under a name of our own.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SCRIPT     = $(FLOW_SDC)
+export SETUP_SLACK_MARGIN     = 0
+
+# Hold is repaired with 15 ps in hand at both corners, for what routing and extraction take back
+export HOLD_SLACK_MARGIN      = 15
+
+# Global route, and no antenna repair here or after detailed routing, since the kit has no antenna rules
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR    = 1
+
+# Detailed route
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Finish. The drop is judged at sign-off from the bumps, so the flow's own grid analysis, which feeds every strap,
+# is left out.
+export PWR_NETS_VOLTAGES      =
+export GND_NETS_VOLTAGES      =
+export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_timing.tcl

@@ -29,13 +29,26 @@ FLOW_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
 FLOW_PLACED_NETLIST := $(FLOW_DIR)/place/$(FLOW_TOP).v
 FLOW_PLACED_DEF := $(FLOW_DIR)/place/$(FLOW_TOP).def
 
-FLOW_FLOORPLAN_HOOKS := $(addprefix flow/,config.mk read_constraints.tcl pre_floorplan.tcl floorplan.tcl pins.tcl pdn.tcl scan.tcl checks.tcl post_floorplan.tcl post_pdn.tcl)
-FLOW_PLACE_HOOKS := $(addprefix flow/,config.mk scan.tcl checks.tcl post_global_place.tcl post_detail_place.tcl)
+FLOW_FLOORPLAN_HOOKS := $(addprefix flow/,read_constraints.tcl pre_floorplan.tcl floorplan.tcl pins.tcl pdn.tcl scan.tcl checks.tcl post_floorplan.tcl post_pdn.tcl)
+FLOW_PLACE_HOOKS := $(addprefix flow/,scan.tcl checks.tcl post_global_place.tcl post_detail_place.tcl)
+FLOW_CTS_HOOKS := $(addprefix flow/,read_constraints.tcl cts.tcl post_cts.tcl slack.tcl)
+FLOW_ROUTE_HOOKS := $(addprefix flow/,pre_global_route.tcl post_global_route.tcl slack.tcl)
+FLOW_FINAL_HOOKS := $(addprefix flow/,final_timing.tcl slack.tcl)
 
-# Writes the hash of files and settings; the file changes only when the hash does
+# The stages from the clock tree on may run on more threads when the machine has them to spare. The count is left
+# out of their hashes.
+FLOW_LAYOUT_THREADS ?= 4
+
+# The settings of flow/config.mk up to the section of the named stage. config.mk is ordered by stage, so a stage
+# hashes every setting ahead of its successor's, and a change in a later section leaves earlier stages alone.
+flow_settings = sed -n '1,/^\# $(1)/p' flow/config.mk | sha256sum
+
+# Writes the hash of files, settings and the config.mk part named by the third argument; the file changes only
+# when the hash does. A stage removes only its own results: make has already looked at the later stages' files,
+# which stay valid while the database they hash is unchanged.
 define flow_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } > $@.new
+	@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; $(if $(3),$(call flow_settings,$(3));) } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
@@ -43,7 +56,7 @@ endef
 flow_clock_start = @mkdir -p $(FLOW_DIR) && date +%s > $(FLOW_DIR)/$(1).start
 flow_clock_stop = @echo "$(1): $$(( $$(date +%s) - $$(cat $(FLOW_DIR)/$(1).start) )) s" | tee -a $(FLOW_DIR)/runtimes.txt
 
-.PHONY: synth floorplan place equivalence check-floorplan place-image FORCE
+.PHONY: synth floorplan place equivalence check-floorplan place-image cts grt route final signoff FORCE
 FORCE:
 
 # Synthesis
@@ -59,11 +72,11 @@ synth: $(FLOW_NETLIST)
 
 # Floorplan: die, pins, scan flops, macros, taps and power grid
 $(FLOW_DIR)/hash/floorplan: $(FLOW_NETLIST) FORCE
-	$(call flow_hash,$(FLOW_NETLIST) $(FLOW_CONSTRAINT_FILES) $(FLOW_FLOORPLAN_HOOKS) tools/flow_tools.mk,$(FLOW_DONT_USE) $(FLOW_THREADS))
+	$(call flow_hash,$(FLOW_NETLIST) $(FLOW_CONSTRAINT_FILES) $(FLOW_FLOORPLAN_HOOKS) tools/flow_tools.mk,$(FLOW_DONT_USE) $(FLOW_THREADS),Clock tree)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_DIR)/hash/floorplan
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
-	rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/2_*
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp flow/read_constraints.tcl $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(call flow_clock_start,floorplan)
@@ -74,7 +87,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 # Placement: global placement, scan stitching, repair and detailed placement
 $(FLOW_DIR)/hash/place: $(FLOW_RESULTS)/2_floorplan.odb FORCE
-	$(call flow_hash,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PLACE_HOOKS) tools/flow_tools.mk,$(FLOW_DONT_USE) $(FLOW_THREADS))
+	$(call flow_hash,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PLACE_HOOKS) tools/flow_tools.mk,$(FLOW_DONT_USE) $(FLOW_THREADS),Clock tree)
 
 $(FLOW_PLACED_DEF): $(FLOW_DIR)/hash/place
 	@mkdir -p $(FLOW_DIR)/place
@@ -104,3 +117,71 @@ $(FLOW_DIR)/place/$(FLOW_TOP).png: $(FLOW_PLACED_DEF) flow/image.py
 	    klayout -zz -r flow/image.py > $(FLOW_DIR)/place/image.log 2>&1 || { tail -n 20 $(FLOW_DIR)/place/image.log; exit 1; }
 
 place-image: $(FLOW_DIR)/place/$(FLOW_TOP).png
+
+# Clock tree, with timing repaired at both corners against the built tree
+$(FLOW_DIR)/hash/cts: $(FLOW_PLACED_DEF) FORCE
+	$(call flow_hash,$(FLOW_RESULTS)/3_place.odb $(FLOW_CONSTRAINT_FILES) $(FLOW_CTS_HOOKS) tools/flow_tools.mk,$(FLOW_DONT_USE),Global route)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_DIR)/hash/cts
+	rm -f $(FLOW_RESULTS)/4_*
+	$(call flow_clock_start,cts)
+	$(FLOW_ORFS) NUM_CORES=$(FLOW_LAYOUT_THREADS) do-cts
+	$(call flow_clock_stop,cts)
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# Global route, with repair on its parasitics. Its slack report decides whether detailed routing is worth a run.
+$(FLOW_DIR)/hash/grt: $(FLOW_RESULTS)/4_cts.odb FORCE
+	$(call flow_hash,$(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE_HOOKS) tools/flow_tools.mk,$(FLOW_DONT_USE),Detailed route)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/hash/grt
+	rm -f $(FLOW_RESULTS)/5_1_*
+	$(call flow_clock_start,grt)
+	$(FLOW_ORFS) NUM_CORES=$(FLOW_LAYOUT_THREADS) do-5_1_grt
+	$(call flow_clock_stop,grt)
+	head -n 5 $(FLOW_REPORTS)/5_global_route_slack.rpt
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+# Detailed route and filler. The stock do-route target would run global routing again, so its steps are named.
+$(FLOW_DIR)/hash/route: $(FLOW_RESULTS)/5_1_grt.odb FORCE
+	$(call flow_hash,$(FLOW_RESULTS)/5_1_grt.odb tools/flow_tools.mk,,Finish)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_DIR)/hash/route
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
+	$(call flow_clock_start,route)
+	$(FLOW_ORFS) NUM_CORES=$(FLOW_LAYOUT_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_clock_stop,route)
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+# Final database, extracted timing at both corners, GDS with the platform's layer map, and the files for sign-off
+FLOW_FINAL_DIR := $(FLOW_DIR)/final
+FLOW_FINAL_GDS := $(FLOW_FINAL_DIR)/$(FLOW_TOP).gds
+
+$(FLOW_DIR)/hash/final: $(FLOW_RESULTS)/5_route.odb FORCE
+	$(call flow_hash,$(FLOW_RESULTS)/5_route.odb $(FLOW_FINAL_HOOKS) tools/flow_tools.mk flow/config.mk)
+
+$(FLOW_FINAL_GDS): $(FLOW_DIR)/hash/final
+	rm -rf $(FLOW_RESULTS)/6_* $(FLOW_FINAL_DIR)
+	$(call flow_clock_start,final)
+	$(FLOW_ORFS) NUM_CORES=$(FLOW_LAYOUT_THREADS) do-finish
+	$(FLOW_ORFS) NUM_CORES=$(FLOW_LAYOUT_THREADS) do-gds
+	mkdir -p $(FLOW_FINAL_DIR)
+	for kind in def v sdc spef; do cp $(FLOW_RESULTS)/6_final.$$kind $(FLOW_FINAL_DIR)/$(FLOW_TOP).$$kind; done
+	cp $(FLOW_REPORTS)/6_final_*.rpt $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_FINAL_DIR)/
+	cp $(FLOW_RESULTS)/6_final.gds $@
+	$(call flow_clock_stop,final)
+
+# Picture of the routed design, wires included
+$(FLOW_FINAL_DIR)/$(FLOW_TOP).png: $(FLOW_FINAL_GDS) flow/final_image.tcl
+	FLOW_DEF=$(FLOW_FINAL_DIR)/$(FLOW_TOP).def FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/final_image.tcl > $(FLOW_FINAL_DIR)/image.log 2>&1 \
+	    || { tail -n 20 $(FLOW_FINAL_DIR)/image.log; exit 1; }
+
+final: $(FLOW_FINAL_GDS) $(FLOW_FINAL_DIR)/$(FLOW_TOP).png
+
+# The whole sign-off run on the final layout; it reads the paths of signoff/grimma_op.toml
+FLOW_SIGNOFF_DIR := build/signoff/full
+signoff: $(FLOW_FINAL_GDS)
+	signoff run signoff/$(FLOW_TOP).toml -j 8 --out $(FLOW_SIGNOFF_DIR)

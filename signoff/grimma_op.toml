@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/grimma_op.v"
-def = "build/flow/results/asap7/grimma_op/base/6_final.def"
-gds = "build/flow/results/asap7/grimma_op/base/6_final.gds"
+def = "build/flow/final/grimma_op.def"
+gds = "build/flow/final/grimma_op.gds"
 
 # Modes, functional first
 [[mode]]
@@ -162,7 +162,7 @@ from = ["u_fabric.u_registers.g_counter*.u_counter.core_gray"]
 reason = "Gray-coded event lanes, of which one bit changes per core edge"
 
 # Bumps on a 50 um array, VDD and VSS in a checkerboard, with the die centre in the middle of one array cell. Each
-# bump feeds the M9 straps of its net under its 16 um pad. The points follow the die of 158.976 x 99.36 um.
+# bump feeds the M9 straps of its net under its 16 um pad. The points follow the die of 165.888 x 103.68 um.
 [power]
-sources.VDD = [["M9", 6.76, 16.68], ["M9", 6.76, 24.68], ["M9", 6.76, 32.68], ["M9", 60.76, 66.68], ["M9", 60.76, 74.68], ["M9", 60.76, 82.68], ["M9", 49.96, 66.68], ["M9", 49.96, 74.68], ["M9", 49.96, 82.68], ["M9", 103.96, 16.68], ["M9", 103.96, 24.68], ["M9", 103.96, 32.68], ["M9", 147.16, 66.68], ["M9", 147.16, 74.68], ["M9", 147.16, 82.68]]
-sources.VSS = [["M9", 3.16, 66.68], ["M9", 3.16, 74.68], ["M9", 3.16, 82.68], ["M9", 57.16, 16.68], ["M9", 57.16, 24.68], ["M9", 57.16, 32.68], ["M9", 111.16, 66.68], ["M9", 111.16, 74.68], ["M9", 111.16, 82.68], ["M9", 100.36, 66.68], ["M9", 100.36, 74.68], ["M9", 100.36, 82.68], ["M9", 154.36, 16.68], ["M9", 154.36, 24.68], ["M9", 154.36, 32.68]]
+sources.VDD = [["M9", 12.88, 18.84], ["M9", 12.88, 26.84], ["M9", 12.88, 34.84], ["M9", 6.4, 18.84], ["M9", 6.4, 26.84], ["M9", 6.4, 34.84], ["M9", 64.72, 68.84], ["M9", 64.72, 76.84], ["M9", 64.72, 84.84], ["M9", 58.24, 68.84], ["M9", 58.24, 76.84], ["M9", 58.24, 84.84], ["M9", 51.76, 68.84], ["M9", 51.76, 76.84], ["M9", 51.76, 84.84], ["M9", 110.08, 18.84], ["M9", 110.08, 26.84], ["M9", 110.08, 34.84], ["M9", 103.6, 18.84], ["M9", 103.6, 26.84], ["M9", 103.6, 34.84], ["M9", 161.92, 68.84], ["M9", 161.92, 76.84], ["M9", 161.92, 84.84], ["M9", 155.44, 68.84], ["M9", 155.44, 76.84], ["M9", 155.44, 84.84]]
+sources.VSS = [["M9", 9.64, 68.84], ["M9", 9.64, 76.84], ["M9", 9.64, 84.84], ["M9", 3.16, 68.84], ["M9", 3.16, 76.84], ["M9", 3.16, 84.84], ["M9", 61.48, 18.84], ["M9", 61.48, 26.84], ["M9", 61.48, 34.84], ["M9", 55.0, 18.84], ["M9", 55.0, 26.84], ["M9", 55.0, 34.84], ["M9", 113.32, 68.84], ["M9", 113.32, 76.84], ["M9", 113.32, 84.84], ["M9", 106.84, 68.84], ["M9", 106.84, 76.84], ["M9", 106.84, 84.84], ["M9", 100.36, 68.84], ["M9", 100.36, 76.84], ["M9", 100.36, 84.84], ["M9", 158.68, 18.84], ["M9", 158.68, 26.84], ["M9", 158.68, 34.84], ["M9", 152.2, 18.84], ["M9", 152.2, 26.84], ["M9", 152.2, 34.84]]
