@@ -8,6 +8,9 @@ module grimma_op_tb;
   localparam int PORT_REL = 1;
   localparam int PORT_RSP = 2;
   localparam int LINE_GAP = 10;
+  localparam int ORDER_MARGIN = 10;
+  // pin sampled high at edge r, logic out of reset at r+3, sweep writes at r+3 to r+130, ready set at r+131
+  localparam int SWEEP_EDGES = 132;
 
   // clocks and resets
   logic core_clk;
@@ -85,6 +88,12 @@ module grimma_op_tb;
     bit acked;
   } snoop_log_t;
 
+  typedef struct {
+    bit [37:0] key;
+    bit [2:0] host;
+    longint cycle;
+  } port_event_t;
+
   // run settings
   string test_name;
   int seed;
@@ -129,6 +138,8 @@ module grimma_op_tb;
   bit free_path[int unsigned];
   longint presented_cycle[int unsigned];
   snoop_t snoops_seen[$];
+  port_event_t grants_seen[$];
+  port_event_t responses_seen[$];
   snoop_t open_snoops[$];
   int unsigned next_request_id;
   bit [15:0] next_txid;
@@ -165,6 +176,7 @@ module grimma_op_tb;
   bit all_low;
   bit reset_in_episode;
   longint bist_episode_cycles;
+  longint ready_rise_cycle;
 
   // samples taken just before each core edge
   bit sample_reset;
@@ -292,9 +304,44 @@ module grimma_op_tb;
     return 0;
   endfunction
 
+  function automatic bit release_queued(bit [40:0] line, bit [2:0] host);
+    for (int i = 0; i < port_queue[PORT_REL].size(); i++)
+      if (port_queue[PORT_REL][i].data[47:0] == release_word(line, host)) return 1;
+    return 0;
+  endfunction
+
   function automatic void answer_all_snoops();
     foreach (open_snoops[i]) issue_response(open_snoops[i], core_cycle + 1 + i);
     open_snoops.delete();
+  endfunction
+
+  // Cycle of the n-th event (from 0) for a line and host at or after a cycle, or -1
+  function automatic longint event_cycle(port_event_t events[$], bit [40:0] line, bit [2:0] host, longint since,
+                                         int n = 0);
+    foreach (events[i])
+      if (events[i].key == line[40:3] && events[i].host == host && events[i].cycle >= since) begin
+        if (n == 0) return events[i].cycle;
+        n--;
+      end
+    return -1;
+  endfunction
+
+  function automatic int snoop_count(bit [40:0] line, bit [2:0] host, longint since);
+    int count = 0;
+    foreach (snoops_seen[i])
+      if (snoops_seen[i].line[40:3] == line[40:3] && snoops_seen[i].host == host && snoops_seen[i].cycle >= since)
+        count++;
+    return count;
+  endfunction
+
+  function automatic longint snoop_cycle(bit [40:0] line, bit [2:0] host, longint since, int n = 0);
+    foreach (snoops_seen[i])
+      if (snoops_seen[i].line[40:3] == line[40:3] && snoops_seen[i].host == host && snoops_seen[i].cycle >= since)
+      begin
+        if (n == 0) return snoops_seen[i].cycle;
+        n--;
+      end
+    return -1;
   endfunction
 
   function automatic bit line_clear(int port, bit [40:0] line);
@@ -456,6 +503,11 @@ module grimma_op_tb;
     end
     if (entry_line.exists(entry)) begin
       bit [37:0] key = entry_line[entry];
+      port_event_t seen;
+      seen.key = key;
+      seen.host = host;
+      seen.cycle = core_cycle;
+      responses_seen.push_back(seen);
       touch[{2'(PORT_RSP), key}] = core_cycle;
       if (key[6:0] == word[15:9] && key[21:7] == word[30:16] && snoop_log.exists(key))
         foreach (snoop_log[key][i])
@@ -477,6 +529,8 @@ module grimma_op_tb;
     snoop.host = word[40:38];
     snoop.entry = word[46:41];
     snoop.cycle = core_cycle;
+    problem = model.order_problem(word[37:0], snoop.host, ORDER_MARGIN);
+    if (problem != "") fail(problem);
     problem = model.observe_snoop(word[37:0], snoop.host, snoop.entry);
     if (problem != "") fail(problem);
     log_entry.host = snoop.host;
@@ -535,6 +589,13 @@ module grimma_op_tb;
                      last_granted_id[key]));
     last_granted_id[key] = matched.id;
     if (op == OP_LOCK) holder_seen[key] = host;
+    begin
+      port_event_t seen;
+      seen.key = key;
+      seen.host = host;
+      seen.cycle = core_cycle;
+      grants_seen.push_back(seen);
+    end
 
     // latency
     if (uncontended.exists(matched.id)) begin
@@ -578,6 +639,7 @@ module grimma_op_tb;
 
   task automatic process_edge();
     bit transfer;
+    model.now = core_cycle;
 
     // pass-through, which has no reset
     if (core_cycle > 2 && sample_pass_out !== previous_pass_in)
@@ -607,7 +669,7 @@ module grimma_op_tb;
         fail("snoop or grant valid while the core is in reset");
       if (after_core_reset) begin
         if (sample_ready != 0) begin
-          if (core_cycle - reset_rise_cycle < 128)
+          if (core_cycle - reset_rise_cycle < SWEEP_EDGES)
             fail($sformatf("ready %b only %0d edges after the reset, before the init sweep can end", sample_ready,
                            core_cycle - reset_rise_cycle));
           after_core_reset = 0;
@@ -638,6 +700,7 @@ module grimma_op_tb;
       end
     end else if (all_low && sample_ready != 0) begin
       all_low = 0;
+      ready_rise_cycle = core_cycle;
       if (!reset_in_episode && core_cycle - all_low_start > 400) begin
         bist_runs++;
         bist_episode_cycles = core_cycle - all_low_start;
@@ -910,7 +973,10 @@ module grimma_op_tb;
     auto_release = 1;
     auto_respond = 1;
     answer_all_snoops();
-    foreach (holder_seen[key]) issue_release({key, slice_id}, 3'(holder_seen[key]), core_cycle + 1);
+    // a holder whose release already waits in the port gets no second one, which could free its next LOCK
+    foreach (holder_seen[key])
+      if (!release_queued({key, slice_id}, 3'(holder_seen[key])))
+        issue_release({key, slice_id}, 3'(holder_seen[key]), core_cycle + 1);
     while (!(ports_empty() && model.idle() && model.queued_snoops() == 0)) begin
       @(core_tick);
       waited++;
@@ -1063,6 +1129,7 @@ module grimma_op_tb;
     shaping = 1;
     while (core_cycle < stop) begin
       @(core_tick);
+      if (in_core_reset || after_core_reset) continue;
       if (port_queue[PORT_REQ].size() < 3 && model.nodes_used < 100 && chance(request_percent)) begin
         bit [40:0] line = pool_line(rnd_range(0, pool - 1));
         bit [7:0] sharers = random_sharers(sharer_percent);
@@ -1092,6 +1159,350 @@ module grimma_op_tb;
         end
       end
     end
+  endtask
+
+
+  // ---------------------------------------------------------------------------------------------
+  // directed cases of the protocol models
+
+  // model_holder_reread.txt
+  task automatic case_holder_reread();
+    bit [40:0] line = make_line(7'd100, 31'h5100);
+    longint since;
+    longint answered;
+    longint granted;
+    snoop_t early;
+    issue_request(line, 3'd1, OP_LOCK, 8'h00);
+    settle();
+    since = core_cycle;
+    issue_request(line, 3'd0, OP_WRITE, 8'b0000_0010);
+    core_wait(40);
+    issue_release(line, 3'd1);
+    settle();
+    if (snoop_count(line, 3'd1, since) != 1)
+      fail($sformatf("holder re-read: %0d snoops to host 1 after its release", snoop_count(line, 3'd1, since)));
+    void'(answer_snoop(line, 3'd1));
+    settle();
+    answered = event_cycle(responses_seen, line, 3'd1, since);
+    granted = event_cycle(grants_seen, line, 3'd0, since);
+    if (granted < 0 || granted <= answered)
+      fail($sformatf("holder re-read: host 0 granted at %0d, host 1 answered at %0d", granted, answered));
+
+    // the held holder answering before its snoop left is dropped
+    line = make_line(7'd101, 31'h5101);
+    issue_request(line, 3'd1, OP_LOCK, 8'h00);
+    settle();
+    since = core_cycle;
+    issue_request(line, 3'd0, OP_WRITE, 8'b0000_0110);
+    settle();
+    early = open_snoops[0];
+    early.host = 3'd1;
+    issue_response(early);
+    void'(answer_snoop(line, 3'd2, core_cycle + 4));
+    settle();
+    core_wait(20);
+    issue_release(line, 3'd1);
+    settle();
+    void'(answer_snoop(line, 3'd1));
+    settle();
+    if (snoop_count(line, 3'd1, since) != 1 || event_cycle(grants_seen, line, 3'd0, since) < 0)
+      fail("held holder: snoop after the release or the grant is missing");
+  endtask
+
+  // model_landed_write_forward.txt
+  task automatic case_landed_write_forward();
+    for (int spacing = 1; spacing <= 4; spacing++)
+      for (int same = 0; same < 2; same++) begin
+        bit [40:0] locked = make_line(7'(104 + spacing), 31'h5200 + 31'(2 * spacing));
+        bit [40:0] written = same ? locked : make_line(7'(104 + spacing), 31'h5201 + 31'(2 * spacing));
+        longint start = core_cycle + 3;
+        longint granted;
+        issue_request(locked, 3'd1, OP_LOCK, 8'b0000_0101, start);
+        issue_request(written, 3'd0, OP_WRITE, 8'h00, start + spacing);
+        core_wait(30);
+        granted = event_cycle(grants_seen, written, 3'd0, start);
+        if (!same && (granted < 0 || granted > start + spacing + 12))
+          fail($sformatf("landed write, spacing %0d: WRITE beside a new entry not granted at once", spacing));
+        answer_all_snoops();
+        settle();
+        if (event_cycle(grants_seen, locked, 3'd1, start) < 0)
+          fail($sformatf("landed write, spacing %0d: the LOCK entry was lost", spacing));
+        issue_release(locked, 3'd1);
+        settle();
+      end
+  endtask
+
+  // model_node_next_forward.txt
+  task automatic case_node_next_forward();
+    for (int offset = 0; offset < 3; offset++) begin
+      bit [40:0] line = make_line(7'(110 + offset), 31'h5300);
+      longint since = core_cycle;
+      longint start;
+      issue_request(line, 3'd1, OP_LOCK, 8'b0000_0101);
+      settle();
+      start = core_cycle + 4;
+      void'(answer_snoop(line, 3'd0, start));
+      void'(answer_snoop(line, 3'd2, start + 1));
+      issue_request(line, 3'd0, OP_WRITE, 8'h00, start + offset);
+      settle();
+      if (event_cycle(grants_seen, line, 3'd1, since) < 0 || event_cycle(grants_seen, line, 3'd0, since) >= 0)
+        fail($sformatf("node forwarding, offset %0d: host 1 not granted first", offset));
+      issue_release(line, 3'd1);
+      settle();
+      if (event_cycle(grants_seen, line, 3'd0, since) < 0)
+        fail($sformatf("node forwarding, offset %0d: the appended WRITE was lost", offset));
+    end
+  endtask
+
+  // model_repeat_snoop.txt, with the second request served while the first snoop waits at the port
+  task automatic case_repeat_snoop();
+    bit [40:0] line = make_line(7'd115, 31'h5400);
+    longint since = core_cycle;
+    snoop_ready_percent = 0;
+    issue_request(line, 3'd2, OP_WRITE, 8'b0000_0010);
+    core_wait(20);
+    issue_request(line, 3'd0, OP_LOCK, 8'b0000_0110);
+    core_wait(20);
+    snoop_ready_percent = 100;
+    settle();
+    answer_all_snoops();
+    settle();
+    if (snoop_count(line, 3'd1, since) != 1)
+      fail($sformatf("repeat snoop: host 1 snooped %0d times, its first snoop had not left",
+                     snoop_count(line, 3'd1, since)));
+    answer_all_snoops();
+    settle();
+    issue_release(line, 3'd0);
+    settle();
+  endtask
+
+  // A snoop added to a line in each cycle around the one in which its entry sends its last snoop
+  task automatic case_snoop_added_while_served();
+    for (int offset = 0; offset < 16; offset++) begin
+      bit [40:0] line = make_line(7'd117, 31'h5600 + 31'(offset));
+      longint start = core_cycle + 3;
+      // in the second half another line's entry is served just before, with one snoop each
+      if (offset >= 8) issue_request(make_line(7'd118, 31'h5600 + 31'(offset)), 3'd6, OP_WRITE, 8'b0010_0000, start);
+      issue_request(line, 3'd0, OP_WRITE, offset < 8 ? 8'b0000_0110 : 8'b0000_0010, start);
+      issue_request(line, 3'd3, OP_WRITE, 8'b0001_0000, start + offset % 8 + offset / 8);
+      settle();
+      answer_all_snoops();
+      settle();
+    end
+  endtask
+
+  // model_second_snoop.txt
+  task automatic case_second_snoop();
+    bit [40:0] line = make_line(7'd116, 31'h5500);
+    longint since = core_cycle;
+    longint start;
+    longint first_answer;
+    longint second_answer;
+    issue_request(line, 3'd0, OP_WRITE, 8'b0000_0010);
+    settle();
+    start = core_cycle + 3;
+    issue_request(line, 3'd2, OP_WRITE, 8'b0000_0010, start);
+    void'(answer_snoop(line, 3'd1, start + 8));
+    settle();
+    first_answer = event_cycle(responses_seen, line, 3'd1, since);
+    if (snoop_count(line, 3'd1, since) != 2 || snoop_cycle(line, 3'd1, since, 1) <= first_answer)
+      fail("second snoop: host 1 did not get a second snoop after its first answer");
+    void'(answer_snoop(line, 3'd1));
+    settle();
+    second_answer = event_cycle(responses_seen, line, 3'd1, since, 1);
+    if (event_cycle(grants_seen, line, 3'd0, since) <= second_answer
+        || event_cycle(grants_seen, line, 3'd2, since) <= event_cycle(grants_seen, line, 3'd0, since))
+      fail("second snoop: hosts 0 and 2 not granted in order after the second answer");
+  endtask
+
+  // Every tracker entry but the given number in use, on sets 0 to 46
+  task automatic fill_tracker(int spare);
+    for (int i = 0; i < model.depth - spare; i++)
+      issue_request(make_line(7'(i), 31'h6000 + 31'(i)), 3'd0, OP_WRITE, 8'(1 << (1 + i % 7)));
+    settle();
+  endtask
+
+  task automatic empty_tracker(int spare);
+    for (int i = 0; i < model.depth - spare; i++)
+      void'(answer_snoop(make_line(7'(i), 31'h6000 + 31'(i)), 3'(1 + i % 7), core_cycle + 1));
+    settle();
+  endtask
+
+  task automatic read_replays(output int value);
+    bit [31:0] data;
+    fabric_wait(24);
+    ahb_read(12'h094, data);
+    value = data;
+  endtask
+
+  // A second snoop through every tracker entry
+  task automatic second_snoop_every_entry();
+    for (int i = 0; i < model.depth; i++)
+      issue_request(make_line(7'(i), 31'h6800 + 31'(i)), 3'd0, OP_WRITE, 8'b0000_0010);
+    settle();
+    for (int i = 0; i < model.depth; i++)
+      issue_request(make_line(7'(i), 31'h6800 + 31'(i)), 3'd2, OP_WRITE, 8'b0000_0010);
+    settle();
+    for (int i = 0; i < model.depth; i++) void'(answer_snoop(make_line(7'(i), 31'h6800 + 31'(i)), 3'd1));
+    settle();
+    answer_all_snoops();
+    settle();
+  endtask
+
+  // Responses for snoops still queued behind the stalled port are dropped. With the snoop port stalled no snoop
+  // leaves, so every response below is an error whatever entry the slice gave each line; the bench names entry i
+  // for the i-th line, which is where a lowest-free allocation puts it.
+  task automatic queued_snoop_responses();
+    snoop_t early;
+    snoop_ready_percent = 0;
+    for (int i = 0; i < model.depth; i++)
+      issue_request(make_line(7'(i), 31'h6A00 + 31'(i)), 3'd0, OP_WRITE, 8'b0000_0110);
+    core_wait(model.depth + 30);
+    for (int i = 0; i < model.depth; i++) begin
+      early.line = make_line(7'(i), 31'h6A00 + 31'(i));
+      early.host = 3'd2;
+      early.entry = i;
+      issue_response(early);
+    end
+    core_wait(2 * model.depth + 30);
+    check_counters("responses to queued snoops");
+    snoop_ready_percent = 100;
+    settle();
+    answer_all_snoops();
+    settle();
+  endtask
+
+  // A replay that waits for a way does not hold back the retry of a replay of another set
+  task automatic replay_other_set();
+    bit [40:0] blocked = make_line(7'd126, 31'h69F0);
+    bit [40:0] line = make_line(7'd127, 31'h69F1);
+    longint freed;
+    for (int way = 0; way < 4; way++) issue_request(make_line(7'd126, 31'h6900 + 31'(way)), 3'(4 + way), OP_LOCK, 8'h00);
+    fill_tracker(0);
+    issue_request(blocked, 3'd0, OP_LOCK, 8'h00);
+    core_wait(10);
+    issue_request(line, 3'd1, OP_WRITE, 8'b0000_0100);
+    core_wait(30);
+    void'(answer_snoop(make_line(7'd0, 31'h6000), 3'd1));
+    freed = core_cycle;
+    core_wait(60);
+    if (snoop_cycle(line, 3'd2, freed) < 0) fail("a replay waiting for a tracker entry was not retried after it was freed");
+    void'(answer_snoop(line, 3'd2));
+    issue_release(make_line(7'd126, 31'h6900), 3'd4);
+    settle();
+    for (int way = 1; way < 4; way++) issue_release(make_line(7'd126, 31'h6900 + 31'(way)), 3'(4 + way));
+    issue_release(blocked, 3'd0);
+    for (int i = 1; i < model.depth; i++)
+      void'(answer_snoop(make_line(7'(i), 31'h6000 + 31'(i)), 3'(1 + i % 7), core_cycle + 1));
+    settle();
+  endtask
+
+  // model_replay_port_hold.txt
+  task automatic case_replay_port_hold();
+    bit [40:0] first = make_line(7'd124, 31'h6301);
+    bit [40:0] line = make_line(7'd124, 31'h6302);
+    bit [40:0] other = make_line(7'd125, 31'h6310);
+    longint since;
+    int grants;
+    int replays;
+    for (int way = 0; way < 3; way++) issue_request(make_line(7'd124, 31'h6380 + 31'(way)), 3'(5 + way), OP_LOCK, 8'h00);
+    issue_request(first, 3'd2, OP_WRITE, 8'b0000_1000);
+    settle();
+    clear_counters();
+    since = core_cycle;
+    issue_request(line, 3'd0, OP_WRITE, 8'b0000_0010);
+    core_wait(12);
+    issue_request(line, 3'd1, OP_WRITE, 8'h00);
+    issue_request(other, 3'd4, OP_WRITE, 8'h00);
+    grants = count_grants;
+    core_wait(80);
+    if (count_grants != grants) fail("port hold: a request behind the held one was granted while the replay waited");
+    read_replays(replays);
+    if (replays != 1) fail($sformatf("port hold: REPLAYS %0d, expected 1", replays));
+    void'(answer_snoop(first, 3'd3));
+    settle();
+    void'(answer_snoop(line, 3'd1));
+    settle();
+    if (event_cycle(grants_seen, line, 3'd0, since) < 0
+        || event_cycle(grants_seen, line, 3'd1, since) <= event_cycle(grants_seen, line, 3'd0, since))
+      fail("port hold: host 0 not granted before host 1");
+    for (int way = 0; way < 3; way++) issue_release(make_line(7'd124, 31'h6380 + 31'(way)), 3'(5 + way));
+    settle();
+  endtask
+
+  // model_replay_younger_p1.txt
+  task automatic case_replay_younger_p1();
+    bit [40:0] first = make_line(7'd120, 31'h6101);
+    bit [40:0] line = make_line(7'd120, 31'h6102);
+    longint since;
+    longint start;
+    int replays;
+    fill_tracker(1);
+    clear_counters();
+    since = core_cycle;
+    start = core_cycle + 3;
+    issue_request(first, 3'd1, OP_WRITE, 8'b0000_0101, start);
+    issue_request(line, 3'd0, OP_WRITE, 8'b0000_0110, start);
+    issue_request(line, 3'd1, OP_WRITE, 8'h00, start);
+    core_wait(40);
+    read_replays(replays);
+    if (replays != 2) fail($sformatf("younger request in P1: REPLAYS %0d, expected 2", replays));
+    void'(answer_snoop(first, 3'd0));
+    void'(answer_snoop(first, 3'd2));
+    settle();
+    void'(answer_snoop(line, 3'd1));
+    void'(answer_snoop(line, 3'd2));
+    settle();
+    if (event_cycle(grants_seen, line, 3'd0, since) < 0
+        || event_cycle(grants_seen, line, 3'd1, since) <= event_cycle(grants_seen, line, 3'd0, since))
+      fail("younger request in P1: host 0 not granted before host 1");
+  endtask
+
+  // model_tracker_allocation_bypass.txt, with the tracker left one short by the case before
+  task automatic case_tracker_allocation_bypass();
+    bit [40:0] first = make_line(7'd122, 31'h6201);
+    bit [40:0] line = make_line(7'd122, 31'h6202);
+    longint since;
+    longint start;
+    int replays;
+    clear_counters();
+    since = core_cycle;
+    start = core_cycle + 3;
+    issue_request(first, 3'd0, OP_WRITE, 8'b0000_0110, start);
+    issue_request(line, 3'd0, OP_WRITE, 8'b0000_0110, start);
+    core_wait(40);
+    read_replays(replays);
+    if (replays != 1) fail($sformatf("tracker bypass: REPLAYS %0d, expected 1", replays));
+    if (snoop_count(line, 3'd1, since) != 0) fail("tracker bypass: the second line was snooped without an entry");
+    void'(answer_snoop(first, 3'd1));
+    void'(answer_snoop(first, 3'd2));
+    settle();
+    void'(answer_snoop(line, 3'd1));
+    void'(answer_snoop(line, 3'd2));
+    settle();
+    if (event_cycle(grants_seen, line, 3'd0, since) <= event_cycle(grants_seen, first, 3'd0, since))
+      fail("tracker bypass: the replayed request not granted after the first");
+    empty_tracker(1);
+  endtask
+
+  // A response before its snoop is taken at the port is dropped
+  task automatic case_unsent_response();
+    bit [40:0] line = make_line(7'd32, 31'h3232);
+    snoop_t early;
+    snoop_ready_percent = 0;
+    issue_request(line, 3'd0, OP_WRITE, 8'b0000_1000);
+    core_wait(20);
+    if (xbar_snoop_valid !== 1'b1) fail("no snoop waiting at the stalled port");
+    early.line = line;
+    early.host = 3'd3;
+    early.entry = xbar_snoop_data[46:41];
+    issue_response(early);
+    core_wait(20);
+    snoop_ready_percent = 100;
+    settle();
+    if (model.grants_outstanding != 0) fail("a response before its snoop released a waiter");
+    answer_all_snoops();
+    settle();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1340,6 +1751,13 @@ module grimma_op_tb;
         settle();
       end
 
+    case_holder_reread();
+    case_landed_write_forward();
+    case_node_next_forward();
+    case_second_snoop();
+    case_snoop_added_while_served();
+    case_repeat_snoop();
+
     drain();
     random_traffic(800, 8, 80, 50, 40, 0);
     drain();
@@ -1437,6 +1855,17 @@ module grimma_op_tb;
     settle();
     drain();
     check_counters("full");
+
+    auto_release = 0;
+    auto_respond = 0;
+    case_replay_port_hold();
+    case_replay_younger_p1();
+    case_tracker_allocation_bypass();
+    second_snoop_every_entry();
+    queued_snoop_responses();
+    replay_other_set();
+    drain();
+    check_counters("full, replay cases");
   endtask
 
   // Protocol and parity errors on every port, memory parity and AHB-Lite errors
@@ -1525,6 +1954,7 @@ module grimma_op_tb;
       answer_all_snoops();
       settle();
     end
+    case_unsent_response();
     check_counters("port errors");
 
     // ERR_INJECT on the lock table: clean traffic first, then one flipped entry
@@ -1740,6 +2170,54 @@ module grimma_op_tb;
     if (status[11] !== 1'b1 || status[12] !== 1'b1 || status[10] !== 1'b0)
       fail($sformatf("BIST_STATUS after a clean run reads %h", status));
 
+    // Pause-IR twice in an instruction scan, then IDCODE read through Pause-DR
+    tap_select(4'b1111);
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 1'b1, captured[0]);
+    tap_step(1, 1'b0, captured[1]);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 1'b0, captured[2]);
+    tap_step(1, 1'b0, captured[3]);
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    if (captured !== 4'b0001) fail($sformatf("IR captured %b in a paused scan", captured));
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int i = 0; i < 32; i++) begin
+      tap_step(i == 15 || i == 31, 0, tdo);
+      data[i] = tdo;
+      if (i == 15) begin
+        tap_step(0, 0, tdo);
+        tap_step(0, 0, tdo);
+        tap_step(1, 0, tdo);
+        tap_step(0, 0, tdo);
+      end
+    end
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    if (tap_state != RTI || data[31:0] !== 32'h1475_2001)
+      fail($sformatf("IDCODE read through Pause-DR reads %h", data[31:0]));
+
+    // an instruction scan of no shifts updates the IR with the captured 0001
+    tap_select(4'b1111);
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_data(32, '0, data);
+    if (data[31:0] !== 32'h1475_2001) fail($sformatf("IDCODE after a zero-bit instruction scan reads %h", data[31:0]));
+
     // a TAP reset clears the control registers
     tap_reset_pulse();
     tap_go_idle();
@@ -1801,7 +2279,7 @@ module grimma_op_tb;
     bit [83:0] status;
     int runs;
     int drop_delay;
-    int macros[4] = '{2, 5, 9, 0};
+    int macros[6] = '{2, 5, 9, 0, 6, 8};
     set_slice(3'd0);
     clear_counters();
 
@@ -1811,8 +2289,20 @@ module grimma_op_tb;
     $display("BIST run took %0d core cycles with the ready outputs low", bist_episode_cycles);
     check_bist_result(-1, 0, "clean run");
 
+    // busy in both status registers during a run, BIST_STATUS captured about 200 cycles in
+    runs = bist_runs;
+    tap_select(4'b0101);
+    ahb_write(12'h00C, 32'h1);
+    core_wait(150);
+    ahb_read(12'h008, data);
+    if (data[1] !== 1'b1) fail($sformatf("STATUS during a run reads %h", data));
+    tap_data(84, '0, scan);
+    if (scan[10] !== 1'b1 || scan[11] !== 1'b0) fail($sformatf("BIST_STATUS during a run reads %h", scan[83:0]));
+    core_wait(2500);
+    if (bist_runs != runs + 1) fail("the run for the busy check did not finish");
+
     // injected faults are found on the right macro at the right address
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 6; i++) begin
       int address = macros[i] >= 8 ? 37 : 101 - 13 * i;
       ahb_bist(32'h10 | (32'(macros[i]) << 8) | (32'(address) << 12) | (32'(7 + 11 * i) << 19));
       check_bist_result(macros[i], address, $sformatf("fault in macro %0d", macros[i]));
@@ -1835,16 +2325,49 @@ module grimma_op_tb;
     tap_select(4'b0100);
     tap_data(32, 128'h0, scan);
 
-    // refused while busy, from the other source
+    // refused while busy, from the other source: the TAP scan ends about 15 TCK (240 core cycles) into the run
     runs = bist_runs;
-    ahb_write(12'h00C, 32'h1);
-    core_wait(300);
     tap_select(4'b0100);
-    tap_data(32, 128'h1, scan);
+    fork
+      tap_data(32, 128'h1, scan);
+      begin
+        #(tck_period * 20);
+        ahb_write(12'h00C, 32'h1);
+      end
+    join
     core_wait(3000);
     if (bist_runs != runs + 1) fail($sformatf("%0d runs for one start and one while busy", bist_runs - runs));
     tap_read_status(status);
     if (status[13] !== 1'b1) fail($sformatf("TAP start while busy not refused, BIST_STATUS %h", status));
+    ahb_read(12'h008, data);
+    if (data[4] !== 1'b0) fail($sformatf("AHB-Lite start refused although it came first, STATUS %h", data));
+    tap_select(4'b0100);
+    tap_data(32, 128'h0, scan);
+
+    // the same in the init sweep after the run, unless the start arrives once the readies are back
+    runs = bist_runs;
+    tap_select(4'b0100);
+    begin
+      longint written;
+      longint updated;
+      longint first_rise;
+      ahb_write(12'h00C, 32'h1);
+      written = core_cycle;
+      while (core_cycle < written + bist_episode_cycles - 40 - 37 * longint'(tck_period / core_period))
+        @(core_tick);
+      tap_data(32, 128'h1, scan);
+      updated = core_cycle;
+      while (ready_rise_cycle <= written && core_cycle < written + 4000) @(core_tick);
+      first_rise = ready_rise_cycle;
+      core_wait(3000);
+      tap_read_status(status);
+      $display("TAP start %0d cycles before the readies rose after the run", first_rise - updated);
+      if (updated + 4 < first_rise && (bist_runs != runs + 1 || status[13] !== 1'b1))
+        fail($sformatf("TAP start %0d cycles before the sweep ended: %0d runs, BIST_STATUS %h",
+                       first_rise - updated, bist_runs - runs, status));
+      if (status[13] === (bist_runs == runs + 2))
+        fail($sformatf("TAP start near the end of the sweep: %0d runs, BIST_STATUS %h", bist_runs - runs, status));
+    end
     tap_select(4'b0100);
     tap_data(32, 128'h0, scan);
 
@@ -1911,24 +2434,31 @@ module grimma_op_tb;
       drain();
     end
 
-    // both sources at once
-    runs = bist_runs;
-    tap_select(4'b0100);
-    fork
-      tap_data(32, 128'h1, scan);
-      begin
-        #(tck_period * 36.6);
-        ahb_write(12'h00C, 32'h1);
-      end
-    join
-    core_wait(4500);
-    tap_read_status(status);
-    ahb_read(12'h008, data);
-    if (bist_runs - runs < 1 || bist_runs - runs > 2 || (bist_runs - runs == 1 && !(status[13] ^ data[4])))
-      fail($sformatf("starts from both sources: %0d runs, TAP refused %b, AHB-Lite refused %b", bist_runs - runs,
-                     status[13], data[4]));
+    // both sources at once, at offsets that bring the two requests into the core in one cycle or a few apart
+    for (int step = 0; step < 4; step++) begin
+      runs = bist_runs;
+      tap_select(4'b0100);
+      fork
+        tap_data(32, 128'h1, scan);
+        begin
+          #(tck_period * (36.0 + 0.25 * step));
+          ahb_write(12'h00C, 32'h1);
+        end
+      join
+      core_wait(2500);
+      tap_read_status(status);
+      ahb_read(12'h008, data);
+      if (bist_runs - runs != 1 || !(status[13] ^ data[4]))
+        fail($sformatf("starts from both sources, step %0d: %0d runs, TAP refused %b, AHB-Lite refused %b", step,
+                       bist_runs - runs, status[13], data[4]));
+    end
     tap_select(4'b0100);
     tap_data(32, 128'h0, scan);
+
+    // a grant 2^16 cycles after the core reset carries the upper half of the cycle count
+    while (core_cycle - reset_rise_cycle < 66000) @(core_tick);
+    issue_request(make_line(7'd11, 31'h90B), 3'd2, OP_WRITE, 8'h00);
+    settle();
 
     // a core reset during a run abandons it, and one after a run repeats nothing
     runs = bist_runs;
@@ -1983,21 +2513,42 @@ module grimma_op_tb;
 
     // core reset alone in mid-traffic, then a request in the first ready cycle
     for (int round = 0; round < 3; round++) begin
+      bit [40:0] first_line = make_line(7'd1, 31'h4000 + 31'(round));
+      longint first_since;
       fork
         random_traffic(300, 32, 80, 40, 40, 0);
         begin
           core_wait(rnd_range(100, 250));
-          core_reset(16 + round * 7);
+          fork
+            core_reset(16 + round * 7);
+            begin
+              // the readies are low from edge k+1, so the waiting requests can be replaced safely
+              while (!(in_core_reset && core_cycle >= reset_edge + 2)) @(core_tick);
+              port_queue[PORT_REQ].delete();
+              presenting[PORT_REQ] = 0;
+              first_since = core_cycle;
+              issue_request(first_line, 3'd2, OP_WRITE, 8'h00);
+            end
+          join
         end
       join
-      port_queue[PORT_REQ].delete();
-      presenting[PORT_REQ] = 0;
-      while (!in_core_reset && core_cycle < reset_edge + 4) @(core_tick);
-      issue_request(make_line(7'd1, 31'h4000 + 31'(round)), 3'd2, OP_WRITE, 8'h00);
       wait_core_ready();
-      if (count_requests == 0) fail("no request accepted after the core reset");
+      core_wait(2);
       $display("core reset: ready rose %0d edges after the release", sweep_cycles);
+      if (sweep_cycles != SWEEP_EDGES)
+        fail($sformatf("ready rose %0d edges after the core reset released, expected %0d", sweep_cycles,
+                       SWEEP_EDGES));
+      begin
+        longint first_accept = -1;
+        foreach (accept_cycles[i])
+          if (first_accept < 0 && accept_cycles[i] > reset_rise_cycle) first_accept = accept_cycles[i];
+        if (first_accept != reset_rise_cycle + SWEEP_EDGES)
+          fail($sformatf("first request after the core reset accepted %0d edges after the release, expected %0d",
+                         first_accept - reset_rise_cycle, SWEEP_EDGES));
+      end
       settle();
+      if (event_cycle(grants_seen, first_line, 3'd2, first_since) < 0)
+        fail("the request of the first ready cycle was not granted");
       drain();
       ahb_read(12'h004, data);
       if (data[2:0] !== slice_id) fail("CONFIG changed by a core reset");
@@ -2167,6 +2718,7 @@ module grimma_op_tb;
     all_low_start = 0;
     reset_in_episode = 0;
     bist_episode_cycles = 0;
+    ready_rise_cycle = 0;
     previous_snoop_stall = 0;
     previous_grant_stall = 0;
     previous_snoop_data = 0;
@@ -2278,7 +2830,7 @@ module grimma_op_tb;
     int limit;
     #0.001;
     wait (started);
-    limit = test_name == "bist" || test_name == "resets" ? 90000 : 60000;
+    limit = test_name == "bist" || test_name == "resets" ? 120000 : 60000;
     wait (core_cycle >= limit);
     fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, limit));
     finish_run();

@@ -22,8 +22,14 @@ package grimma_ref_pkg;
     bit [7:0] pending;
     bit [7:0] queued;
     bit [7:0] second;
+    bit [7:0] held;
     bit has_tracker;
     int track;
+
+    // snoop order: when the line joined the send order, and when each host's snoop was queued
+    bit sending;
+    longint send_since;
+    longint queued_at[8];
 
     function new(bit [40:0] address);
       line = address;
@@ -31,8 +37,24 @@ package grimma_ref_pkg;
       pending = 0;
       queued = 0;
       second = 0;
+      held = 0;
       has_tracker = 0;
       track = -1;
+      sending = 0;
+      send_since = 0;
+    endfunction
+
+    // Queues snoops, and puts the line at the back of the send order if it had nothing to send
+    function void queue_snoops(bit [7:0] hosts, longint now);
+      hosts &= ~queued;
+      if (hosts == 0) return;
+      if (!sending) begin
+        sending = 1;
+        send_since = now;
+      end
+      for (int host = 0; host < 8; host++)
+        if (hosts[host]) queued_at[host] = now;
+      queued |= hosts;
     endfunction
   endclass
 
@@ -46,6 +68,9 @@ package grimma_ref_pkg;
     request_t replay_queue[$];
     request_t expected_grants[bit [37:0]][$];
     int grants_outstanding;
+
+    // core cycle of the operation being served, for the snoop order
+    longint now;
 
     // event counts predicted from the served operations
     int replays;
@@ -147,15 +172,21 @@ package grimma_ref_pkg;
       line_state state;
       bit [7:0] to_snoop;
       bit [7:0] new_snoops;
+      bit [7:0] to_hold;
       bit need_tracker;
 
       key = key_of(request.line);
       set = request.line[9:3];
       found = lines.exists(key);
       to_snoop = request.sharers & ~(8'h01 << request.host);
+      to_hold = 0;
       if (found) begin
         state = lines[key];
-        if (state.holder >= 0) to_snoop &= ~(8'h01 << state.holder);
+        // a holder named as a sharer may have read the line again after sending its release
+        if (state.holder >= 0) begin
+          to_hold = to_snoop & (8'h01 << state.holder) & ~state.pending;
+          to_snoop &= ~(8'h01 << state.holder);
+        end
       end
 
       if (!found && to_snoop == 0) begin
@@ -172,7 +203,7 @@ package grimma_ref_pkg;
 
       new_snoops = to_snoop;
       if (found) new_snoops &= ~state.pending;
-      need_tracker = new_snoops != 0 && (!found || !state.has_tracker);
+      need_tracker = (new_snoops | to_hold) != 0 && (!found || !state.has_tracker);
       if (!found && set_count[set] >= 4) return 0;
       if (nodes_used >= 512) return 0;
       if (need_tracker && tracker_used >= depth) return 0;
@@ -186,8 +217,9 @@ package grimma_ref_pkg;
       state.waiters.push_back(request);
       for (int host = 0; host < 8; host++)
         if (to_snoop[host] && state.pending[host] && !state.queued[host]) state.second[host] = 1;
-      state.pending |= new_snoops;
-      state.queued |= new_snoops;
+      state.pending |= new_snoops | to_hold;
+      state.held |= to_hold;
+      state.queue_snoops(new_snoops, now);
       if (need_tracker) begin
         state.has_tracker = 1;
         state.track = -1;
@@ -231,6 +263,10 @@ package grimma_ref_pkg;
         protocol_errors++;
       end else begin
         lines[key].holder = -1;
+        if (lines[key].held[host]) begin
+          lines[key].held[host] = 0;
+          lines[key].queue_snoops(8'h01 << host, now);
+        end
         grant_waiters(lines[key]);
       end
       retry_replays();
@@ -244,14 +280,16 @@ package grimma_ref_pkg;
         return;
       end
       state = lines[track_owner[entry]];
-      if (state.line[9:3] != set || state.line[24:10] != tag_low || !state.pending[host]) begin
+      // the snoop must have left: not queued, and not held for a holder
+      if (state.line[9:3] != set || state.line[24:10] != tag_low || !state.pending[host] || state.queued[host]
+          || state.held[host]) begin
         protocol_errors++;
         retry_replays();
         return;
       end
       if (state.second[host]) begin
         state.second[host] = 0;
-        state.queued[host] = 1;
+        state.queue_snoops(8'h01 << host, now);
       end else begin
         state.pending[host] = 0;
       end
@@ -276,6 +314,31 @@ package grimma_ref_pkg;
         return $sformatf("snoop for line %h names entry %0d, the line holds %0d", key, entry, state.track);
       end
       state.queued[host] = 0;
+      if (state.queued == 0) state.sending = 0;
+      return "";
+    endfunction
+
+    // Lines are served in the order in which they joined the send order, each lowest host first. The model
+    // serves an operation at its port transfer and the pipeline a few cycles later, so two snoops are
+    // held to an order only when their queueing lies order_margin cycles apart or in one operation.
+    function string order_problem(bit [37:0] key, bit [2:0] host, int order_margin);
+      line_state state;
+      line_state other;
+      if (!lines.exists(key) || !lines[key].queued[host]) return "";
+      state = lines[key];
+      for (int lower = 0; lower < int'(host); lower++)
+        if (state.queued[lower] && (state.queued_at[lower] == state.queued_at[host]
+                                    || state.queued_at[lower] + order_margin <= state.queued_at[host]))
+          return $sformatf("snoop to host %0d for line %h sent before host %0d, queued at cycle %0d", host, key,
+                           lower, state.queued_at[lower]);
+      foreach (lines[other_key]) begin
+        if (other_key == key) continue;
+        other = lines[other_key];
+        for (int waiting = 0; waiting < 8; waiting++)
+          if (other.queued[waiting] && other.queued_at[waiting] + order_margin <= state.send_since)
+            return $sformatf("snoop to host %0d for line %h, which had snoops from cycle %0d, sent before host %0d for line %h, queued at cycle %0d",
+                             host, key, state.send_since, waiting, other_key, other.queued_at[waiting]);
+      end
       return "";
     endfunction
 
