@@ -2,7 +2,7 @@
 
 SIM_DIR := build/sim
 SIM_SEED ?= 1
-SIM_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+SIM_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace('+', '').replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
 $(SIM_DIR)/files.f: design.json scripts/filelist.py
 	mkdir -p $(SIM_DIR)
@@ -11,7 +11,7 @@ $(SIM_DIR)/files.f: design.json scripts/filelist.py
 # make sim RUN=test=workload    one run
 # make sim-all                  every run of design.json, in sequence
 sim: $(SIM_DIR)/files.f
-	poppy sim -f $(SIM_DIR)/files.f --top grimma_op_tb --seed $(SIM_SEED) $(addprefix +,$(subst $(comma), +,$(RUN))) +period_ns=1.25
+	poppy sim -f $(SIM_DIR)/files.f --top grimma_op_tb --seed $(SIM_SEED) $(addprefix +,$(subst $(comma), ,$(RUN))) +period_ns=1.25
 
 sim-all: $(SIM_DIR)/files.f
 	@for run in $(SIM_RUNS); do \
