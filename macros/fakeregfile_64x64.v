@@ -21,17 +21,14 @@ module fakeregfile_64x64 (
         end
     end
 
-    // Read port, old data on a collision
-    always @(posedge rclk) begin
-        if (ren_in) begin
-            rdata_out <= mem[raddr_in];
-        end
-    end
-
-    // Both clocks come from core_clk, so a read and a write of one address at one edge is a design error
+    // Read port. Both clocks come from core_clk, and a read of the address written at the same edge gives
+    // undefined data, which the design never uses: the init sweep and BIST may collide while the core is held in
+    // reset, and the pipeline forwards every write that lands at a read edge.
     always @(posedge rclk) begin
         if (ren_in && wen_in && raddr_in == waddr_in) begin
-            $error("fakeregfile_64x64: read and write of address %0d at one edge", raddr_in);
+            rdata_out <= {64{1'bx}};
+        end else if (ren_in) begin
+            rdata_out <= mem[raddr_in];
         end
     end
 

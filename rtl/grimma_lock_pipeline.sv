@@ -397,6 +397,7 @@ module grimma_lock_pipeline
     logic       same_tracker_p3;
     logic [7:0] to_send_view;
     logic [7:0] second_view;
+    logic [7:0] waiting_hosts;
     logic       snoop_unsent;
     logic       response_ok;
     logic       resnoop;
@@ -420,10 +421,20 @@ module grimma_lock_pipeline
         second_view = tracker_state_second;
         if (same_tracker_p3) begin
             to_send_view = to_send_view | tracker_snoops;
-            second_view = second_view | (tracker_repeat & ~tracker_state_to_send);
+            second_view = second_view | (tracker_repeat & ~tracker_state_to_send & ~waiting_hosts);
             if (tracker_answer && tracker_answer_resnoop) begin
                 to_send_view = to_send_view | (8'(1) << tracker_answer_host);
                 second_view = second_view & ~(8'(1) << tracker_answer_host);
+            end
+        end
+    end
+
+    // Hosts of the response's entry whose snoop sits in the output stage
+    always_comb begin
+        waiting_hosts = '0;
+        for (int s = 0; s < 2; s++) begin
+            if (snoop_waiting_valid[s] && snoop_waiting_entry[s] == p2_op.entry_index) begin
+                waiting_hosts[snoop_waiting_host[s]] = 1'b1;
             end
         end
     end

@@ -23,6 +23,9 @@ module grimma_tracker #(
     input  logic [1:0]             extend_way,
     input  logic [7:0]             extend_snoops,
     input  logic [7:0]             extend_repeat,
+    input  logic [1:0]             waiting_valid,   // snoops in the output stage, not yet taken at the port
+    input  logic [1:0][5:0]        waiting_entry,
+    input  logic [1:0][2:0]        waiting_host,
 
     // acknowledgement
     input  logic                   answer,
@@ -56,6 +59,19 @@ module grimma_tracker #(
 );
 
     logic [DEPTH-1:0]      valid;
+    logic [DEPTH-1:0][7:0] unsent;
+
+    // Hosts whose snoop sits in the output stage, per entry
+    always_comb begin
+        for (int t = 0; t < DEPTH; t++) begin
+            unsent[t] = '0;
+            for (int w = 0; w < 2; w++) begin
+                if (waiting_valid[w] && waiting_entry[w] == 6'(t)) begin
+                    unsent[t][waiting_host[w]] = 1'b1;
+                end
+            end
+        end
+    end
     logic                  ready_valid;
     logic [DEPTH-1:0][1:0] line_way;
     logic [DEPTH-1:0][7:0] second;
@@ -109,9 +125,9 @@ module grimma_tracker #(
                     to_send[t] <= (to_send[t] & ~(sent_entry[t] ? sent_host : 8'h00))
                                 | (extend_match[t] ? extend_snoops : 8'h00)
                                 | (answer_onehot[t] && answer_resnoop ? answer_host_bit : 8'h00);
-                    // a host whose snoop is still to go, or goes now, needs no second one
+                    // a host whose snoop is still to go, or waits at the port, needs no second one
                     if (extend_match[t]) begin
-                        second[t] <= second[t] | (extend_repeat & ~to_send[t]);
+                        second[t] <= second[t] | (extend_repeat & ~to_send[t] & ~unsent[t]);
                     end else if (answer_onehot[t] && answer_resnoop) begin
                         second[t] <= second[t] & ~answer_host_bit;
                     end
