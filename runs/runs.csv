@@ -1,0 +1,7 @@
+run,date,source,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,record
+place-1,2026-12-23,RTL of d7ac56b with TRACKER_DEPTH 32,detailed placement (ideal clocks),+129.4,0,-11,,,3926 (synthesis),51.1,place-1.rst
+synth-48,2026-12-23,RTL of b9516d2 with TRACKER_DEPTH 48,synthesis,+4 (estimate),,,,,4567 (synthesis),,place-1.rst
+route-1,2026-12-23,RTL of b26d1cc (working tree of 22:52),routed and extracted,+30.1,0,+5.9 (FF),0,0,5865,54.0,route-1.rst
+signoff-1,2026-12-23,layout of route-1,sign-off (FAIL),+47,0,+8.5 (FF),0,0,,54.0,route-1.rst
+signoff-2,2026-12-23,RTL of 7f7a755 (working tree of 23:15),sign-off (FAIL),+98.5,0,+12.3 (FF),0,0,5865,54.2,signoff-3.rst
+signoff-3,2026-12-24,RTL of e5d0aac,sign-off (FAIL),+45.0,0,+10.5 (FF),0,0,5863,54.2,signoff-3.rst
