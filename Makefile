@@ -8,7 +8,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 CONFIG := signoff/grimma_op.toml
 
 help:
-	@echo "make ci         what CI runs: bench and mutants in sign-off, the flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make ci         what CI runs: bench, mutants and coverage in sign-off, the flow to placement, equivalence,"
+	@echo "                early sign-off, the floorplan check and the netlist checks on the placed design"
 	@echo "make sim RUN=test=workload   one bench run in the team's simulator; make sim-all for every run"
 	@echo "make model      the two Murphi protocol models (outside CI)"
 	@echo "make synth | floorplan | place | equivalence | check-floorplan"
@@ -21,13 +22,13 @@ include scripts/checks.mk
 
 # sign-off groups on the sources alone
 check-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/function
 
 # constraints and taps of the placed design in every mode and corner
 early: $(FLOW_PLACED_DEF)
 	signoff run $(CONFIG) --early $(FLOW_PLACED_DEF) --out build/signoff/early
 
 # what CI runs, in order of cost
-ci: check-function place equivalence check-floorplan early
+ci: check-function place equivalence check-floorplan early checks
 
 .PHONY: help check-function early ci

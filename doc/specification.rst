@@ -350,5 +350,22 @@ Clock tree
 ----------
 
 The tree builder balances every ``core_clk`` register from the north pin, with clock wires estimated on M5. The SRAM
-clock pins are taken off before the tree is built and joined to the register tree afterwards, so the macros are not
-clocked ahead of the flops (DR-14). The fabric and TCK trees are local to their corners.
+clock pins are taken off before the tree is built and joined to the register tree afterwards, each through a buffer
+of its own fed from the nearest leaf, so the macros are not clocked ahead of the flops (DR-14). The fabric and TCK
+trees are local to their corners.
+
+The skew target is 30 ps for ``core_clk`` and ``fabric_clk``, taken as the spread of nominal propagated arrivals over
+every clock pin of the clock, macros included, at each corner. ``make check-layout-figures`` measures it, with
+insertion delay, on the routed design. Sign-off's own clocks check judges the registers on port paths against the
+mean arrival, which is a looser figure.
+
+SRAM models
+-----------
+
+The project's models of ``fakeregfile_128x64`` and ``fakeregfile_64x64`` have the LEF's pins. A write takes the
+bits that the mask selects. A read gives the word as it was before any write at the same edge, and holds its output
+while ``ren_in`` is low. A read of the address being written at the same edge gives undefined data. The pipeline
+never uses such a read, because it forwards every write that lands at a read edge, and the pipeline model fails on
+any use of one. The init sweep and BIST can collide while the core is still held in reset, which is harmless. The
+Liberty views of the macros are typical only, so every timing figure that involves a macro pin is an estimate, and the
+constraints derate the macros by 10%.
