@@ -32,3 +32,8 @@ early: $(FLOW_PLACED_DEF)
 ci: check-function place equivalence check-floorplan early checks
 
 .PHONY: help check-function early ci
+
+# the README's picture of the routed design, at 0.25 um a pixel
+doc/layout.png: flow/final_image.tcl
+	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_DEF=build/flow/final/grimma_op.def FLOW_IMAGE=$@ \
+	    FLOW_IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 flow/final_image.tcl

@@ -172,3 +172,59 @@ Second review
      - high
      - Every TAP flop resets directly from ``tap_trst_n``; TMS is specified high across the release.
      - bench test=tap (TMS 0,1,1,0,0 right after the release reaches Shift-IR)
+
+Found during the work
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W-1
+     - A ``LOCK`` holder sends its release, reads the line again, and another host's ``WRITE`` naming it is served
+       before the release. The plan leaves the holder out of the snoops, so the ``WRITE`` is granted while the holder
+       keeps its new copy. Found by the message model.
+     - high
+     - A holder that a request names is marked pending at once and snooped after its own release.
+     - message model; bench test=contention (case holder re-read)
+   * - W-2
+     - Two back-to-back requests each need a new tracker entry and one is free. P2 checked the registered tracker, so
+       both passed the check and the second found none in P3. Found by the pipeline model.
+     - high
+     - The P2 resource check sees the tracker and free bitmap as P3 leaves them in the same cycle.
+     - pipeline model; bench test=full (case tracker allocation bypass)
+   * - W-3
+     - A host whose first snoop was stalled in the snoop output stage was named again by a request and marked for a
+       second snoop, although its first had not been sent. Found by the bench.
+     - medium
+     - The tracker and the response check treat the output stage as not sent.
+     - bench test=contention (case repeat snoop, with ``xbar_snoop_ready`` held low)
+   * - W-4
+     - A BIST start that reached the controller during the init sweep after a run was taken once the sweep ended and
+       ran again, instead of being refused as busy. Found by the bench.
+     - low
+     - A run stays in service until its sweep ends.
+     - bench test=bist (TAP start in mid-run and just before the sweep ends)
+   * - W-5
+     - Synthesis mapped the core reset's test-mode bypass with a consensus term, so with test mode held at 0
+       ``core_rst_n`` still reached about 2,270 core pins past its synchronizer. Found by sign-off's crossings check.
+     - high
+     - The bypasses are built from fixed cells behind a wrapper (``grimma_test_mux``).
+     - sign-off crossings check
+   * - W-6
+     - Scan stitching handed five ``scan_out`` ports the last flop's net, which also feeds logic, so the ports had no
+       buffer of their own. Found by sign-off's electrical check.
+     - low
+     - The tree hook buffers every output port that lacks a buffer.
+     - sign-off electrical check
+   * - W-7
+     - An M5 track ran through each M4 pin column of the east register files, and the first detailed route left 1,424
+       violations there.
+     - medium
+     - M5 is blocked over such columns during routing.
+     - router check in every full pass (runs/route-1.rst)

@@ -9,5 +9,6 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(FLOW_DEF)
 
 # Signal and clock wires over the cells, with the supply grid left out so that the wiring shows
-save_image -resolution 0.08 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution [expr {[info exists ::env(FLOW_IMAGE_RESOLUTION)] ? $::env(FLOW_IMAGE_RESOLUTION) : 0.08}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/* false} $::env(FLOW_IMAGE)
