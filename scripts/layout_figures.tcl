@@ -108,7 +108,8 @@ proc domain_of {inst} {
     return "[clock_port [$inst findITerm CLK]] $edge"
 }
 
-# Loads of a net, looking through buffers (hold and repair buffers may sit on a chain)
+# Loads of a net, looking through buffers and inverters: hold buffers and the inverter pairs of timing repair may
+# sit on a chain, and the scan shift simulation checks the chain's polarity
 proc loads_of {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -116,7 +117,7 @@ proc loads_of {net} {
             continue
         }
         set cell [$iterm getInst]
-        if {[string match BUF* [[$cell getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
             lappend loads {*}[loads_of [[$cell findITerm Y] getNet]]
         } else {
             lappend loads $iterm
