@@ -335,7 +335,11 @@ Main sizes:
      - about 1 W/mm2
      - 10 x 1.5 mW x 1.25 over about 0.019 mm2
 
-The outline is fixed at RTL freeze from the first routed design's area (DR-13).
+The outline is fixed at RTL freeze from the first routed design's area (DR-13). The RTL was frozen at commit
+``8fdcb1d``. The routed design of that RTL's predecessor (run signoff-3) held 5,863 um2 of cells and 2,715 um2 of
+macros, which at 50% need 17,156 um2; the 1.6:1 die of 165.888 by 103.68 um (17,199 um2) holds them, and sign-off
+holds the die area to 17,200 um2 as a goal. The frozen RTL's routed design (run signoff-4) fills 50.6% of it with
+5,994 um2 of cells.
 
 Power grid
 ----------
