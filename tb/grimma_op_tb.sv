@@ -315,6 +315,19 @@ module grimma_op_tb;
     open_snoops.delete();
   endfunction
 
+  // Answers every open snoop of one line, one a cycle
+  function automatic void answer_line_snoops(bit [40:0] line);
+    int n = 0;
+    for (int i = 0; i < open_snoops.size();)
+      if (open_snoops[i].line[40:3] == line[40:3]) begin
+        issue_response(open_snoops[i], core_cycle + 1 + n);
+        open_snoops.delete(i);
+        n++;
+      end else begin
+        i++;
+      end
+  endfunction
+
   // Cycle of the n-th event (from 0) for a line and host at or after a cycle, or -1
   function automatic longint event_cycle(port_event_t events[$], bit [40:0] line, bit [2:0] host, longint since,
                                          int n = 0);
@@ -1291,6 +1304,24 @@ module grimma_op_tb;
     end
   endtask
 
+  // The one-snoop half again, with the two entries high in the tracker behind 18 that wait for answers
+  task automatic case_snoop_added_high_entries();
+    fill_tracker(model.depth - 18);
+    for (int offset = 0; offset < 8; offset++) begin
+      bit [40:0] ahead = make_line(7'd118, 31'h5700 + 31'(offset));
+      bit [40:0] line = make_line(7'd117, 31'h5700 + 31'(offset));
+      longint start = core_cycle + 3;
+      issue_request(ahead, 3'd6, OP_WRITE, 8'b0010_0000, start);
+      issue_request(line, 3'd0, OP_WRITE, 8'b0000_0010, start);
+      issue_request(line, 3'd3, OP_WRITE, 8'b0001_0000, start + 1 + offset);
+      settle();
+      answer_line_snoops(ahead);
+      answer_line_snoops(line);
+      settle();
+    end
+    empty_tracker(model.depth - 18);
+  endtask
+
   // model_second_snoop.txt
   task automatic case_second_snoop();
     bit [40:0] line = make_line(7'd116, 31'h5500);
@@ -1393,6 +1424,53 @@ module grimma_op_tb;
     for (int way = 1; way < 4; way++) issue_release(make_line(7'd126, 31'h6900 + 31'(way)), 3'(4 + way));
     issue_release(blocked, 3'd0);
     for (int i = 1; i < model.depth; i++)
+      void'(answer_snoop(make_line(7'(i), 31'h6000 + 31'(i)), 3'(1 + i % 7), core_cycle + 1));
+    settle();
+  endtask
+
+  // An armed replay goes ahead of an older replay of another set that has just missed again. With one grant
+  // credit the two retries cannot follow each other back to back. Three replays that later find tracker
+  // entries come first, so the way replay takes the last slot and the tracker replay the first.
+  task automatic replay_after_missed_retry();
+    bit [40:0] blocked = make_line(7'd126, 31'h6DF0);
+    bit [40:0] line = make_line(7'd127, 31'h6DF1);
+    longint freed;
+    for (int way = 0; way < 4; way++) issue_request(make_line(7'd126, 31'h6D00 + 31'(way)), 3'(4 + way), OP_LOCK, 8'h00);
+    fill_tracker(0);
+    for (int i = 0; i < 3; i++) issue_request(make_line(7'(120 + i), 31'h6D80 + 31'(i)), 3'd0, OP_WRITE, 8'b0010_0000);
+    core_wait(10);
+    issue_request(blocked, 3'd0, OP_LOCK, 8'h00);
+    core_wait(20);
+    for (int i = 0; i < 3; i++) begin
+      void'(answer_snoop(make_line(7'(i), 31'h6000 + 31'(i)), 3'(1 + i)));
+      core_wait(12);
+    end
+    core_wait(20);
+    issue_request(line, 3'd1, OP_WRITE, 8'b0000_0100);
+    core_wait(20);
+
+    // 63 grants held, and the response takes the last credit and keeps it for its own grant
+    grant_ready_percent = 0;
+    for (int i = 0; i < 63; i++) issue_request(make_line(7'(48 + i), 31'h6E00 + 31'(i)), 3'd3, OP_WRITE, 8'h00);
+    core_wait(150);
+    void'(answer_snoop(make_line(7'd3, 31'h6003), 3'd4));
+    core_wait(30);
+
+    // one grant leaves, and its credit serves both retries in turn
+    grant_ready_percent = 100;
+    core_wait(1);
+    grant_ready_percent = 0;
+    freed = core_cycle;
+    core_wait(60);
+    if (snoop_cycle(line, 3'd2, freed) < 0) fail("a replay armed by a response waited behind a replay of another set");
+    grant_ready_percent = 100;
+    void'(answer_snoop(line, 3'd2));
+    for (int i = 0; i < 3; i++) void'(answer_snoop(make_line(7'(120 + i), 31'h6D80 + 31'(i)), 3'd5, core_cycle + 1 + i));
+    issue_release(make_line(7'd126, 31'h6D00), 3'd4);
+    settle();
+    for (int way = 1; way < 4; way++) issue_release(make_line(7'd126, 31'h6D00 + 31'(way)), 3'(4 + way));
+    issue_release(blocked, 3'd0);
+    for (int i = 4; i < model.depth; i++)
       void'(answer_snoop(make_line(7'(i), 31'h6000 + 31'(i)), 3'(1 + i % 7), core_cycle + 1));
     settle();
   endtask
@@ -1756,6 +1834,7 @@ module grimma_op_tb;
     case_node_next_forward();
     case_second_snoop();
     case_snoop_added_while_served();
+    case_snoop_added_high_entries();
     case_repeat_snoop();
 
     drain();
@@ -1864,6 +1943,7 @@ module grimma_op_tb;
     second_snoop_every_entry();
     queued_snoop_responses();
     replay_other_set();
+    replay_after_missed_retry();
     drain();
     check_counters("full, replay cases");
   endtask
