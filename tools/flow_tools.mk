@@ -49,6 +49,8 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Equivalence of the placed netlist with the RTL, scan held off and the scan outputs taken off both sides.
 # The checker refuses links and inputs in its working folder, so it runs in the real folder with inputs below it.
+# Time that the checker may spend before it answers; no answer counts as a failure
+FLOW_EQUIVALENCE_SECONDS ?= 1500
 FLOW_EQUIVALENCE_DIR = $(realpath $(FLOW_DIR))/eqcheck
 define flow_equivalence
 	rm -rf $(FLOW_EQUIVALENCE_DIR) && mkdir -p $(FLOW_EQUIVALENCE_DIR)/inputs
@@ -72,7 +74,7 @@ define flow_equivalence
 	    "control_rule: off" \
 	    "constants: {scan_en: 0}" \
 	    "hints: ['$(realpath $(FLOW_DIR))/synth/stages']" \
-	    "budget_wall_s: 1500" \
+	    "budget_wall_s: $(FLOW_EQUIVALENCE_SECONDS)" \
 	    "threads: $(FLOW_THREADS)" \
 	    "report_json: report.json" \
 	    "log_file: eqcheck.log" > $(FLOW_EQUIVALENCE_DIR)/job.yaml
