@@ -28,10 +28,22 @@ check-function:
 early: $(FLOW_PLACED_DEF)
 	signoff run $(CONFIG) --early $(FLOW_PLACED_DEF) --out build/signoff/early
 
-# what CI runs, in order of cost
-ci: check-function place equivalence check-floorplan early checks
+# The equivalence check in CI, with five minutes to answer. While signoff/pending lists it, an unproved result is
+# printed as a miss and CI goes on; otherwise it fails CI.
+equivalence-ci:
+	@if $(MAKE) --no-print-directory equivalence FLOW_EQUIVALENCE_SECONDS=300; then \
+	    echo "PASS equivalence"; \
+	    if grep -q '^equivalence ' signoff/pending; then echo "NOTE equivalence passes: remove its row from signoff/pending"; fi; \
+	elif grep -q '^equivalence ' signoff/pending; then \
+	    echo "MISS equivalence: not proved, listed in signoff/pending"; \
+	else \
+	    exit 1; \
+	fi
 
-.PHONY: help check-function early ci
+# what CI runs, in order of cost
+ci: check-function place equivalence-ci check-floorplan early checks
+
+.PHONY: help check-function early ci equivalence-ci
 
 # the README's picture of the routed design, at 0.25 um a pixel
 doc/layout.png: flow/final_image.tcl

@@ -71,8 +71,8 @@ Fabric reset
 cycle after the release is captured. The register file behind it leaves reset two ``fabric_clk`` edges later, and
 the front end holds ``ahb_hreadyout`` low in the data phase until then. A fabric reset alone returns every register to
 its reset value (``CONFIG`` included, so the slice id reads 0 until it is written again) and clears the counters.
-The core is not reset. Events in the core during the fabric reset and in the first 6 ``fabric_clk`` cycles after
-its release are not counted. The BIST results in ``STATUS``, ``BIST_FAIL`` and ``BIST_ADDR`` read 0 after a fabric
+The core is not reset. Events in the core during the fabric reset, and in up to the first 6 ``fabric_clk`` cycles
+after its release, may go uncounted. The BIST results in ``STATUS``, ``BIST_FAIL`` and ``BIST_ADDR`` read 0 after a fabric
 reset and are taken again from the BIST controller if its last run is still marked done. The minimum fabric reset is
 4 ``fabric_clk`` cycles. While ``fabric_rst_n`` is low ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
 
