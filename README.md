@@ -43,7 +43,7 @@ pending list (`signoff/pending`) carries that miss and a locked limit that misst
 | chain shift simulation on the final netlist | pass | pass, 16 chains, no mismatch | `make checks` |
 | BIST simulation on the final netlist | pass, fault found | pass; faults in macros 6 and 9 found at 91 and 63 | `make checks` |
 | coverage | 90% lines and branches | 99.0% and 99.4% | signoff-4 |
-| mutants | 85% and 70% | 90% (27 of 30), 100% (20 of 20) | signoff-4 |
+| mutants | 85% and 70% | 90% (27 of 30), 100% (20 of 20) in signoff-4; 29 of 30 with the later bench cases | signoff-4, CI |
 | DRC, LVS, router violations | none | 0, pass, 0 | signoff-4 |
 
 Timing, power and IR figures that involve the register-file macros rest on their typical-only Liberty views and are
@@ -56,7 +56,8 @@ estimates.
 | `core_clk` skew at SS | 53.3 ps against 30 ps | The tracker's 48 gated branches sit deeper than the free list's flops. The tree builder's bound of 50 ps gave this figure, and a bound of 25 ps made the tree 60 ps deeper and the spread worse. Sign-off's own clocks check, which judges registers on port paths, passes. |
 | locked `cells` limit | 96,000 | The locked file reads it as the planned size, so sign-off allows 144,000 cells; the requirements plan about 48,000. Only the specification's owner can change it. |
 | cell count | 32,343 against about 48,000 | With `TRACKER_DEPTH` at its legal maximum of 48 the design holds what its function needs; nothing was added. |
-| three surviving mutants | replay-queue set compare, snoop queue retire, counter-clear synchronizer | The bars are met; better tests for them are open. |
+| equivalence of the placed netlist (CI) | no answer within the budget | The checker finds no relation between the registers of the frozen RTL and its placed netlist, with or without the resets named; it proved the first RTL's placed netlist. Sign-off's equiv and rtl checks prove the final netlist equal to the synthesized one and to the RTL. CI prints the miss while `signoff/pending` lists it. |
+| one surviving mutant | counter-clear synchronizer stuck at 0 | It changes no output under the specified clocks. The bench now catches the two other survivors of run signoff-4 (replay-queue set compare, snoop-queue retire): 29 of 30 and 20 of 20 in the CI run of this commit's bench. |
 
 Not run: the Murphi models in CI (`make model` takes about four minutes and runs outside CI); the ECO stage (no
 functional change has been asked for since freeze); the hand-off views (LEF, Liberty) of the block.
@@ -69,8 +70,9 @@ The test command, which CI runs from a clean checkout (`.ci/run`), is
 
 It runs sign-off's lock, design, bench, mutants and coverage checks, the flow through placement (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
-equivalence check of the placed netlist against the RTL, `signoff run --early` on the placed DEF, the floorplan and
-scan check, and the project's netlist checks on the placed design. It takes about ten minutes on 8 cores.
+equivalence check of the placed netlist against the RTL (an unproved result is printed as a miss while
+`signoff/pending` lists it), `signoff run --early` on the placed DEF, the floorplan and
+scan check, and the project's netlist checks on the placed design. It takes about fifteen minutes on 8 cores.
 
 | target | what it does |
 |---|---|
