@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A
 second review of the plan followed. Each failing case below holds for the plan as first written, and each row names the
 fix and the test or run that covers it. Bench runs are named by their plusargs (``bench test=contention`` is the run
-``+test=contention`` of the top-level testbench). A row whose test fails on the current design says so under
-*status*; the README's table of open items lists the same.
+``+test=contention`` of the top-level testbench). Every bench run and model named here passes on the frozen RTL.
+DR-14's skew target is still missed (53.3 ps at SS against 30 ps), as the README's open items say.
 
 First review
 ------------
