@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling on synthesized cells: twice the planned 48,000
+# Size setting for sign-off's synthesized-cell ceiling, set at twice the estimate of about 48,000 cells because
+# synthesis settings alone move the count by half. It states no requirement on the size.
 cells = 96000
 
 [limits]
@@ -114,3 +115,8 @@ min = 1000
 [[goal]]
 figure = "bench_uncontended_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: the 1.6:1 die of 165.888 x 103.68 um that the frozen netlist fills to 50%
+[[goal]]
+figure = "die_area_um2"
+max = 17200

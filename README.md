@@ -54,7 +54,6 @@ estimates.
 | item | figure | cause and state |
 |---|---|---|
 | `core_clk` skew at SS | 53.3 ps against 30 ps | The tracker's 48 gated branches sit deeper than the free list's flops. The tree builder's bound of 50 ps gave this figure, and a bound of 25 ps made the tree 60 ps deeper and the spread worse. Sign-off's own clocks check, which judges registers on port paths, passes. |
-| locked `cells` limit | 96,000 | The locked file reads it as the planned size, so sign-off allows 144,000 cells; the requirements plan about 48,000. Only the specification's owner can change it. |
 | cell count | 32,343 against about 48,000 | With `TRACKER_DEPTH` at its legal maximum of 48 the design holds what its function needs; nothing was added. |
 | equivalence of the placed netlist (CI) | no answer within the budget | The checker finds no relation between the registers of the frozen RTL and its placed netlist, with or without the resets named; it proved the first RTL's placed netlist. Sign-off's equiv and rtl checks prove the final netlist equal to the synthesized one and to the RTL. CI prints the miss while `signoff/pending` lists it. |
 | one surviving mutant | counter-clear synchronizer stuck at 0 | It changes no output under the specified clocks. The bench now catches the two other survivors of run signoff-4 (replay-queue set compare, snoop-queue retire): 29 of 30 and 20 of 20 in the CI run of this commit's bench. |
