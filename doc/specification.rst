@@ -342,7 +342,7 @@ holds the die area to 17,200 um2 as a goal. The frozen RTL's routed design (run 
 5,994 um2 of cells.
 
 The plan estimated about 48,000 cells, with ``TRACKER_DEPTH`` set after the first synthesis to come nearest. Each
-step of 16 tracker entries adds about 2,000 cells (27,627 at 32 entries and 31,691 at 48 in the first synthesis), so
+step of 16 tracker entries adds about 4,000 cells (27,627 at 32 entries and 31,691 at 48 in the first synthesis), so
 even the top of the legal range, 48, falls short, and the depth was set there. The frozen RTL gives 32,343 cells after
 synthesis and 40,352 placed, with scan, the clock tree and repair buffers. The estimate was not reached because the
 large state of the slice, the lock table, the wait lists and the grant queue, sits in the ten SRAM macros, and the
