@@ -19,6 +19,7 @@ include tools/sim.mk
 include flow/flow.mk
 -include model/model.mk
 include scripts/checks.mk
+include scripts/pins.mk
 
 # sign-off groups on the sources alone
 check-function:

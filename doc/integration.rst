@@ -1,58 +1,484 @@
 Integration notes
 =================
 
-These notes are for the team that places eight ``grimma_op`` slices in the appliance. The ports, registers and field
-maps are in the interface document (*Grimma-OP interface*); this page lists what the surroundings must provide.
+The chip places ``grimma_op`` eight times as a hardened macro, one slice per line-address interleave. Each slice sits
+between the host crossbar on its north edge and its memory controller on its south edge, and passes a neighbour's
+288-bit write-data bus from its west edge to its east edge. These notes give what the chip team needs to place,
+power, clock, time and test the slices. The ports, registers and field maps are in the interface document
+(*Grimma-OP interface*), and each figure below names the run that measured it (see the runs table).
 
-Clocks
-------
+The block is not signed off yet. Run signoff-4 passed the sign-off command, but the ``core_clk`` skew misses its
+target, and the clock tree is being rebuilt, so every clock figure here will change.
 
-``core_clk`` (800 MHz), ``fabric_clk`` (400 MHz) and ``tap_tck`` (50 MHz) are independent. The block makes no
-assumption about their phase in the functional modes. In scan shift the tester drives ``core_clk`` and ``fabric_clk``
-at 100 MHz in phase, and the chains carry lockup latches where they pass from one to the other. ``core_clk`` enters
-at the north middle of the block, ``fabric_clk`` at the north east, ``tap_tck`` at the south west.
+Outline and placement
+---------------------
 
-Resets
-------
+The outline has been fixed since RTL freeze.
 
-* ``core_rst_n`` may be asserted and released at any time while ``core_clk`` runs. Hold it low for at least 16
-  ``core_clk`` cycles. The crossbar must discard, as part of the same reset, every snoop that the slice sent before
-  it and every response to such a snoop, because a response carries no generation count.
-* ``fabric_rst_n`` is the AHB-Lite HRESETn of the fabric, released synchronously to ``fabric_clk``; at least
-  4 cycles. It returns ``CONFIG`` to its reset value, so software writes the slice id again after a fabric reset.
-* ``tap_trst_n`` may be asynchronous. Hold ``tap_tms`` at 1 while it is low and at the first TCK edge after its
-  release, as IEEE 1149.1 expects of a controller.
+.. list-table::
+   :header-rows: 1
 
-Slice id
---------
+   * - item
+     - value
+   * - die
+     - 165.888 x 103.68 um (17,199 um2), a 1.6:1 rectangle with the long side east-west, origin at the lower left
+   * - core (standard-cell rows)
+     - 161.568 x 99.36 um from (2.16, 2.16) um, so the cells keep 2.16 um from every die edge
+   * - contents
+     - 40,352 placed cells with 5,994 um2 of cell area and ten register-file macros with 2,715 um2 (signoff-4)
+   * - utilization
+     - 50.6% of the die, cells and macros (signoff-4)
+   * - orientation
+     - R0 only
+   * - routing layers inside
+     - signals on M2 to M7 over the whole core, power on M1, M2 and M5 to M9
 
-Each slice compares bits [2:0] of every request and release address with ``CONFIG.slice_id``. Software writes the id
-before traffic starts, and only while no traffic is in flight, since the value crosses into the core as a static
-signal.
+The slices are signed off in R0. A mirrored slice would put the crossbar or the pass-through pins on the other edge
+and swap the supply phase under the bumps (see Power), so it would need its own power analysis. Place each slice with
+its origin on a multiple of 0.048 um in x and y. Its pins lie on the kit's M4 and M5 tracks, 0.048 um apart and
+0.012 um from the block origin, so they then fall on the chip's own tracks.
 
-Memory-controller port
-----------------------
+The chip must not route over the die on any layer. M1 to M7 carry the block's signals, and the M8 and M9 mesh
+covers the die to within about 2.2 um of each edge. The chip reaches the signal pins from outside the die edge, on M5
+at the north and south edges and on M4 at the west and east edges, and the supply only through bumps on the M9
+straps. Nothing of the block lies outside its die, and its cells and grid keep more than 2.1 um from the edge, so the
+chip needs no halo for the block's sake. Any halo the chip keeps is for its own wires into the pin rows.
 
-Grants leave in decision order. The memory controller must execute them in the order received, because the slice
-forgets a ``WRITE`` once it is granted. ``mc_grant_ready`` may be held low for any time: the slice's 64-entry queue
-absorbs grants, and once it is nearly full the request port stops accepting.
+Slices that share the pass-through bus should be placed at the same height. Bit *i* leaves one slice and enters the
+next at the same y, so the bus then runs straight across the gap on M4.
 
-TAP chain
+Pin order
 ---------
 
-The TAP can sit in series with the other slices' TAPs behind the two-wire 1149.7 adapter. Control registers are
-written when at least 32 bits were shifted, so a scan through several TAPs, with the others in BYPASS, writes the
-register with the last 32 bits shifted in. The adapter's own command scans (0 to 31 shifts) change nothing.
+The pin order file (``doc/pin_order.csv``) lists every pin with its edge, its place along the edge, layer, centre and
+interface. It is written by ``make pin-order`` from the routed layout of a named run, and ``make check-floorplan``
+fails when the placed pins leave that order. The present file comes from run signoff-4. Every signal pin is 0.024 um
+wide and reaches 0.192 um into the die from its edge. Positions below are pin centres, counted from the west end of
+the north and south edges and from the south end of the west and east edges.
 
-Test
-----
+.. list-table:: North edge (M5, y = 103.584 um)
+   :header-rows: 1
 
-``scan_en`` is a plain input with a 4 ns budget in shift mode. Test mode is set through ``SCAN_CTRL`` with its key;
-it bypasses the core and fabric reset synchronizers so that the tester controls the resets directly. The memory BIST
-can be started from the TAP or from AHB-Lite; see the interface document for the idle rule and results.
+   * - order
+     - pins
+     - interface
+     - x (um)
+     - pitch (um)
+   * - 1 to 98
+     - ``xbar_req_data[0]`` to ``[95]``, ``xbar_req_ready``, ``xbar_req_valid``
+     - crossbar
+     - 40.044 to 67.980
+     - 0.288
+   * - 99 to 148
+     - ``xbar_rel_data[0]`` to ``[47]``, ``xbar_rel_ready``, ``xbar_rel_valid``
+     - crossbar
+     - 68.268 to 82.380
+     - 0.288
+   * - 149, 150
+     - ``core_clk``, ``core_rst_n``
+     - clock, reset
+     - 82.956, 83.244
+     -
+   * - 151 to 184
+     - ``xbar_birsp_data[0]`` to ``[31]``, ``xbar_birsp_ready``, ``xbar_birsp_valid``
+     - crossbar
+     - 83.820 to 93.324
+     - 0.288
+   * - 185 to 234
+     - ``xbar_snoop_data[0]`` to ``[47]``, ``xbar_snoop_ready``, ``xbar_snoop_valid``
+     - crossbar
+     - 93.612 to 107.724
+     - 0.288
+   * - 235 to 277
+     - ``ahb_haddr[0]`` to ``[11]``, ``ahb_hrdata[0]`` to ``[30]``
+     - AHB-Lite
+     - 119.436 to 137.628
+     - 0.432
+   * - 278, 279
+     - ``fabric_clk``, ``fabric_rst_n``
+     - clock, reset
+     - 138.060, 138.540
+     -
+   * - 280 to 322
+     - ``ahb_hrdata[31]``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``, ``ahb_hsize[2:0]``,
+       ``ahb_htrans[1:0]``, ``ahb_hwdata[0]`` to ``[31]``, ``ahb_hwrite``
+     - AHB-Lite
+     - 138.972 to 157.164
+     - 0.432
+
+.. list-table:: South edge (M5, y = 0.096 um)
+   :header-rows: 1
+
+   * - order
+     - pins
+     - interface
+     - x (um)
+     - pitch (um)
+   * - 1 to 6
+     - ``tap_tck``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_enable``, ``tap_tms``, ``tap_trst_n``
+     - TAP
+     - 9.948 to 15.036
+     - about 1.0
+   * - 7 to 39
+     - ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``
+     - scan
+     - 16.092 to 48.732
+     - about 1.0
+   * - 40 to 169
+     - ``mc_grant_data[0]`` to ``[127]``, ``mc_grant_ready``, ``mc_grant_valid``
+     - memory controller
+     - 57.996 to 107.532
+     - 0.384
+
+.. list-table:: West and east edges (M4, x = 0.096 and 165.792 um)
+   :header-rows: 1
+
+   * - order
+     - pins
+     - interface
+     - y (um)
+     - pitch (um)
+   * - 1 to 288, west
+     - ``neighbor_wdata_in[0]`` to ``[287]``
+     - pass-through in
+     - 2.316 to 101.340
+     - 0.336 and 0.384 in turn
+   * - 1 to 288, east
+     - ``neighbor_wdata_out[0]`` to ``[287]``, each at the height of its input bit
+     - pass-through out
+     - 2.316 to 101.340
+     - 0.336 and 0.384 in turn
+
+The file lists the supply pins as a fifth face, ``top``, with one row for each M9 strap. Within a bus the bits run in
+index order along the edge, and single pins follow their bus in name order.
 
 Power
 -----
 
-The block's grid reaches M9. The appliance's bumps sit on a 50 um array with VDD and VSS in a checkerboard; the
-block's M8 and M9 mesh is aligned to that array.
+The block has one supply pair, ``VDD`` and ``VSS``, whose pins are its M9 straps. Rails on M1 and M2 feed the cells,
+straps on M5 and M6 join them to M7 risers, and a mesh on M8 and M9 spreads the current from the bumps. The mesh is
+set in the power grid script of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - positions (um, from the die origin)
+   * - M9, vertical
+     - 2.0 um straps, 6.48 um pitch for each net, VSS and VDD 3.24 um apart, from y = 2.15 to 101.53
+     - VSS at x = 3.16 + 6.48 *k*, VDD at x = 6.40 + 6.48 *k*, *k* = 0 to 24
+   * - M8, horizontal
+     - 2.0 um straps, 6.48 um pitch for each net
+     - VSS at y = 3.16 + 6.48 *k* (*k* = 0 to 15), VDD at y = 6.40 + 6.48 *k* (*k* = 0 to 14)
+   * - M7, vertical
+     - 0.544 um risers, 10.8 um pitch for each net
+     - VSS from x = 4.16, VDD from x = 5.248
+   * - M5 and M6
+     - 0.12 um and 0.288 um straps, 5.4 um pitch, and M5 straps over each macro's M4 supply pins
+     - over the core
+
+The appliance's bumps sit on a 50 um array with VDD and VSS in a checkerboard. Sign-off assumed the die centre
+(82.944, 51.84) at the middle of one array cell, so each slice has four VDD and four VSS bumps over it. They sit at
+x = 7.944, 57.944, 107.944 and 157.944 um and y = 26.84 and 76.84 um, with VDD at (7.944, 26.84) and the nets
+alternating from there. Each bump's 16 um pad covers two or three M9 straps of its net and feeds them over its whole
+footprint. The chip must land every slice on the array in the same way. That means the slice centre lies 75 um east
+and 25 um north of a VDD bump, so slices in one row sit a multiple of 100 um apart. Another landing changes
+the drop and needs its own analysis.
+
+The IR limit is 3% per rail at 1.25 times the power of the sustained workload. Static drop is linear in current, and
+the drops of the block's grid and the chip's add, so the chip's share is what the block leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - supply
+     - 0.7 V nominal (0.63 V at SS)
+     -
+   * - power of the sustained workload
+     - 69.1 mW (estimate)
+     - signoff-4
+   * - block's worst static drop at that power, from the bump pads
+     - 15.1 mV, 2.16% (estimate)
+     - signoff-4
+   * - block's drop at 1.25 times that power (86.3 mW)
+     - 18.9 mV, 2.70%
+     - from signoff-4
+   * - left for the chip at 1.25 times, per rail
+     - 2.1 mV, 0.30%
+     - from signoff-4
+
+The 0.30% covers everything above the block's M9 straps, from the bump pad up. The power and drop rest on the macros'
+typical-only timing views and on 1.5 mW per macro, so they are estimates.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - tree
+   * - ``core_clk``
+     - north, x = 82.956 um
+     - 1.25 ns, 10 ns in scan shift
+     - balanced over every core register and macro from the pin
+   * - ``fabric_clk``
+     - north, x = 138.060 um
+     - 2.5 ns, 10 ns in scan shift
+     - local to the register file in the north east
+   * - ``tap_tck``
+     - south, x = 9.948 um
+     - 20 ns
+     - local to the TAP in the south west
+
+The three clocks are asynchronous to each other in the functional modes. In scan shift the tester drives ``core_clk``
+and ``fabric_clk`` at 100 MHz in phase.
+
+The figures below come from run signoff-4. The project's layout figures check gives the nominal arrival at every
+clock pin of a clock (macros included) and its spread. Sign-off gives the mean arrival at the registers on port paths,
+from which the port budgets are counted. The two are measured in different ways and should not be compared.
+
+.. list-table:: Clock insertion and skew, run signoff-4
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - arrival at every clock pin
+     - skew, every clock pin
+     - mean arrival at port registers
+   * - ``core_clk``
+     - SS
+     - 126.9 to 180.2 ps
+     - 53.3 ps (target 30 ps)
+     - 230.5 ps
+   * - ``core_clk``
+     - FF
+     - 67.7 to 93.6 ps
+     - 25.9 ps
+     - 124.8 ps
+   * - ``fabric_clk``
+     - SS
+     - 97.2 to 123.3 ps
+     - 26.1 ps
+     - 138.5 ps
+   * - ``fabric_clk``
+     - FF
+     - 51.7 to 63.1 ps
+     - 11.5 ps
+     - 72.1 ps
+   * - ``tap_tck``
+     - SS
+     - 135.5 to 145.9 ps
+     - 10.4 ps
+     - 208.9 ps
+   * - ``tap_tck``
+     - FF
+     - 73.2 to 77.9 ps
+     - 4.7 ps
+     - 119.6 ps
+
+The registers on port paths lie within 10.6 ps of their mean arrival at SS, and the clock slew at the register pins
+is at most 28.3 ps (both signoff-4).
+
+The chip's tree should treat each slice's clock pin as a sink whose registers see the clock one mean arrival later.
+The port budgets below are counted from that mean arrival, so the chip's registers that talk to a slice must be
+clocked that much after the slice's pin to see the budgets as stated. All eight slices' ``core_clk`` pins should be
+balanced with each other as well, because the pass-through bus runs from one slice straight into the next.
+
+Resets
+------
+
+Each reset's behaviour, its minimum length and what it does alone are in the interface document's section *Clocks and
+resets* (*Core reset*, *Fabric reset* and *TAP reset*). The chip must provide the crossbar's part of a core reset,
+which the section *Core reset* states. In test mode
+both functional resets bypass their synchronizers (section *Scan*), so the tester drives them directly.
+
+Timing at the ports
+-------------------
+
+Each budget is the delay outside the block, before its input register or after its output register, counted from
+the mean clock arrival at the block's registers. The minimum external delay is 0 on every port, so hold is met for
+any outside path. The constraints assume a ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input budget
+     - output budget
+     - modes
+   * - crossbar, ``xbar_*``
+     - ``core_clk``
+     - 650 ps
+     - 650 ps
+     - every mode
+   * - memory controller, ``mc_*``
+     - ``core_clk``
+     - 450 ps
+     - 450 ps
+     - every mode
+   * - pass-through, ``neighbor_wdata_*``
+     - ``core_clk``
+     - 600 ps
+     - 600 ps
+     - every mode
+   * - AHB-Lite, ``ahb_*`` and ``fabric_rst_n``
+     - ``fabric_clk``
+     - 1,000 ps
+     - 1,000 ps
+     - every mode
+   * - TAP, ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_enable``
+     - ``tap_tck``
+     - 8 ns
+     - 8 ns
+     - every mode
+   * - scan, ``scan_in``, ``scan_out``
+     - ``core_clk`` and ``fabric_clk``
+     - 4 ns
+     - 4 ns
+     - shift
+
+In scan shift the functional ports keep their budgets against the 100 MHz clocks. ``tap_tdo`` and ``tap_tdo_enable``
+change on the falling edge of ``tap_tck``. ``core_rst_n`` and ``tap_trst_n`` are asynchronous, and the constraints
+bound them by one core period (one shift period in test mode) and by half a TCK period. Sign-off's port checks passed
+in every mode at both corners in run signoff-4. The timing figures of paths that reach a macro pin are estimates.
+
+The pass-through bus has one stage of ``core_clk`` flops in each slice, placed in a column by the west edge. Its
+budgets of 600 ps on each side describe one slice alone. Each slice may use the 650 ps that its budget leaves, less
+uncertainty, so where the bus runs from one slice into the next the two halves together can fill the period with
+nothing left for the wire between them. That path must therefore be timed at chip level from the two slices' timing
+views and the wire.
+
+Grants leave in decision order. The memory controller must execute them in the order received, because the slice
+forgets a ``WRITE`` once it is granted. ``mc_grant_ready`` may be held low for any time, since the slice's 64-entry
+queue absorbs grants and the request port stops accepting once it is nearly full. Software writes each slice's id into
+``CONFIG`` before traffic starts and after every fabric reset, while no traffic is in flight.
+
+Test
+----
+
+Full scan uses 16 chains, stitched by placement. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. Each flop
+passes its inverted output to the next, and repair may add inverters, so the test program must take each chain's
+polarity from the final netlist.
+
+.. list-table:: Scan chains, run signoff-4
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - clock
+   * - 0 to 2
+     - 446
+     - ``core_clk``
+   * - 3 to 13
+     - 445
+     - ``core_clk``
+   * - 14
+     - 445
+     - ``core_clk``, then ``fabric_clk`` after its lockup latch
+   * - 15
+     - 445
+     - ``fabric_clk``
+
+The 7,123 scan flops include the 288 pass-through flops. The TAP's own flops are not scanned, because they hold test
+mode during shift. Chain 14 holds the only lockup latch, where it passes from ``core_clk`` to ``fabric_clk``, so the
+two shift clocks must stay in phase.
+
+``scan_en`` is held at 1 in shift and at 0 in capture by the constraints of each mode, so its changes are not timed.
+It also drives the test enable of every clock gate. On the layout of run signoff-4 it reaches the last of its 7,198
+scan-enable and clock-gate test-enable pins 846 ps after the pin at SS (409 ps at FF), with extracted wires and no
+derating. The tester must therefore change ``scan_en`` only between clock pulses, and leave at least 2 ns before the
+next edge of either core clock.
+
+Test mode is entered through the TAP. Load instruction ``SCAN_CTRL`` and shift in 32'h5CA7_0001, since bit 0 takes
+effect only with the key 16'h5CA7 in bits [31:16] and zeros in bits [15:1]. A TAP reset, or Test-Logic-Reset reached
+through TMS, clears test mode, so ``tap_trst_n`` must stay high and the controller must stay out of Test-Logic-Reset
+through the whole scan test.
+
+The memory BIST runs March C- on all ten macros of a slice at once. It starts from the TAP (instruction
+``BIST_CTRL``, bit 0 of the shifted word) or from AHB-Lite (bit 0 of ``BIST_CTRL`` at 0x00C), and a start is refused
+unless the slice is idle (interface document, section *Macros and BIST*). Results are read through the TAP from
+``BIST_STATUS``, or over AHB-Lite from ``STATUS`` (busy, done, pass, refused), ``BIST_FAIL`` (a fail flag per macro)
+and ``BIST_ADDR`` 0 to 9 (the first failing address of each macro).
+
+.. list-table:: TAP instructions (4-bit instruction register, captures 4'b0001)
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - register length
+   * - ``IDCODE``, selected after reset
+     - 4'b0001
+     - 32, reads 32'h1475_2001
+   * - ``BIST_CTRL``
+     - 4'b0100
+     - 32
+   * - ``BIST_STATUS``
+     - 4'b0101
+     - 84
+   * - ``SCAN_CTRL``
+     - 4'b0110
+     - 32
+   * - ``BYPASS``
+     - 4'b1111 and every unlisted code
+     - 1
+
+Every slice returns the same IDCODE, so the chip's test program tells the slices apart by their place in the TAP
+chain. The slices' TAPs can sit in series behind the chip's two-wire 1149.7 adapter. A control register is written
+only when at least its own length was shifted, so the adapter's command scans of 0 to 31 shifts change nothing, and a
+scan through several TAPs with the others in ``BYPASS`` writes the last 32 bits shifted in. The register layouts are
+in the interface document's section *TAP*.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - use
+     - state
+   * - LEF abstract
+     - chip floorplan and routing
+     - not built yet
+   * - Liberty, SS and FF
+     - chip timing with the slice as one cell
+     - not built yet
+   * - final netlist
+     - chip simulation, flat timing and LVS
+     - built by ``make final``
+   * - SPEF
+     - flat timing with the final netlist, one extraction used at both corners
+     - built by ``make final``
+   * - SDC, one per mode (func, shift, capture, bist)
+     - the block's constraints, for flat chip timing and for building the Liberty views
+     - in the repository
+   * - GDS
+     - chip assembly; the register-file macros are empty cells, because the kit has no layout for them
+     - built by ``make final``
+   * - DEF
+     - pins, placement and routing, the source of the pin order file
+     - built by ``make final``
+
+The SDC files take the mean clock arrival from the sign-off command's own procedure when it is installed, and
+otherwise count the budgets from the clock itself. The register-file macros have only a typical timing view, which the
+constraints derate by 10%. Every timing figure of a path through a macro pin, the macros' share of the clock arrival,
+the power and the IR drop are therefore estimates, and so will be the Liberty views of the slice.
+
+Not run or not checked
+----------------------
+
+* The LEF and Liberty views of the slice have not been built.
+* The ``core_clk`` skew is 53.3 ps at SS against the 30 ps target (signoff-4), so the block is not signed off.
+* Nothing has been checked at chip level: the landing of the bumps on a placed slice, abutment of two slices, DRC across
+  the die edge, IR drop with the chip's own grid, and the timing of the pass-through bus from slice to slice.
+* Orientations other than R0 have not been analysed.
+* The register-file macros have no layout, so LVS treats them as black boxes.
+* The ``scan_en`` delay above was measured once on the signoff-4 layout and is not part of any check.

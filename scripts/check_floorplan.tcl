@@ -19,10 +19,12 @@ foreach line [split [read $config] \n] {
 }
 close $config
 
-# Targets
+# Targets, with the outline fixed at RTL freeze
+set fixed_width 165.888
+set fixed_height 103.68
 set target_aspect 1.6
 set target_utilization 50.0
-set utilization_tolerance 5.0
+set utilization_floor 45.0
 set target_signal_top M7
 set chain_count 16
 set chain_spread 5
@@ -45,38 +47,66 @@ proc um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Outline: a rectangle at 1.6:1, long side east-west
+# Outline: the fixed die, at 1.6:1 with the long side east-west
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-set ratio [expr {$die_width / $die_height}]
-result outline [expr {abs($ratio - $target_aspect) <= 0.01 * $target_aspect}] \
-    [format "die %.2f x %.2f um, %.3f:1 against %s:1" $die_width $die_height $ratio $target_aspect]
+result "die size" [expr {[$die xMin] == 0 && [$die yMin] == 0 && \
+        [$die dx] == round($fixed_width * $dbu) && [$die dy] == round($fixed_height * $dbu)}] \
+    [format "die %.3f x %.3f um from (%s, %s), fixed at %.3f x %.3f um" \
+        $die_width $die_height [um [$die xMin]] [um [$die yMin]] $fixed_width $fixed_height]
+
+# The floorplan rounds the core width down to 0.432 um (eight sites), so the width may miss 1.6 times the height by
+# less than one such step
+set aspect_step 0.432
+set aspect_error [expr {round(($die_width - $target_aspect * $die_height) * $dbu) / double($dbu)}]
+result "aspect ratio" [expr {abs($aspect_error) < $aspect_step}] \
+    [format "%.4f:1, width %+.3f um from %s times the height, within %.3f um" \
+        [expr {$die_width / $die_height}] $aspect_error $target_aspect $aspect_step]
 result "outline setting" [expr {[dict get $settings FLOORPLAN_ASPECT] == $target_aspect}] \
     "FLOORPLAN_ASPECT [dict get $settings FLOORPLAN_ASPECT]"
 
-# Utilization: cells, taps and macros over the core
+# Utilization as the die was sized: cells with signal pins (no taps, fillers or decaps) and macros over the whole die.
+# The placed netlist must fit at 50%. Far below that, the fixed die would be oversized for it.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 set cells {}
+set logic_masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {![$master isFiller]} {
+        continue
+    }
+    if {[$master isFiller]} {
+        continue
+    }
+    lappend cells $inst
+    set master_name [$master getName]
+    if {![dict exists $logic_masters $master_name]} {
+        set logic 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                set logic 1
+            }
+        }
+        dict set logic_masters $master_name $logic
+    }
+    if {[dict get $logic_masters $master_name]} {
         set cell_area [expr {$cell_area + $area}]
-        lappend cells $inst
     }
 }
+set die_area [expr {$die_width * $die_height}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "%.1f%% of %.0f um2 (cells %.0f, macros %.0f), target %.0f%% within %.0f points" \
-        $utilization $core_area $cell_area $macro_area $target_utilization $utilization_tolerance]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $die_area}]
+result utilization [expr {$utilization <= $target_utilization && $utilization >= $utilization_floor}] \
+    [format "%.1f%% of the %.0f um2 die (cells %.0f, macros %.0f um2; %.1f%% of the core), %.0f%% to %.0f%%" \
+        $utilization $die_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
+        $utilization_floor $target_utilization]
 result "utilization setting" [expr {[dict get $settings FLOORPLAN_UTILIZATION] == $target_utilization}] \
     "FLOORPLAN_UTILIZATION [dict get $settings FLOORPLAN_UTILIZATION]"
 
@@ -263,6 +293,163 @@ result "pass-through pins" [expr {$uneven == 0 && [dict size [dict get $heights 
     [format "%d bits, %d at unequal heights, spread over %.0f%% of the core height" \
         [dict size [dict get $heights in]] $uneven [expr {100 * $span}]]
 
+# Pin order: each pin on the edge, in the order along it and on the layer that the committed pin order gives, and
+# within half a track (0.024 um) of its position, so that no pin leaves its track. The supply straps are listed as
+# the top face, one row per strap.
+if {[info exists ::env(FLOW_PIN_ORDER)]} {
+    set pin_order_file $::env(FLOW_PIN_ORDER)
+} else {
+    set pin_order_file [file normalize [file join [file dirname [info script]] .. doc pin_order.csv]]
+}
+set pin_tolerance 0.024
+
+proc along {edge x y} {
+    return [expr {$edge in {west east} ? $y : $x}]
+}
+
+# The committed order, keyed by pin name and strap number
+set listed {}
+set listed_order {}
+set unparsed {}
+if {[catch {open $pin_order_file} handle]} {
+    lappend unparsed "cannot open $pin_order_file"
+} else {
+    set line_number 0
+    foreach line [split [read $handle] \n] {
+        incr line_number
+        if {$line eq "" || [string match #* $line] || [string match edge,* $line]} {
+            continue
+        }
+        set fields [split $line ,]
+        lassign $fields edge order name direction interface layer x y
+        if {[llength $fields] != 8 || $edge ni {north east south west top} || ![string is integer -strict $order] ||
+            ![string is double -strict $x] || ![string is double -strict $y]} {
+            lappend unparsed "line $line_number"
+            continue
+        }
+        set strap 1
+        while {[dict exists $listed "$name $strap"]} {
+            incr strap
+        }
+        dict set listed "$name $strap" [list $edge $layer $x $y]
+        dict lappend listed_order $edge [list $order "$name $strap"]
+    }
+    close $handle
+}
+
+# The placed pins, keyed the same way
+set placed {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set shapes {}
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend shapes [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+                [[$box getTechLayer] getName]]
+        }
+    }
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        set strap 0
+        foreach shape [lsort -integer -index 0 $shapes] {
+            lassign $shape x y layer
+            dict set placed "$name [incr strap]" [list top $layer [um $x] [um $y]]
+        }
+        continue
+    }
+    lassign [edge_of $bterm] edge x y
+    set pin_layers [lsort -unique [lmap shape $shapes {lindex $shape 2}]]
+    dict set placed "$name 1" [list $edge [join $pin_layers /] [um $x] [um $y]]
+}
+
+set missing {}
+foreach key [dict keys $listed] {
+    if {![dict exists $placed $key]} {
+        lappend missing [lindex $key 0]
+    }
+}
+set unlisted {}
+foreach key [dict keys $placed] {
+    if {![dict exists $listed $key]} {
+        lappend unlisted [lindex $key 0]
+    }
+}
+set detail "[dict size $listed] rows in $pin_order_file"
+if {[llength $unparsed]} {
+    append detail ", unread: [lrange $unparsed 0 4]"
+}
+append detail ", [llength $missing] not in the layout"
+if {[llength $missing]} {
+    append detail " ([lrange [lsort -unique $missing] 0 4])"
+}
+append detail ", [llength $unlisted] not in the file"
+if {[llength $unlisted]} {
+    append detail " ([lrange [lsort -unique $unlisted] 0 4])"
+}
+result "pin order file" [expr {[llength $unparsed] == 0 && [dict size $listed] > 0 && [llength $missing] == 0 &&
+    [llength $unlisted] == 0}] $detail
+
+set wrong_edges {}
+set wrong_layers {}
+set moved {}
+set worst_move 0.0
+dict for {key want} $listed {
+    if {![dict exists $placed $key]} {
+        continue
+    }
+    lassign $want want_edge want_layer want_x want_y
+    lassign [dict get $placed $key] edge layer x y
+    if {$edge ne $want_edge} {
+        lappend wrong_edges "[lindex $key 0] on $edge, listed $want_edge"
+    }
+    if {$layer ne $want_layer} {
+        lappend wrong_layers "[lindex $key 0] on $layer, listed $want_layer"
+    }
+    set move [expr {max(abs($x - $want_x), abs($y - $want_y))}]
+    set worst_move [expr {max($worst_move, $move)}]
+    if {$move > $pin_tolerance + 1e-6} {
+        lappend moved [format "%s %.3f um off (%.3f, %.3f)" [lindex $key 0] $move $x $y]
+    }
+}
+result "pin edges" [expr {[llength $wrong_edges] == 0}] \
+    "[llength $wrong_edges] pins on another edge than listed[expr {[llength $wrong_edges] ? ": [lrange $wrong_edges 0 4]" : ""}]"
+result "pin layers" [expr {[llength $wrong_layers] == 0}] \
+    "[llength $wrong_layers] pins on another layer than listed[expr {[llength $wrong_layers] ? ": [lrange $wrong_layers 0 4]" : ""}]"
+result "pin positions" [expr {[llength $moved] == 0}] \
+    [format "%d pins more than %.3f um from the listed position, largest distance %.3f um%s" [llength $moved] \
+        $pin_tolerance $worst_move [expr {[llength $moved] ? ": [lrange $moved 0 4]" : ""}]]
+
+# Order along each edge among the pins that are listed and placed on it
+set out_of_order {}
+foreach edge {north east south west top} {
+    set want {}
+    if {[dict exists $listed_order $edge]} {
+        foreach row [lsort -integer -index 0 [dict get $listed_order $edge]] {
+            set key [lindex $row 1]
+            if {[dict exists $placed $key] && [lindex [dict get $placed $key] 0] eq $edge} {
+                lappend want $key
+            }
+        }
+    }
+    set seen {}
+    dict for {key value} $placed {
+        lassign $value placed_edge layer x y
+        if {$placed_edge eq $edge && [dict exists $listed $key] && [lindex [dict get $listed $key] 0] eq $edge} {
+            lappend seen [list [along $edge $x $y] [along $edge $y $x] $key]
+        }
+    }
+    set have [lmap entry [lsort -real -index 0 [lsort -real -index 1 [lsort -index 2 $seen]]] {lindex $entry 2}]
+    for {set index 0} {$index < [llength $want]} {incr index} {
+        if {[lindex $want $index] ne [lindex $have $index]} {
+            set found [lindex [lindex $have $index] 0]
+            set expected [lindex [lindex $want $index] 0]
+            lappend out_of_order "$edge place [expr {$index + 1}]: $found where $expected is listed"
+            break
+        }
+    }
+}
+result "pin order" [expr {[llength $out_of_order] == 0}] \
+    "[llength $out_of_order] of 5 edges out of the listed order[expr {[llength $out_of_order] ? ": [join $out_of_order {; }]" : ""}]"
+
 # Layers: signals on M1 to M7 by the flow's settings and by every signal pin and wire; supplies may use M8 and M9
 set signal_top [dict get $settings MAX_ROUTING_LAYER]
 set top_level [[[[ord::get_db] getTech] findLayer $target_signal_top] getRoutingLevel]
@@ -274,12 +461,16 @@ foreach {layer count} $layers {
     }
 }
 set high_wires 0
+set decoder [odb::dbWireDecoder]
+set wire_opcodes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+    $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT $::odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
-    foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in $wire_opcodes && [[$decoder getLayer] getRoutingLevel] > $top_level} {
             incr high_wires
             break
         }
