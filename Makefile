@@ -29,17 +29,9 @@ check-function:
 early: $(FLOW_PLACED_DEF)
 	signoff run $(CONFIG) --early $(FLOW_PLACED_DEF) --out build/signoff/early
 
-# The equivalence check in CI, with five minutes to answer. While signoff/pending lists it, an unproved result is
-# printed as a miss and CI goes on; otherwise it fails CI.
+# The equivalence check in CI, with five minutes to answer. Anything but a proof fails CI.
 equivalence-ci:
-	@if $(MAKE) --no-print-directory equivalence FLOW_EQUIVALENCE_SECONDS=300; then \
-	    echo "PASS equivalence"; \
-	    if grep -q '^equivalence ' signoff/pending; then echo "NOTE equivalence passes: remove its row from signoff/pending"; fi; \
-	elif grep -q '^equivalence ' signoff/pending; then \
-	    echo "MISS equivalence: not proved, listed in signoff/pending"; \
-	else \
-	    exit 1; \
-	fi
+	$(MAKE) --no-print-directory equivalence FLOW_EQUIVALENCE_SECONDS=300
 
 # what CI runs, in order of cost
 ci: check-function place equivalence-ci check-floorplan early checks
