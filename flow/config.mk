@@ -25,8 +25,8 @@ export SDC_FILE         = $(FLOW_SDC)
 export FLOW_CONSTRAINTS
 
 # Floorplan
-export FLOORPLAN_UTILIZATION = 50
-export FLOORPLAN_ASPECT      = 1.6
+# Outline fixed at RTL freeze: the 1.6:1 die that the frozen netlist fills to 50%
+export FLOORPLAN_DIE         = 165.888 103.68
 export FLOORPLAN_MARGIN      = 2.16
 export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/pre_floorplan.tcl
 export FOOTPRINT_TCL         = $(FLOW_SCRIPTS)/pins.tcl

@@ -56,9 +56,10 @@ set x_grid 0.432
 
 # The floorplan step sources this file before the die exists, to size it; the macro step sources it again
 if {[llength [$block getRows]] == 0} {
-    # Core at the target utilization over cells and macros, die at 1.6:1, never smaller than the macro plan
+    # The outline is fixed from RTL freeze on: the die of FLOORPLAN_DIE, the core inside it by the margin. The
+    # netlist's area at the scan flops' size is printed against it, and the floorplan check holds it to 50%.
     set margin $::env(FLOORPLAN_MARGIN)
-    set ratio $::env(FLOORPLAN_ASPECT)
+    lassign $::env(FLOORPLAN_DIE) die_width die_height
     set cell_area 0.0
     set macro_area 0.0
     foreach inst [$block getInsts] {
@@ -75,31 +76,20 @@ if {[llength [$block getRows]] == 0} {
             set cell_area [expr {$cell_area + $area}]
         }
     }
-    set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(FLOORPLAN_UTILIZATION)}]
-
-    # Core height from width x height = core area, with the die (core plus margins) at the aspect ratio
-    set core_height [expr {(-($ratio - 1) * 2 * $margin + sqrt(pow(($ratio - 1) * 2 * $margin, 2) + 4 * $ratio * $core_area)) / (2 * $ratio)}]
+    set core_width [expr {$die_width - 2 * $margin}]
+    set core_height [expr {$die_height - 2 * $margin}]
     set min_height [expr {$north_band + 2 * $tall_height + $stack_gap + $under_band}]
     set min_width [expr {2 * ($pass_column + $edge_gap + 2 * $tall_width + $pin_channel + 2 * $keepout) + max($pipeline_min, $engine_gap + 2 * $tall_width)}]
-    set bound "utilization"
-    if {$core_height < $min_height} {
-        set core_height $min_height
-        set bound "macro stack"
+    if {$core_height < $min_height || $core_width < $min_width} {
+        error [format "floorplan: the core of %.2f x %.2f um can't hold the macro plan (%.2f x %.2f um)" \
+            $core_width $core_height $min_width $min_height]
     }
-    if {$ratio * ($core_height + 2 * $margin) - 2 * $margin < $min_width} {
-        set core_height [expr {($min_width + 2 * $margin) / $ratio - 2 * $margin}]
-        set bound "macro columns"
-    }
-    set core_height [snap $core_height $y_grid up]
-    set core_width [snap [expr {$ratio * ($core_height + 2 * $margin) - 2 * $margin}] $x_grid down]
-    set die_width [expr {$core_width + 2 * $margin}]
-    set die_height [expr {$core_height + 2 * $margin}]
 
     set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
     set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-    puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f x %.1f um (%.1f%% utilization, set by %s), die %.2f x %.2f um" \
-        $cell_area $macro_area $core_width $core_height \
-        [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $bound $die_width $die_height]
+    puts [format "floorplan: cells %.1f um2, macros %.1f um2, fixed die %.3f x %.3f um (%.1f%% of it), core %.3f x %.3f um" \
+        $cell_area $macro_area $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / ($die_width * $die_height)}] \
+        $core_width $core_height]
     return
 }
 

@@ -64,8 +64,9 @@ set aspect_error [expr {round(($die_width - $target_aspect * $die_height) * $dbu
 result "aspect ratio" [expr {abs($aspect_error) < $aspect_step}] \
     [format "%.4f:1, width %+.3f um from %s times the height, within %.3f um" \
         [expr {$die_width / $die_height}] $aspect_error $target_aspect $aspect_step]
-result "outline setting" [expr {[dict get $settings FLOORPLAN_ASPECT] == $target_aspect}] \
-    "FLOORPLAN_ASPECT [dict get $settings FLOORPLAN_ASPECT]"
+lassign [dict get $settings FLOORPLAN_DIE] set_width set_height
+result "outline setting" [expr {$set_width == $fixed_width && $set_height == $fixed_height}] \
+    "FLOORPLAN_DIE [dict get $settings FLOORPLAN_DIE]"
 
 # Utilization as the die was sized: cells with signal pins (no taps, fillers or decaps) and macros over the whole die.
 # The placed netlist must fit at 50%. Far below that, the fixed die would be oversized for it.
@@ -107,8 +108,6 @@ result utilization [expr {$utilization <= $target_utilization && $utilization >=
     [format "%.1f%% of the %.0f um2 die (cells %.0f, macros %.0f um2; %.1f%% of the core), %.0f%% to %.0f%%" \
         $utilization $die_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
         $utilization_floor $target_utilization]
-result "utilization setting" [expr {[dict get $settings FLOORPLAN_UTILIZATION] == $target_utilization}] \
-    "FLOORPLAN_UTILIZATION [dict get $settings FLOORPLAN_UTILIZATION]"
 
 # Macros: orientation, grid, pins towards the centre, and the region of each kind
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
