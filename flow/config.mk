@@ -55,6 +55,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SCRIPT     = $(FLOW_SDC)
 export SETUP_SLACK_MARGIN     = 0
 
+# The register files are clocked this many ps ahead of the registers' mean at the slow corner (specification,
+# section Clock tree)
+export MACRO_CLOCK_OFFSET     = 50
+
 # Hold is repaired with 15 ps in hand at both corners, for what routing and extraction take back
 export HOLD_SLACK_MARGIN      = 15
 

@@ -3,9 +3,9 @@
 # The platform estimates clock wires at 51 ohm/um, close to M1. The trunks run on M5, which has 19.
 set_wire_rc -clock -layer M5
 
-# The tree builder would give the register files a macro tree of their own and clock them well ahead of the
-# flops, which costs hold buffers on every macro input. Their clock pins come off here and post_cts.tcl hangs
-# them on the register tree.
+# The tree builder would give the register files a macro tree of their own and balance it apart from the
+# registers. Their clock pins come off here, and post_cts.tcl clocks them from a branch of their own at a designed
+# offset ahead of the registers.
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {

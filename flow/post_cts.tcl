@@ -3,105 +3,206 @@ source [file join [file dirname [info script]] slack.tcl]
 
 set block [ord::get_db_block]
 
-# Leaf buffers of a tree: the drivers of rising-edge flops' clock nets that reach the root through buffers and an
-# even number of inverters, with no clock gate on the way
-proc tree_leaves {root} {
-    set block [ord::get_db_block]
-    set leaves {}
-    set seen {}
-    foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set net [[$inst findITerm CLK] getNet]
-        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        set inverted 0
-        set step $net
-        set found 0
-        for {set depth 0} {$depth < 40} {incr depth} {
-            if {[$step getName] eq $root} {
-                set found 1
-                break
-            }
-            set output [$step getFirstOutput]
-            if {$output eq "NULL"} {
-                break
-            }
-            set master [[[$output getInst] getMaster] getName]
-            if {[string match INV* $master]} {
-                incr inverted
-            } elseif {![string match BUF* $master]} {
-                break
-            }
-            set step [[[$output getInst] findITerm A] getNet]
-        }
-        if {$found && $inverted % 2 == 0 && $step ne $net} {
-            lappend leaves [$driver getInst]
-        }
-    }
-    return $leaves
+# Register file clocks. The tree builder would put the register files on a tree of their own, so their clock pins
+# were taken off before it ran. They get a branch of their own here, which starts beside the root buffer on the
+# port's net: a buffer there, one trunk buffer for each group of macros and one buffer beside each macro, sized so
+# that the macro's clock arrives
+# MACRO_CLOCK_OFFSET ps ahead of the registers' mean arrival at the slow corner. A branch of its own keeps the
+# macros' load off the register tree's nets.
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+unset_timing_derate
+estimate_parasitics -placement
+
+proc clock_pin_arrival {inst_name pin} {
+    return [get_property [sta::find_pin "$inst_name/$pin"] arrival_max_rise]
 }
 
-# Each register file gets a clock buffer of its own, fed from the input of the nearest leaf buffer, so that its
-# clock arrives with the flops' and not one buffer ahead of them. Both of its clock pins share it.
-set leaves_of {}
+# Mean arrival over a clock's register clock pins; clock gates are inner nodes of the tree, not sinks
+proc register_mean_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival < 1e20} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "post_cts: no register of $clock has a clock arrival"
+    }
+    return [expr {$total / $count}]
+}
+
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set offset $::env(MACRO_CLOCK_OFFSET)
+set branches {}
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin port_net
+    dict lappend branches $port_net $inst_name
+}
 set count 0
-foreach inst_name [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]] {
-    set inst [$block findInst $inst_name]
-    set root [lindex [lsearch -exact -inline -index 0 $::macro_clock_pins $inst_name] 2]
-    if {![dict exists $leaves_of $root]} {
-        dict set leaves_of $root [tree_leaves $root]
-        if {[llength [dict get $leaves_of $root]] == 0} {
-            error "post_cts: no leaf of the $root tree found"
+foreach port_net [dict keys $branches] {
+    set macros [lsort -unique [dict get $branches $port_net]]
+
+    # The root buffer is the one cell that the port's net drives once the tree is built. The branch taps that net
+    # beside it, so the register tree keeps its own root and the branch has the depth to reach the offset.
+    set net [$block findNet $port_net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        error "post_cts: $port_net drives [llength $loads] cells, not one root buffer"
+    }
+    set root_buffer [[lindex $loads 0] getInst]
+    set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] "macro_clock_root_buffer_$port_net"]
+    set branch_net [odb::dbNet_create $block "macro_clock_root_$port_net"]
+    $branch_net setSigType CLOCK
+    [$branch_root findITerm A] connect $net
+    [$branch_root findITerm Y] connect $branch_net
+    $branch_root setLocation {*}[$root_buffer getLocation]
+    $branch_root setPlacementStatus PLACED
+
+    set clock ""
+    foreach candidate [all_clocks] {
+        if {[get_full_name [get_property $candidate sources]] eq [[lindex [$net getBTerms] 0] getName]} {
+            set clock [get_name $candidate]
+        }
+    }
+    if {$clock eq ""} {
+        error "post_cts: no clock is defined on the port of $port_net"
+    }
+
+    # Groups by die quarter: west and east columns of the table and node macros, and the grant queue at the south
+    set die [$block getDieArea]
+    set groups {}
+    foreach inst_name $macros {
+        set box [[$block findInst $inst_name] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y < [$die yMin] + [$die dy] / 4} {
+            set group south
+        } elseif {$x < ([$die xMin] + [$die xMax]) / 2} {
+            set group west
+        } else {
+            set group east
+        }
+        dict lappend groups $group $inst_name
+    }
+
+    set leaf_buffers {}
+    set trunk_buffers {}
+    foreach group [dict keys $groups] {
+        # Trunk buffer at the centre of its macros' clock pins
+        set sum_x 0
+        set sum_y 0
+        set members [dict get $groups $group]
+        foreach inst_name $members {
+            set box [[[$block findInst $inst_name] findITerm rclk] getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] "macro_clock_trunk_buffer_${port_net}_$group"]
+        set trunk_net [odb::dbNet_create $block "macro_clock_trunk_${port_net}_$group"]
+        $trunk_net setSigType CLOCK
+        [$trunk findITerm A] connect $branch_net
+        [$trunk findITerm Y] connect $trunk_net
+        $trunk setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $trunk setPlacementStatus PLACED
+        lappend trunk_buffers $trunk
+
+        # One buffer beside each macro's clock pins, just outside the halo; detailed placement legalizes it
+        foreach inst_name $members {
+            incr count
+            set inst [$block findInst $inst_name]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] "macro_clock_buffer_$count"]
+            set net [odb::dbNet_create $block "macro_clock_$count"]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $trunk_net
+            [$buffer findITerm Y] connect $net
+            foreach entry [lsearch -exact -all -inline -index 0 $::macro_clock_pins $inst_name] {
+                [$inst findITerm [lindex $entry 1]] connect $net
+            }
+            set pin_box [[$inst findITerm rclk] getBBox]
+            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            set macro_box [$inst getBBox]
+            if {([$pin_box xMin] + [$pin_box xMax]) / 2 < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+                set x [expr {[$macro_box xMin] - round(1.5 * $dbu) - [[$buffer getMaster] getWidth]}]
+            } else {
+                set x [expr {[$macro_box xMax] + round(1.5 * $dbu)}]
+            }
+            $buffer setLocation $x $pin_y
+            $buffer setPlacementStatus PLACED
+            dict set leaf_buffers $inst_name $buffer
         }
     }
 
-    set pin_box [[$inst findITerm rclk] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set nearest ""
-    set best 1e18
-    foreach leaf [dict get $leaves_of $root] {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $leaf
+    # Sizes: every trunk and leaf size is timed, and each macro keeps the pair of its group's trunk size and its own
+    # leaf size whose arrival lies nearest the target
+    estimate_parasitics -placement
+    set target [expr {[register_mean_arrival $clock] - $offset}]
+    set best {}
+    foreach trunk_size {BUFx6f BUFx12f BUFx24} {
+        foreach trunk $trunk_buffers {
+            $trunk swapMaster [[ord::get_db] findMaster ${trunk_size}_ASAP7_75t_R]
+        }
+        foreach size $buffer_sizes {
+            dict for {inst_name buffer} $leaf_buffers {
+                $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+            }
+            estimate_parasitics -placement
+            dict for {inst_name buffer} $leaf_buffers {
+                set error [expr {abs([clock_pin_arrival $inst_name rclk] - $target)}]
+                if {![dict exists $best $inst_name] || $error < [lindex [dict get $best $inst_name] 0]} {
+                    dict set best $inst_name [list $error $trunk_size $size]
+                }
+            }
         }
     }
 
-    # The two clock pins load it with 50 fF, more than a leaf drives, so it is the strongest buffer of the leaf's
-    # flavour, which keeps its delay near the leaf's
-    incr count
-    set flavour [lindex [split [[$nearest getMaster] getName] _] end]
-    set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavour]
-    set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$count"]
-    set net [odb::dbNet_create $block "macro_clock_$count"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    foreach entry [lsearch -exact -all -inline -index 0 $::macro_clock_pins $inst_name] {
-        [$inst findITerm [lindex $entry 1]] connect $net
+    # One trunk size for a group: the one that most of its macros chose; then the leaves again against it
+    foreach group [dict keys $groups] {
+        set votes {}
+        foreach inst_name [dict get $groups $group] {
+            dict incr votes [lindex [dict get $best $inst_name] 1]
+        }
+        set trunk_size [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        [$block findInst "macro_clock_trunk_buffer_${port_net}_$group"] swapMaster [[ord::get_db] findMaster ${trunk_size}_ASAP7_75t_R]
+    }
+    dict for {inst_name buffer} $leaf_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster [lindex [dict get $best $inst_name] 2]_ASAP7_75t_R]
     }
 
-    # Beside the pins, just outside the halo; detailed placement legalizes it
-    set macro_box [$inst getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-        set x [expr {[$macro_box xMin] - round(1.5 * $dbu) - [[$buffer getMaster] getWidth]}]
-    } else {
-        set x [expr {[$macro_box xMax] + round(1.5 * $dbu)}]
+    # The leaves share their trunk's load, so each is sized again while the others keep theirs, three times over
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set target [expr {[register_mean_arrival $clock] - $offset}]
+        dict for {inst_name buffer} $leaf_buffers {
+            set best_size ""
+            set best_error 1e9
+            foreach size $buffer_sizes {
+                $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+                estimate_parasitics -placement
+                set error [expr {abs([clock_pin_arrival $inst_name rclk] - $target)}]
+                if {$error < $best_error} {
+                    set best_error $error
+                    set best_size $size
+                }
+            }
+            $buffer swapMaster [[ord::get_db] findMaster ${best_size}_ASAP7_75t_R]
+        }
     }
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "post_cts: %s clocked beside %s, %.1f um away" $inst_name [$nearest getName] [expr {$best / double($dbu)}]]
+    estimate_parasitics -placement
+    set mean [register_mean_arrival $clock]
+    dict for {inst_name buffer} $leaf_buffers {
+        puts [format "post_cts: %s clocked by %s (%s) at %.1f ps, %.1f ps ahead of the %s registers' mean of %.1f ps" \
+            $inst_name [$buffer getName] [[$buffer getMaster] getName] [clock_pin_arrival $inst_name rclk] \
+            [expr {$mean - [clock_pin_arrival $inst_name rclk]}] $clock $mean]
+    }
 }
 global_connect
 
