@@ -58,13 +58,24 @@ check-reset-x: $(CHECK_DIR)/rtl.f $(CHECK_DIR)/netlist.f
 	$(call check_run,$(CHECK_DIR)/rtl.f,+test=reset,$(CHECK_DIR)/reset_rtl.log)
 	$(call check_run,$(CHECK_DIR)/netlist.f,+test=reset,$(CHECK_DIR)/reset_netlist.log)
 
-# Utilization, SLVT share, chains and, once the clock tree is built, skew and insertion delay at SS and FF
+# Utilization, SLVT share, chains and, once the clock tree is built, skew and insertion delay at SS and FF. The
+# router's SPEF beside the DEF is read where there is one; SPEF= on the command line estimates the wires instead.
+SPEF ?= $(wildcard $(basename $(DEF)).spef)
+# The register files' clock lead on the core_clk registers at SS and FF (specification, section Clock tree)
+FIGURES_MACRO_OFFSET_PS ?= ss 50 ff 27
+FIGURES_MACRO_TOLERANCE_PS ?= ss 10 ff 10
+FIGURES_SECONDS ?= 600
+FIGURES_THREADS ?= 4
+FIGURES_ITEMS ?=
+
 check-layout-figures:
 	@test -f $(DEF) || { echo "FAIL check-layout-figures: no DEF $(DEF)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	@start=$$(date +%s); \
-	FIGURES_DEF=$(DEF) FIGURES_PLATFORM=$(FLOW_HOME)/platforms/asap7 FIGURES_SDC=constraints/func.sdc \
-	    timeout $(CHECK_SECONDS) openroad -exit -no_init -threads 4 scripts/layout_figures.tcl \
+	FIGURES_DEF=$(DEF) FIGURES_SPEF=$(SPEF) FIGURES_PLATFORM=$(FLOW_HOME)/platforms/asap7 FIGURES_SDC=constraints/func.sdc \
+	    FIGURES_MACRO_OFFSET_PS='$(FIGURES_MACRO_OFFSET_PS)' FIGURES_MACRO_TOLERANCE_PS='$(FIGURES_MACRO_TOLERANCE_PS)' \
+	    FIGURES_ITEMS='$(FIGURES_ITEMS)' \
+	    timeout $(FIGURES_SECONDS) openroad -exit -no_init -threads $(FIGURES_THREADS) scripts/layout_figures.tcl \
 	    > $(CHECK_DIR)/layout_figures.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|NOTE|FIGURE|LAYOUT|Error)" $(CHECK_DIR)/layout_figures.log; \
 	echo "layout_figures.log: $$(( $$(date +%s) - start )) s, exit $$status"; \

@@ -16,15 +16,33 @@ set slvt_limit 25.0
 set chain_count 16
 set chain_spread 5
 set skew_limit 30.0
-# The skew target is the core tree's (DR-14), held for the fabric tree too; TCK at 20 ns is only reported
-set skew_clocks {core_clk fabric_clk}
+set macro_count 10
+# The register files' designed lead on the core_clk registers' mean, and its tolerance, at each corner
+set macro_offset $::env(FIGURES_MACRO_OFFSET_PS)
+set macro_tolerance $::env(FIGURES_MACRO_TOLERANCE_PS)
 set clock_ports {core_clk fabric_clk tap_tck}
 
 set block [ord::get_db_block]
 set failures 0
 
+# FIGURES_ITEMS, glob patterns separated by commas, narrows the verdict to the items it names; the rest are printed
+# as notes. The planted faults use it to judge one item on a layout that may still miss another.
+set selection [split $::env(FIGURES_ITEMS) ,]
+set selected 0
+
 proc judge {name ok detail} {
-    global failures
+    global failures selection selected
+    set wanted [expr {[llength $selection] == 0}]
+    foreach pattern $selection {
+        if {[string match $pattern $name]} {
+            set wanted 1
+        }
+    }
+    if {!$wanted} {
+        puts "NOTE not judged, $name: $detail"
+        return
+    }
+    incr selected
     if {$ok} {
         puts "PASS $name: $detail"
     } else {
@@ -274,65 +292,142 @@ if {[llength $treed] == 0} {
     # Skew is the spread of nominal arrivals: the SDC's early and late derates would add on-chip variation to it
     unset_timing_derate
 
-    # Extracted wires once routed; before that, wires estimated from placement, clock wires on M5
-    source $platform/setRC.tcl
-    set routed 0
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} {
-            set routed 1
-            break
-        }
-    }
-    if {$routed} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        puts "NOTE parasitics extracted from the routed wires"
+    # Wires: the router's SPEF where one is given, else estimated from placement with clock wires on M5
+    if {$::env(FIGURES_SPEF) ne ""} {
+        read_spef $::env(FIGURES_SPEF)
+        puts "NOTE parasitics from $::env(FIGURES_SPEF)"
     } else {
+        source $platform/setRC.tcl
         set_wire_rc -clock -layer M5
         estimate_parasitics -placement
         puts "NOTE parasitics estimated from placement, clock wires on M5"
     }
 
-    # Latency from the port to every clock pin of a clock, rising edges, at each corner
-    foreach clock $treed {
-        foreach corner {ss ff} {
-            sta::redirect_string_begin
-            set status [catch {report_clock_latency -clocks $clock -scenes $corner -digits 1} message]
-            set report [sta::redirect_string_end]
-            if {$status} {
-                append report $message
+    # Skew groups: the flops and latches of each clock, gated or not, and the register files' rclk and wclk pins
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[string match fakeregfile_* [[$inst getMaster] getName]]} {
+            lappend macros [$inst getName]
+        }
+    }
+    set groups {}
+    foreach clock $clock_ports {
+        set pins {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {![string match fakeregfile_* [get_property $cell ref_name]]} {
+                lappend pins $pin
             }
-            set latency ""
-            set skew ""
-            set section ""
-            set ends {}
-            foreach line [split $report \n] {
-                if {[regexp {^(rise|fall) -> (rise|fall)} $line -> from to]} {
-                    set section "$from$to"
-                } elseif {$section eq "riserise" && [regexp {network latency (\S+)} $line -> pin]} {
-                    lappend ends $pin
-                } elseif {$section eq "riserise" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*$} $line -> low high]} {
-                    set latency [list $low $high]
-                } elseif {$section eq "riserise" && [regexp {^\s*([-0-9.]+)\s+skew\s*$} $line -> value]} {
-                    set skew $value
-                }
-            }
-            if {$latency eq "" || $skew eq ""} {
-                judge "$clock $corner" 0 "no latency or skew in the timer's report:\n$report"
+        }
+        dict set groups "$clock registers" $pins
+    }
+    dict set groups "register files" [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile_*" *] \
+        -filter "name == rclk || name == wclk"]
+
+    # Every flop and latch must fall in a group, or a register cut off from its tree would drop out of the figures
+    set registers 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]} {
+            incr registers
+        }
+    }
+    set grouped 0
+    foreach clock $clock_ports {
+        incr grouped [llength [dict get $groups "$clock registers"]]
+    }
+    judge "register clocks" [expr {$grouped == $registers}] \
+        "$grouped of $registers flops and latches clocked by [join $clock_ports {, }]"
+    judge "register file clocks" [expr {[llength [dict get $groups "register files"]] == 2 * [llength $macros] && \
+        [llength $macros] == $macro_count}] "[llength [dict get $groups "register files"]] clock pins on [llength $macros] register files"
+
+    # Late arrival at each pin, without derates, of the edge that clocks it, counted from that edge at the port.
+    # Negative-edge flops and low-transparent latches take the falling edge at the pin, which may come from either
+    # clock edge where the tree inverts.
+    proc arrivals {pins scene} {
+        sta::redirect_string_begin
+        foreach pin $pins {
+            sta::report_line "PIN [get_full_name $pin]"
+            report_arrival -scene $scene -digits 3 $pin
+        }
+        set report [sta::redirect_string_end]
+        set falling {}
+        foreach pin $pins {
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            dict set falling [get_full_name $pin] [regexp {^(DFFL|SDFL|DLL)} $master]
+        }
+        set result {}
+        set pin ""
+        foreach line [split $report \n] {
+            if {[regexp {^PIN (.+)$} $line -> pin]} {
                 continue
             }
-            lassign $latency low high
-            if {$clock in $skew_clocks} {
-                judge "$clock skew $corner" [expr {$skew <= $skew_limit}] \
-                    [format "%.1f ps over its clock pins, limit %.0f ps" $skew $skew_limit]
-            } else {
-                puts [format "FIGURE %s skew %s: %.1f ps over its clock pins" $clock $corner $skew]
+            if {$pin eq "" || ![regexp {^\((\S+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock edge \
+                    rise_early rise_late fall_early fall_late]} {
+                continue
             }
-            puts [format "FIGURE %s insertion %s: %.1f to %.1f ps (%s)" $clock $corner $low $high [join $ends " to "]]
+            set value [expr {[dict get $falling $pin] ? $fall_late : $rise_late}]
+            if {![string is double -strict $value]} {
+                continue
+            }
+            if {$edge eq "v"} {
+                set value [expr {$value - [get_property [get_clocks $clock] period] / 2.0}]
+            }
+            if {![dict exists $result $pin] || $value > [dict get $result $pin]} {
+                dict set result $pin $value
+            }
+        }
+        return $result
+    }
+
+    # Spread of each group at each corner; the register files are held to a lead on the core_clk registers' mean
+    foreach corner {ss ff} {
+        set means {}
+        set measured {}
+        foreach group [dict keys $groups] {
+            set pins [dict get $groups $group]
+            set times [arrivals $pins $corner]
+            dict set measured $group $times
+            if {[llength $pins] == 0 || [dict size $times] < [llength $pins]} {
+                judge "$group $corner" 0 "[dict size $times] of [llength $pins] clock pins have an arrival in the timer's report"
+                continue
+            }
+            set order [lsort -real -stride 2 -index 1 $times]
+            lassign [lrange $order 0 1] earliest low
+            lassign [lrange $order end-1 end] latest high
+            set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+            dict set means $group $mean
+            puts [format "FIGURE %s %s: %d pins, insertion %.1f to %.1f ps, mean %.1f ps, spread %.1f ps, earliest %s, latest %s" \
+                $group $corner [dict size $times] $low $high $mean [expr {$high - $low}] $earliest $latest]
+            if {$group ne "register files"} {
+                judge "$group skew $corner" [expr {$high - $low <= $skew_limit}] \
+                    [format "%.1f ps, target %.0f ps" [expr {$high - $low}] $skew_limit]
+            }
+        }
+        if {[dict exists $means "register files"] && [dict exists $means "core_clk registers"]} {
+            set reference [dict get $means "core_clk registers"]
+            set leads [lsort -real [lmap value [dict values [dict get $measured "register files"]] {expr {$reference - $value}}]]
+            set least [lindex $leads 0]
+            set most [lindex $leads end]
+            set offset [dict get $macro_offset $corner]
+            set tolerance [dict get $macro_tolerance $corner]
+            judge "register file offset $corner" \
+                [expr {abs($least - $offset) <= $tolerance && abs($most - $offset) <= $tolerance}] \
+                [format "lead of %.1f to %.1f ps on the core_clk registers' mean of %.1f ps, target %.0f ps within %.0f ps" \
+                    $least $most $reference $offset $tolerance]
+        } else {
+            judge "register file offset $corner" 0 "no mean arrival for the register files or the core_clk registers"
         }
     }
 }
 
+if {[llength $selection]} {
+    if {$selected} {
+        puts "NOTE the verdict covers only the $selected items that match [join $selection {, }]"
+    } else {
+        puts "FAIL item selection: no item matches [join $selection {, }]"
+        incr failures
+    }
+}
 if {$failures} {
     puts "LAYOUT FIGURES FAIL: $failures misses"
     exit 1
