@@ -38,7 +38,7 @@ ci: check-function place equivalence-ci check-floorplan early checks
 
 .PHONY: help check-function early ci equivalence-ci
 
-# the README's picture of the routed design, at 0.25 um a pixel
-doc/layout.png: flow/final_image.tcl
+# the README's picture: the routed design's cells, macros, regions and pins, without its wires
+doc/layout.png: flow/image.py
 	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_DEF=build/flow/final/grimma_op.def FLOW_IMAGE=$@ \
-	    FLOW_IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 flow/final_image.tcl
+	    FLOW_IMAGE_SIZE=800x500 klayout -zz -r flow/image.py

@@ -1,4 +1,4 @@
-# Picture of the placed design: cells, macros, pins, the pass-through region and the pin channels
+# Picture of a placed or routed design without its wires: cells, macros, pins, the pass-through region and the pin channels
 import os
 
 import pya
@@ -20,7 +20,7 @@ kinds = {"macro": layout.layer(100, 0, "MACROS"), "tap": layout.layer(101, 0, "T
          "flop": layout.layer(102, 0, "FLOPS"), "cell": layout.layer(103, 0, "CELLS")}
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith("VIA"):
+    if name.startswith(("VIA", "FILLER", "DECAP")):
         continue
     if name.startswith("fakeregfile"):
         kind = "macro"
@@ -60,4 +60,5 @@ for layer in view.each_layer():
         layer.fill_color = layer.frame_color
 
 view.zoom_fit()
-view.save_image(os.environ["FLOW_IMAGE"], 1600, 1000)
+width, height = (int(size) for size in os.environ.get("FLOW_IMAGE_SIZE", "1600x1000").split("x"))
+view.save_image(os.environ["FLOW_IMAGE"], width, height)
