@@ -47,3 +47,6 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	CTS_ARGS="$(FLOW_CTS_ARGS)"
 
 include tools/equivalence.mk
+
+# The hand-off views read the router's own database back in the router
+VIEWS_DATABASE_READER = $(FLOW_PNR_TOOL) -exit -no_init -threads 1
