@@ -13,13 +13,16 @@ help:
 	@echo "make sim RUN=test=workload   one bench run in the team's simulator; make sim-all for every run"
 	@echo "make model      the two Murphi protocol models (outside CI)"
 	@echo "make synth | floorplan | place | equivalence | check-floorplan"
-	@echo "make signoff    the whole sign-off run on the routed design"
+	@echo "make signoff    the whole sign-off run on the routed design, the project's checks and the hand-off views"
+	@echo "make views      hand-off views of the routed block in build/views, each read back"
+	@echo "make pin-order PIN_ORDER_RUN=NAME   the pin order file doc/pin_order.csv from the routed layout"
 
 include tools/sim.mk
 include flow/flow.mk
 -include model/model.mk
 include scripts/checks.mk
 include scripts/pins.mk
+include scripts/views.mk
 
 # sign-off groups on the sources alone
 check-function:
