@@ -10,8 +10,11 @@ $(SIM_DIR)/files.f: design.json scripts/filelist.py
 
 # make sim RUN=test=workload    one run
 # make sim-all                  every run of design.json, in sequence
+# The simulator exits 0 after a failed check that only prints, so a run passes only on BENCH PASS as its last line
 sim: $(SIM_DIR)/files.f
-	poppy sim -f $(SIM_DIR)/files.f --top grimma_op_tb --seed $(SIM_SEED) $(addprefix +,$(subst $(comma), ,$(RUN))) +period_ns=1.25
+	@poppy sim -f $(SIM_DIR)/files.f --top grimma_op_tb --seed $(SIM_SEED) $(addprefix +,$(subst $(comma), ,$(RUN))) +period_ns=1.25 \
+	    2>&1 | tee $(SIM_DIR)/sim.log; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(SIM_DIR)/sim.log)" != "BENCH PASS" ]; then echo "FAIL $(RUN)"; exit 1; fi
 
 sim-all: $(SIM_DIR)/files.f
 	@for run in $(SIM_RUNS); do \
