@@ -85,6 +85,7 @@
       "+test=full",
       "+test=errors",
       "+test=resets",
+      "+test=counter_restart",
       "+test=bist",
       "+test=tap",
       "+test=regs",

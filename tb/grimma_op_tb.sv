@@ -11,6 +11,8 @@ module grimma_op_tb;
   localparam int ORDER_MARGIN = 10;
   // pin sampled high at edge r, logic out of reset at r+3, sweep writes at r+3 to r+130, ready set at r+131
   localparam int SWEEP_EDGES = 132;
+  // events in this many fabric cycles after a fabric reset may go uncounted
+  localparam int RESTART_WINDOW = 6;
 
   // clocks and resets
   logic core_clk;
@@ -100,6 +102,7 @@ module grimma_op_tb;
   real core_period;
   real fabric_period;
   real tck_period;
+  real fabric_shift;
   bit [63:0] random_state;
 
   // results
@@ -177,6 +180,11 @@ module grimma_op_tb;
   bit reset_in_episode;
   longint bist_episode_cycles;
   longint ready_rise_cycle;
+
+  // counter restart after a fabric reset
+  real core_edge_time;
+  bit restart_traffic_on;
+  int restart_line;
 
   // samples taken just before each core edge
   bit sample_reset;
@@ -380,11 +388,16 @@ module grimma_op_tb;
   end
 
   initial begin
+    real half;
     fabric_clk = 0;
     #0.001;
     wait (started);
     #(0.537 + 0.083 * (seed % 5));
-    forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+    forever begin
+      half = fabric_period / 2.0 + fabric_shift;
+      fabric_shift = 0.0;
+      #(half) fabric_clk = ~fabric_clk;
+    end
   end
 
   initial begin
@@ -444,6 +457,7 @@ module grimma_op_tb;
     wait (model != null);
     forever begin
       @(posedge core_clk);
+      core_edge_time = $realtime;
       core_cycle++;
       process_edge();
       ->core_tick;
@@ -2779,6 +2793,145 @@ module grimma_op_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // counter restart after a fabric reset alone
+
+  // The bench's own count of the events behind each counter register
+  function automatic longint bench_count(int n);
+    case (n)
+      0: return count_requests;
+      1: return count_grants;
+      2: return count_releases;
+      3: return count_responses;
+      4: return count_snoops;
+      5: return model.replays;
+      6: return field_errors + model.protocol_errors;
+      default: return port_parity_errors + injected_parity_errors;
+    endcase
+  endfunction
+
+  // How far a time lies after the last core edge before it
+  function automatic real core_lag(real at);
+    real offset = at - core_edge_time;
+    return offset - core_period * $floor(offset / core_period);
+  endfunction
+
+  // Stretches one low phase of the fabric clock, so that the rising edge that comes edges_ahead after the next
+  // one follows a core edge by the given fraction of a core period
+  task automatic set_fabric_phase(real fraction, int edges_ahead);
+    real edge_time;
+    real shift;
+    @(posedge fabric_clk);
+    edge_time = $realtime;
+    #(fabric_period / 4.0);
+    shift = fraction * core_period - core_lag(edge_time + (1 + edges_ahead) * fabric_period);
+    fabric_shift = shift - core_period * $floor(shift / core_period);
+  endtask
+
+  // Requests to fresh lines at full rate, every sixth a LOCK with back-invalidates
+  task automatic restart_traffic();
+    while (restart_traffic_on) begin
+      bit [40:0] line;
+      @(core_tick);
+      if (port_queue[PORT_REQ].size() >= 2) continue;
+      restart_line++;
+      line = make_line(7'(restart_line), 31'(32'h5000_0000 + restart_line));
+      if (restart_line % 6 == 0 && model.tracker_used < model.depth - 4)
+        issue_request(line, 3'(rnd()), OP_LOCK, 8'h01 << rnd_range(0, 7), 0, 1);
+      else
+        issue_request(line, 3'(rnd()), OP_WRITE, 8'h00, 0, 1);
+    end
+  endtask
+
+  // One fabric reset of the given length in traffic. Events before the reset must not be counted, events after the
+  // window must be, and those in between may go either way.
+  task automatic restart_round(real fraction, int length);
+    longint at_reset[8];
+    longint after_window[8];
+    bit [31:0] value[8];
+    real release_time;
+    real lag;
+
+    restart_traffic_on = 1;
+    fork
+      restart_traffic();
+      begin
+        fabric_wait(16);
+        set_fabric_phase(fraction, length + 3);
+        @(negedge fabric_clk);
+        for (int n = 0; n < 8; n++) at_reset[n] = bench_count(n);
+        fabric_rst_n = 0;
+        repeat (length) @(negedge fabric_clk);
+        @(posedge fabric_clk);
+        #(fabric_period / 4.0);
+        fabric_rst_n = 1;
+        fabric_fresh = 1;
+        release_time = $realtime;
+        lag = core_lag(release_time + 2.75 * fabric_period) / core_period;
+        // a core edge right on the end of the window counts as inside it
+        #(RESTART_WINDOW * fabric_period + 0.001);
+        for (int n = 0; n < 8; n++) after_window[n] = bench_count(n);
+        core_wait(100);
+        restart_traffic_on = 0;
+      end
+    join
+    drain();
+    fabric_wait(24);
+
+    for (int n = 0; n < 8; n++) ahb_read(12'h080 + 12'(4 * n), value[n]);
+    if (verbose)
+      $display("restart: fabric %.3f ns, lag %.3f, reset %0d: REQUESTS %0d of %0d to %0d, GRANTS %0d of %0d to %0d",
+               fabric_period, lag, length, value[0], bench_count(0) - after_window[0], bench_count(0) - at_reset[0],
+               value[1], bench_count(1) - after_window[1], bench_count(1) - at_reset[1]);
+    if (bench_count(0) == after_window[0] || at_reset[0] == after_window[0])
+      fail("no requests during or after the fabric reset");
+    for (int n = 0; n < 8; n++) begin
+      longint least = bench_count(n) - after_window[n];
+      longint most = bench_count(n) - at_reset[n];
+      // the model counts replays only where it is sure of them
+      if (n == 5 && most != 0) most = 64'h7FFF_FFFF;
+      if (value[n] < least || value[n] > most)
+        fail($sformatf("counter %0d reads %0d after a %0d-cycle fabric reset at %.3f ns, lag %.3f, expected %0d to %0d",
+                       n, value[n], length, fabric_period, lag, least, most));
+    end
+  endtask
+
+  // Fabric resets alone at several ratios of the fabric to the core period, with the lag of the register file's
+  // first edge after the reset behind the last core edge swept over the core period
+  task automatic test_counter_restart();
+    real ratios[5] = '{2.0026, 3.13, 1.57, 1.13, 0.83};
+    real nominal = fabric_period;
+    real only_period = 0.0;
+    real only_phase = -1.0;
+    int phases = 8;
+    int round = 0;
+    void'($value$plusargs("fabric_ns=%f", only_period));
+    void'($value$plusargs("phase=%f", only_phase));
+    // slice 0, which is also what CONFIG returns to after each reset
+    set_slice(3'd0);
+    auto_release = 1;
+    auto_respond = 1;
+    shaping = 1;
+    release_delay_min = 4;
+    release_delay_max = 30;
+    respond_delay_min = 2;
+    respond_delay_max = 16;
+
+    foreach (ratios[r]) begin
+      if (only_period > 0.0 && r > 0) break;
+      // whole picoseconds in each half period, so that the phase can be set exactly
+      fabric_period = 0.002 * $rtoi((only_period > 0.0 ? only_period : ratios[r] * core_period) / 0.002 + 0.5);
+      fabric_wait(4);
+      for (int p = 0; p < phases; p++) begin
+        if (only_phase >= 0.0 && p > 0) break;
+        restart_round(only_phase >= 0.0 ? only_phase : (p + 0.5) / phases, 4 + 3 * (round % 3));
+        round++;
+      end
+    end
+    fabric_period = nominal;
+    fabric_wait(4);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // main
 
   initial begin : main
@@ -2841,6 +2994,10 @@ module grimma_op_tb;
     snoop_ready_percent = 100;
     pass_through_toggle = 1;
     tap_state = TLR;
+    fabric_shift = 0.0;
+    core_edge_time = 0.0;
+    restart_traffic_on = 0;
+    restart_line = 0;
 
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
@@ -2892,6 +3049,7 @@ module grimma_op_tb;
       "tap": test_tap();
       "bist": test_bist();
       "resets": test_resets();
+      "counter_restart": test_counter_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
