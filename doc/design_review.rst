@@ -1,11 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A
-second review of the plan followed. Each failing case below holds for the plan as first written, and each row names the
-fix and the test or run that covers it. Bench runs are named by their plusargs (``bench test=contention`` is the run
+The plan was reviewed twice before and during design work by working concrete cases through it. Each failing case
+below holds for the plan as first written, and each row names the fix and the test or run that covers it. Bench runs are named by their plusargs (``bench test=contention`` is the run
 ``+test=contention`` of the top-level testbench). Every bench run and model named here passes on the frozen RTL.
-DR-14's skew target is still missed (53.3 ps at SS against 30 ps), as the README's open items say.
 
 First review
 ------------
@@ -115,8 +113,9 @@ First review
      - A hand-built ``core_clk`` trunk with gated branches was seen at 84 ps of skew over 72 gates against a 30 ps
        target.
      - medium
-     - The tree builder balances every register from the pin; the SRAM clock pins join the register tree afterwards.
-     - skew script on the first clock tree; sign-off's clocks check
+     - The tree builder balances every register from the pin, clock gates included; the SRAM clock pins get a branch
+       of their own with a designed lead (specification, section Clock tree).
+     - ``make check-layout-figures`` by skew group; sign-off's clocks check
 
 Second review
 -------------
@@ -228,3 +227,39 @@ Found during the work
      - medium
      - M5 is blocked over such columns during routing.
      - router check in every full pass (runs/route-1.rst)
+   * - W-8
+     - The skew figure of the layout checks counted the tracker's and free list's clock-gate pins as registers, so
+       the gates' early arrival (about 127 ps at SS) read as a 53 ps register spread.
+     - low
+     - The check measures skew groups, with clock gates left out as inner nodes of the tree.
+     - ``make check-layout-figures`` (fault ``weak_fabric_leaf`` shows a group over its target failing)
+   * - W-9
+     - Each register file's clock buffer hung on the nearest leaf's input net. Four of them, with about 100 um of
+       wire, loaded one branch of the register tree, whose leaves then arrived 25 to 35 ps late (48.7 ps of register
+       spread at SS), and the macros came 6 to 45 ps after the registers' mean.
+     - medium
+     - The register files are clocked from a branch of their own, sized to a designed lead.
+     - ``make check-layout-figures``, register-file lead and ``core_clk`` register skew at SS and FF
+   * - W-10
+     - Instances and nets of the same name (a buffer and the net it drives) made the router's parasitics file
+       unreadable for those nets, and the flow's own timing then took them as ideal wires. Seen on the first
+       macro clock branch, whose lead read 30 to 50 ps too large.
+     - medium
+     - Flow scripts name new nets apart from their cells; the timer's parasitics warnings are read in each run.
+     - ``make check-layout-figures`` on the routed design
+   * - W-11
+     - The snoop order queue has 48 places behind a 6-bit read pointer, so the RTL reads an undefined value past its
+       end. The pointer never leaves the 48 places, but the equivalence checker's reference carries the x, and with
+       every x matched to every value the checker found no relation between the registers.
+     - low
+     - The equivalence job takes the reference's x there as any value and stops on an x anywhere else. The RTL is
+       frozen and was not changed.
+     - ``make equivalence`` in CI
+   * - W-12
+     - With the ``core_clk`` period more than about twice the ``fabric_clk`` period, the event lanes' return to zero
+       after a fabric reset arrives after the fabric side's ignored edges, and a counter reads up to about five
+       events too many (seen at a 0.60 ns fabric period against 1.25 ns). The specified clocks are 1.25 and 2.5 ns.
+     - low
+     - The interface document bounds the ratio for the counters after a fabric reset. The RTL is frozen and was not
+       changed.
+     - bench test=counter_restart (fabric to core period ratios 0.83 to 3.13, eight phases each)

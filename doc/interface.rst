@@ -72,7 +72,9 @@ cycle after the release is captured. The register file behind it leaves reset tw
 the front end holds ``ahb_hreadyout`` low in the data phase until then. A fabric reset alone returns every register to
 its reset value (``CONFIG`` included, so the slice id reads 0 until it is written again) and clears the counters.
 The core is not reset. Events in the core during the fabric reset, and in up to the first 6 ``fabric_clk`` cycles
-after its release, may go uncounted. The BIST results in ``STATUS``, ``BIST_FAIL`` and ``BIST_ADDR`` read 0 after a fabric
+after its release, may go uncounted. The counters restart correctly only while the ``core_clk`` period is below twice
+the ``fabric_clk`` period, as it is at the specified 1.25 and 2.5 ns. With a slower ``core_clk`` they may count too
+many events after a fabric reset. The BIST results in ``STATUS``, ``BIST_FAIL`` and ``BIST_ADDR`` read 0 after a fabric
 reset and are taken again from the BIST controller if its last run is still marked done. The minimum fabric reset is
 4 ``fabric_clk`` cycles. While ``fabric_rst_n`` is low ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
 

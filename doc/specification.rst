@@ -220,6 +220,18 @@ document's section *Clocks and resets*. The reasoning behind them:
   output registers) and the handshakes into the core with margin.
 * ``fabric_rst_n`` is HRESETn, already synchronous. The AHB front end leaves reset with the pin and holds
   ``ahb_hreadyout`` low in the first data phase until the register file, two stages later, is out of reset (DR-08).
+* The event counters survive a fabric reset alone without a core reset. The core's event lanes are Gray counters
+  that the fabric side reads through a synchronizer and turns into differences, so a count never depends on the
+  lanes' absolute value. While the register file is in reset, ``counter_hold`` holds the lanes at zero through a
+  synchronizer into ``core_clk``, and for four ``fabric_clk`` edges after the register file leaves reset the fabric
+  side ignores lane changes. If the clear never reached the core, the lanes would keep counting through the reset,
+  and the count would gain only the steps that the clear suppresses. Such a step exists only when the fabric period
+  is shorter than two core periods, and it is then at most about one event per counter, inside the six cycles in
+  which events may go uncounted. The stuck-at-0 mutant of that synchronizer therefore changes nothing that the
+  interface document fixes, and it stays a survivor (bench test=counter_restart measures it at five clock ratios).
+  We keep the clear so that the lanes have a known value after a fabric reset. The scheme needs the core period below
+  about twice the fabric period: beyond that the lanes' return to zero arrives after the ignored edges and the
+  counters jump, which the testbench showed at a 0.60 ns fabric period against the 1.25 ns core period.
 * The TAP controller and its registers reset asynchronously and directly from ``tap_trst_n``, as IEEE 1149.1
   requires (DR-06). TMS is held high across the release, so every TAP flop keeps its reset value at the first edge,
   and the controller follows TMS from the first edge after the release. A synchronizer on the release would make the
@@ -360,15 +372,82 @@ linear in current (DR-11).
 Clock tree
 ----------
 
-The tree builder balances every ``core_clk`` register from the north pin, with clock wires estimated on M5. The SRAM
-clock pins are taken off before the tree is built and joined to the register tree afterwards, each through a buffer
-of its own fed from the nearest leaf, so the macros are not clocked ahead of the flops (DR-14). The fabric and TCK
+The tree builder balances every ``core_clk`` register from a root buffer at the centre of the die, with clock wires
+estimated on M5. The clock gates are inner nodes of that tree: the builder balances the registers behind a gate
+against the ungated ones, so a gate's own clock pin arrives about 110 ps before the registers. The fabric and TCK
 trees are local to their corners.
 
-The skew target is 30 ps for ``core_clk`` and ``fabric_clk``, taken as the spread of nominal propagated arrivals over
-every clock pin of the clock, macros included, at each corner. ``make check-layout-figures`` measures it, with
-insertion delay, on the routed design. Sign-off's own clocks check judges the registers on port paths against the
-mean arrival, which is a looser figure.
+The ten register files are clocked from a branch of their own. Their clock pins are taken off before the tree is
+built, because the builder would otherwise balance them as a group of their own. After the tree, the branch taps the
+clock port's net beside the root buffer: one buffer there, one trunk buffer for each group of macros (west columns,
+east columns, grant queue) and one buffer beside each macro. The flow times each trunk and leaf size against the
+registers' mean arrival and keeps the sizes that bring each macro's clock nearest its designed lead. Earlier layouts
+hung each macro's buffer on the nearest leaf's input net. Four of them, with about 100 um of wire, loaded one branch
+of the register tree, whose nine leaves then arrived 25 to 35 ps late, and the macros themselves came 6 to 45 ps after
+the registers' mean.
+
+Register-file lead
+~~~~~~~~~~~~~~~~~~
+
+A macro clocked ahead of the registers gains hold margin at its inputs, and its read data, which starts the same-set
+forwarding loop, leaves that much earlier. Its input paths lose the same amount of setup. The lead is derived from hold
+at FF for an input driven straight from a flop, with the macros' typical-only view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term at FF
+     - figure
+   * - macro hold time (Liberty)
+     - 50 ps
+   * - hold uncertainty
+     - 10 ps
+   * - derates on the unshared clock paths, 5% early on the launch and 5% late on the capture side, about 125 ps each
+     - 12 ps
+   * - launching scan flop's clock-to-Q (``SDFHx1``, QN), early-derated
+     - -38 ps
+   * - wire from the flop to the pin
+     - -2 ps
+   * - lead needed for zero hold slack
+     - 32 ps
+
+The branch's buffers are about 1.9 times slower at SS than at FF, so that lead is about 60 ps at SS. Setup into the
+macros loses it. The worst input paths are full cycles of logic (the P3 update to a node write enable), and with a
+50 ps lead they keep 37.2 ps after repair, against 35.6 ps for the block's worst path in the flow's own routed timing.
+A 60 ps lead would make the write enables the block's worst paths. No macro input is driven straight from a flop
+either: each passes the wrapper's BIST select, about 35 ps at FF. We therefore set the lead to 50 ps at SS
+(``MACRO_CLOCK_OFFSET``), which gives about 27 ps at FF. The flow's final report lists the worst paths into and out
+of the macros, and the run record of signoff-5 compares them with the layout before the branch.
+
+Skew groups
+~~~~~~~~~~~
+
+``make check-layout-figures`` measures each group on the routed design at SS and at FF, from nominal propagated
+arrivals (derates removed) with the router's parasitics, and fails where a group misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - target at SS and FF
+   * - ``core_clk`` registers, gated and ungated
+     - every flop and latch clock pin of ``core_clk``, clock gates left out
+     - spread at most 30 ps
+   * - register files
+     - the 20 ``rclk`` and ``wclk`` pins
+     - lead on the ``core_clk`` registers' mean of 50 ps at SS and 27 ps at FF, each within 10 ps
+   * - ``fabric_clk`` registers
+     - every flop clock pin of ``fabric_clk``
+     - spread at most 30 ps
+   * - TCK registers
+     - every flop clock pin of ``tap_tck``, both edges
+     - spread at most 30 ps
+
+The FF lead takes the same 10 ps tolerance as at SS although it is half as large, because the branch is tuned at SS
+and buffers of different drive scale differently between the corners. Sign-off's own clocks check judges the
+registers on port paths against the mean arrival, and its skew figure is taken over launch and capture pairs, which
+include the register files and their designed lead.
 
 SRAM models
 -----------
