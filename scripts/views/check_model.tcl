@@ -81,24 +81,43 @@ foreach at $pins next [lrange $pins 1 end] {
 }
 puts "NOTE [llength $bare] of [llength $pins] ports without an arc: [join [lrange $bare 0 39] { }][expr {[llength $bare] > 40 ? " ..." : ""}]"
 
-# Every sampled port of the mode is timed through the model
+# Every sampled port of the mode is timed through the model as generated
 set mode $::env(VIEWS_MODE)
-set stream [open $::env(VIEWS_MODEL_TIMING) w]
-set sampled 0
+set sampled {}
 foreach {interface sample_mode port} $port_samples {
-    if {$sample_mode ne $mode} {
-        continue
+    if {$sample_mode eq $mode} {
+        lappend sampled $port
     }
-    incr sampled
-    set figures [port_figures $port]
-    foreach figure $figures {
-        puts $stream [list $port {*}$figure]
+}
+set plain {}
+foreach port $sampled {
+    dict set plain $port [port_figures $port]
+}
+report_checks -path_delay min_max -group_path_count 3 -digits 1
+
+# Then again with the block's own on-chip variation derates, taken from the mode's constraints, on the model's cell
+# delays, as the chip's timer applies them
+set early ""
+set late ""
+regexp -line {^set_timing_derate -early (\S+)$} $constraints -> early
+regexp -line {^set_timing_derate -late (\S+)$} $constraints -> late
+judge "derates" [expr {$early ne "" && $late ne ""}] \
+    "early [expr {$early eq "" ? "missing" : $early}], late [expr {$late eq "" ? "missing" : $late}] in the constraints"
+set stream [open $::env(VIEWS_MODEL_TIMING) w]
+if {$early ne "" && $late ne ""} {
+    set_timing_derate -cell_delay -early $early [get_lib_cells */grimma_op]
+    set_timing_derate -cell_delay -late $late [get_lib_cells */grimma_op]
+    foreach port $sampled {
+        set figures [dict get $plain $port]
+        set derated [port_figures $port]
+        foreach figure $figures other $derated {
+            puts $stream [list $port {*}$figure [lindex $other 2]]
+        }
+        set timed [llength [lsearch -all -not -index 2 [concat $figures $derated] -]]
+        judge "$port through the model" [expr {$timed == 2 * [llength $figures]}] \
+            [join [lmap figure $figures other $derated {concat $figure "([lindex $other 2] derated)"}] ", "]
     }
-    set timed [llength [lsearch -all -not -index 2 $figures -]]
-    judge "$port through the model" [expr {$timed == [llength $figures]}] \
-        [join [lmap figure $figures {join $figure " "}] ", "]
 }
 close $stream
-report_checks -path_delay min_max -group_path_count 3 -digits 1
-judge "sampled ports" [expr {$sampled > 0}] "$sampled ports of mode $mode"
+judge "sampled ports" [expr {[llength $sampled] > 0}] "[llength $sampled] ports of mode $mode"
 puts [expr {$failures ? "MODEL CHECK FAIL" : "MODEL CHECK PASS"}]

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Table of the Liberty models' timing at the sampled ports next to the routed block's flat timing under the same
-constraints, at SS and FF.
+"""Table of the Liberty models' timing at the sampled ports, as generated and with the block's derates on the model,
+next to the routed block's flat timing under the same constraints, at SS and FF.
 
 usage: port_timing.py PORTS_TCL WORK_DIR OUTPUT
 """
@@ -38,8 +38,9 @@ def number(text):
 rows = []
 missing = []
 gaps = {}
+derated_gaps = {}
 for interface, mode, port in samples:
-    figures = {corner: (read(os.path.join(work, f"model_{mode}_{corner}.txt"), 4),
+    figures = {corner: (read(os.path.join(work, f"model_{mode}_{corner}.txt"), 5),
                         read(os.path.join(work, f"flat_{mode}_{corner}.txt"), 5)) for corner in corners}
     checks = [check for check in ("setup", "hold", "latest", "earliest")
               if any((port, check) in files[1] or (port, check) in files[0] for files in figures.values())]
@@ -54,22 +55,24 @@ for interface, mode, port in samples:
             flat = figures[corner][1].get((port, check))
             clock = (flat or model or [clock])[0]
             model_value = number(model[1]) if model else None
+            derated_value = number(model[2]) if model else None
             flat_value = number(flat[1]) if flat else None
             plain_value = number(flat[2]) if flat else None
-            row += [model_value, flat_value, plain_value]
-            if model_value is None or flat_value is None:
+            row += [model_value, derated_value, flat_value, plain_value]
+            if model_value is None or derated_value is None or flat_value is None:
                 missing.append(f"{port} {check} ({mode}, {corner.upper()}) untimed")
-            else:
-                # how far the model is optimistic: a larger setup, hold or latest arrival is worse for the chip, and
-                # so is a smaller earliest arrival
-                gap = model_value - flat_value if check == "earliest" else flat_value - model_value
-                if (check, corner) not in gaps or gap > gaps[(check, corner)][0]:
-                    gaps[(check, corner)] = (gap, port)
+                continue
+            # how far a model is optimistic: a larger setup, hold or latest arrival is worse for the chip, and so is
+            # a smaller earliest arrival
+            for table, value in ((gaps, model_value), (derated_gaps, derated_value)):
+                gap = value - flat_value if check == "earliest" else flat_value - value
+                low, high = table.get((check, corner), ((gap, port), (gap, port)))
+                table[(check, corner)] = (min(low, (gap, port)), max(high, (gap, port)))
         row.insert(4, clock)
         rows.append(row)
 
-header = ["interface", "mode", "port", "check", "clock",
-          "SS model", "SS flat", "SS no OCV", "FF model", "FF flat", "FF no OCV"]
+header = ["interface", "mode", "port", "check", "clock", "SS model", "SS model+OCV", "SS flat", "SS no OCV",
+          "FF model", "FF model+OCV", "FF flat", "FF no OCV"]
 table = [header] + [[cell if isinstance(cell, str) else ("-" if cell is None else f"{cell:.1f}") for cell in row]
                     for row in rows]
 widths = [max(len(row[i]) for row in table) for i in range(len(header))]
@@ -80,6 +83,7 @@ lines = [
     "register less the capture clock's latency, plus the register's own setup (for hold, the reverse).",
     "latest, earliest: arrival at the port after the launching clock edge, at the constraints' output load.",
     "model: timed through a wrapper, with the model for the late analysis and its companion for the early one.",
+    "model+OCV: the same, with the block's derates (0.95 early, 1.05 late) on the model's cell delays.",
     "flat: as signed off, with the 5% on-chip variation derates (10% on the register files).",
     "no OCV: the same flat paths without those derates, which the model generator leaves out.",
     "",
@@ -91,18 +95,36 @@ lines.append("Largest amount by which a model is optimistic against the flat blo
 for corner in corners:
     for check in ("setup", "hold", "latest", "earliest"):
         if (check, corner) in gaps:
-            gap, port = gaps[(check, corner)]
+            gap, port = gaps[(check, corner)][1]
             lines.append(f"  {corner.upper()} {check:8s} {gap:6.1f} ps at {port}")
+lines.append("")
+lines.append("The same for the models with the derates, as the range over the sampled ports (below zero: pessimistic):")
+for corner in corners:
+    for check in ("setup", "hold", "latest", "earliest"):
+        if (check, corner) in derated_gaps:
+            (low, low_port), (high, high_port) = derated_gaps[(check, corner)]
+            lines.append(f"  {corner.upper()} {check:8s} {low:6.1f} to {high:5.1f} ps, largest at {high_port}")
+lines.append("A derate on the model's cell leaves its setup and hold times as generated, so those rows stay optimistic.")
 # The models read back as generated: setup and hold equal to the flat paths without derates, the latest arrival
 # no earlier and the earliest no later. The arrival tables are built at the output driver's input slew on the latest
 # path, which can move an earliest arrival by a picosecond or so.
 tolerance = {"setup": 1.0, "hold": 1.0, "latest": 2.0, "earliest": 2.0}
 wrong = []
+derated_wrong = []
 for row in rows:
     check = row[3]
-    for corner, (model_value, flat_value, plain_value) in zip(corners, (row[5:8], row[8:11])):
+    for corner, (model_value, derated_value, flat_value, plain_value) in zip(corners, (row[5:9], row[9:13])):
         if model_value is None or plain_value is None:
             continue
+        # with the derates the model must cover the flat block's signed-off arrivals at the outputs
+        if check == "latest" and derated_value is not None and flat_value is not None \
+                and derated_value < flat_value - tolerance[check]:
+            derated_wrong.append(f"{row[2]} latest at {corner.upper()} ({row[1]}): model+OCV {derated_value:.1f},"
+                                 f" flat {flat_value:.1f}")
+        if check == "earliest" and derated_value is not None and flat_value is not None \
+                and derated_value > flat_value + tolerance[check]:
+            derated_wrong.append(f"{row[2]} earliest at {corner.upper()} ({row[1]}): model+OCV {derated_value:.1f},"
+                                 f" flat {flat_value:.1f}")
         if check in ("setup", "hold"):
             ok = abs(model_value - plain_value) <= tolerance[check]
         elif check == "latest":
@@ -115,10 +137,15 @@ lines.append("")
 lines.append("Models against the flat paths without derates: setup and hold equal within 1 ps, latest arrival no"
              " earlier and earliest no later, within 2 ps")
 lines += [f"FAIL {line}" for line in wrong] or [f"PASS all {len(rows)} rows"]
+outputs = sum(1 for row in rows if row[3] in ("latest", "earliest"))
+lines.append("Models with the derates against the flat block at the outputs: latest arrival no earlier and earliest"
+             " no later, within 2 ps")
+lines += [f"FAIL {line}" for line in derated_wrong] or [f"PASS all {outputs} output rows"]
 if missing:
     lines.append("FAIL not timed: " + "; ".join(missing))
-lines.append("PORT TIMING CHECK FAIL" if wrong or missing else "PORT TIMING CHECK PASS")
+failed = wrong or derated_wrong or missing or not outputs
+lines.append("PORT TIMING CHECK FAIL" if failed else "PORT TIMING CHECK PASS")
 with open(output, "w") as stream:
     stream.write("\n".join(lines) + "\n")
 print("\n".join(lines))
-sys.exit(1 if wrong or missing else 0)
+sys.exit(1 if failed else 0)
