@@ -101,20 +101,24 @@ $(VIEWS_DIR)/grimma_op_%.sdc: constraints/%.sdc $(wildcard constraints/*.tcl) $(
 	    VIEWS_MODE_SDC=$< VIEWS_OUTPUT=$@,$@)
 
 # Timing models, one session a mode and corner, with the flat timing at the sampled ports beside them, finished
-# with supply pins and a companion for hold
+# with supply pins, the derates' share of each input's setup and hold, and a companion for hold
 define views_model_rules
-$(VIEWS_WORK)/generated_$(1)_$(2).lib $(VIEWS_WORK)/flat_$(1)_$(2).txt $(VIEWS_WORK)/arrivals_$(1)_$(2).txt &: \
+$(VIEWS_WORK)/generated_$(1)_$(2).lib $(VIEWS_WORK)/flat_$(1)_$(2).txt $(VIEWS_WORK)/arrivals_$(1)_$(2).txt \
+		$(VIEWS_WORK)/ocv_$(1)_$(2).txt &: \
 		$(VIEWS_DIR)/grimma_op_$(1).sdc $(VIEWS_DIR)/grimma_op.def $(VIEWS_DIR)/grimma_op.spef $(VIEWS_SCRIPTS)/model.tcl \
 		$(VIEWS_SCRIPTS)/ports.tcl $(VIEWS_SCRIPTS)/design.tcl $(VIEWS_LIBRARY_COPIES)
 	$$(call views_run,$(VIEWS_OPENROAD),model.tcl,model_$(1)_$(2).log,VIEWS_CORNERS=$(2) VIEWS_MODE=$(1) \
 	    VIEWS_SDC=$(VIEWS_DIR)/grimma_op_$(1).sdc VIEWS_OUTPUT=$(VIEWS_WORK)/generated_$(1)_$(2).lib \
-	    VIEWS_FLAT=$(VIEWS_WORK)/flat_$(1)_$(2).txt VIEWS_ARRIVALS=$(VIEWS_WORK)/arrivals_$(1)_$(2).txt,\
-	    $(VIEWS_WORK)/generated_$(1)_$(2).lib $(VIEWS_WORK)/flat_$(1)_$(2).txt $(VIEWS_WORK)/arrivals_$(1)_$(2).txt)
+	    VIEWS_FLAT=$(VIEWS_WORK)/flat_$(1)_$(2).txt VIEWS_ARRIVALS=$(VIEWS_WORK)/arrivals_$(1)_$(2).txt \
+	    VIEWS_OCV=$(VIEWS_WORK)/ocv_$(1)_$(2).txt,\
+	    $(VIEWS_WORK)/generated_$(1)_$(2).lib $(VIEWS_WORK)/flat_$(1)_$(2).txt $(VIEWS_WORK)/arrivals_$(1)_$(2).txt \
+	    $(VIEWS_WORK)/ocv_$(1)_$(2).txt)
 
 $(VIEWS_DIR)/grimma_op_$(1)_$(2).lib $(VIEWS_DIR)/grimma_op_$(1)_$(2)_early.lib &: $(VIEWS_WORK)/generated_$(1)_$(2).lib \
-		$(VIEWS_WORK)/arrivals_$(1)_$(2).txt $(VIEWS_SCRIPTS)/model.py
+		$(VIEWS_WORK)/arrivals_$(1)_$(2).txt $(VIEWS_WORK)/ocv_$(1)_$(2).txt $(VIEWS_SCRIPTS)/model.py
 	python3 $(VIEWS_SCRIPTS)/model.py $(VIEWS_WORK)/generated_$(1)_$(2).lib $(VIEWS_WORK)/arrivals_$(1)_$(2).txt \
-	    $(VIEWS_DIR)/grimma_op_$(1)_$(2).lib $(VIEWS_DIR)/grimma_op_$(1)_$(2)_early.lib > $(VIEWS_WORK)/finish_$(1)_$(2).log 2>&1 \
+	    $(VIEWS_WORK)/ocv_$(1)_$(2).txt $(VIEWS_DIR)/grimma_op_$(1)_$(2).lib $(VIEWS_DIR)/grimma_op_$(1)_$(2)_early.lib \
+	    > $(VIEWS_WORK)/finish_$(1)_$(2).log 2>&1 \
 	    || { cat $(VIEWS_WORK)/finish_$(1)_$(2).log; rm -f $(VIEWS_DIR)/grimma_op_$(1)_$(2)*.lib; exit 1; }
 
 $(VIEWS_WORK)/check_model_$(1)_$(2).pass $(VIEWS_WORK)/model_$(1)_$(2).txt &: $(VIEWS_DIR)/grimma_op_$(1)_$(2).lib \

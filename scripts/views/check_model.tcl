@@ -95,8 +95,9 @@ foreach port $sampled {
 }
 report_checks -path_delay min_max -group_path_count 3 -digits 1
 
-# Then again with the block's own on-chip variation derates, taken from the mode's constraints, on the model's cell
-# delays, as the chip's timer applies them
+# Then again with the block's own on-chip variation derates, taken from the mode's constraints, as the chip's ordinary
+# derate. Without -cell_check that changes cell and net delays but no setup or hold table, so the inputs must read
+# the same as before, with the derates already folded in.
 set early ""
 set late ""
 regexp -line {^set_timing_derate -early (\S+)$} $constraints -> early
@@ -105,8 +106,8 @@ judge "derates" [expr {$early ne "" && $late ne ""}] \
     "early [expr {$early eq "" ? "missing" : $early}], late [expr {$late eq "" ? "missing" : $late}] in the constraints"
 set stream [open $::env(VIEWS_MODEL_TIMING) w]
 if {$early ne "" && $late ne ""} {
-    set_timing_derate -cell_delay -early $early [get_lib_cells */grimma_op]
-    set_timing_derate -cell_delay -late $late [get_lib_cells */grimma_op]
+    set_timing_derate -early $early
+    set_timing_derate -late $late
     foreach port $sampled {
         set figures [dict get $plain $port]
         set derated [port_figures $port]

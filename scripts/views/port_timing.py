@@ -83,7 +83,9 @@ lines = [
     "register less the capture clock's latency, plus the register's own setup (for hold, the reverse).",
     "latest, earliest: arrival at the port after the launching clock edge, at the constraints' output load.",
     "model: timed through a wrapper, with the model for the late analysis and its companion for the early one.",
-    "model+OCV: the same, with the block's derates (0.95 early, 1.05 late) on the model's cell delays.",
+    "At the inputs its setup and hold tables carry the change that the block's derates make on the flat block.",
+    "model+OCV: the same, with the block's derates (0.95 early, 1.05 late) set as the chip's ordinary derate,",
+    "which changes cell and net delays and no setup or hold table.",
     "flat: as signed off, with the 5% on-chip variation derates (10% on the register files).",
     "no OCV: the same flat paths without those derates, which the model generator leaves out.",
     "",
@@ -104,16 +106,30 @@ for corner in corners:
         if (check, corner) in derated_gaps:
             (low, low_port), (high, high_port) = derated_gaps[(check, corner)]
             lines.append(f"  {corner.upper()} {check:8s} {low:6.1f} to {high:5.1f} ps, largest at {high_port}")
-lines.append("A derate on the model's cell leaves its setup and hold times as generated, so those rows stay optimistic.")
-# The models read back as generated: setup and hold equal to the flat paths without derates, the latest arrival
-# no earlier and the earliest no later. The arrival tables are built at the output driver's input slew on the latest
-# path, which can move an earliest arrival by a picosecond or so.
-tolerance = {"setup": 1.0, "hold": 1.0, "latest": 2.0, "earliest": 2.0}
+
+# The output models read back as generated: the latest arrival no earlier than the flat paths without derates and
+# the earliest no later. The arrival tables are built at the output driver's input slew on the latest path, which can
+# move an earliest arrival by a picosecond or so. At the inputs the chip's derate must leave the setup and hold as they
+# are, and those must then cover the flat block with its derates, at most 2 ps optimistic and no more than a few ps
+# pessimistic, since they carry the measured change and no margin.
+tolerance = {"latest": 2.0, "earliest": 2.0}
+optimistic = 2.0
+pessimistic = 5.0
 wrong = []
 derated_wrong = []
+input_wrong = []
 for row in rows:
     check = row[3]
     for corner, (model_value, derated_value, flat_value, plain_value) in zip(corners, (row[5:9], row[9:13])):
+        if check in ("setup", "hold"):
+            if model_value is None or derated_value is None or flat_value is None:
+                continue
+            where = f"{row[2]} {check} at {corner.upper()} ({row[1]})"
+            if abs(derated_value - model_value) > 0.1:
+                input_wrong.append(f"{where}: model {model_value:.1f}, model+OCV {derated_value:.1f}")
+            if not -pessimistic <= flat_value - derated_value <= optimistic:
+                input_wrong.append(f"{where}: model+OCV {derated_value:.1f}, flat {flat_value:.1f}")
+            continue
         if model_value is None or plain_value is None:
             continue
         # with the derates the model must cover the flat block's signed-off arrivals at the outputs
@@ -125,25 +141,27 @@ for row in rows:
                 and derated_value > flat_value + tolerance[check]:
             derated_wrong.append(f"{row[2]} earliest at {corner.upper()} ({row[1]}): model+OCV {derated_value:.1f},"
                                  f" flat {flat_value:.1f}")
-        if check in ("setup", "hold"):
-            ok = abs(model_value - plain_value) <= tolerance[check]
-        elif check == "latest":
+        if check == "latest":
             ok = model_value >= plain_value - tolerance[check]
         else:
             ok = model_value <= plain_value + tolerance[check]
         if not ok:
             wrong.append(f"{row[2]} {check} at {corner.upper()} ({row[1]}): model {model_value:.1f}, no OCV {plain_value:.1f}")
-lines.append("")
-lines.append("Models against the flat paths without derates: setup and hold equal within 1 ps, latest arrival no"
-             " earlier and earliest no later, within 2 ps")
-lines += [f"FAIL {line}" for line in wrong] or [f"PASS all {len(rows)} rows"]
 outputs = sum(1 for row in rows if row[3] in ("latest", "earliest"))
+inputs = len(rows) - outputs
+lines.append("")
+lines.append("Models against the flat paths without derates at the outputs: latest arrival no earlier and earliest no"
+             " later, within 2 ps")
+lines += [f"FAIL {line}" for line in wrong] or [f"PASS all {outputs} output rows"]
 lines.append("Models with the derates against the flat block at the outputs: latest arrival no earlier and earliest"
              " no later, within 2 ps")
 lines += [f"FAIL {line}" for line in derated_wrong] or [f"PASS all {outputs} output rows"]
+lines.append(f"Models with the derates against the flat block at the inputs: setup and hold unchanged by the chip's"
+             f" derate, and at most {optimistic:.0f} ps optimistic and {pessimistic:.0f} ps pessimistic")
+lines += [f"FAIL {line}" for line in input_wrong] or [f"PASS all {inputs} input rows"]
 if missing:
     lines.append("FAIL not timed: " + "; ".join(missing))
-failed = wrong or derated_wrong or missing or not outputs
+failed = wrong or derated_wrong or input_wrong or missing or not outputs or not inputs
 lines.append("PORT TIMING CHECK FAIL" if failed else "PORT TIMING CHECK PASS")
 with open(output, "w") as stream:
     stream.write("\n".join(lines) + "\n")
