@@ -7,8 +7,8 @@ between the host crossbar on its north edge and its memory controller on its sou
 power, clock, time and test the slices. The ports, registers and field maps are in the interface document
 (*Grimma-OP interface*), and each figure below names the run that measured it (see the runs table).
 
-The block is not signed off yet. Run signoff-4 passed the sign-off command, but the ``core_clk`` skew misses its
-target, and the clock tree is being rebuilt, so every clock figure here will change.
+The block is signed off on run signoff-5: the sign-off command gave SIGNOFF PASS and every project check passed on
+the same layout. The release that the chip takes, with its commit and runs, is named in the README.
 
 Outline and placement
 ---------------------
@@ -25,9 +25,9 @@ The outline has been fixed since RTL freeze.
    * - core (standard-cell rows)
      - 161.568 x 99.36 um from (2.16, 2.16) um, so the cells keep 2.16 um from every die edge
    * - contents
-     - 40,352 placed cells with 5,994 um2 of cell area and ten register-file macros with 2,715 um2 (signoff-4)
+     - 39,966 placed cells with 5,984 um2 of cell area and ten register-file macros with 2,715 um2 (signoff-5)
    * - utilization
-     - 50.6% of the die, cells and macros (signoff-4)
+     - 50.6% of the die, cells and macros (signoff-5)
    * - orientation
      - R0 only
    * - routing layers inside
@@ -38,11 +38,15 @@ and swap the supply phase under the bumps (see Power), so it would need its own 
 its origin on a multiple of 0.048 um in x and y. Its pins lie on the kit's M4 and M5 tracks, 0.048 um apart and
 0.012 um from the block origin, so they then fall on the chip's own tracks.
 
-The chip must not route over the die on any layer. M1 to M7 carry the block's signals, and the M8 and M9 mesh
-covers the die to within about 2.2 um of each edge. The chip reaches the signal pins from outside the die edge, on M5
-at the north and south edges and on M4 at the west and east edges, and the supply only through bumps on the M9
-straps. Nothing of the block lies outside its die, and its cells and grid keep more than 2.1 um from the edge, so the
-chip needs no halo for the block's sake. Any halo the chip keeps is for its own wires into the pin rows.
+The chip should not route over the block. The abstract LEF blocks each layer where the block has wires, closing gaps
+of up to ten pitches, and leaves the rest open: 37% of M5 and 54% of M7, with 161 of 3,456 M5 tracks and 377 of 2,592
+M7 tracks clear across the whole die, while M1 to M4, M6 and M8 are 76 to 90% covered. A chip wire in those openings
+would run beside the block's own signals, and no coupling between them has been analysed, so such a wire needs the
+chip's own crosstalk check. The M8 and M9 mesh covers the die to within about 2.2 um of each edge. The chip reaches
+the signal pins from outside the die edge, on M5 at the north and south edges and on M4 at the west and east edges,
+and the supply only through the bumps on the block's M9 straps, which the LEF gives as the VDD and VSS pins.
+Nothing of the block lies outside its die, and its cells and grid keep more than 2.1 um from the edge, so the chip
+needs no halo for the block's sake. Any halo the chip keeps is for its own wires into the pin rows.
 
 Slices that share the pass-through bus should be placed at the same height. Bit *i* leaves one slice and enters the
 next at the same y, so the bus then runs straight across the gap on M4.
@@ -52,7 +56,7 @@ Pin order
 
 The pin order file (``doc/pin_order.csv``) lists every pin with its edge, its place along the edge, layer, centre and
 interface. It is written by ``make pin-order`` from the routed layout of a named run, and ``make check-floorplan``
-fails when the placed pins leave that order. The present file comes from run signoff-4. Every signal pin is 0.024 um
+fails when the placed pins leave that order. The present file comes from run signoff-5. Every signal pin is 0.024 um
 wide and reaches 0.192 um into the die from its edge. Positions below are pin centres, counted from the west end of
 the north and south edges and from the south end of the west and east edges.
 
@@ -200,16 +204,16 @@ the drops of the block's grid and the chip's add, so the chip's share is what th
      -
    * - power of the sustained workload
      - 69.1 mW (estimate)
-     - signoff-4
+     - signoff-5
    * - block's worst static drop at that power, from the bump pads
-     - 15.1 mV, 2.16% (estimate)
-     - signoff-4
-   * - block's drop at 1.25 times that power (86.3 mW)
-     - 18.9 mV, 2.70%
-     - from signoff-4
+     - 15.1 mV, 2.15% on VDD; 14.5 mV, 2.07% on VSS (estimate)
+     - signoff-5
+   * - block's drop at 1.25 times that power (86.4 mW)
+     - 18.9 mV, 2.69%
+     - from signoff-5
    * - left for the chip at 1.25 times, per rail
-     - 2.1 mV, 0.30%
-     - from signoff-4
+     - 2.1 mV, 0.31%
+     - from signoff-5
 
 The 0.30% covers everything above the block's M9 straps, from the bump pad up. The power and drop rest on the macros'
 typical-only timing views and on 1.5 mW per macro, so they are estimates.
@@ -227,7 +231,8 @@ Clocks
    * - ``core_clk``
      - north, x = 82.956 um
      - 1.25 ns, 10 ns in scan shift
-     - balanced over every core register and macro from the pin
+     - balanced over every core register from a root buffer at the die centre; the register files on a branch of
+       their own, 50 ps ahead of the registers at SS
    * - ``fabric_clk``
      - north, x = 138.060 um
      - 2.5 ns, 10 ns in scan shift
@@ -240,51 +245,61 @@ Clocks
 The three clocks are asynchronous to each other in the functional modes. In scan shift the tester drives ``core_clk``
 and ``fabric_clk`` at 100 MHz in phase.
 
-The figures below come from run signoff-4. The project's layout figures check gives the nominal arrival at every
-clock pin of a clock (macros included) and its spread. Sign-off gives the mean arrival at the registers on port paths,
-from which the port budgets are counted. The two are measured in different ways and should not be compared.
+The figures below come from run signoff-5. The project's layout figures check gives the nominal arrival at every
+clock pin of a skew group and its spread. Sign-off gives the mean arrival at the registers on port paths, from which
+the port budgets are counted. The two are measured in different ways and should not be compared.
 
-.. list-table:: Clock insertion and skew, run signoff-4
+.. list-table:: Clock insertion and skew by group, run signoff-5
    :header-rows: 1
 
-   * - clock
+   * - group
      - corner
-     - arrival at every clock pin
-     - skew, every clock pin
+     - arrival at the group's clock pins
+     - spread or lead
      - mean arrival at port registers
-   * - ``core_clk``
+   * - ``core_clk`` registers
      - SS
-     - 126.9 to 180.2 ps
-     - 53.3 ps (target 30 ps)
-     - 230.5 ps
-   * - ``core_clk``
+     - 238.4 to 257.6 ps
+     - 19.2 ps (target 30 ps)
+     - 237.6 ps
+   * - ``core_clk`` registers
      - FF
-     - 67.7 to 93.6 ps
-     - 25.9 ps
-     - 124.8 ps
-   * - ``fabric_clk``
+     - 117.9 to 134.3 ps
+     - 16.4 ps
+     - 127.9 ps
+   * - register files
      - SS
-     - 97.2 to 123.3 ps
-     - 26.1 ps
-     - 138.5 ps
-   * - ``fabric_clk``
+     - 196.6 to 199.2 ps
+     - 48.2 to 50.9 ps ahead of the registers' mean (target 50 ps)
+     -
+   * - register files
      - FF
-     - 51.7 to 63.1 ps
-     - 11.5 ps
-     - 72.1 ps
-   * - ``tap_tck``
+     - 96.0 to 108.3 ps
+     - 18.3 to 30.6 ps ahead (target 27 ps)
+     -
+   * - ``fabric_clk`` registers
      - SS
-     - 135.5 to 145.9 ps
-     - 10.4 ps
-     - 208.9 ps
-   * - ``tap_tck``
+     - 140.8 to 157.6 ps
+     - 16.7 ps
+     - 138.9 ps
+   * - ``fabric_clk`` registers
      - FF
-     - 73.2 to 77.9 ps
-     - 4.7 ps
-     - 119.6 ps
+     - 69.6 to 78.5 ps
+     - 8.8 ps
+     - 72.3 ps
+   * - ``tap_tck`` registers
+     - SS
+     - 208.7 to 211.3 ps
+     - 2.6 ps
+     - 205.1 ps
+   * - ``tap_tck`` registers
+     - FF
+     - 110.8 to 115.9 ps
+     - 5.0 ps
+     - 116.3 ps
 
 The registers on port paths lie within 10.6 ps of their mean arrival at SS, and the clock slew at the register pins
-is at most 28.3 ps (both signoff-4).
+is at most 28.1 ps (both signoff-5).
 
 The chip's tree should treat each slice's clock pin as a sink whose registers see the clock one mean arrival later.
 The port budgets below are counted from that mean arrival, so the chip's registers that talk to a slice must be
@@ -348,7 +363,7 @@ any outside path. The constraints assume a ``BUFx4_ASAP7_75t_R`` driving every i
 In scan shift the functional ports keep their budgets against the 100 MHz clocks. ``tap_tdo`` and ``tap_tdo_enable``
 change on the falling edge of ``tap_tck``. ``core_rst_n`` and ``tap_trst_n`` are asynchronous, and the constraints
 bound them by one core period (one shift period in test mode) and by half a TCK period. Sign-off's port checks passed
-in every mode at both corners in run signoff-4. The timing figures of paths that reach a macro pin are estimates.
+in every mode at both corners in run signoff-5. The timing figures of paths that reach a macro pin are estimates.
 
 The pass-through bus has one stage of ``core_clk`` flops in each slice, placed in a column by the west edge. Its
 budgets of 600 ps on each side describe one slice alone. Each slice may use the 650 ps that its budget leaves, less
@@ -368,7 +383,7 @@ Full scan uses 16 chains, stitched by placement. Chain *i* runs from ``scan_in[i
 passes its inverted output to the next, and repair may add inverters, so the test program must take each chain's
 polarity from the final netlist.
 
-.. list-table:: Scan chains, run signoff-4
+.. list-table:: Scan chains, run signoff-5
    :header-rows: 1
 
    * - chains
@@ -439,46 +454,157 @@ in the interface document's section *TAP*.
 Views
 -----
 
+``make views`` writes the views into ``build/views`` from the final layout and reads each one back in the tool that
+consumes it (``make signoff`` runs it too). None of them is committed. The views of release 1.0 come from the layout of
+run signoff-5, which the release run rebuilt identically.
+
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - use
-     - state
-   * - LEF abstract
-     - chip floorplan and routing
-     - not built yet
-   * - Liberty, SS and FF
-     - chip timing with the slice as one cell
-     - not built yet
-   * - final netlist
-     - chip simulation, flat timing and LVS
-     - built by ``make final``
-   * - SPEF
-     - flat timing with the final netlist, one extraction used at both corners
-     - built by ``make final``
-   * - SDC, one per mode (func, shift, capture, bist)
-     - the block's constraints, for flat chip timing and for building the Liberty views
-     - in the repository
    * - GDS
-     - chip assembly; the register-file macros are empty cells, because the kit has no layout for them
-     - built by ``make final``
-   * - DEF
-     - pins, placement and routing, the source of the pin order file
-     - built by ``make final``
+     - ``grimma_op.gds``
+     - chip assembly, merged as sign-off checks it; the register-file macros are empty cells, because the kit has no
+       layout for them
+   * - abstract LEF
+     - ``grimma_op.lef``
+     - chip floorplan and routing: class BLOCK at the fixed outline, every signal pin with its shape and layer, VDD and
+       VSS as the M9 straps, obstructions as described under *Outline and placement*
+   * - Liberty, func, shift and capture at SS and FF
+     - ``grimma_op_MODE_CORNER.lib`` with ``grimma_op_MODE_CORNER_early.lib``
+     - chip timing with the slice as one cell; the early companion holds the earliest output arrivals, for the
+       chip's min analysis
+   * - netlists
+     - ``grimma_op.v``, ``grimma_op_physical.v``
+     - chip simulation and flat timing (logic cells only), and LVS (with taps, fillers and decaps)
+   * - SPEF
+     - ``grimma_op.spef``
+     - flat timing with the netlist; the kit has one set of extraction rules, so one SPEF serves SS and FF
+   * - SDC, one per mode
+     - ``grimma_op_MODE.sdc``
+     - the block's constraints written flat, with the port budgets counted from the registers' mean arrival and
+       without driving cells
+   * - DEF and the router's database
+     - ``grimma_op.def``, ``grimma_op.odb``
+     - pins, placement and routing for the chip's tools; the database only for the router that wrote it
+   * - port timing
+     - ``port_timing.txt``
+     - the models against the flat routed block at sampled ports, with the run's verdict
 
-The SDC files take the mean clock arrival from the sign-off command's own procedure when it is installed, and
-otherwise count the budgets from the clock itself. The register-file macros have only a typical timing view, which the
-constraints derate by 10%. Every timing figure of a path through a macro pin, the macros' share of the clock arrival,
-the power and the IR drop are therefore estimates, and so will be the Liberty views of the slice.
+The models are written one mode and corner to a session, from SDC files without driving cells, so the fast model does
+not take slow delays. Bist mode has no model of its own, because its port timing is the functional one.
+
+The block's on-chip variation (5%, 10% on the register files) is folded into every input's setup and hold tables. The
+chip times each model with its ordinary derate on cell delays, ``set_timing_derate -early 0.95 -late 1.05`` (global,
+or ``-cell_delay`` on the model's cell), which then gives the outputs' arrivals too. It must not derate the models'
+checks: where it derates checks, it exempts the models with ``set_timing_derate -cell_check -early 1.0 -late 1.0`` on
+their cell. ``scan_en`` has no arc in any model, because every mode holds it by case analysis; the chip bounds it as
+the section *Test* says.
+
+Some ports of each interface, the model with the chip's derate beside the flat routed block, both in ps from the
+views of the signoff-5 layout (``make views`` at the release commit). Setup and hold are the requirement at the port,
+latest is the output's arrival after the clock, all against the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - check
+     - SS model
+     - SS flat
+     - FF model
+     - FF flat
+   * - ``xbar_req_valid``
+     - setup
+     - 185.9
+     - 185.9
+     - 80.6
+     - 80.6
+   * - ``xbar_req_ready``
+     - latest
+     - 543.0
+     - 541.9
+     - 276.2
+     - 275.7
+   * - ``mc_grant_ready``
+     - setup
+     - 442.2
+     - 442.2
+     - 223.7
+     - 223.7
+   * - ``mc_grant_valid``
+     - latest
+     - 515.7
+     - 511.6
+     - 255.8
+     - 254.0
+   * - ``ahb_hsel``
+     - hold
+     - 9.1
+     - 9.1
+     - 18.6
+     - 18.6
+   * - ``ahb_hrdata[31]``
+     - latest
+     - 865.9
+     - 863.8
+     - 420.7
+     - 419.7
+   * - ``neighbor_wdata_in[0]``
+     - setup
+     - -42.3
+     - -42.3
+     - -34.2
+     - -34.2
+   * - ``neighbor_wdata_out[0]``
+     - latest
+     - 439.3
+     - 422.1
+     - 229.7
+     - 222.5
+   * - ``tap_tdi``
+     - hold
+     - 23.4
+     - 23.4
+     - 29.2
+     - 29.2
+   * - ``tap_tdo``
+     - latest
+     - 358.4
+     - 357.9
+     - 182.8
+     - 182.6
+   * - ``scan_in[0]`` (shift)
+     - hold
+     - -39.6
+     - -39.6
+     - -6.8
+     - -6.8
+   * - ``scan_out[15]`` (shift)
+     - latest
+     - 446.1
+     - 445.3
+     - 226.2
+     - 225.9
+
+At the sampled inputs the models match the flat block exactly. Outputs are at most 2 ps optimistic, and on some ports
+up to 23 ps pessimistic, because the model gives the output a lumped pin load. Every figure that involves a
+register-file macro pin, the macros' share of the clock arrival, the power and the IR drop rest on the macros'
+typical-only timing views and are estimates, and so are those parts of the Liberty views.
 
 Not run or not checked
 ----------------------
 
-* The LEF and Liberty views of the slice have not been built.
-* The ``core_clk`` skew is 53.3 ps at SS against the 30 ps target (signoff-4), so the block is not signed off.
 * Nothing has been checked at chip level: the landing of the bumps on a placed slice, abutment of two slices, DRC across
-  the die edge, IR drop with the chip's own grid, and the timing of the pass-through bus from slice to slice.
+  the die edge, IR drop with the chip's own grid, coupling to chip wires over the block, and the timing of the
+  pass-through bus from slice to slice.
 * Orientations other than R0 have not been analysed.
-* The register-file macros have no layout, so LVS treats them as black boxes.
-* The ``scan_en`` delay above was measured once on the signoff-4 layout and is not part of any check.
+* The register-file macros have no layout, so LVS treats them as black boxes and the GDS holds empty cells for them.
+* The ``scan_en`` delay above was measured once on the signoff-4 layout, before the clock tree was rebuilt, and is not
+  part of any check.
+* The Liberty models are compared with the flat block at 28 input and 26 output rows only; the other inputs rest on
+  the generator's own tables and the measured change from the derates.
+* The abstract LEF was read back by routing into every pin of one placed block from a small die's edge, which shows
+  that each pin can be reached, not that a chip floorplan routes.
