@@ -407,8 +407,8 @@ mode during shift. Chain 14 holds the only lockup latch, where it passes from ``
 two shift clocks must stay in phase.
 
 ``scan_en`` is held at 1 in shift and at 0 in capture by the constraints of each mode, so its changes are not timed.
-It also drives the test enable of every clock gate. On the layout of run signoff-4 it reaches the last of its 7,198
-scan-enable and clock-gate test-enable pins 846 ps after the pin at SS (409 ps at FF), with extracted wires and no
+It also drives the test enable of every clock gate. On the layout of run signoff-5 it reaches the last of its 7,178
+scan-enable and clock-gate test-enable pins 895 ps after the pin at SS (443 ps at FF), with extracted wires and no
 derating. The tester must therefore change ``scan_en`` only between clock pulses, and leave at least 2 ns before the
 next edge of either core clock.
 
@@ -602,8 +602,8 @@ Not run or not checked
   pass-through bus from slice to slice.
 * Orientations other than R0 have not been analysed.
 * The register-file macros have no layout, so LVS treats them as black boxes and the GDS holds empty cells for them.
-* The ``scan_en`` delay above was measured once on the signoff-4 layout, before the clock tree was rebuilt, and is not
-  part of any check.
+* The ``scan_en`` delay above was measured once on the signoff-5 layout by an OpenSTA session outside the project's
+  scripts, and is not part of any check.
 * The Liberty models are compared with the flat block at 28 input and 26 output rows only; the other inputs rest on
   the generator's own tables and the measured change from the derates.
 * The abstract LEF was read back by routing into every pin of one placed block from a small die's edge, which shows

@@ -7,3 +7,4 @@ signoff-2,2026-12-23,RTL of 7f7a755 (working tree of 23:15),sign-off (FAIL),+98.
 signoff-3,2026-12-24,RTL of e5d0aac,sign-off (FAIL),+45.0,0,+10.5 (FF),0,0,5863,54.2,signoff-3.rst
 signoff-4,2026-12-24,RTL of 8fdcb1d (frozen) with the flow of 22fe80d,sign-off (PASS),+52.9,0,+12.3 (FF),0,0,5994,55.0,signoff-4.rst
 signoff-5,2026-12-24,RTL of 8fdcb1d (frozen) with the flow of b573d3f,sign-off (PASS),+49.2,0,+12.6 (FF),0,0,5984,54.9,signoff-5.rst
+signoff-6,2026-12-24,release 1.0: commit 7f51cc7 (RTL 8fdcb1d),make signoff and sign-off --release (PASS),+49.2,0,+12.6 (FF),0,0,5984,54.9,signoff-6.rst

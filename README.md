@@ -8,50 +8,62 @@ answered, and queues later writers behind it. The block `grimma_op` is one flat 
 
 ![Placed cells of the routed grimma_op](doc/layout.png)
 
-The routed design of run signoff-5, 165.888 by 103.68 um, without its wires: register files dark, flops blue, other
-cells grey, pins red. The crossbar and AHB-Lite pins are on the north edge, the memory-controller, TAP and scan pins on
-the south edge, the 288-bit pass-through bus runs from the flop column at the west edge to the east edge, the
-lock-table and wait-list macros stand in columns on both sides with pin channels between them, and the grant queue
-sits at the south centre. 39,966 cells, 5,984 um2 of cells and 2,715 um2 of macros; setup +49.2 ps at SS and hold
-+12.6 ps at FF in every mode; no router, DRC or LVS fault.
+The routed design of release 1.0 (runs signoff-5 and signoff-6), 165.888 by 103.68 um, without its wires: register
+files dark, flops blue, other cells grey, pins red. The crossbar and AHB-Lite pins are on the north edge, the
+memory-controller, TAP and scan pins on the south edge, the 288-bit pass-through bus runs from the flop column at the
+west edge to the east edge, the lock-table and wait-list macros stand in columns on both sides with pin channels
+between them, and the grant queue sits at the south centre. 39,966 cells, 5,984 um2 of cells and 2,715 um2 of macros;
+setup +49.2 ps at SS and hold +12.6 ps at FF in every mode; no router, DRC or LVS fault.
 
 ## Status
 
-The block is **signed off** on run signoff-5: the sign-off command gave **SIGNOFF PASS** in every mode at both
-corners, and every project check passed on the same layout. That run was `make signoff` from a clean clone of commit
-`b573d3f` with an empty build folder; its figures are in `runs/signoff.csv` and `runs/signoff-5.rst`. The pending list
-(`signoff/pending`) is empty.
+The block is **signed off**, and **release 1.0** is commit `7f51cc7`. From a clean clone of that commit with an
+empty build folder, `make signoff` gave **SIGNOFF PASS** in every mode at both corners, with every project check
+passing and every hand-off view read back, and `signoff run --release` gave **SIGNOFF PASS** with nothing open (run
+signoff-6 in `runs/`). The pending list (`signoff/pending`) is empty.
 
 RTL freeze is declared at commit `8fdcb1d`, the last commit that changed `rtl/` or `macros/`, and the outline has been
 fixed since then. Later RTL changes need a reason from a report, a review or a failing test.
+
+## Release 1.0
+
+| item | state |
+|---|---|
+| commit | `7f51cc7`; records of its runs in the commits after it |
+| runs | signoff-6: `make signoff SIGNOFF_ARGS=--record` (37 min on 8 threads) and `signoff run --release` (29 min), `runs/signoff-6.rst` |
+| verdicts | SIGNOFF PASS (29 checks, locked limits compared), project checks pass, VIEWS PASS; `--release` SIGNOFF PASS (30 checks) |
+| layout | the same as run signoff-5, byte for byte (DEF sha256 `f42ec9f721fd`) |
+| views | `make views`: GDS, abstract LEF, Liberty func/shift/capture at SS and FF with early companions, netlists, SPEF, SDC per mode, DEF, the router's database; see the integration notes |
+| closed | timing, skew groups, register-file lead, IR, power, DRC, LVS, equivalence, bench, coverage, mutants, planted faults |
+| open | the items below |
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS with 5% OCV and uncertainty, every mode | 800 MHz | setup +49.2 ps (func, capture, bist), +1,248.3 ps (shift) | signoff-5 |
-| hold at FF, every mode | met | +12.6 ps | signoff-5 |
-| placed timing before routing | WNS no worse than -62 ps | +82.2 ps at placement, +26.0 ps after the tree, +23.1 ps at global route | flow of signoff-5 |
-| operations and grants per 1000 cycles | 1000, 1000 | 1000, 1000 | signoff-5 bench, `+test=workload` |
-| uncontended latency | at most 7 cycles | 6 cycles | signoff-5 bench |
-| cells | about 48,000 | 32,343 synthesized, 39,966 placed (`TRACKER_DEPTH` 48, see below) | signoff-5 |
-| outline | 1.6:1, 50% | 165.888 x 103.68 um fixed; cells and macros over the die 48.0% placed, 50.6% routed | signoff-5 |
-| routing layers | signals M1 to M7, M8 and M9 power | met (sign-off routing check) | signoff-5 |
-| SLVT share | at most 25% | 0.6% of cells | `make checks`, signoff-5 |
-| static IR drop at the workload's power | 2.4% (3% at 1.25 times) | 2.15% VDD, 2.07% VSS (estimate: macros typical-only) | signoff-5 |
-| power of the workload | | 69.1 mW (estimate) | signoff-5 |
-| skew, `core_clk` registers, gated and ungated | 30 ps at SS and FF | 19.2 ps SS, 16.4 ps FF | `make checks`, signoff-5 |
-| register files' clock lead on the registers | 50 ps SS, 27 ps FF, within 10 ps | 48.2 to 50.9 ps SS, 18.3 to 30.6 ps FF | `make checks`, signoff-5 |
-| skew, `fabric_clk` and TCK registers | 30 ps | fabric 16.7 ps SS, 8.8 ps FF; TCK 2.6 ps SS, 5.0 ps FF | `make checks`, signoff-5 |
-| clock slew at register pins | 60 ps | 28.1 ps | signoff-5 |
-| 16 chains within 5 flops, lockups | | 445 to 446 flops, 1 lockup latch at the one clock change | `make checks`, signoff-5 |
-| chain shift, BIST and four-state reset simulations on the final netlist | pass | pass | `make checks`, signoff-5 |
-| coverage | 90% lines and branches | 99.0% and 99.4% | signoff-5 |
-| mutants | 85% and 70% | 96.7% (29 of 30), 100% (20 of 20) | signoff-5 |
-| own checks seen to fail on a planted fault | each | 12 of 12 caught | signoff-5 faults check |
+| core clock at SS with 5% OCV and uncertainty, every mode | 800 MHz | setup +49.2 ps (func, capture, bist), +1,248.3 ps (shift) | signoff-6 |
+| hold at FF, every mode | met | +12.6 ps | signoff-6 |
+| placed timing before routing | WNS no worse than -62 ps | +82.2 ps at placement, +26.0 ps after the tree, +23.1 ps at global route | flow of signoff-6 |
+| operations and grants per 1000 cycles | 1000, 1000 | 1000, 1000 | signoff-6 bench, `+test=workload` |
+| uncontended latency | at most 7 cycles | 6 cycles | signoff-6 bench |
+| cells | about 48,000 | 32,343 synthesized, 39,966 placed (`TRACKER_DEPTH` 48, see below) | signoff-6 |
+| outline | 1.6:1, 50% | 165.888 x 103.68 um fixed; cells and macros over the die 48.0% placed, 50.6% routed | signoff-6 |
+| routing layers | signals M1 to M7, M8 and M9 power | met (sign-off routing check) | signoff-6 |
+| SLVT share | at most 25% | 0.6% of cells | `make checks`, signoff-6 |
+| static IR drop at the workload's power | 2.4% (3% at 1.25 times) | 2.15% VDD, 2.07% VSS (estimate: macros typical-only) | signoff-6 |
+| power of the workload | | 69.1 mW (estimate) | signoff-6 |
+| skew, `core_clk` registers, gated and ungated | 30 ps at SS and FF | 19.2 ps SS, 16.4 ps FF | `make checks`, signoff-6 |
+| register files' clock lead on the registers | 50 ps SS, 27 ps FF, within 10 ps | 48.2 to 50.9 ps SS, 18.3 to 30.6 ps FF | `make checks`, signoff-6 |
+| skew, `fabric_clk` and TCK registers | 30 ps | fabric 16.7 ps SS, 8.8 ps FF; TCK 2.6 ps SS, 5.0 ps FF | `make checks`, signoff-6 |
+| clock slew at register pins | 60 ps | 28.1 ps | signoff-6 |
+| 16 chains within 5 flops, lockups | | 445 to 446 flops, 1 lockup latch at the one clock change | `make checks`, signoff-6 |
+| chain shift, BIST and four-state reset simulations on the final netlist | pass | pass | `make checks`, signoff-6 |
+| coverage | 90% lines and branches | 99.0% and 99.4% | signoff-6 |
+| mutants | 85% and 70% | 96.7% (29 of 30), 100% (20 of 20) | signoff-6 |
+| own checks seen to fail on a planted fault | each | 12 of 12 caught | signoff-6 faults check |
 | equivalence of the placed netlist with the RTL | proved | proved in about 10 s | CI |
-| DRC, LVS, router violations | none | 0, pass, 0 | signoff-5 |
-| hand-off views, each read back | all | GDS, LEF, Liberty, netlists, SPEF, SDC, DEF, database: VIEWS PASS | signoff-5 (`make views`) |
+| DRC, LVS, router violations | none | 0, pass, 0 | signoff-6 |
+| hand-off views, each read back | all | GDS, LEF, Liberty, netlists, SPEF, SDC, DEF, database: VIEWS PASS | signoff-6 (`make views`) |
 
 Timing, power and IR figures that involve the register-file macros rest on their typical-only Liberty views and are
 estimates.
