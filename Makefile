@@ -57,7 +57,7 @@ signoff-revb: $(REVB_FINAL_DIR)/$(FLOW_TOP).gds
 	$(MAKE) --no-print-directory revb-equivalence || status=1; \
 	$(MAKE) --no-print-directory check-pin-order PIN_ORDER_DEF=$(REVB_FINAL_DIR)/$(FLOW_TOP).def || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(REVB_VIEWS) VIEWS_SOURCE=$(REVB_FINAL_DIR) \
-	    VIEWS_DATABASE=$(REVB_RESULTS)/6_final.odb || status=1; \
+	    VIEWS_DATABASE=$(REVB_FINAL_DIR)/$(FLOW_TOP).odb || status=1; \
 	exit $$status
 
 .PHONY: signoff signoff-release signoff-revb

@@ -66,7 +66,7 @@ $(REVB_FLOW)/hash/eco: $(REVB_DIFFERENCE) FORCE
 $(REVB_ROUTED): FLOW_DIR = $(REVB_FLOW)
 $(REVB_ROUTED): FLOW_NETLIST = $(REVB_NETLIST)
 $(REVB_ROUTED): $(REVB_FLOW)/hash/eco
-	rm -rf $(REVB_RESULTS)/5_* $(REVB_RESULTS)/6_*
+	rm -rf $(REVB_RESULTS)/5_*
 	mkdir -p $(REVB_RESULTS) $(REVB_ECO_DIR)
 	cp $(REVB_START_DB) $(REVB_RESULTS)/5_route_release.odb
 	cp $(REVB_START_SDC) $(REVB_RESULTS)/5_route.sdc
@@ -92,7 +92,7 @@ $(REVB_FINAL_DIR)/$(FLOW_TOP).gds: $(REVB_FLOW)/hash/final
 	$(FLOW_ORFS) NUM_CORES=$(FLOW_LAYOUT_THREADS) do-finish
 	$(FLOW_ORFS) NUM_CORES=$(FLOW_LAYOUT_THREADS) do-gds
 	mkdir -p $(REVB_FINAL_DIR)
-	for kind in def v sdc spef; do cp $(REVB_RESULTS)/6_final.$$kind $(REVB_FINAL_DIR)/$(FLOW_TOP).$$kind; done
+	for kind in def v sdc spef odb; do cp $(REVB_RESULTS)/6_final.$$kind $(REVB_FINAL_DIR)/$(FLOW_TOP).$$kind; done
 	cp $(REVB_REPORTS)/6_final_*.rpt $(REVB_ECO_DIR)/5_route_drc.rpt $(REVB_FINAL_DIR)/
 	cp $(REVB_RESULTS)/6_final.gds $@
 	$(call flow_clock_stop,final)
