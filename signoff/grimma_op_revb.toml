@@ -59,3 +59,26 @@ except = [
     "u_fabric.u_registers.u_counter_ack_sync.q$_DFF_P_",
 ]
 reason = "revision B replaces the counter hold shift register by the clear handshake's registers, and the logic cells listed lose their loads to it (build/revb/flow/eco/synth_difference.rpt)"
+
+# Revision B's own layout and netlist, damaged the way release 1.0's faults damage the release's: the project's
+# checks must catch them on the ECO's results too.
+[[fault]]
+name = "revb_scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py build/revb/flow/final/grimma_op.v build/revb/flow/eco/3_scan_chains.rpt 9 build/revb/flow/final/grimma_op.v"
+command = "make --no-print-directory check-scan NETLIST=build/revb/flow/final/grimma_op.v CHAIN_REPORT=build/revb/flow/eco/3_scan_chains.rpt CHECK_DESIGN=build/revb/design.json CHECK_DIR=build/checks/fault"
+says = "chain 9: scan_out"
+needs = ["build/revb/flow/final/grimma_op.v", "build/revb/flow/eco/3_scan_chains.rpt"]
+
+[[fault]]
+name = "revb_weak_scan_enable_tree"
+build = "python3 tests/faults/scan_enable_damage.py build/revb/flow/final/grimma_op.def build/revb/flow/final/grimma_op.def"
+command = "make --no-print-directory check-layout-figures DEF=build/revb/flow/final/grimma_op.def CHECK_DIR=build/checks/fault FIGURES_THREADS=1 'FIGURES_ITEMS=scan_en reach*'"
+says = "FAIL scan_en reach ss"
+needs = ["build/revb/flow/final/grimma_op.def", "build/revb/flow/final/grimma_op.spef"]
+
+[[fault]]
+name = "revb_weak_fabric_leaf"
+build = "python3 tests/faults/layout_damage.py leaf build/revb/flow/final/grimma_op.def build/revb/flow/final/grimma_op.def"
+command = "make --no-print-directory check-layout-figures DEF=build/revb/flow/final/grimma_op.def CHECK_DIR=build/checks/fault FIGURES_THREADS=1 'FIGURES_ITEMS=fabric_clk registers skew*'"
+says = "FAIL fabric_clk registers skew ss"
+needs = ["build/revb/flow/final/grimma_op.def", "build/revb/flow/final/grimma_op.spef"]
