@@ -15,3 +15,19 @@ grimma_op,setup_slack_ns,0.04921
 grimma_op,synth_cells,32343
 grimma_op,timed_endpoints,65294
 grimma_op,wire_length_um,367633
+grimma_op_revb,bench_grants_per_1000_cycles,1000
+grimma_op_revb,bench_ops_per_1000_cycles,1000
+grimma_op_revb,bench_uncontended_latency_cycles,6
+grimma_op_revb,cell_area_um2,5986.5
+grimma_op_revb,core_area_um2,16053.4
+grimma_op_revb,die_area_um2,17199.3
+grimma_op_revb,excepted_endpoints,12254
+grimma_op_revb,exceptions,26
+grimma_op_revb,hold_slack_ns,0.01255
+grimma_op_revb,max_delays_ns,11.25
+grimma_op_revb,period_ns,1.25
+grimma_op_revb,power_mw,69.095
+grimma_op_revb,setup_slack_ns,0.049213
+grimma_op_revb,synth_cells,32451
+grimma_op_revb,timed_endpoints,65310
+grimma_op_revb,wire_length_um,367860
