@@ -40,9 +40,11 @@ def rows():
     yield ("timed endpoints", "timed_endpoints", "", 1.0)
 
 
-def number(value, unit):
-    if unit in ("ps", "mW", "mV"):
-        return f"{value:+.1f}" if unit == "ps" else f"{value:.2f}"
+def number(value, unit, signed):
+    if unit == "ps":
+        return f"{value:+.1f}" if signed else f"{value:.1f}"
+    if unit in ("mW", "mV"):
+        return f"{value:.2f}"
     if unit == "%":
         return f"{value:.2f}"
     if unit == "um2":
@@ -65,13 +67,13 @@ def main():
         for figures in (before, after):
             if key in figures and isinstance(figures[key], (int, float)):
                 values.append(figures[key] * scale)
-                cells.append(number(values[-1], unit))
+                cells.append(number(values[-1], unit, key.startswith(("setup", "hold"))))
             else:
                 cells.append("missing")
                 missing += 1
         if len(values) == 2:
             change = values[1] - values[0]
-            delta = "0" if abs(change) < 1e-9 else (f"{change:+.1f}" if unit in ("ps", "um2", "um") else
+            delta = "0" if abs(change) < 0.05 else (f"{change:+.1f}" if unit in ("ps", "um2", "um") else
                                                     f"{change:+.2f}" if unit in ("mW", "mV", "%") else f"{change:+,.0f}")
         else:
             delta = ""
