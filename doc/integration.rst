@@ -8,8 +8,9 @@ power, clock, time and test the slices. The ports, registers and field maps are 
 (*Grimma-OP interface*), and each figure below names the run that measured it (see the runs table).
 
 Two revisions of the block exist, and the README names the release of each with its commit and runs. Release 1.0 is
-signed off on run signoff-5. Revision B (release 1.1) is a functional ECO on release 1.0's layout and is signed off
-in its own configuration, with the same limits. The figures below are release 1.0's unless they say otherwise.
+signed off on runs signoff-5 and signoff-6. Revision B (release 1.1, run signoff-7) is a functional ECO on release
+1.0's layout and is signed off in its own configuration, with the same limits. The figures below are release 1.0's
+unless they say otherwise.
 
 Revision B
 ----------
@@ -23,13 +24,20 @@ For the chip, revision B differs from release 1.0 in three things:
   periods in both revisions. At power-up ``fabric_rst_n`` must stay low until 5 ``core_clk`` plus 4 ``fabric_clk``
   cycles after ``core_rst_n`` falls (interface document, section *Fabric reset*).
 * Its views come from its own layout, in ``build/revb/views`` (``make signoff`` builds both sets). The ports, pins,
-  pin order, outline, macro places, power grid and clock tree are those of release 1.0, so the LEF abstract and the
-  pin order file serve both. The Liberty models, netlists, SPEF and GDS differ where the ECO touched the layout.
+  pin order, outline, macro places, power grid and clock tree are those of release 1.0, so the pin order file serves
+  both, and the two LEF abstracts are the same up to their obstructions (the part before ``OBS`` is byte for byte
+  equal in run signoff-7); the obstructions follow each layout's wires, so each revision's LEF goes with its GDS. The
+  Liberty models, netlists, SPEF and GDS differ where the ECO touched the layout.
 
 Revision B's ECO (run eco-1) added 44 cells and removed 12, all inside the register file and the TAP, moved no cell of
-release 1.0 and rerouted 107 nets. Its worst slack in the flow's final report is that of release 1.0 (setup +35.6 ps,
-hold +13.4 ps). Its port timing, power and IR drop were not measured separately, and the figures below stay release
-1.0's.
+release 1.0 and rerouted 107 nets. Sign-off of both revisions in run signoff-7 gives the same figures to the reported
+digits for the worst hold in every mode and corner (+12.6 ps at FF, +29.7 ps at SS), the worst setup at SS
+(+49.2 ps; +1,248.4 ps in shift), the clock skew (17.0 ps), port skew (10.6 ps), clock slew (28.1 ps), the workload's
+power (69.1 mW, split as below) and the static IR drop (2.15% on VDD). The worst setup at FF moved from +316.1 to
++315.5 ps. The port timing of revision B's views (``build/revb/views/port_timing.txt``) differs from release 1.0's in
+17 of the 54 sampled rows, by at most 2.2 ps, all on the AHB, TAP, crossbar and one scan port: ``ahb_hreadyout`` and
+``ahb_hrdata[31]`` leave up to 2.2 ps later, and ``ahb_hwdata[0]`` needs up to 1.7 ps less hold. The figures below are
+release 1.0's and hold for revision B within those differences; run eco-1 lists both sets side by side.
 
 Outline and placement
 ---------------------

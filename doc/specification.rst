@@ -526,10 +526,10 @@ constraints derate the macros by 10%.
 Revisions
 ---------
 
-Release 1.0 is the frozen RTL in ``rtl/`` with the bench in ``tb/``. Revision B changes two things: the event
-counters restart after a fabric reset by a handshake with the core (section *Resets*), so they work at any ratio of
-the clock periods, and the IDCODE's version field reads 2 (32'h2475_2001), so that a tester tells the revisions apart.
-Nothing else changes, the ports and the AHB ``ID`` register included.
+Release 1.0 is the frozen RTL in ``rtl/`` with the bench in ``tb/``. Revision B, released as release 1.1, changes two
+things: the event counters restart after a fabric reset by a handshake with the core (section *Resets*), so they work
+at any ratio of the clock periods, and the IDCODE's version field reads 2 (32'h2475_2001), so that a tester tells the
+revisions apart. Nothing else changes, the ports and the AHB ``ID`` register included.
 
 Revision B is made as a functional ECO on release 1.0's routed layout, so that the chip keeps the same pins, outline,
 placement and clock tree. ``rtl/`` and ``tb/`` stay as released, and ``eco/revb`` holds revision B's changes as

@@ -111,23 +111,238 @@ Sign-off of revision B
 ----------------------
 
 ``signoff run signoff/grimma_op_revb.toml -j 6 --out build/signoff/revb`` on the ECO's layout of commit ``8c0df9f``
-(26 min) passed 29 checks and failed one, record, because ``runs/signoff.csv`` holds no figures yet for the
-configuration ``grimma_op_revb`` (a run with ``--record`` writes them). Lines of the report::
+(26 min) passed 29 checks and failed one, record, because ``runs/signoff.csv`` then held no figures for the
+configuration ``grimma_op_revb``. Run signoff-7 (release 1.1, ``runs/signoff-7.rst``) then ran ``make signoff
+SIGNOFF_ARGS=--record`` over both revisions from a clean clone of commit ``8e6190f``: the ECO came out byte for byte
+as in this run (DEF sha256 ``daf4ca6438b1``), and revision B's configuration gave SIGNOFF PASS with 30 checks passed,
+among them its three planted faults, with record writing its figures.
 
-    PASS  frozen       7 of 7 items passed, 109 s
-    PASS  slack        84 of 84 items passed, 636 s
-    PASS  equiv        6 of 6 items passed, 668 s
-    PASS  rtl          7 of 7 items passed, 687 s
-    PASS  power        5 of 5 items passed, 937 s
-    PASS  ir           2 of 2 items passed, 1058 s
-    PASS  drc          3 of 3 items passed, 1058 s
-    PASS  gatesim      24 of 24 items passed, 1165 s
-    PASS  goals        8 of 8 items passed, 0 s
-    N/A   faults       no [[fault]] is listed for this run
-    SIGNOFF FAIL grimma_op_revb (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+Before and after, by mode and corner
+------------------------------------
 
-Sign-off's own worst setup and hold equal release 1.0's recorded ones (+49.2 ps at SS, +12.55 ps at FF).
+Sign-off's figures of release 1.0 and revision B from the two reports of run signoff-7
+(``build/signoff/full/report.json`` and ``build/signoff/revb/report.json``). The table is the output of
+``python3 scripts/compare_reports.py build/signoff/full/report.json build/signoff/revb/report.json "release 1.0"
+"revision B"``, pasted unchanged. Slack is each mode's worst at each corner, with the 5% on-chip variation; power is
+the workload's at the power corner, macros with their Liberty power plus the 1.5 mW per macro that sign-off adds; the
+IR drop is sign-off's static analysis on VDD.
 
-Not done: ``make signoff`` over both revisions (with revision B's views and checks in one run), a sign-off run with
-``--record`` for revision B, and release 1.1 (``--release``); see the README. Revision B has no planted faults of its
-own yet. Its power and IR figures passed sign-off's bars but were not copied into the documents.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - revision B
+     - change
+   * - setup slack func SS (ps)
+     - +49.2
+     - +49.2
+     - 0
+   * - setup slack func TT (ps)
+     - +236.5
+     - +236.8
+     - +0.3
+   * - setup slack func FF (ps)
+     - +316.1
+     - +315.5
+     - -0.6
+   * - setup slack shift SS (ps)
+     - +1248.3
+     - +1248.4
+     - 0
+   * - setup slack shift TT (ps)
+     - +1304.4
+     - +1304.4
+     - 0
+   * - setup slack shift FF (ps)
+     - +1335.1
+     - +1335.1
+     - 0
+   * - setup slack capture SS (ps)
+     - +49.2
+     - +49.2
+     - 0
+   * - setup slack capture TT (ps)
+     - +236.5
+     - +236.8
+     - +0.3
+   * - setup slack capture FF (ps)
+     - +316.1
+     - +315.5
+     - -0.6
+   * - setup slack bist SS (ps)
+     - +49.2
+     - +49.2
+     - 0
+   * - setup slack bist TT (ps)
+     - +236.5
+     - +236.8
+     - +0.3
+   * - setup slack bist FF (ps)
+     - +316.1
+     - +315.5
+     - -0.6
+   * - hold slack func SS (ps)
+     - +29.7
+     - +29.7
+     - 0
+   * - hold slack func TT (ps)
+     - +21.0
+     - +21.0
+     - 0
+   * - hold slack func FF (ps)
+     - +12.6
+     - +12.6
+     - 0
+   * - hold slack shift SS (ps)
+     - +29.7
+     - +29.7
+     - 0
+   * - hold slack shift TT (ps)
+     - +21.0
+     - +21.0
+     - 0
+   * - hold slack shift FF (ps)
+     - +12.6
+     - +12.6
+     - 0
+   * - hold slack capture SS (ps)
+     - +29.7
+     - +29.7
+     - 0
+   * - hold slack capture TT (ps)
+     - +21.0
+     - +21.0
+     - 0
+   * - hold slack capture FF (ps)
+     - +12.6
+     - +12.6
+     - 0
+   * - hold slack bist SS (ps)
+     - +29.7
+     - +29.7
+     - 0
+   * - hold slack bist TT (ps)
+     - +21.0
+     - +21.0
+     - 0
+   * - hold slack bist FF (ps)
+     - +12.6
+     - +12.6
+     - 0
+   * - clock skew (launch/capture pairs) (ps)
+     - 17.0
+     - 17.0
+     - 0
+   * - port skew (ps)
+     - 10.6
+     - 10.6
+     - 0
+   * - mean core_clk latency SS (ps)
+     - 237.6
+     - 237.6
+     - 0
+   * - clock slew (ps)
+     - 28.1
+     - 28.1
+     - 0
+   * - power, workload (mW)
+     - 69.09
+     - 69.10
+     - 0
+   * - power, register files (mW)
+     - 59.35
+     - 59.35
+     - 0
+   * - power, clock (mW)
+     - 2.39
+     - 2.39
+     - 0
+   * - power, sequential (mW)
+     - 4.79
+     - 4.79
+     - 0
+   * - power, combinational (mW)
+     - 2.57
+     - 2.57
+     - 0
+   * - power, leakage (mW)
+     - 1.30
+     - 1.30
+     - 0
+   * - static IR drop (%)
+     - 2.15
+     - 2.15
+     - 0
+   * - static IR drop (mV)
+     - 15.08
+     - 15.08
+     - 0
+   * - synthesized cells
+     - 32,343
+     - 32,451
+     - +108
+   * - registers
+     - 7,388
+     - 7,390
+     - +2
+   * - placed cells
+     - 39,966
+     - 39,998
+     - +32
+   * - cell area (um2)
+     - 5,983.8
+     - 5,986.5
+     - +2.7
+   * - wire length (um)
+     - 367,633
+     - 367,860
+     - +227.5
+   * - vias
+     - 454,387
+     - 454,670
+     - +283
+   * - timed endpoints
+     - 65,294
+     - 65,310
+     - +16
+
+Every setup and hold figure moved by less than 1 ps: the worst setup at FF lost 0.6 ps and at TT gained 0.3 ps (the
+paths behind those two figures were not read). Power, IR drop, clock skew, latency and slew are unchanged to the reported
+digits.
+
+The project's skew groups (``make checks`` on both final layouts in run signoff-7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.0 SS / FF
+     - revision B SS / FF
+   * - ``core_clk`` registers
+     - 19.2 / 16.4 ps
+     - 19.2 / 16.4 ps
+   * - register-file lead on the ``core_clk`` registers' mean
+     - 48.2 to 50.9 / 18.3 to 30.6 ps
+     - 48.2 to 50.9 / 18.3 to 30.6 ps
+   * - ``fabric_clk`` registers
+     - 16.7 / 8.8 ps
+     - 16.4 / 8.7 ps
+   * - TCK registers
+     - 2.6 / 5.0 ps
+     - 2.6 / 5.0 ps
+   * - ``scan_en`` reach
+     - 930.1 / 421.4 ps (7,178 pins)
+     - 930.1 / 421.4 ps (7,180 pins)
+
+The ``fabric_clk`` group lost four flops (``counter_hold``) and gained six, which took their clocks from neighbours'
+leaves; its skew fell by 0.3 ps at SS.
+
+The port timing of the two sets of views (``port_timing.txt``) differs in 17 of its 54 rows, by at most 2.2 ps: the
+AHB ports ``ahb_hreadyout`` and ``ahb_hrdata[31]`` leave up to 2.2 ps later, ``ahb_hwdata[0]`` needs up to 1.7 ps less
+hold, and the others move by 0.5 ps or less.
+
+Not run on revision B: the Murphi protocol models (the patch changes no message or pipeline rule) and anything at chip
+level. Revision B's planted faults are three (a chain cut in the
+ECO's netlist, a weak ``scan_en`` tree and a weak ``fabric_clk`` leaf in its DEF), against thirteen for release 1.0;
+the others damage files that revision B shares with the release (pin order, outline) or sources that it patches.
