@@ -115,7 +115,7 @@ on the patched sources, the flow through placement (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
 equivalence proof of the placed netlist against the RTL (anything but a proof fails), `signoff run --early` on the
 placed DEF, the floorplan, pin order and scan check, and the project's netlist checks on the placed design. It took
-8 min 27 s on a clean clone of commit 8c0df9f with an empty HOME.
+8 min 32 s on a clean clone of commit c094cc1 with an empty HOME.
 
 | target | what it does |
 |---|---|
