@@ -23,76 +23,7 @@ foreach net [$block getNets] {
     dict set start_nets [$net getName] [$net isDoNotTouch]
 }
 
-proc attach {iterm net} {
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        dict set ::touched [$old getName] 1
-        $iterm disconnect
-    }
-    if {$net ne "NULL"} {
-        $iterm connect $net
-        dict set ::touched [$net getName] 1
-    }
-    return $old
-}
-
-proc instance {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco: no cell $name in the database"
-    }
-    return $inst
-}
-
-proc is_repeater {inst} {
-    set iterms [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] || [$iterm isOutputSignal] ? $iterm : [continue]}}]
-    return [expr {[llength $iterms] == 2 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}]
-}
-
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return "NULL"
-}
-
-# The next element of a scan chain after a net: {first load on the net, element}, the element being an SI pin, a
-# lockup latch's D or a scan output port, reached through repeaters that feed nothing else
-proc chain_next {net} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-            return [list $bterm $bterm]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" || ([string match DLL* [[$inst getMaster] getName]] && $pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
-            return [list $iterm $iterm]
-        }
-        if {[is_repeater $inst]} {
-            set out [[output_of $inst] getNet]
-            if {$out ne "NULL"} {
-                set found [chain_next $out]
-                if {$found ne ""} {
-                    set first [lindex $found 0]
-                    set only [expr {[llength [$out getITerms]] == 2 && [llength [$out getBTerms]] == 0 && [$first getNet] eq $out}]
-                    return [list [expr {$only ? $iterm : [lindex $found 1]}] [lindex $found 1]]
-                }
-            }
-        }
-    }
-    return ""
-}
-
-proc element_inst {element} {
-    return [expr {[string match *dbBTerm* $element] ? "" : [$element getInst]}]
-}
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # Fill leaves the rows to the new cells and comes back after routing
 set fill 0
@@ -415,49 +346,6 @@ dict for {name clock} $new_registers {
 
 # Legalizing: only the new cells may move
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-proc legalize {start_cells} {
-    set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
-        if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] in {PLACED}} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $start_cells $name]} {
-            $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
-        }
-    }
-}
-
-# Nets of cells that were added or moved, and those whose pins changed, lose their wires
-proc touch_cells {start_cells} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $start_cells $name] || [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]
-            || [lindex [dict get $start_cells $name] 1] ne [$inst getLocation]} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                    dict set ::touched [[$iterm getNet] getName] 1
-                }
-            }
-        }
-    }
-}
-
-proc unwire {} {
-    set block [ord::get_db_block]
-    set count 0
-    foreach name [dict keys $::touched] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
-    return $count
-}
 
 
 # The ends that the change reaches: new registers' inputs, changed registers' inputs and the SI pins after new flops
@@ -598,65 +486,7 @@ if {[llength $open] > 0} {
 }
 
 # Chains, traced from each scan input, in the format of the stitching report
-set lengths {}
-set chain_report [open $::env(ECO_CHAIN_REPORT) w]
-set latches 0
-set chains {}
-foreach port [$block getBTerms] {
-    if {[regexp {^scan_in\[(\d+)\]$} [$port getName] -> chain]} {
-        dict set chains $chain $port
-    }
-}
-foreach chain [lsort -integer [dict keys $chains]] {
-    set net [[dict get $chains $chain] getNet]
-    set order {}
-    set chain_latches 0
-    set previous ""
-    set changes 0
-    while 1 {
-        set next [chain_next $net]
-        if {$next eq ""} {
-            error "eco: chain $chain breaks after [lindex $order end]"
-        }
-        set element [lindex $next 1]
-        if {[string match *dbBTerm* $element]} {
-            set out [$element getName]
-            break
-        }
-        set inst [$element getInst]
-        if {[[$element getMTerm] getName] eq "D"} {
-            incr chain_latches
-            set net [[$inst findITerm Q] getNet]
-            continue
-        }
-        if {$previous ne "" && [scan_domain $previous] ne [scan_domain $inst]} {
-            incr changes
-        }
-        lappend order [$inst getName]
-        set previous $inst
-        set net [[$inst findITerm QN] getNet]
-    }
-    if {$changes != $chain_latches} {
-        error "eco: chain $chain changes clock $changes times and has $chain_latches lockup latches"
-    }
-    if {$out ne "scan_out\[$chain\]"} {
-        error "eco: chain $chain ends at $out"
-    }
-    set last [instance [lindex $order end]]
-    if {[first_sync_stage $last [dict create [$last getName] [scan_domain $last]]]} {
-        error "eco: chain $chain ends on a synchronizer's first stage"
-    }
-    incr latches $chain_latches
-    lappend lengths [llength $order]
-    puts $chain_report "chain $chain: [llength $order] flops, $chain_latches lockup latches,\
-        scan_in\[$chain\] -> [lindex $order 0] ... [lindex $order end] -> scan_out\[$chain\]"
-}
-close $chain_report
-set shortest [tcl::mathfunc::min {*}$lengths]
-set longest [tcl::mathfunc::max {*}$lengths]
-if {[llength $lengths] != 16 || $longest - $shortest > 5} {
-    error "eco: [llength $lengths] chains of $shortest to $longest flops"
-}
+lassign [trace_chains $::env(ECO_CHAIN_REPORT)] lengths latches
 
 # What the ECO did
 set moved 0

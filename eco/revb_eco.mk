@@ -60,7 +60,7 @@ REVB_ROUTED := $(REVB_RESULTS)/5_route.odb
 REVB_CHAIN_REPORT := $(REVB_ECO_DIR)/3_scan_chains.rpt
 
 $(REVB_FLOW)/hash/eco: $(REVB_DIFFERENCE) FORCE
-	$(call flow_hash,$(REVB_START_DB) $(REVB_START_SDC) $(REVB_PATCH) eco/apply_eco.tcl flow/scan.tcl flow/slack.tcl \
+	$(call flow_hash,$(REVB_START_DB) $(REVB_START_SDC) $(REVB_PATCH) eco/apply_eco.tcl eco/eco_procs.tcl flow/scan.tcl flow/slack.tcl \
 	    tools/eco_tools.mk tools/flow_tools.mk flow/config.mk,$(REVB_ECO_REPAIR_ARGS))
 
 $(REVB_ROUTED): FLOW_DIR = $(REVB_FLOW)
