@@ -15,6 +15,7 @@ help:
 	@echo "make synth | floorplan | place | equivalence | check-floorplan"
 	@echo "make signoff    both revisions to GDS, sign-off in each configuration, the project's checks and the hand-off views"
 	@echo "make revb-eco   revision B: the patched sources, their synthesis, the ECO on release 1.0's routed database"
+	@echo "make recovery   revision B's area and power recovery: routed timing, the plan, the ECO on revision B's layout"
 	@echo "make views      hand-off views of the routed block in build/views, each read back"
 	@echo "make ir-estimate   static IR drop of the routed block with 1.5 mW per register file, in build/power_estimate"
 	@echo "make pin-order PIN_ORDER_RUN=NAME   the pin order file doc/pin_order.csv from the routed layout"
@@ -28,18 +29,20 @@ include scripts/views.mk
 include scripts/ir_estimate.mk
 include eco/revb.mk
 include eco/revb_eco.mk
+include eco/recovery.mk
 
-# The whole sign-off of both revisions: release 1.0's layout and revision B's ECO on it, sign-off in each
-# configuration, then the project's checks on each final layout and each one's hand-off views. The target fails if
-# any part does, after running the rest. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The whole sign-off of the three layouts: release 1.0's layout, revision B's ECO on it and the recovery on that,
+# sign-off in each configuration, then the project's checks on each final layout and each one's hand-off views. The
+# target fails if any part does, after running the rest. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 REVB_VIEWS := build/revb/views
 REVB_CHECKS := CHECK_DESIGN=$(REVB_DESIGN) NETLIST=$(REVB_FINAL_DIR)/$(FLOW_TOP).v DEF=$(REVB_FINAL_DIR)/$(FLOW_TOP).def \
 	CHAIN_REPORT=$(REVB_CHAIN_REPORT) CHECK_DIR=build/checks/revb
 
-signoff: $(FLOW_FINAL_GDS) $(REVB_FINAL_DIR)/$(FLOW_TOP).gds
+signoff: $(FLOW_FINAL_GDS) $(REVB_FINAL_DIR)/$(FLOW_TOP).gds $(REC_FINAL_DIR)/$(FLOW_TOP).gds
 	status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-revb || status=1; \
+	$(MAKE) --no-print-directory signoff-recovery || status=1; \
 	exit $$status
 
 signoff-release: $(FLOW_FINAL_GDS)
@@ -60,15 +63,33 @@ signoff-revb: $(REVB_FINAL_DIR)/$(FLOW_TOP).gds
 	    VIEWS_DATABASE=$(REVB_FINAL_DIR)/$(FLOW_TOP).odb || status=1; \
 	exit $$status
 
-.PHONY: signoff signoff-release signoff-revb
+# The recovered layout keeps the released die and pins, so utilization is held to the ceiling alone, and nothing on
+# the pending list may excuse it. Its LEF must have the pins of revision B's.
+REC_VIEWS := build/recovery/views
+REC_CHECKS := CHECK_DESIGN=$(REVB_DESIGN) NETLIST=$(REC_FINAL_DIR)/$(FLOW_TOP).v DEF=$(REC_FINAL_DIR)/$(FLOW_TOP).def \
+	CHAIN_REPORT=$(REC_CHAIN_REPORT) CHECK_DIR=build/checks/recovery FIGURES_UTILIZATION=ceiling FIGURES_PENDING=
+
+signoff-recovery: $(REC_FINAL_DIR)/$(FLOW_TOP).gds
+	status=0; \
+	signoff run signoff/grimma_op_revb_recovery.toml -j 8 --out build/signoff/recovery $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks $(REC_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory recovery-equivalence || status=1; \
+	$(MAKE) --no-print-directory check-pin-order PIN_ORDER_DEF=$(REC_FINAL_DIR)/$(FLOW_TOP).def || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(REC_VIEWS) VIEWS_SOURCE=$(REC_FINAL_DIR) \
+	    VIEWS_DATABASE=$(REC_FINAL_DIR)/$(FLOW_TOP).odb || status=1; \
+	python3 scripts/lef_pins.py $(REVB_VIEWS)/grimma_op.lef $(REC_VIEWS)/grimma_op.lef || status=1; \
+	exit $$status
+
+.PHONY: signoff signoff-release signoff-revb signoff-recovery
 
 # sign-off groups on the sources alone
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/function
 
-# revision B's bench on its patched sources
+# revision B's bench on its patched sources, and the recovery's configuration against the lock
 check-function-revb: revb-sources
 	signoff run signoff/grimma_op_revb.toml --only lock,design,bench -j 8 --out build/signoff/function_revb
+	signoff run signoff/grimma_op_revb_recovery.toml --only lock -j 8 --out build/signoff/lock_recovery
 
 # constraints and taps of the placed design in every mode and corner
 early: $(FLOW_PLACED_DEF)

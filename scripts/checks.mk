@@ -71,6 +71,10 @@ FIGURES_SECONDS ?= 600
 FIGURES_THREADS ?= 4
 FIGURES_ITEMS ?=
 FIGURES_PENDING ?= signoff/pending
+# outline: the routed design also sized the die (at most 50% of it, over 50% of the next smaller outline);
+# ceiling: the layout keeps a released die and pins, and is held to the 50% ceiling alone (specification, section
+# Outline)
+FIGURES_UTILIZATION ?= outline
 
 check-layout-figures:
 	@test -f $(DEF) || { echo "FAIL check-layout-figures: no DEF $(DEF)"; exit 1; }
@@ -78,7 +82,7 @@ check-layout-figures:
 	@start=$$(date +%s); \
 	FIGURES_DEF=$(DEF) FIGURES_SPEF=$(SPEF) FIGURES_PLATFORM=$(FLOW_HOME)/platforms/asap7 FIGURES_SDC=constraints/func.sdc \
 	    FIGURES_MACRO_OFFSET_PS='$(FIGURES_MACRO_OFFSET_PS)' FIGURES_MACRO_TOLERANCE_PS='$(FIGURES_MACRO_TOLERANCE_PS)' \
-	    FIGURES_ITEMS='$(FIGURES_ITEMS)' FIGURES_PENDING=$(FIGURES_PENDING) \
+	    FIGURES_ITEMS='$(FIGURES_ITEMS)' FIGURES_PENDING=$(FIGURES_PENDING) FIGURES_UTILIZATION=$(FIGURES_UTILIZATION) \
 	    timeout $(FIGURES_SECONDS) openroad -exit -no_init -threads $(FIGURES_THREADS) scripts/layout_figures.tcl \
 	    > $(CHECK_DIR)/layout_figures.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|NOTE|FIGURE|LAYOUT|Error)" $(CHECK_DIR)/layout_figures.log; \

@@ -89,7 +89,9 @@ proc has_signal_pin {master} {
 # Utilization as the specification defines it: macros and cells with a signal pin over the die, so taps, fillers
 # and decaps are left out. The die is the smallest 1.6:1 outline on the row grid that holds the routed design at
 # 50%, so a routed design must fill at most 50% of it and more than 50% of the outline one row height smaller. An
-# unrouted design still lacks the clock tree and hold buffers, and is held to the ceiling alone.
+# unrouted design still lacks the clock tree and hold buffers, and is held to the ceiling alone. A layout that keeps
+# a released die and pins (FIGURES_UTILIZATION=ceiling), such as a recovery of a released block, did not size the
+# die and is held to the ceiling alone.
 set cell_area 0.0
 set macro_area 0.0
 set physical_area 0.0
@@ -133,7 +135,13 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $die_area}]
 set utilization_floor [expr {$utilization_target * $smaller_width * $smaller_height / $die_area}]
 set detail [format "%.2f%% of the %.0f um2 die (cells %.0f um2, macros %.0f um2)" $utilization $die_area $cell_area \
     $macro_area]
-if {$routed} {
+if {$::env(FIGURES_UTILIZATION) ni {outline ceiling}} {
+    error "FIGURES_UTILIZATION is $::env(FIGURES_UTILIZATION), not outline or ceiling"
+}
+if {$routed && $::env(FIGURES_UTILIZATION) eq "ceiling"} {
+    judge utilization [expr {$utilization <= $utilization_target}] \
+        [format "%s, routed in the released die and pins, target at most %.0f%%" $detail $utilization_target]
+} elseif {$routed} {
     judge utilization [expr {$utilization <= $utilization_target && $utilization > $utilization_floor}] \
         [format "%s, routed, target at most %.0f%% and above %.2f%%, which is %.0f%% of the next smaller outline\
             of %.3f x %.3f um" $detail $utilization_target $utilization_floor $utilization_target $smaller_width \

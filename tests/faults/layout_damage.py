@@ -4,6 +4,8 @@ python3 tests/faults/layout_damage.py KIND DEF OUTPUT, with KIND one of
   leaf    the fabric_clk leaf buffer with the most clock pins becomes a BUFx2, far too weak for its load
   chains  four flops of chain 0 move into chain 1, which takes the lengths 8 flops apart
   slvt    RVT logic cells become SLVT until SLVT makes up 30% of the logic cells
+  area    every INVx1 of the logic becomes an INVx3, 0.029 um2 more each, which takes a layout that keeps the
+          released die over the 50% utilization ceiling
 Only the COMPONENTS and the nets' connections change; the routed wires stay as they were.
 """
 
@@ -135,6 +137,13 @@ elif kind == "slvt":
             swap_master(name, masters[name][0][:-1] + "SL")
             changed += 1
     print(f"layout_damage: {changed} of {len(logic)} logic cells moved from RVT to SLVT")
+
+elif kind == "area":
+    # widths of the two cells in the kit (um), times the 0.27 um row height
+    grown = [name for name, (master, _) in masters.items() if re.fullmatch(r"INVx1_ASAP7_75t_(R|L|SL)", master)]
+    for name in grown:
+        swap_master(name, masters[name][0].replace("INVx1", "INVx3"))
+    print(f"layout_damage: {len(grown)} INVx1 cells became INVx3, {len(grown) * (0.270 - 0.162) * 0.27:.1f} um2 more")
 
 else:
     sys.exit(f"layout_damage: unknown kind {kind}")
