@@ -7,6 +7,9 @@ FLOW_EQUIVALENCE_SECONDS ?= 1500
 
 # The checker refuses links and inputs in its working folder, so it runs in the real folder with inputs below it
 FLOW_EQUIVALENCE_DIR = $(realpath $(FLOW_DIR))/eqcheck
+# Synthesis's record of its steps, which guides the proof; a layout made by ECO from another flow's synthesis names
+# that flow's
+FLOW_EQUIVALENCE_HINTS = $(realpath $(FLOW_DIR))/synth/stages
 
 # The snoop order queue has 48 places behind a 6-bit read pointer, so the reference reads x past its end
 # (head_index), and cases without a default leave x constants. Synthesis may put any value there, so the job takes
@@ -38,7 +41,7 @@ define flow_equivalence
 	    "clock: [core_clk, fabric_clk, tap_tck]" \
 	    "control_rule: off" \
 	    "constants: {scan_en: 0}" \
-	    "hints: ['$(realpath $(FLOW_DIR))/synth/stages']" \
+	    "hints: ['$(FLOW_EQUIVALENCE_HINTS)']" \
 	    "budget_wall_s: $(FLOW_EQUIVALENCE_SECONDS)" \
 	    "threads: $(FLOW_THREADS)" \
 	    "report_json: report.json" \
