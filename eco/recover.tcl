@@ -144,9 +144,10 @@ proc route_touched {round route_args} {
     return $unwired
 }
 
-# Routed hold from the extracted wires, judged as the plan judged it: the flow's constraints, one corner at a time
-# (eco/recovery_timing.tcl in the open timer on the written DEF and SPEF), since with both corners in this session
-# the port budgets' reference arrival mixes them. Returns the ends under the slack to keep, with their worst slack.
+# Routed hold from the extracted wires, judged as the plan judged it: the flow's constraints read with all three
+# corners loaded, then one corner at a time (eco/recovery_timing.tcl in the open timer on the written DEF and SPEF).
+# This session's two corners would pick other registers for the port budgets to count from. Returns the ends under
+# the slack to keep, with their worst slack.
 define_process_corner -ext_model_index 0 X
 proc hold_misses {keep round} {
     set dir $::env(RECOVERY_REPORTS)/timing_$round
@@ -155,21 +156,29 @@ proc hold_misses {keep round} {
     extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(RECOVERY_EXTRACT_ARGS)
     write_spef $dir/layout.spef
     write_def $dir/layout.def
+    set common "DIAG_DEF=$dir/layout.def DIAG_SPEF=$dir/layout.spef DIAG_PLATFORM=$::env(PLATFORM_DIR)"
+    file mkdir $dir/all
+    exec sh -c "$common DIAG_SDC=$::env(FLOW_CONSTRAINTS) DIAG_CORNER=all DIAG_OUT=$dir/all\
+        DIAG_WRITE_SDC=$dir/all/constraints.sdc openroad -exit -no_init -threads 4 $::env(RECOVERY_TIMING_SCRIPT)\
+        > $dir/all/log 2>&1; true"
     set jobs {}
     foreach corner {FF TT SS} {
         file mkdir $dir/$corner
-        lappend jobs "DIAG_DEF=$dir/layout.def DIAG_SPEF=$dir/layout.spef DIAG_PLATFORM=$::env(PLATFORM_DIR)\
-            DIAG_SDC=$::env(FLOW_CONSTRAINTS) DIAG_CORNER=$corner DIAG_OUT=$dir/$corner DIAG_HOLD_ENDS=$keep\
-            openroad -exit -no_init -threads 2 $::env(RECOVERY_TIMING_SCRIPT) > $dir/$corner/log 2>&1 &"
+        lappend jobs "$common DIAG_SDC=$dir/all/constraints.sdc DIAG_CORNER=$corner DIAG_OUT=$dir/$corner\
+            DIAG_HOLD_ENDS=$keep openroad -exit -no_init -threads 2 $::env(RECOVERY_TIMING_SCRIPT)\
+            > $dir/$corner/log 2>&1 &"
     }
     exec sh -c "[join $jobs { }] wait"
     set worst {}
-    foreach corner {FF TT SS} {
+    foreach corner {all FF TT SS} {
         set log [open $dir/$corner/log]
         set lines [split [string trim [read $log]] "\n"]
         close $log
         if {[lindex $lines end] ne "DIAGNOSIS TIMING DONE"} {
             error "recover: the $corner timing of round $round did not finish: [lindex $lines end]"
+        }
+        if {$corner eq "all"} {
+            continue
         }
         set stream [open $dir/$corner/hold_ends.tsv]
         gets $stream

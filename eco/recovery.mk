@@ -27,17 +27,24 @@ REC_KEEP_HOLD_PS := 3
 REC_DELAY_CELL := HB1xp67_ASAP7_75t_R
 REC_CORNERS := FF TT SS
 
-# Routed timing of revision B at each corner, with the flow's constraints and its routed SPEF
+# Routed timing of revision B at each corner, with the flow's constraints and its routed SPEF: the constraints are
+# first read with all three corners loaded, which fixes the registers that the port budgets count from, and written
+# out for the one-corner sessions
 $(REC_DIR)/hash/timing: $(REVB_FINAL_DIR)/$(FLOW_TOP).gds FORCE
 	$(call flow_hash,$(REC_START_DEF) $(REC_START_SPEF) eco/recovery_timing.tcl $(FLOW_CONSTRAINT_FILES))
 
 $(REC_TIMING)/SS/pins.tsv: $(REC_DIR)/hash/timing
 	rm -rf $(REC_TIMING)
+	mkdir -p $(REC_TIMING)/all
+	DIAG_DEF=$(REC_START_DEF) DIAG_SPEF=$(REC_START_SPEF) DIAG_PLATFORM=$(FLOW_PLATFORM) DIAG_SDC=$(FLOW_CONSTRAINTS) \
+	DIAG_CORNER=all DIAG_OUT=$(REC_TIMING)/all DIAG_WRITE_SDC=$(REC_TIMING)/all/constraints.sdc \
+	    openroad -exit -no_init -threads 4 eco/recovery_timing.tcl > $(REC_TIMING)/all/log 2>&1 \
+	    || { tail -n 5 $(REC_TIMING)/all/log; exit 1; }
 	status=0; \
 	for corner in $(REC_CORNERS); do \
 	    mkdir -p $(REC_TIMING)/$$corner; \
 	    DIAG_DEF=$(REC_START_DEF) DIAG_SPEF=$(REC_START_SPEF) DIAG_PLATFORM=$(FLOW_PLATFORM) \
-	    DIAG_SDC=$(FLOW_CONSTRAINTS) DIAG_CORNER=$$corner DIAG_OUT=$(REC_TIMING)/$$corner \
+	    DIAG_SDC=$(REC_TIMING)/all/constraints.sdc DIAG_CORNER=$$corner DIAG_OUT=$(REC_TIMING)/$$corner \
 	    DIAG_STRUCTURE=$$([ $$corner = FF ] && echo 1 || echo 0) DIAG_HOLD_PATHS=$$([ $$corner = FF ] && echo 1 || echo 0) \
 	        openroad -exit -no_init -threads 2 eco/recovery_timing.tcl > $(REC_TIMING)/$$corner/log 2>&1 & \
 	done; \
@@ -115,6 +122,7 @@ recovery: $(REC_FINAL_DIR)/$(FLOW_TOP).gds $(REC_FINAL_DIR)/$(FLOW_TOP).png
 recovery-equivalence: FLOW_DIR = $(REC_FLOW)
 recovery-equivalence: FLOW_SOURCES = $(REVB_SOURCES)
 recovery-equivalence: FLOW_PLACED_NETLIST = $(REC_FINAL_DIR)/$(FLOW_TOP).v
+recovery-equivalence: FLOW_EQUIVALENCE_HINTS = $(realpath $(REVB_FLOW))/synth/stages
 recovery-equivalence: $(REC_FINAL_DIR)/$(FLOW_TOP).gds
 	$(call flow_clock_start,equivalence)
 	$(flow_equivalence)

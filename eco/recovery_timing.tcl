@@ -1,8 +1,8 @@
 # Timing facts of a routed layout for the recovery's diagnosis, in one mode at one corner: the layout's own routed
 # parasitics, the mode's constraints, and tab-separated tables that eco/recovery_diagnosis.py reads.
 #
-# DIAG_DEF, DIAG_SPEF, DIAG_PLATFORM, DIAG_SDC (a mode's constraints), DIAG_CORNER (SS, TT or FF), DIAG_OUT (a
-# folder); DIAG_STRUCTURE=1 also writes the cells, their clock leaves and the hold buffers' connections;
+# DIAG_DEF, DIAG_SPEF, DIAG_PLATFORM, DIAG_SDC (constraints), DIAG_CORNER (SS, TT or FF, or all with
+# DIAG_WRITE_SDC: see below), DIAG_OUT (a folder); DIAG_STRUCTURE=1 also writes the cells, their clock leaves and the hold buffers' connections;
 # DIAG_HOLD_ENDS=PS writes only the ends under PS of hold slack (the recovery's check of its routed result).
 
 set platform $::env(DIAG_PLATFORM)
@@ -18,20 +18,45 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(DIAG_DEF)
 
+# Liberty of one corner, or of all three with DIAG_CORNER=all
 set lib_dir $platform/lib/NLDM
-foreach flavour {L R SL} {
-    foreach file [list AO_${flavour}VT_${corner}_nldm_211120.lib.gz INVBUF_${flavour}VT_${corner}_nldm_220122.lib.gz \
-            OA_${flavour}VT_${corner}_nldm_211120.lib.gz SIMPLE_${flavour}VT_${corner}_nldm_211120.lib.gz \
-            SEQ_${flavour}VT_${corner}_nldm_220123.lib] {
-        read_liberty $lib_dir/asap7sc7p5t_$file
+proc read_corner {lib_dir tag scene} {
+    set corner_args [expr {$scene eq "" ? {} : [list -corner $scene]}]
+    foreach flavour {L R SL} {
+        foreach file [list AO_${flavour}VT_${tag}_nldm_211120.lib.gz INVBUF_${flavour}VT_${tag}_nldm_220122.lib.gz \
+                OA_${flavour}VT_${tag}_nldm_211120.lib.gz SIMPLE_${flavour}VT_${tag}_nldm_211120.lib.gz \
+                SEQ_${flavour}VT_${tag}_nldm_220123.lib] {
+            read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_$file
+        }
     }
+    read_liberty {*}$corner_args $lib_dir/fakeregfile_128x64.lib
+    read_liberty {*}$corner_args $lib_dir/fakeregfile_64x64.lib
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
+
+# The port budgets count from the register whose clock arrival is nearest the mean at every corner, as sign-off
+# takes it. That register depends on the corners loaded, so DIAG_CORNER=all loads the three, reads the wires and then
+# the constraints, and writes them out with the reference registers named (DIAG_WRITE_SDC). The one-corner sessions
+# read that file, so that each corner's budgets count from the same register.
+if {$corner eq "all"} {
+    define_corners SS TT FF
+    foreach tag {SS TT FF} {
+        read_corner $lib_dir $tag $tag
+    }
+    read_spef $::env(DIAG_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(DIAG_SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc -digits 6 $::env(DIAG_WRITE_SDC)
+    puts "DIAGNOSIS TIMING DONE"
+    exit 0
+}
+read_corner $lib_dir $corner ""
 set ::clock_tree_built 1
 read_sdc $::env(DIAG_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(DIAG_SPEF)
+# The timer builds its graph at the first timing query; a property read before that crashes it
+report_worst_slack -max -digits 2
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

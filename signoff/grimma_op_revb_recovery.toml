@@ -20,31 +20,32 @@ from = ["u_fabric.u_registers.counter_clear_ack"]
 reason = "the core's acknowledge of the counter clear, which shows that the lanes were cleared"
 
 # Bounds set from the diagnosis and the plan (build/recovery/plan.txt, runs/recovery-1.rst) before the ECO ran.
-# The plan takes out 2,723 of the 3,637 hold buffers and gives 911 of the 914 kept ones a delay cell of the kit.
+# The plan takes out 2,689 of the 3,637 hold buffers and gives 945 of the 948 kept ones a delay cell of the kit.
+# (A first plan, whose port budgets counted from another register than sign-off's, had 2,723 and 911.)
 [[goal]]
 figure = "cells_removed"
-max = 2723
+max = 2689
 
 [[goal]]
 figure = "cells_resized"
-max = 911
+max = 945
 
 # delay cells for the ends that the routed layout leaves under 1 ps of hold slack: at most one for every five
 # buffers that the plan keeps
 [[goal]]
 figure = "cells_added"
-max = 183
+max = 189
 
 # only the resized cells may move, where a delay cell is wider than the buffer it replaces
 [[goal]]
 figure = "cells_moved"
-max = 911
+max = 945
 
-# nets on the pins of the cells removed (2,723), resized (1,822) and added (366), and one neighbour for each that
+# nets on the pins of the cells removed (2,689), resized (1,890) and added (378), and one neighbour for each that
 # the router reroutes
 [[goal]]
 figure = "nets_rerouted"
-max = 9822
+max = 9914
 
 # cells within 50% of the die with the macros' 2,715.328 um2: (17,199.268 / 2 - 2,715.328) um2
 [[goal]]
