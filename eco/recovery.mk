@@ -78,7 +78,7 @@ $(REC_FLOW)/hash/eco: $(REC_PLAN) FORCE
 $(REC_ROUTED): FLOW_DIR = $(REC_FLOW)
 $(REC_ROUTED): FLOW_NETLIST = $(REVB_NETLIST)
 $(REC_ROUTED): $(REC_FLOW)/hash/eco
-	rm -rf $(REC_RESULTS)/5_*
+	rm -rf $(REC_RESULTS)/5_* $(REC_ECO_DIR)
 	mkdir -p $(REC_RESULTS) $(REC_ECO_DIR)
 	cp $(REC_START_DB) $(REC_RESULTS)/5_route_revb.odb
 	cp $(REC_START_SDC) $(REC_RESULTS)/5_route.sdc
