@@ -276,7 +276,8 @@ def main():
         if endpoint.endswith("/SI") or endpoint not in buffered_ends:
             continue
         capture = cells[cell_of(endpoint)]
-        module = ".".join(capture["name"].split(".")[:2]) if "." in capture["name"] else capture["name"]
+        plain = re.sub(r"\$.*$", "", re.sub(r"\[\d+\]", "", capture["name"]))
+        module = ".".join(plain.split(".")[:2])
         if capture["master"].startswith("fakeregfile"):
             module = "register file inputs"
         source = check["source_path"]

@@ -6,9 +6,10 @@ arrival at its input, at each corner) off every path through it; a buffer that c
 the difference of the two cells' table delays at its input slew and output load. The direct wire that a removed
 buffer leaves is left out, which only adds delay to hold paths.
 
-The rule (specification, section Hold repair): every pin below a hold buffer keeps at least MARGIN ps of hold slack
-at each corner, over the 10 ps hold uncertainty, and every kept buffer that changes cell keeps SETUP ps of setup
-slack at SS.
+The rule (specification, section Hold repair): every register pin below a hold buffer keeps at least MARGIN ps of
+hold slack at each corner, over the 10 ps hold uncertainty, and every kept buffer that changes cell keeps SETUP ps
+of setup slack at SS. Trees of hold buffers that end at a pin of logic, whose paths may pass another tree, stay as
+they are.
 
     python3 eco/recovery_plan.py --ff DIR --tt DIR --ss DIR --liberty DIR --margin 5 --setup 60 --plan FILE --ends FILE
 """
@@ -24,6 +25,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty_delay  # noqa: E402
 
 HOLD = re.compile(r"^(eco_)?hold[0-9]+$")
+# Cells whose input pins end timing paths: registers, latches and the register files
+ENDPOINT = re.compile(r"^(SDF|DFF|DLL|DHL|fakeregfile)")
 CORNERS = ("FF", "TT", "SS")
 # The kit's delay cells and the buffers that hold repair used, in the flavour of the buffers that they replace
 CHOICES = ("HB1xp67", "HB2xp67", "HB3xp67", "HB4xp67", "BUFx2", "BUFx4")
@@ -143,9 +146,11 @@ def main():
             own[name][corner] = y["arrival_min"] - a["arrival_min"]
     budget = {}
     fixed = set()
+    # A tree stays as it is where a port is among its ends, or a pin of logic: the paths through such a pin go on to
+    # registers that may sit below another tree, so the two trees would spend one path's slack twice
     for name in buffers:
         for pin in trees.ends[name]:
-            if pin.startswith("port:"):
+            if pin.startswith("port:") or not ENDPOINT.match(cells[cell_of(pin)]["master"]):
                 fixed.add(trees.root(name))
                 continue
             if pin in budget:
@@ -268,7 +273,7 @@ def main():
         "hold buffers: %d (%.1f um2); removed %d, resized %d, kept as they are %d; %.1f um2 left, %.1f um2 saved"
         % (len(buffers), start_area, len(removed), len(changed), len(buffers) - len(removed) - len(changed),
            kept_area, start_area - kept_area),
-        "trees left alone because a port is among their ends: %d (%d buffers)"
+        "trees left alone because a port or a logic pin is among their ends: %d (%d buffers)"
         % (len(fixed), sum(len(trees.members[root]) for root in fixed)),
         "kept cells: %s" % ", ".join("%d %s" % (count, master) for master, count in collections.Counter(
             masters[name] for name in buffers if name not in removed).most_common()),
