@@ -372,6 +372,9 @@ above. The outline keeps 1.6:1 in steps of one row (0.27 um) in height and 0.432
 smallest such outline that holds the routed design at 50%. A routed design therefore meets the figure when it fills at
 most 50% of the die and more than 50% of the next smaller outline (165.456 by 103.41 um), which is 49.74% of the die.
 The placed design still lacks the clock tree and the hold buffers, so it is held to the 50% ceiling alone.
+A layout that keeps a released die and pins, such as the recovery of revision B (section *Revisions*), did not size
+the die: the outline rule judged the die once, at RTL freeze, and the chip is built around it. Such a layout is held
+to the same 50% ceiling, and the floor does not apply to it (``make check-layout-figures FIGURES_UTILIZATION=ceiling``).
 ``make check-floorplan`` judges the placed design and ``make check-layout-figures`` the routed one. The released
 layout (run signoff-5) fills 48.0% placed and 50.6% routed, so the routed design is 100 um2 over the ceiling. The
 density that the flow reports counts the taps as well and divides by the core area (54.9% routed). It is not judged.
@@ -511,6 +514,34 @@ The FF lead takes the same 10 ps tolerance as at SS although it is half as large
 and buffers of different drive scale differently between the corners. Sign-off's own clocks check judges the
 registers on port paths against the mean arrival, and its skew figure is taken over launch and capture pairs, which
 include the register files and their designed lead.
+
+Hold repair
+-----------
+
+The flow repairs hold at the clock tree and at global routing, on estimated wires, with 15 ps in hand over the 10 ps
+hold uncertainty of the constraints, and it may use only the buffers: the kit's delay cells ``HB1xp67`` to
+``HB4xp67`` fall under the flow's bar on the ``xp`` cells. Release 1.0 and revision B keep what that repair added.
+The recovery of revision B (section *Revisions*) takes the repair back to what the routed layout needs, by this
+rule.
+
+A hold buffer may go, or become another cell, when every register, latch or register-file pin that it feeds still
+keeps at least 5 ps of hold slack at FF, TT and SS, with the 10 ps uncertainty in, on the layout's routed
+parasitics. The slacks are read with the flow's constraints, one corner at a time, after the constraints have been
+read once with all three corners so that the port budgets count from the same register as sign-off's. A buffer that
+goes takes its own delay off every path through it; a kept buffer that becomes a delay cell changes that delay by
+the difference of the two cells' table delays at its input slew and load, and keeps at least 60 ps of setup slack at
+SS. The 5 ps cover what the model leaves out and what can go the wrong way: the hold time of a register input whose
+data slew changes with the wire before it, the table's error against the timer's delay for a resized cell, the
+rerouted wires, and the difference between the flow's extraction and sign-off's (0.85 ps on revision B's worst hold
+path, +13.4 ps against +12.6 ps in run signoff-7). Only the last was measured alone before the recovery ran; run
+recovery-1 gives how far the routed result fell short of the model. The direct wire that a removed buffer leaves is
+left out of the model; it only adds delay on hold paths. Trees of hold
+buffers that feed a pin of logic are left as they are, because the paths through that pin may pass another tree
+below it, and the model would spend one path's slack twice. A tree with a port among its ends stays too.
+
+The model is then checked on the routed result. The recovery stage routes the changed nets, extracts the layout and
+times it as above; every end under 3 ps of hold slack (more than three times the extraction difference) gets an
+``HB1xp67`` before it, and the stage repeats this until none is left, four rounds at most, or fails.
 
 SRAM models
 -----------
