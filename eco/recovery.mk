@@ -135,6 +135,6 @@ recovery-diagnosis: $(REC_TIMING)/SS/pins.tsv
 	@test -f $(RECOVERY_POWER) || { echo "FAIL recovery-diagnosis: no power table $(RECOVERY_POWER); run signoff-revb first"; exit 1; }
 	python3 eco/recovery_diagnosis.py --ff $(REC_TIMING)/FF --tt $(REC_TIMING)/TT --ss $(REC_TIMING)/SS \
 	    --power $(RECOVERY_POWER) --liberty $(FLOW_PLATFORM)/lib/NLDM --margin $(REC_HOLD_MARGIN_PS) \
-	    --report $(REC_DIR)/diagnosis.rpt
+	    --report $(REC_DIR)/diagnosis.rpt $(if $(wildcard $(REC_PLAN)),--plan $(REC_PLAN))
 
 .PHONY: recovery recovery-plan recovery-equivalence recovery-diagnosis

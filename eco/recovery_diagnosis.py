@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--margin", type=float, required=True,
                         help="hold slack in ps that an end keeps at FF once a buffer goes")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--plan", help="a recovery plan: its removals and resizes are counted by the kind of end")
     args = parser.parse_args()
 
     out = []
@@ -446,6 +447,24 @@ def main():
             if label in counts:
                 say("%-28s %-16s %7d %9.1f %11d" % (group, label, counts[label][0], counts[label][1],
                                                    counts[label][2]))
+    # The plan's outcome by the kinds of the ends below each buffer
+    if args.plan:
+        actions = {}
+        for line in open(args.plan):
+            words = line.split()
+            if words and words[0] in ("remove", "resize"):
+                actions[words[1]] = words[0] if words[0] == "remove" else "resize to " + words[2].split("_")[0]
+        say("")
+        say("The plan by the kinds of the ends below each buffer")
+        say("--------------------------------------------------")
+        outcome = collections.defaultdict(collections.Counter)
+        for root, members in trees.items():
+            kinds = " + ".join(sorted(set(end_kind(pin) for pin in tree_ends[root])))
+            for name in members:
+                outcome[kinds][actions.get(name, "kept as it is")] += 1
+        for kinds, counter in sorted(outcome.items(), key=lambda item: -sum(item[1].values())):
+            say("%-44s %5d: %s" % (kinds[:44], sum(counter.values()), ", ".join(
+                "%d %s" % (count, action) for action, count in counter.most_common())))
     with open(args.report, "w") as stream:
         stream.write("\n".join(out) + "\n")
     print("\n".join(out))
