@@ -108,3 +108,8 @@ ci: check-function check-function-revb place equivalence-ci check-floorplan earl
 doc/layout.png: flow/image.py
 	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_DEF=build/flow/final/grimma_op.def FLOW_IMAGE=$@ \
 	    FLOW_IMAGE_SIZE=800x500 klayout -zz -r flow/image.py
+
+# the same picture of release 1.2, the recovered layout
+doc/layout_release_1_2.png: flow/image.py
+	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_DEF=build/recovery/flow/final/grimma_op.def FLOW_IMAGE=$@ \
+	    FLOW_IMAGE_SIZE=800x500 klayout -zz -r flow/image.py
