@@ -31,3 +31,19 @@ grimma_op_revb,setup_slack_ns,0.049213
 grimma_op_revb,synth_cells,32451
 grimma_op_revb,timed_endpoints,65310
 grimma_op_revb,wire_length_um,367860
+grimma_op_revb_recovery,bench_grants_per_1000_cycles,1000
+grimma_op_revb_recovery,bench_ops_per_1000_cycles,1000
+grimma_op_revb_recovery,bench_uncontended_latency_cycles,6
+grimma_op_revb_recovery,cell_area_um2,5787.34
+grimma_op_revb_recovery,core_area_um2,16053.4
+grimma_op_revb_recovery,die_area_um2,17199.3
+grimma_op_revb_recovery,excepted_endpoints,12254
+grimma_op_revb_recovery,exceptions,26
+grimma_op_revb_recovery,hold_slack_ns,0.00161
+grimma_op_revb_recovery,max_delays_ns,11.25
+grimma_op_revb_recovery,period_ns,1.25
+grimma_op_revb_recovery,power_mw,68.8443
+grimma_op_revb_recovery,setup_slack_ns,0.049116
+grimma_op_revb_recovery,synth_cells,32451
+grimma_op_revb_recovery,timed_endpoints,65310
+grimma_op_revb_recovery,wire_length_um,366573
