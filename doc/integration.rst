@@ -7,10 +7,11 @@ between the host crossbar on its north edge and its memory controller on its sou
 power, clock, time and test the slices. The ports, registers and field maps are in the interface document
 (*Grimma-OP interface*), and each figure below names the run that measured it (see the runs table).
 
-Two revisions of the block exist, and the README names the release of each with its commit and runs. Release 1.0 is
-signed off on runs signoff-5 and signoff-6. Revision B (release 1.1, run signoff-7) is a functional ECO on release
-1.0's layout and is signed off in its own configuration, with the same limits. The figures below are release 1.0's
-unless they say otherwise.
+Two revisions of the block exist in three releases, and the README names each release with its commit and runs.
+Release 1.0 is signed off on runs signoff-5 and signoff-6. Revision B (release 1.1, run signoff-7) is a functional ECO
+on release 1.0's layout. Release 1.2 is revision B after area and power recovery (runs recovery-1 and signoff-8), a
+physical ECO on release 1.1's layout. Each is signed off in its own configuration, with the same limits. The figures
+below are release 1.0's unless they say otherwise.
 
 Revision B
 ----------
@@ -38,6 +39,28 @@ power (69.1 mW, split as below) and the static IR drop (2.15% on VDD). The worst
 17 of the 54 sampled rows, by at most 2.2 ps, all on the AHB, TAP, crossbar and one scan port: ``ahb_hreadyout`` and
 ``ahb_hrdata[31]`` leave up to 2.2 ps later, and ``ahb_hwdata[0]`` needs up to 1.7 ps less hold. The figures below are
 release 1.0's and hold for revision B within those differences; run eco-1 lists both sets side by side.
+
+Release 1.2
+-----------
+
+Release 1.2 has revision B's function, ports, IDCODE, pins, pin order, outline, macro places, power grid and clock
+tree. Its ECO (run recovery-1) took 2,320 hold buffers out, gave 738 others the kit's delay cells (40 of them moved
+where they grew), added 14 delay cells and rerouted 5,235 nets. For the chip:
+
+* Its views are in ``build/recovery/views`` (``make signoff`` builds all three sets). The LEF abstract has release
+  1.1's size and its 1,069 pins unchanged (``scripts/lef_pins.py`` in ``make signoff``); its obstructions follow the
+  new wires, so the LEF goes with its own GDS.
+* The Liberty models' outputs move by at most 0.3 ps. At inputs whose hold buffers went, the model's hold time grows
+  and its setup time falls by about as much: ``scan_in[0]`` needs 41.2 ps of hold at SS (was -39.6 ps) and 41.9 ps at
+  FF (was -6.8 ps), ``xbar_snoop_ready`` 130.6 ps at SS (+34.8), ``neighbor_wdata_in`` up to +30.1 ps, ``ahb_hwdata``
+  up to +24.6 ps, ``ahb_hsel`` +13.0 ps; each still lies within the block's budget, 0 ps of hold from the registers'
+  mean clock arrival (127 ps at FF, 238 ps at SS), which sign-off checks. The port timing file of the views
+  (``port_timing.txt``) lists 44 of its 95 rows changed against release 1.1's; the rest are equal.
+* Worst setup at SS +49.1 ps in every functional mode (release 1.1: +49.2), worst hold at FF +1.6 ps (release 1.1:
+  +12.6), at TT +14.7 ps, at SS +24.2 ps. Clock skew 17.1 ps, port skew 10.6 ps, clock slew 28.2 ps, latency as
+  before.
+* The workload's power is 68.84 mW (release 1.1: 69.10): the combinational part falls from 2.57 to 2.32 mW, the rest
+  is unchanged. The static drop is 2.14% on VDD and 2.07% on VSS (release 1.1: 2.15% and 2.07%).
 
 Outline and placement
 ---------------------

@@ -572,3 +572,12 @@ re-drives the old output net, so the 256 count flops' cones are not copied (the 
 netlist. The new flops become scan flops in the chains next to flops of their own clock, and take their clock from a
 nearby leaf of their own tree. Only the new cells move, and repair and routing touch only the nets of the change.
 Sign-off judges revision B with its own configuration, whose frozen check compares the layout with release 1.0's.
+
+Release 1.2 is revision B after area and power recovery: the same RTL, bench and IDCODE, with the hold repair of its
+routed layout taken back to what the routed parasitics need (section *Hold repair*). It is a physical ECO on revision
+B's routed database (``make recovery``): of revision B's 3,637 hold buffers 2,320 go and 738 become the kit's delay
+cells, and 14 delay cells are added where the routed result left an end under 3 ps. The clock tree, ports, pins, pin
+order, outline and every other cell stay; 40 of the resized cells moved where they grew. The cells fill 49.44% of the
+die, under the 50% ceiling that section *Floorplan* applies to a layout in the released die (run recovery-1). Its
+sign-off configuration ``grimma_op_revb_recovery`` has the same limits, and its frozen check compares the layout with
+revision B's.

@@ -10,3 +10,5 @@ signoff-5,2026-12-24,RTL of 8fdcb1d (frozen) with the flow of b573d3f,sign-off (
 signoff-6,2026-12-24,release 1.0: commit 7f51cc7 (RTL 8fdcb1d),make signoff and sign-off --release (PASS),+49.2,0,+12.6 (FF),0,0,5984,54.9,signoff-6.rst
 eco-1,2026-12-24,commit 8c0df9f: revision B as an ECO on the layout of signoff-6,ECO routed and extracted; frozen and equivalence pass,+35.6 (flow),0,+13.4 (flow),0,0,,,eco-1.rst
 signoff-7,2026-12-24,release 1.1 (revision B): make signoff of 8e6190f and --release on 8853b14,make signoff over both revisions and sign-off --release (PASS),+49.2,0,+12.6 (FF),0,0,5987,54.9,signoff-7.rst
+recovery-1,2026-12-24,commit 3c31d97: recovery of revision B's layout (signoff-7),ECO routed and extracted; sign-off (PASS) and --release on bb7b470 (PASS),+49.1,0,+1.6 (FF),0,0,5787,53.7,recovery-1.rst
+signoff-8,2026-12-24,releases 1.0 to 1.2: make signoff of 3c31d97 from a clean clone,make signoff over the three layouts,+49.1,0,+1.6 (FF),0,0,5787,53.7,signoff-8.rst

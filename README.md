@@ -14,80 +14,90 @@ memory-controller, TAP and scan pins on the south edge, the 288-bit pass-through
 west edge to the east edge, the lock-table and wait-list macros stand in columns on both sides with pin channels
 between them, and the grant queue sits at the south centre. 39,966 cells, 5,984 um2 of cells and 2,715 um2 of macros;
 setup +49.2 ps at SS and hold +12.6 ps at FF in every mode; no router, DRC or LVS fault. Release 1.1 keeps every
-cell's place; its ECO added 44 cells and removed 12 inside the register file and the TAP (run eco-1).
+cell's place; its ECO added 44 cells and removed 12 inside the register file and the TAP (run eco-1). Release 1.2
+keeps them too, less 2,320 hold buffers, with 738 buffers resized and 14 delay cells added (run recovery-1). Its
+picture, drawn the same way from run recovery-1's DEF, is [doc/layout_release_1_2.png](doc/layout_release_1_2.png).
 
 ## Status
 
-**Release 1.1** is **revision B** (commit `8853b14`), **signed off** (run signoff-7 in `runs/`). From a clean clone of
-`8e6190f` with an empty build folder and HOME, one `make signoff SIGNOFF_ARGS=--record` built release 1.0's layout,
-then revision B's ECO on it, and gave **SIGNOFF PASS** in both configurations in every mode at both corners, with
-every project check passing on both final layouts (utilization is the one listed miss, below), revision B's
-equivalence proved, its pin order unchanged and both sets of hand-off views read back. `8853b14` commits the figures
-that run recorded for revision B and the pending row's reason text, nothing that a build reads; in the same folder moved to it, `signoff
-run signoff/grimma_op_revb.toml --release` gave **SIGNOFF PASS** (31 checks, record 18 of 18). Revision B removes the
-event counters' clock-ratio bound after a fabric reset (review row W-12) and reads IDCODE 32'h2475_2001. It is a
-functional ECO on release 1.0's routed database (`make revb-eco`, run eco-1): `rtl/` and `tb/` stay as released, and
-`eco/revb` holds the RTL and bench patches.
+**Release 1.2** is **revision B after area and power recovery** (commit `bb7b470`), **signed off** (runs recovery-1
+and signoff-8 in `runs/`). It has revision B's RTL, bench and IDCODE; a physical ECO on revision B's routed database
+(`make recovery`) took 2,320 of its 3,637 hold buffers out where the routed parasitics show them unneeded, gave 738
+of the kept ones the kit's delay cells and added 14 delay cells where the routed result left an end under 3 ps
+(specification, section *Hold repair*). Clock tree, ports, pins, pin order, outline and every other cell are
+revision B's. The cells now fill **49.44%** of the die, within the specification's 50% (run recovery-1), the
+workload's power is 68.84 mW against revision B's 69.10 mW, and every margin holds: setup +49.1 ps at SS, hold
++1.6 ps at FF, +14.7 ps at TT and +24.2 ps at SS in every mode. In run recovery-1 the recovered layout gave
+**SIGNOFF PASS** (30 checks, with `--record`), every project check passed on it (utilization judged against the
+ceiling alone, with no pending row), its equivalence with revision B's RTL was proved, its pin order and LEF pins are
+release 1.1's, and its views read back. `bb7b470` commits the figures that run recorded, nothing that a build reads
+but the pending row's reason text; on it, `signoff run signoff/grimma_op_revb_recovery.toml --release` gave **SIGNOFF
+PASS** (31 checks, record 18 of 18, 29 min 42 s). Run signoff-8 is one `make signoff SIGNOFF_ARGS=--record` of
+`3c31d97` from a clean clone with an empty build folder and HOME; it rebuilt all three layouts byte for byte (release
+1.2's DEF sha256 `9c28182c5d89`) and signed them off (runs/signoff-8.rst).
 
-**Release 1.0** (commit `7f51cc7`, run signoff-6) stays signed off, and the same `make signoff` still builds it byte
-for byte (DEF sha256 `f42ec9f721fd`) and signs it off: in run signoff-7 its configuration gave SIGNOFF PASS, and
-`--release` on `8853b14` SIGNOFF PASS (30 checks).
+**Release 1.1** is **revision B** (commit `8853b14`, run signoff-7), and **release 1.0** (commit `7f51cc7`, run
+signoff-6) stays signed off. The same `make signoff` still builds both byte for byte (DEF sha256 `daf4ca6438b1` and
+`f42ec9f721fd`) and signs them off in their own configurations (run signoff-8). Revision B removes the event
+counters' clock-ratio bound after a fabric reset (review row W-12) and reads IDCODE 32'h2475_2001. It is a functional
+ECO on release 1.0's routed database (`make revb-eco`, run eco-1): `rtl/` and `tb/` stay as released, and `eco/revb`
+holds the RTL and bench patches.
 
-The pending list (`signoff/pending`) holds one project row: the routed utilization, 50.58% (release 1.0) and 50.59%
-(revision B) of the die against the specification's 50% under its one definition (specification, section
-*Floorplan*).
+The pending list (`signoff/pending`) holds one project row: the routed utilization of releases 1.0 and 1.1, 50.58%
+and 50.59% of the die against the specification's 50%. Release 1.2's layout is judged without it.
 
 RTL freeze is declared at commit `8fdcb1d`, the last commit that changed `rtl/` or `macros/`. Later changes go
 through `eco/` patches with a reason from a report, a review or a failing test.
 
 ## Releases
 
-| item | release 1.1 (revision B) | release 1.0 |
-|---|---|---|
-| commit | `8853b14` | `7f51cc7` |
-| sign-off configuration | `signoff/grimma_op_revb.toml` (`grimma_op_revb`) | `signoff/grimma_op.toml` (`grimma_op`) |
-| runs | eco-1 (the ECO), signoff-7: `make signoff SIGNOFF_ARGS=--record` (64 min on 8 threads, both revisions) and `signoff run --release` | signoff-6: `make signoff SIGNOFF_ARGS=--record` (37 min) and `signoff run --release` (29 min) |
-| verdicts | SIGNOFF PASS (30 checks, locked limits compared, 3 of 3 planted faults), project checks pass, equivalence proved, pin order as released, VIEWS PASS; `--release` SIGNOFF PASS (31 checks) | SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; `--release` SIGNOFF PASS (30 checks); again SIGNOFF PASS in signoff-7 |
-| layout | release 1.0's with 44 cells added, 12 removed, none moved, 107 nets rerouted (DEF sha256 `daf4ca6438b1`) | DEF sha256 `f42ec9f721fd` |
-| views | `build/revb/views` | `build/views` |
-| IDCODE | 32'h2475_2001 | 32'h1475_2001 |
-| counters after a fabric reset | any clock ratio, `fabric_clk` period below 14 `core_clk` periods | `core_clk` period below about twice the `fabric_clk` period (W-12) |
+| item | release 1.2 (revision B, recovered) | release 1.1 (revision B) | release 1.0 |
+|---|---|---|---|
+| commit | `bb7b470` | `8853b14` | `7f51cc7` |
+| sign-off configuration | `signoff/grimma_op_revb_recovery.toml` (`grimma_op_revb_recovery`) | `signoff/grimma_op_revb.toml` (`grimma_op_revb`) | `signoff/grimma_op.toml` (`grimma_op`) |
+| runs | recovery-1 (diagnosis, plan, ECO, sign-off), signoff-8: `make signoff SIGNOFF_ARGS=--record` over the three layouts and `signoff run --release` | eco-1, signoff-7; again SIGNOFF PASS in signoff-8 | signoff-6; again SIGNOFF PASS in signoff-7 and signoff-8 |
+| verdicts | SIGNOFF PASS (30 checks, locked limits compared, goals 15 of 15, 3 of 3 planted faults), project checks pass, equivalence proved, pin order as released, LEF pins as release 1.1's, VIEWS PASS; `--release` SIGNOFF PASS (31 checks, record 18 of 18) | SIGNOFF PASS (30 checks), project checks pass, equivalence proved, pin order as released, VIEWS PASS; `--release` SIGNOFF PASS (31 checks) | SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; `--release` SIGNOFF PASS (30 checks) |
+| layout | release 1.1's with 2,320 hold buffers removed, 738 resized, 14 delay cells added, 40 moved, 5,235 nets rerouted (DEF sha256 `9c28182c5d89`) | release 1.0's with 44 cells added, 12 removed, none moved, 107 nets rerouted (DEF sha256 `daf4ca6438b1`) | DEF sha256 `f42ec9f721fd` |
+| utilization (cells and macros over the die) | 49.44% | 50.59% (listed miss) | 50.58% (listed miss) |
+| views | `build/recovery/views` | `build/revb/views` | `build/views` |
+| IDCODE | 32'h2475_2001 | 32'h2475_2001 | 32'h1475_2001 |
+| counters after a fabric reset | any clock ratio, `fabric_clk` period below 14 `core_clk` periods | as release 1.2 | `core_clk` period below about twice the `fabric_clk` period (W-12) |
 
 ## Targets and results
 
-Release 1.1 (revision B), from run signoff-7 (the clean `make signoff` of commit `8e6190f` and `--release` on
-`8853b14`). Release 1.0's figures in the same run are those of signoff-6; run eco-1 sets both side by side by mode and
-corner.
+Release 1.2, from the sign-off of the recovered layout in run recovery-1 and in run signoff-8 (the clean
+`make signoff` of commit `3c31d97`), which built the same layout byte for byte. Run recovery-1 sets release 1.1 and
+release 1.2 side by side by mode and corner; release 1.1's figures are in run signoff-7.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS with 5% OCV and uncertainty, every mode | 800 MHz | setup +49.2 ps (func, capture, bist), +1,248.4 ps (shift) | signoff-7 |
-| hold at FF, every mode | met | +12.6 ps | signoff-7 |
-| placed timing before routing | WNS no worse than -62 ps | +82.2 ps at placement, +26.0 ps after the tree, +23.1 ps at global route (release 1.0's placement, which revision B keeps) | flow of signoff-6 and signoff-7 |
-| operations and grants per 1000 cycles | 1000, 1000 | 1000, 1000 | signoff-7 bench, `+test=workload` |
-| uncontended latency | at most 7 cycles | 6 cycles | signoff-7 bench |
-| counters after a fabric reset | within the interface's bound (12 `core_clk` plus 12 `fabric_clk` cycles) at any clock ratio | `+test=counter_restart`: the W-12 case and core periods 2 to 10 times the fabric period at eight phases pass (fail on release 1.0's RTL, 311 errors) | signoff-7 bench, eco-1 |
-| cells | about 48,000 | 32,451 synthesized, 39,998 placed (`TRACKER_DEPTH` 48, see below) | signoff-7 |
-| ECO goals, set from the synthesized difference | cells added 86, removed 24, moved 0, nets rerouted 352 | 44, 12, 0, 107 (0 resized) | signoff-7 frozen and goals checks |
-| outline | 1.6:1, 50% | 165.888 x 103.68 um fixed; cells and macros over the die 48.0% placed, 50.59% routed (a listed miss, see below) | signoff-7 |
-| routing layers | signals M1 to M7, M8 and M9 power | met (sign-off routing check) | signoff-7 |
-| SLVT share | at most 25% | 0.6% of cells | `make checks`, signoff-7 |
-| static IR drop at the workload's power | 2.4% (3% at 1.25 times) | 2.15% VDD, 2.07% VSS (estimate: macros typical-only) | signoff-7 |
-| power of the workload | | 69.1 mW: logic 7.36, clock 2.39, register files 59.35 (estimate) | signoff-7 |
-| skew, `core_clk` registers, gated and ungated | 30 ps at SS and FF | 19.2 ps SS, 16.4 ps FF | `make checks`, signoff-7 |
-| register files' clock lead on the registers | 50 ps SS, 27 ps FF, within 10 ps | 48.2 to 50.9 ps SS, 18.3 to 30.6 ps FF | `make checks`, signoff-7 |
-| skew, `fabric_clk` and TCK registers | 30 ps | fabric 16.4 ps SS, 8.7 ps FF; TCK 2.6 ps SS, 5.0 ps FF | `make checks`, signoff-7 |
-| clock slew at register pins | 60 ps | 28.1 ps | signoff-7 |
-| `scan_en` reach to every scan and test enable, SS and FF | 2 ns (integration notes, *Test*) | 930.1 ps SS, 421.4 ps FF | `make checks`, signoff-7 |
-| 16 chains within 5 flops, lockups | | 445 to 446 flops, 1 lockup latch at the one clock change | `make checks`, signoff-7 |
-| chain shift, BIST and four-state reset simulations on the final netlist | pass | pass | `make checks`, signoff-7 |
-| coverage | 90% lines and branches | 99.05% and 99.40% | signoff-7 |
-| mutants | 85% and 70% | 100% (30 of 30), 100% (20 of 20) | signoff-7 |
-| own checks seen to fail on a planted fault | each | 3 of 3 caught in revision B's configuration, 13 of 13 in release 1.0's | signoff-7 faults checks |
-| equivalence of the final netlist with revision B's RTL | proved | proved in 14 s (`make revb-equivalence`), and sign-off's equiv check | signoff-7 |
-| pin order | as released | as `doc/pin_order.csv` | signoff-7 |
-| DRC, LVS, router violations | none | 0, pass, 0 | signoff-7 |
-| hand-off views, each read back | all | GDS, LEF, Liberty, netlists, SPEF, SDC, DEF, database: VIEWS PASS | signoff-7 (`make views` into `build/revb/views`) |
+| core clock at SS with 5% OCV and uncertainty, every mode | 800 MHz, and no worse than +44 ps for the recovery | setup +49.1 ps (func, capture, bist), +1,248.3 ps (shift) | recovery-1, signoff-8 |
+| hold at FF, TT and SS, every mode, 10 ps uncertainty in | met | +1.6 ps FF, +14.7 ps TT, +24.2 ps SS | recovery-1, signoff-8 |
+| placed timing before routing | WNS no worse than -62 ps | +82.2 ps at placement, +26.0 ps after the tree, +23.1 ps at global route (release 1.0's placement, which both ECOs keep) | flow of signoff-6 and signoff-8 |
+| operations and grants per 1000 cycles | 1000, 1000 | 1000, 1000 | bench, `+test=workload` |
+| uncontended latency | at most 7 cycles | 6 cycles | bench |
+| counters after a fabric reset | within the interface's bound (12 `core_clk` plus 12 `fabric_clk` cycles) at any clock ratio | `+test=counter_restart` passes (fails on release 1.0's RTL, 311 errors) | bench, eco-1 |
+| cells | about 48,000 | 32,451 synthesized, 37,692 placed (`TRACKER_DEPTH` 48, see below) | recovery-1 |
+| recovery goals, set from the diagnosis and plan | removed 2,689, resized 945, added 189, moved 945, nets rerouted 9,914, cell area 5,884.3 um2, power under 69.09 mW | 2,320, 738, 14, 40, 5,235, 5,787.3 um2, 68.84 mW | recovery-1 goals and frozen checks |
+| outline and utilization | 1.6:1; cells and macros at most 50% of the die | 165.888 x 103.68 um, as released; 49.44% routed | recovery-1 (`make checks`) |
+| routing layers | signals M1 to M7, M8 and M9 power | met (sign-off routing check) | recovery-1 |
+| SLVT share | at most 25% | 0.7% of cells | `make checks` |
+| static IR drop at the workload's power | 2.4% (3% at 1.25 times) | 2.14% VDD, 2.07% VSS (estimate: macros typical-only) | recovery-1 |
+| power of the workload | below release 1.1's 69.10 mW | 68.84 mW: combinational 2.32, sequential 4.79, clock 2.39, register files 59.35 (estimate) | recovery-1 |
+| skew, `core_clk` registers, gated and ungated | 30 ps at SS and FF | 19.3 ps SS, 16.4 ps FF | `make checks` |
+| register files' clock lead on the registers | 50 ps SS, 27 ps FF, within 10 ps | 48.2 to 50.9 ps SS, 18.3 to 30.6 ps FF | `make checks` |
+| skew, `fabric_clk` and TCK registers | 30 ps | fabric 16.3 ps SS, 8.6 ps FF; TCK 2.6 ps SS, 5.0 ps FF | `make checks` |
+| clock slew at register pins | 60 ps | 28.2 ps | recovery-1 |
+| `scan_en` reach to every scan and test enable, SS and FF | 2 ns (integration notes, *Test*) | 928.7 ps SS, 416.0 ps FF | `make checks` |
+| 16 chains within 5 flops, lockups | | 445 to 446 flops in revision B's order, 1 lockup latch at the one clock change | `make checks` |
+| chain shift, BIST and four-state reset simulations on the final netlist | pass | pass | `make checks` |
+| coverage | 90% lines and branches | 99.05% and 99.40% | recovery-1 |
+| mutants | 85% and 70% | 100% and 100% | recovery-1 |
+| own checks seen to fail on a planted fault | each | 3 of 3 in the recovery's configuration (chain cut, chain imbalance, cells over the ceiling) | recovery-1 faults check |
+| equivalence of the final netlist with revision B's RTL | proved | proved in 14 s (`make recovery-equivalence`), and sign-off's equiv check | recovery-1 |
+| pin order; LEF pins | as released; as release 1.1's | as `doc/pin_order.csv`; size and 1,069 pins equal to release 1.1's | recovery-1 |
+| DRC, LVS, router violations | none | 0, pass, 0 | recovery-1 |
+| hand-off views, each read back | all | GDS, LEF, Liberty, netlists, SPEF, SDC, DEF, database: VIEWS PASS | recovery-1 (`make views` into `build/recovery/views`) |
 
 Timing, power and IR figures that involve the register-file macros rest on their typical-only Liberty views and are
 estimates.
@@ -96,10 +106,12 @@ estimates.
 
 | item | figure | cause and state |
 |---|---|---|
-| utilization | 50.59% routed (release 1.0: 50.58%) against 50% | One definition (cells with signal pins and macros over the die). The outline was fixed at freeze from run signoff-3's 5,863 um2 of cells; the frozen RTL routes to 5,984 um2, and neither release 1.0's layout nor revision B's frozen placement may change. Listed in `signoff/pending`; the check prints it as a listed miss. |
+| utilization of releases 1.0 and 1.1 | 50.58% and 50.59% routed against 50% | One definition (cells with signal pins and macros over the die). The outline was fixed at freeze from run signoff-3's 5,863 um2 of cells; the frozen RTL routes to 5,984 um2, and neither released layout may change. Listed in `signoff/pending`; the check prints it as a listed miss. Release 1.2 meets it (49.44%, run recovery-1). |
 | cell count | 32,451 (release 1.0: 32,343) against about 48,000 | With `TRACKER_DEPTH` at its legal maximum of 48 the design holds what its function needs; nothing was added (specification, section *Floorplan*). |
 | counter restart at slow `core_clk` | release 1.0 only | Release 1.0's counters may count a few events too many after a fabric reset with a `core_clk` period above about twice the `fabric_clk` period (review row W-12); revision B fixes it. Both revisions need the `fabric_clk` period below 14 `core_clk` periods (R3-3). |
-| revision B's planted faults | 3, against release 1.0's 13 | Revision B's configuration damages its own netlist and DEF (chain cut, weak `scan_en` tree, weak `fabric_clk` leaf); the pin-order, outline and RTL faults of release 1.0's configuration act on files and sources that revision B shares or patches, and were not repeated. |
+| planted faults of the ECO configurations | 3 in revision B's and 3 in the recovery's, against release 1.0's 13 | Each ECO configuration damages its own netlist and DEF where its stage could (revision B: chain cut, weak `scan_en` tree, weak `fabric_clk` leaf; recovery: chain cut, unequal chains, cells over the ceiling); the pin-order, outline and RTL faults of release 1.0's configuration act on files and sources that the ECOs share or patch, and were not repeated. |
+| hold margin of release 1.2 | +1.6 ps at FF (release 1.1: +12.6 ps) | Met with the 10 ps uncertainty in; the recovery keeps 5 ps in its model and 3 ps in its routed check (specification, section *Hold repair*). |
+| hold buffers on logic pins | 576 kept in release 1.2 | Trees that feed a pin of logic stay as they were, because the plan's model would count a path through two trees twice (run recovery-1). |
 
 Not run: the Murphi models in CI (`make model` takes about four minutes and runs outside CI); anything at chip level
 (see the integration notes).
@@ -111,7 +123,7 @@ The test command, which CI runs from a clean checkout (`.ci/run`), is
     make ci
 
 It runs sign-off's lock, design, bench, mutants and coverage checks, then revision B's lock, design and bench checks
-on the patched sources, the flow through placement (which stops on an
+on the patched sources and the recovery configuration's lock check, the flow through placement (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
 equivalence proof of the placed netlist against the RTL (anything but a proof fails), `signoff run --early` on the
 placed DEF, the floorplan, pin order and scan check, and the project's netlist checks on the placed design. It took
@@ -128,11 +140,15 @@ placed DEF, the floorplan, pin order and scan check, and the project's netlist c
 | `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC per mode, DEF), each read back |
 | `make revb-eco` | revision B: patched sources in `build/revb`, their synthesis, the synthesized difference and the ECO on release 1.0's routed database, to GDS |
 | `make revb-equivalence` | the ECO's netlist against revision B's RTL |
-| `make signoff` | both revisions to GDS, sign-off in each configuration, `make checks`, equivalence, pin order and `make views` on each final layout; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make recovery` | release 1.2: revision B's routed timing one corner at a time, the plan for its hold buffers and the ECO on its routed database, to GDS |
+| `make recovery-diagnosis` | the diagnosis of revision B's hold buffers and power (`build/recovery/diagnosis.rpt`), after a sign-off run of revision B |
+| `make recovery-equivalence` | the recovered netlist against revision B's RTL |
+| `make signoff` | the three layouts to GDS, sign-off in each configuration, `make checks`, equivalence, pin order and `make views` on each final layout; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make ir-estimate` | static IR drop of the routed block with the specification's 1.5 mW per register file (integration notes, section *Power*) |
 | `make check-pin-order PIN_ORDER_DEF=FILE` | a routed layout's pins against `doc/pin_order.csv` |
 | `make pin-order PIN_ORDER_RUN=NAME` | the pin order file `doc/pin_order.csv` from the routed layout |
 | `make doc/layout.png` | the picture above, from the routed DEF |
+| `make doc/layout_release_1_2.png` | the same picture of release 1.2, from the recovered DEF |
 
 The build folder `build/` is never committed; a link to a folder under /var/cache keeps long results.
 
@@ -155,7 +171,8 @@ models. Everything that names the synthesis, layout, simulation and equivalence 
 | `constraints/` | one SDC per mode (func, shift, capture, bist) and one for the flow |
 | `flow/` | the flow's settings and Tcl hooks: floorplan, pins, grid, scan, clock tree, routing |
 | `scripts/` | the project's own checks and small generators |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `eco/` | revision B's patches and functional ECO, and the recovery's diagnosis, plan and physical ECO (release 1.2) |
+| `signoff/` | the sign-off configurations of the three releases, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, the design review table and the pin order file |
 | `runs/` | the runs table and the records of the runs that decided something |
 
