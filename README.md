@@ -34,7 +34,9 @@ release 1.1's, and its views read back. `bb7b470` commits the figures that run r
 but the pending row's reason text; on it, `signoff run signoff/grimma_op_revb_recovery.toml --release` gave **SIGNOFF
 PASS** (31 checks, record 18 of 18, 29 min 42 s). Run signoff-8 is one `make signoff SIGNOFF_ARGS=--record` of
 `3c31d97` from a clean clone with an empty build folder and HOME; it rebuilt all three layouts byte for byte (release
-1.2's DEF sha256 `9c28182c5d89`) and signed them off (runs/signoff-8.rst).
+1.2's DEF sha256 `9c28182c5d89`), gave SIGNOFF PASS in all three configurations with every project check, proof, pin
+order, LEF pin and views check passing, and recorded release 1.2's figures equal to those committed (113 min,
+runs/signoff-8.rst).
 
 **Release 1.1** is **revision B** (commit `8853b14`, run signoff-7), and **release 1.0** (commit `7f51cc7`, run
 signoff-6) stays signed off. The same `make signoff` still builds both byte for byte (DEF sha256 `daf4ca6438b1` and
@@ -127,7 +129,7 @@ on the patched sources and the recovery configuration's lock check, the flow thr
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
 equivalence proof of the placed netlist against the RTL (anything but a proof fails), `signoff run --early` on the
 placed DEF, the floorplan, pin order and scan check, and the project's netlist checks on the placed design. It took
-8 min 32 s on a clean clone of commit c094cc1 with an empty HOME.
+10 min 0 s on a clean clone of commit f3a75eb with an empty HOME.
 
 | target | what it does |
 |---|---|
