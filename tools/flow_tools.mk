@@ -35,7 +35,7 @@ FLOW_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 50
 
 # Place and route: the stock flow's Makefile, with the router for OpenROAD
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_DIR) \
 	FLOW_SCRIPTS=$(CURDIR)/flow \
 	FLOW_NETLIST=$(FLOW_NETLIST) \
