@@ -30,6 +30,7 @@ include scripts/ir_estimate.mk
 include eco/revb.mk
 include eco/revb_eco.mk
 include eco/recovery.mk
+include flow/grade_900.mk
 
 # The whole sign-off of the three layouts: release 1.0's layout, revision B's ECO on it and the recovery on that,
 # sign-off in each configuration, then the project's checks on each final layout and each one's hand-off views. The

@@ -13,6 +13,10 @@ FLOW_LOGS = $(FLOW_DIR)/logs/asap7/$(FLOW_TOP)/base
 FLOW_REPORTS = $(FLOW_DIR)/reports/asap7/$(FLOW_TOP)/base
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
+# Settings of the stock flow: release 1.0's, or the 900 MHz grade's, which reads release 1.0's first
+FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
+FLOW_CONFIGS ?= flow/config.mk
+
 # Sources: the RTL files of design.json in its order, else every file of rtl/ with the package first
 FLOW_SOURCES ?= $(if $(wildcard design.json),$(shell python3 -c "import json; print(' '.join(f for f in json.load(open('design.json'))['files'] if f.startswith('rtl/')))"),rtl/grimma_pkg.sv $(filter-out rtl/grimma_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 FLOW_CONSTRAINTS ?= $(CURDIR)/constraints/flow.sdc
@@ -31,7 +35,7 @@ FLOW_PLACED_DEF := $(FLOW_DIR)/place/$(FLOW_TOP).def
 
 FLOW_FLOORPLAN_HOOKS := $(addprefix flow/,read_constraints.tcl pre_floorplan.tcl floorplan.tcl pins.tcl pdn.tcl scan.tcl checks.tcl post_floorplan.tcl post_pdn.tcl)
 FLOW_PLACE_HOOKS := $(addprefix flow/,scan.tcl checks.tcl post_global_place.tcl post_detail_place.tcl)
-FLOW_CTS_HOOKS := $(addprefix flow/,read_constraints.tcl cts.tcl post_cts.tcl slack.tcl)
+FLOW_CTS_HOOKS := $(addprefix flow/,read_constraints.tcl cts.tcl post_cts.tcl scan.tcl slack.tcl)
 FLOW_ROUTE_HOOKS := $(addprefix flow/,pre_global_route.tcl post_global_route.tcl slack.tcl)
 FLOW_FINAL_HOOKS := $(addprefix flow/,final_timing.tcl slack.tcl)
 
@@ -39,9 +43,10 @@ FLOW_FINAL_HOOKS := $(addprefix flow/,final_timing.tcl slack.tcl)
 # out of their hashes.
 FLOW_LAYOUT_THREADS ?= 4
 
-# The settings of flow/config.mk up to the section of the named stage. config.mk is ordered by stage, so a stage
-# hashes every setting ahead of its successor's, and a change in a later section leaves earlier stages alone.
-flow_settings = sed -n '1,/^\# $(1)/p' flow/config.mk | sha256sum
+# The settings of flow/config.mk (and of the grade's config.mk) up to the section of the named stage. A config.mk is
+# ordered by stage, so a stage hashes every setting ahead of its successor's, and a change in a later section leaves
+# earlier stages alone.
+flow_settings = { $(foreach config,$(FLOW_CONFIGS),sed -n '1,/^\# $(1)/p' $(config);) } | sha256sum
 
 # Writes the hash of files, settings and the config.mk part named by the third argument; the file changes only
 # when the hash does. A stage removes only its own results: make has already looked at the later stages' files,
@@ -108,7 +113,7 @@ equivalence: $(FLOW_PLACED_DEF)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_PLACED_DEF)
-	FLOW_DEF=$(FLOW_PLACED_DEF) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_DEF=$(FLOW_PLACED_DEF) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CONFIG="$(FLOW_CONFIGS)" \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 # Picture of the placed design
@@ -160,7 +165,7 @@ FLOW_FINAL_DIR := $(FLOW_DIR)/final
 FLOW_FINAL_GDS := $(FLOW_FINAL_DIR)/$(FLOW_TOP).gds
 
 $(FLOW_DIR)/hash/final: $(FLOW_RESULTS)/5_route.odb FORCE
-	$(call flow_hash,$(FLOW_RESULTS)/5_route.odb $(FLOW_FINAL_HOOKS) tools/flow_tools.mk flow/config.mk)
+	$(call flow_hash,$(FLOW_RESULTS)/5_route.odb $(FLOW_FINAL_HOOKS) tools/flow_tools.mk $(FLOW_CONFIGS))
 
 $(FLOW_FINAL_GDS): $(FLOW_DIR)/hash/final
 	rm -rf $(FLOW_RESULTS)/6_* $(FLOW_FINAL_DIR)

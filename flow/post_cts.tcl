@@ -204,6 +204,15 @@ foreach port_net [dict keys $branches] {
             [expr {$mean - [clock_pin_arrival $inst_name rclk]}] $clock $mean]
     }
 }
+
+# Scan chains along the tree's leaves, where the settings ask for it
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "clock_leaf"} {
+    source [file join [file dirname [info script]] scan.tcl]
+    set lengths [restitch_scan_chains 16 $::env(REPORTS_DIR)/4_scan_chains.rpt]
+    if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 5} {
+        error "post_cts: chain lengths [lsort -integer -unique $lengths] differ by more than 5"
+    }
+}
 global_connect
 
 # Port budgets count from the mean arrival at the registers, which exists only now

@@ -128,7 +128,14 @@ proc drive_port {bterm net} {
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             break
         }
-        set old [[[$driver getInst] findITerm A] getNet]
+        set input [[$driver getInst] findITerm A]
+
+        # A port buffer that restitching took off its old chain end
+        if {[$input getNet] eq "NULL"} {
+            $input connect $net
+            return
+        }
+        set old [$input getNet]
     }
     if {$old eq "NULL"} {
         $bterm connect $net
@@ -200,6 +207,15 @@ proc stitch_scan_chains {chain_count report} {
     }} $by_domain] [dict keys $by_domain]] {
         lappend sequence {*}[lsort -command [list by_coordinate $places 0] [dict get $by_domain $domain]]
     }
+    return [wire_scan_chains $sequence $chain_count $domains $instances $places u_order $report]
+}
+
+# Cuts a sequence of scan flops into equal chains and wires them from scan_in to scan_out. Within a chain each
+# domain's flops are put in order by the procedure named in arrange.
+proc wire_scan_chains {sequence chain_count domains instances places arrange report} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set total [llength $sequence]
     set length [expr {$total / $chain_count}]
     set longer [expr {$total % $chain_count}]
     set start 0
@@ -222,7 +238,7 @@ proc stitch_scan_chains {chain_count report} {
             if {[llength $order] > 0} {
                 lappend breaks [llength $order]
             }
-            lappend order {*}[u_order [dict get $parts $domain] $places]
+            lappend order {*}[$arrange [dict get $parts $domain] $places]
         }
 
         # No chain ends on a synchronizer's first stage: swap it with the nearest flop before it in its stretch
@@ -275,4 +291,178 @@ proc stitch_scan_chains {chain_count report} {
     close $summary
     puts "scan: $total flops in $chain_count chains of [lsort -integer -unique $lengths] flops, $lockups lockup latches"
     return $lengths
+}
+
+# Chains again once the clock tree is built: the same flops, taken leaf after leaf in the order in which the tree
+# reaches its leaves, so that a hop between flops of different leaves joins two leaves of one branch wherever it can
+proc keep_order {flops places} {
+    return $flops
+}
+
+# Leaves of a clock tree below a net, depth first, with the children of each node from west to east. A leaf is a net
+# with scan flop clock pins on it.
+proc clock_leaves {net} {
+    set flops {}
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^SDF[HL]x} $master] && $pin eq "CLK"} {
+            lappend flops [$inst getName]
+        } elseif {[regexp {^(BUF|INV|ICG)} $master] && $pin in {A CLK}} {
+            set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+            if {[$output getNet] ne "NULL"} {
+                lappend children [list [lindex [$inst getLocation] 0] [$output getNet]]
+            }
+        }
+    }
+    set leaves {}
+    if {[llength $flops] > 0} {
+        lappend leaves $flops
+    }
+    foreach child [lsort -integer -index 0 $children] {
+        lappend leaves {*}[clock_leaves [lindex $child 1]]
+    }
+    return $leaves
+}
+
+# Flops of one leaf, each followed by the nearest one left, starting nearest the given point
+proc nearest_order {flops places x y} {
+    set order {}
+    while {[llength $flops] > 0} {
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach name $flops {
+            lassign [dict get $places $name] fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set name [lindex $flops $best]
+        lappend order $name
+        lassign [dict get $places $name] x y
+        set flops [lreplace $flops $best $best]
+    }
+    return $order
+}
+
+# Takes a buffer out where its output drives nothing any more, and the buffers before it that this leaves idle
+proc remove_idle_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+                continue
+            }
+            if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+                continue
+            }
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}
+
+proc restitch_scan_chains {chain_count report} {
+    set block [ord::get_db_block]
+
+    # The old chains come apart: scan inputs free, lockup latches out, each scan_out buffer off its old chain end
+    set places {}
+    set domains {}
+    set by_domain {}
+    set instances {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set name [$inst getName]
+        [$inst findITerm SI] disconnect
+        set box [$inst getBBox]
+        dict set places $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set domain [scan_domain $inst]
+        dict set domains $name $domain
+        dict lappend by_domain $domain $name
+        dict set instances $name $inst
+    }
+    set latches 0
+    foreach inst [$block getInsts] {
+        if {[string match scan_lockup_* [$inst getName]]} {
+            set net [[$inst findITerm Q] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr latches
+        }
+    }
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        set input ""
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set input [[$driver getInst] findITerm A]
+            set net [$input getNet]
+        }
+        if {$input eq ""} {
+            error "scan: scan_out\[$chain\] has no buffer to take off its chain"
+        }
+        $input disconnect
+    }
+    set idle [remove_idle_buffers]
+
+    # Each domain, largest first, leaf by leaf along its tree; flops that no leaf reaches go last, west to east
+    set sequence {}
+    set unreached 0
+    foreach domain [lsort -command [list apply {{by_domain a b} {
+        expr {[llength [dict get $by_domain $b]] - [llength [dict get $by_domain $a]]}
+    }} $by_domain] [dict keys $by_domain]] {
+        set members [dict create]
+        foreach name [dict get $by_domain $domain] {
+            dict set members $name 1
+        }
+        set x 0
+        set y 0
+        foreach leaf [clock_leaves [[$block findBTerm [lindex $domain 0]] getNet]] {
+            set flops {}
+            foreach name $leaf {
+                if {[dict exists $members $name]} {
+                    lappend flops $name
+                    dict unset members $name
+                }
+            }
+            if {[llength $flops] == 0} {
+                continue
+            }
+            set ordered [nearest_order $flops $places $x $y]
+            lappend sequence {*}$ordered
+            lassign [dict get $places [lindex $ordered end]] x y
+        }
+        incr unreached [dict size $members]
+        lappend sequence {*}[lsort -command [list by_coordinate $places 0] [dict keys $members]]
+    }
+    puts "scan: $latches lockup latches and $idle idle buffers taken out, $unreached flops on no leaf of their tree"
+    return [wire_scan_chains $sequence $chain_count $domains $instances $places keep_order $report]
 }

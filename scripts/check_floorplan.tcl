@@ -9,15 +9,17 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(FLOW_DEF)
 
-# Settings of the flow, as flow/config.mk states them
+# Settings of the flow, as its config.mk files state them, a later file's over an earlier one's
 set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] \n] {
-    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach file $::env(FLOW_CONFIG) {
+    set config [open $file]
+    foreach line [split [read $config] \n] {
+        if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $config
 }
-close $config
 
 # Targets, with the outline fixed at RTL freeze
 set fixed_width 165.888

@@ -51,9 +51,12 @@ check-scan: $(CHECK_DIR)/netlist.f
 	@test $$(wc -l < $(CHECK_DIR)/chains.f) -eq 16 || { echo "FAIL check-scan: $(CHAIN_REPORT) lists $$(wc -l < $(CHECK_DIR)/chains.f) chains"; exit 1; }
 	$(call check_run,$(CHECK_DIR)/netlist.f,+test=scan $$(cat $(CHECK_DIR)/chains.f),$(CHECK_DIR)/scan.log)
 
-# March C- on the netlist: a clean run, then injected faults found at their macro and address
+# March C- on the netlist: a clean run, then injected faults found at their macro and address, at the functional
+# core clock (CHECK_CORE_PERIOD_NS=1.111 for the 900 MHz grade)
+CHECK_CORE_PERIOD_NS ?= 1.25
+
 check-bist-netlist: $(CHECK_DIR)/netlist.f
-	$(call check_run,$(CHECK_DIR)/netlist.f,+test=bist,$(CHECK_DIR)/bist.log)
+	$(call check_run,$(CHECK_DIR)/netlist.f,+test=bist +core_period_ns=$(CHECK_CORE_PERIOD_NS),$(CHECK_DIR)/bist.log)
 
 # No control output unknown after reset, from an all-unknown start, on the RTL and on the netlist
 check-reset-x: $(CHECK_DIR)/rtl.f $(CHECK_DIR)/netlist.f
@@ -68,6 +71,7 @@ SPEF ?= $(wildcard $(basename $(DEF)).spef)
 FIGURES_MACRO_OFFSET_PS ?= ss 50 ff 27
 FIGURES_MACRO_TOLERANCE_PS ?= ss 10 ff 10
 FIGURES_SECONDS ?= 600
+FIGURES_SDC ?= constraints/func.sdc
 FIGURES_THREADS ?= 4
 FIGURES_ITEMS ?=
 FIGURES_PENDING ?= signoff/pending
@@ -80,7 +84,7 @@ check-layout-figures:
 	@test -f $(DEF) || { echo "FAIL check-layout-figures: no DEF $(DEF)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	@start=$$(date +%s); \
-	FIGURES_DEF=$(DEF) FIGURES_SPEF=$(SPEF) FIGURES_PLATFORM=$(FLOW_HOME)/platforms/asap7 FIGURES_SDC=constraints/func.sdc \
+	FIGURES_DEF=$(DEF) FIGURES_SPEF=$(SPEF) FIGURES_PLATFORM=$(FLOW_HOME)/platforms/asap7 FIGURES_SDC=$(FIGURES_SDC) \
 	    FIGURES_MACRO_OFFSET_PS='$(FIGURES_MACRO_OFFSET_PS)' FIGURES_MACRO_TOLERANCE_PS='$(FIGURES_MACRO_TOLERANCE_PS)' \
 	    FIGURES_ITEMS='$(FIGURES_ITEMS)' FIGURES_PENDING=$(FIGURES_PENDING) FIGURES_UTILIZATION=$(FIGURES_UTILIZATION) \
 	    timeout $(FIGURES_SECONDS) openroad -exit -no_init -threads $(FIGURES_THREADS) scripts/layout_figures.tcl \

@@ -1,21 +1,4 @@
-# Modes, ports, macros, scan, crossings and bumps, shared by both revisions
-
-# Modes, functional first
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
+# Ports, macros, scan, crossings and bumps, shared by every release and the 900 MHz grade
 
 # Drive and load at every port: a mid-size buffer outside, and 10 fF of neighbouring pin and wire
 [[timing.port]]

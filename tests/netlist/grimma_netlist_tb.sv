@@ -451,10 +451,15 @@ module grimma_netlist_tb;
     endtask
 
     string test;
+    real core_period;
 
     initial begin
         $timeformat(-9, 3, " ns", 0);
         if (!$value$plusargs("test=%s", test)) test = "";
+
+        // The 900 MHz grade runs its functional clock at +core_period_ns=1.111
+        if ($value$plusargs("core_period_ns=%f", core_period)) core_half = core_period / 2.0;
+        $display("run: core_clk period %.3f ns", 2.0 * core_half);
         case (test)
             "reset": run_reset();
             "scan":  run_scan();

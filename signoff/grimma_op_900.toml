@@ -1,0 +1,66 @@
+# The 900 MHz grade of revision B: revision B's RTL and bench laid out anew at 1.111 ns, in release 1.2's die and
+# pins
+include = ["signoff/grimma_op_900.limits.toml", "signoff/grimma_op_common.toml"]
+design = "build/revb/design.json"
+
+[files]
+synth = "build/grade_900/flow/synth/grimma_op.v"
+def = "build/grade_900/flow/final/grimma_op.def"
+gds = "build/grade_900/flow/final/grimma_op.gds"
+
+# Modes at 900 MHz; shift keeps the release's 100 MHz constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/func_900.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture_900.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist_900.sdc"]
+
+# Revision B's crossings of the counter clear handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric.u_registers.clear_request"]
+reason = "the counter clear request after a fabric reset, held until the core acknowledges it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric.u_registers.counter_clear_ack"]
+reason = "the core's acknowledge of the counter clear, which shows that the lanes were cleared"
+
+# Goals set from the diagnosis (runs/speed-1.rst) before the grade's layout ran. Cells within 50% of the die with the
+# macros' 2,715.328 um2: (17,199.268 / 2 - 2,715.328) um2.
+[[goal]]
+figure = "cell_area_um2"
+max = 5884.306
+
+# Setup at SS in every mode, which the limits hold too; the goals put each mode's figure in the record
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0
+
+[[goal]]
+figure = "setup_slack_capture_SS_ns"
+min = 0.0
+
+[[goal]]
+figure = "setup_slack_bist_SS_ns"
+min = 0.0
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.0
+
+# The grade drops into release 1.2's place in the chip: its ports, pins, pin order and outline stay
+[frozen]
+start = "build/recovery/flow/final/grimma_op.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade is a new layout of revision B's function in release 1.2's die and pins, so that it takes the same place in the chip"
