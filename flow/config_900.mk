@@ -5,6 +5,9 @@ include $(FLOW_SCRIPTS)/config.mk
 # Floorplan
 
 # Placement
+# Setup repair aims 45 ps past the period, from placement on, since the layout must place at +35 ps or better before
+# it is routed: revision B lost 56 ps from placement to the tree (specification, section Speed grade)
+export SETUP_SLACK_MARGIN     = 45
 
 # Clock tree
 # The scan chains are stitched again once the tree is built, flop after flop along the tree's leaves, so that

@@ -48,6 +48,11 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
     $bterm connect $port_net
+
+    # The net behind the new buffer may still carry the port's name, which a reader of the DEF would take for the port
+    if {[$net getName] eq $name} {
+        $net rename "port_buffer_${buffered}_in"
+    }
     set pin [$bterm getBBox]
     set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], [$pin xMin]))}]
     set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer getHeight], [$pin yMin]))}]

@@ -26,6 +26,8 @@ FLOW_CONSTRAINT_FILES = $(FLOW_CONSTRAINTS) $(filter-out $(FLOW_CONSTRAINTS),$(w
 FLOW_FLAVOURS := L R SL
 FLOW_MACRO_LIBS := $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# From the clock tree on, where hold is repaired (the 900 MHz grade lets the kit's delay cells out here)
+FLOW_REPAIR_DONT_USE ?= $(FLOW_DONT_USE)
 FLOW_EQUIVALENCE_LIBS = $(foreach flavour,$(FLOW_FLAVOURS),$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_SS_nldm_2*.lib*)) $(FLOW_MACRO_LIBS)
 FLOW_SCAN_OUTPUTS := scan_out
 
@@ -125,24 +127,24 @@ place-image: $(FLOW_DIR)/place/$(FLOW_TOP).png
 
 # Clock tree, with timing repaired at both corners against the built tree
 $(FLOW_DIR)/hash/cts: $(FLOW_PLACED_DEF) FORCE
-	$(call flow_hash,$(FLOW_RESULTS)/3_place.odb $(FLOW_CONSTRAINT_FILES) $(FLOW_CTS_HOOKS) tools/flow_tools.mk,$(FLOW_DONT_USE),Global route)
+	$(call flow_hash,$(FLOW_RESULTS)/3_place.odb $(FLOW_CONSTRAINT_FILES) $(FLOW_CTS_HOOKS) tools/flow_tools.mk,$(FLOW_REPAIR_DONT_USE),Global route)
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_DIR)/hash/cts
 	rm -f $(FLOW_RESULTS)/4_*
 	$(call flow_clock_start,cts)
-	$(FLOW_ORFS) NUM_CORES=$(FLOW_LAYOUT_THREADS) do-cts
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_REPAIR_DONT_USE)" NUM_CORES=$(FLOW_LAYOUT_THREADS) do-cts
 	$(call flow_clock_stop,cts)
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 # Global route, with repair on its parasitics. Its slack report decides whether detailed routing is worth a run.
 $(FLOW_DIR)/hash/grt: $(FLOW_RESULTS)/4_cts.odb FORCE
-	$(call flow_hash,$(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE_HOOKS) tools/flow_tools.mk,$(FLOW_DONT_USE),Detailed route)
+	$(call flow_hash,$(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE_HOOKS) tools/flow_tools.mk,$(FLOW_REPAIR_DONT_USE),Detailed route)
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/hash/grt
 	rm -f $(FLOW_RESULTS)/5_1_*
 	$(call flow_clock_start,grt)
-	$(FLOW_ORFS) NUM_CORES=$(FLOW_LAYOUT_THREADS) do-5_1_grt
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_REPAIR_DONT_USE)" NUM_CORES=$(FLOW_LAYOUT_THREADS) do-5_1_grt
 	$(call flow_clock_stop,grt)
 	head -n 5 $(FLOW_REPORTS)/5_global_route_slack.rpt
 

@@ -6,8 +6,9 @@ GRADE_DIR := build/grade_900
 GRADE_FLOW := $(CURDIR)/$(GRADE_DIR)/flow
 GRADE_CONSTRAINTS := $(CURDIR)/constraints/flow_900.sdc
 
-# The kit's delay cells HB1xp67 to HB4xp67 are let out of the bar on the xp cells, for hold repair
-GRADE_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+# From the clock tree on, the kit's delay cells HB1xp67 to HB4xp67 are let out of the bar on the xp cells, for hold
+# repair. Before the tree they stay barred, so that setup repair does not take them for buffers.
+GRADE_REPAIR_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
 	X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 GRADE_SETTINGS = FLOW_DIR=$(GRADE_FLOW) \
@@ -15,7 +16,7 @@ GRADE_SETTINGS = FLOW_DIR=$(GRADE_FLOW) \
 	FLOW_CONFIGS="flow/config.mk flow/config_900.mk" \
 	FLOW_SOURCES="$(REVB_SOURCES)" \
 	FLOW_CONSTRAINTS=$(GRADE_CONSTRAINTS) \
-	FLOW_DONT_USE="$(GRADE_DONT_USE)"
+	FLOW_REPAIR_DONT_USE="$(GRADE_REPAIR_DONT_USE)"
 
 GRADE_STAGES := synth floorplan place cts grt route final equivalence check-floorplan place-image
 
