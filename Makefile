@@ -31,6 +31,7 @@ include eco/revb.mk
 include eco/revb_eco.mk
 include eco/recovery.mk
 include flow/grade_900.mk
+include scripts/grade_diagnosis.mk
 
 # The whole sign-off of the three layouts: release 1.0's layout, revision B's ECO on it and the recovery on that,
 # sign-off in each configuration, then the project's checks on each final layout and each one's hand-off views. The
@@ -87,10 +88,12 @@ signoff-recovery: $(REC_FINAL_DIR)/$(FLOW_TOP).gds
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/function
 
-# revision B's bench on its patched sources, and the recovery's configuration against the lock
+# revision B's bench on its patched sources, and the recovery's and the 900 MHz grade's configurations against the
+# lock
 check-function-revb: revb-sources
 	signoff run signoff/grimma_op_revb.toml --only lock,design,bench -j 8 --out build/signoff/function_revb
 	signoff run signoff/grimma_op_revb_recovery.toml --only lock -j 8 --out build/signoff/lock_recovery
+	signoff run signoff/grimma_op_900.toml --only lock -j 8 --out build/signoff/lock_900
 
 # constraints and taps of the placed design in every mode and corner
 early: $(FLOW_PLACED_DEF)
@@ -100,10 +103,15 @@ early: $(FLOW_PLACED_DEF)
 equivalence-ci:
 	$(MAKE) --no-print-directory equivalence FLOW_EQUIVALENCE_SECONDS=300
 
-# what CI runs, in order of cost
-ci: check-function check-function-revb place equivalence-ci check-floorplan early checks
+# The 900 MHz grade's constraints and taps on its placed design
+grade-early: grade-place
+	signoff run signoff/grimma_op_900.toml --early $(GRADE_FLOW)/place/$(FLOW_TOP).def --out build/signoff/early_900
 
-.PHONY: help check-function check-function-revb early ci equivalence-ci
+# what CI runs, in order of cost
+ci: check-function check-function-revb place equivalence-ci check-floorplan early checks grade-place grade-check-floorplan \
+	grade-early
+
+.PHONY: help check-function check-function-revb early ci equivalence-ci grade-early
 
 # the README's picture: the routed design's cells, macros, regions and pins, without its wires
 doc/layout.png: flow/image.py

@@ -150,15 +150,21 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/hash/grt
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-# Detailed route and filler. The stock do-route target would run global routing again, so its steps are named.
+# Detailed route and filler. The stock do-route target would run global routing again, so its steps are named. Where
+# the settings name a routed ECO (FLOW_ROUTED_ECO, a macro with its files in FLOW_ROUTED_ECO_FILES), it runs on the
+# routed database and writes 5_route.odb again.
+FLOW_ROUTED_ECO ?=
+FLOW_ROUTED_ECO_FILES ?=
+
 $(FLOW_DIR)/hash/route: $(FLOW_RESULTS)/5_1_grt.odb FORCE
-	$(call flow_hash,$(FLOW_RESULTS)/5_1_grt.odb tools/flow_tools.mk,,Finish)
+	$(call flow_hash,$(FLOW_RESULTS)/5_1_grt.odb tools/flow_tools.mk $(FLOW_ROUTED_ECO_FILES),,Finish)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_DIR)/hash/route
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
 	$(call flow_clock_start,route)
 	$(FLOW_ORFS) NUM_CORES=$(FLOW_LAYOUT_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_clock_stop,route)
+	$(if $(FLOW_ROUTED_ECO),$(call $(FLOW_ROUTED_ECO)))
 
 route: $(FLOW_RESULTS)/5_route.odb
 

@@ -11,7 +11,34 @@ GRADE_CONSTRAINTS := $(CURDIR)/constraints/flow_900.sdc
 GRADE_REPAIR_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
 	X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
+# The routed ECO: every end left under 3 ps of hold slack on the routed layout, timed one corner at a time on the
+# router's extraction, gets a delay cell before it, round after round (specification, section Hold repair). It is the
+# recovery's stage with an empty plan, so no cell of the routed layout is taken out or changed.
+GRADE_ECO_DIR = $(FLOW_DIR)/eco
+GRADE_ECO_FILES := eco/recover.tcl eco/eco_procs.tcl eco/recovery_timing.tcl eco/recovery.mk flow/scan.tcl flow/slack.tcl \
+	tools/eco_tools.mk
+
+define grade_routed_eco
+	$(call flow_clock_start,eco)
+	mkdir -p $(GRADE_ECO_DIR)
+	mv $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_before_eco.odb
+	echo "# no hold buffer is taken out or changed: the routed check alone adds delay cells" > $(GRADE_ECO_DIR)/plan.txt
+	RECOVERY_START=5_route_before_eco.odb RECOVERY_PLAN=$(GRADE_ECO_DIR)/plan.txt RECOVERY_REPORTS=$(GRADE_ECO_DIR) \
+	RECOVERY_REPORT=$(GRADE_ECO_DIR)/routed_eco.rpt RECOVERY_CHAIN_REPORT=$(GRADE_ECO_DIR)/chains.rpt \
+	RECOVERY_KEEP_HOLD=$(REC_KEEP_HOLD_PS) RECOVERY_DELAY_CELL=$(REC_DELAY_CELL) RECOVERY_EXTRACT_ARGS="$(RECOVERY_EXTRACT_ARGS)" \
+	RECOVERY_TIMING_SCRIPT=$(CURDIR)/eco/recovery_timing.tcl \
+	    $(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_REPAIR_DONT_USE)" NUM_CORES=$(FLOW_LAYOUT_THREADS) run \
+	    RUN_SCRIPT=$(CURDIR)/eco/recover.tcl RUN_LOG_NAME_STEM=5_routed_eco \
+	    > /dev/null 2>&1 || { tail -n 30 $(FLOW_LOGS)/5_routed_eco.log; exit 1; }
+	test -f $(FLOW_RESULTS)/5_route.odb
+	cp $(GRADE_ECO_DIR)/5_route_drc.rpt $(FLOW_REPORTS)/5_route_drc.rpt
+	cat $(GRADE_ECO_DIR)/routed_eco.rpt
+	$(call flow_clock_stop,eco)
+endef
+
 GRADE_SETTINGS = FLOW_DIR=$(GRADE_FLOW) \
+	FLOW_ROUTED_ECO=grade_routed_eco \
+	FLOW_ROUTED_ECO_FILES="$(GRADE_ECO_FILES)" \
 	FLOW_CONFIG=$(CURDIR)/flow/config_900.mk \
 	FLOW_CONFIGS="flow/config.mk flow/config_900.mk" \
 	FLOW_SOURCES="$(REVB_SOURCES)" \

@@ -25,6 +25,10 @@ sdc = ["constraints/capture_900.sdc"]
 name = "bist"
 sdc = ["constraints/bist_900.sdc"]
 
+# The power workload runs the bench's core clock at the grade's period
+[power]
+workload = "test=workload +period_ns=1.111"
+
 # Revision B's crossings of the counter clear handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -64,3 +68,25 @@ min = 0.0
 start = "build/recovery/flow/final/grimma_op.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade is a new layout of revision B's function in release 1.2's die and pins, so that it takes the same place in the chip"
+
+# The grade's netlist and layout, damaged the way its own flow could damage them: the project's checks must catch each
+[[fault]]
+name = "grade_scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py build/grade_900/flow/final/grimma_op.v build/grade_900/flow/reports/asap7/grimma_op/base/4_scan_chains.rpt 9 build/grade_900/flow/final/grimma_op.v"
+command = "make --no-print-directory check-scan NETLIST=build/grade_900/flow/final/grimma_op.v CHAIN_REPORT=build/grade_900/flow/reports/asap7/grimma_op/base/4_scan_chains.rpt CHECK_DESIGN=build/revb/design.json CHECK_DIR=build/checks/fault"
+says = "chain 9: scan_out"
+needs = ["build/grade_900/flow/final/grimma_op.v", "build/grade_900/flow/reports/asap7/grimma_op/base/4_scan_chains.rpt"]
+
+[[fault]]
+name = "grade_over_ceiling"
+build = "python3 tests/faults/layout_damage.py area build/grade_900/flow/final/grimma_op.def build/grade_900/flow/final/grimma_op.def"
+command = "make --no-print-directory check-layout-figures DEF=build/grade_900/flow/final/grimma_op.def CHECK_DIR=build/checks/fault FIGURES_THREADS=1 FIGURES_UTILIZATION=ceiling FIGURES_PENDING= FIGURES_SDC=constraints/func_900.sdc 'FIGURES_ITEMS=utilization'"
+says = "FAIL utilization"
+needs = ["build/grade_900/flow/final/grimma_op.def", "build/grade_900/flow/final/grimma_op.spef"]
+
+[[fault]]
+name = "grade_register_file_lead"
+build = "python3 tests/faults/layout_damage.py lead build/grade_900/flow/final/grimma_op.def build/grade_900/flow/final/grimma_op.def"
+command = "make --no-print-directory check-layout-figures DEF=build/grade_900/flow/final/grimma_op.def CHECK_DIR=build/checks/fault FIGURES_THREADS=1 FIGURES_UTILIZATION=ceiling FIGURES_PENDING= FIGURES_SDC=constraints/func_900.sdc 'FIGURES_ITEMS=register file offset*'"
+says = "FAIL register file offset ss"
+needs = ["build/grade_900/flow/final/grimma_op.def", "build/grade_900/flow/final/grimma_op.spef"]

@@ -6,6 +6,8 @@ python3 tests/faults/layout_damage.py KIND DEF OUTPUT, with KIND one of
   slvt    RVT logic cells become SLVT until SLVT makes up 30% of the logic cells
   area    every INVx1 of the logic becomes an INVx3, 0.029 um2 more each, which takes a layout that keeps the
           released die over the 50% utilization ceiling
+  lead    the buffer beside the first register file becomes the kit's slowest delay cell, which takes that
+          macro's clock from ahead of the registers to behind them
 Only the COMPONENTS and the nets' connections change; the routed wires stay as they were.
 """
 
@@ -144,6 +146,13 @@ elif kind == "area":
     for name in grown:
         swap_master(name, masters[name][0].replace("INVx1", "INVx3"))
     print(f"layout_damage: {len(grown)} INVx1 cells became INVx3, {len(grown) * (0.270 - 0.162) * 0.27:.1f} um2 more")
+
+elif kind == "lead":
+    buffers = sorted(name for name in masters if re.fullmatch(r"macro_clock_buffer_\d+", name))
+    if not buffers:
+        sys.exit("layout_damage: no register file clock buffer")
+    swap_master(buffers[0], "HB4xp67_ASAP7_75t_R")
+    print(f"layout_damage: {buffers[0]} ({masters[buffers[0]][0]}) is now an HB4xp67_ASAP7_75t_R")
 
 else:
     sys.exit(f"layout_damage: unknown kind {kind}")
