@@ -581,3 +581,114 @@ order, outline and every other cell stay; 40 of the resized cells moved where th
 die, under the 50% ceiling that section *Floorplan* applies to a layout in the released die (run recovery-1). Its
 sign-off configuration ``grimma_op_revb_recovery`` has the same limits, and its frozen check compares the layout with
 revision B's.
+
+Release 1.3 is the 900 MHz grade of revision B (section *Speed grade at 900 MHz*).
+
+Speed grade at 900 MHz
+----------------------
+
+The 900 MHz grade is revision B's function laid out anew for appliances whose core clock runs at 900 MHz. It has
+revision B's RTL, bench and IDCODE, and keeps release 1.2's die, pins and pin order, so that it drops into the same
+place in the chip. Its flow is release 1.0's with the settings of ``flow/config_900.mk`` on top
+(``make grade-final``, in ``build/grade_900``), its constraints are ``constraints/*_900.sdc`` (shift keeps the
+release's), and its sign-off configuration ``grimma_op_900`` holds its own limits. Releases 1.0 to 1.2 are built
+beside it unchanged.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 800 MHz releases
+     - 900 MHz grade
+     - derivation
+   * - ``core_clk`` in func, capture and BIST
+     - 1.25 ns
+     - 1.111 ns
+     - the grade's clock
+   * - setup uncertainty
+     - 37.5 ps
+     - 33.4 ps
+     - 3% of the period is 33.3 ps, and the specification's limit of 33.4 ps is kept
+   * - crossbar paths, the block's share
+     - 562.5 ps
+     - 427.6 ps
+     - period less 650 ps outside and the uncertainty, in and out
+   * - memory-controller paths, the block's share
+     - 762.5 ps
+     - 627.6 ps
+     - period less 450 ps outside and the uncertainty
+   * - pass-through, each side
+     - 612.5 ps
+     - 477.6 ps
+     - period less 600 ps outside and the uncertainty, from the pin to the bus's flop and from the flop to the pin
+   * - register files' clock lead
+     - 50 ps at SS, 27 ps at FF
+     - the same
+     - section *Register-file lead*, and below
+   * - register-file power
+     - 1.5 mW each
+     - 1.69 mW each
+     - 1.5 mW scaled with the clock, 1.5 x 900 / 800
+   * - workload power
+     - 68.84 mW (release 1.2, run recovery-1)
+     - about 77.3 mW before layout
+     - switching and internal power scale by 1.125, leakage does not
+   * - static IR drop at the workload's power
+     - 2.14% VDD, 2.07% VSS (release 1.2)
+     - at most 2.4%
+     - 3% at 1.25 times the power; release 1.2's grid scaled with current gives about 2.40% VDD
+   * - cells
+     - 5,787.3 um2 (release 1.2)
+     - at most 5,884.3 um2
+     - 50% of the 17,199.3 um2 die less 2,715.3 um2 of macros
+   * - placed timing at SS
+     - no worse than -62 ps
+     - at least +35 ps
+     - revision B lost 33 ps from placement to sign-off (+82.2 ps placed, +49.2 ps signed off)
+
+Every single-cycle core path loses 134.7 ps against the releases. Run speed-1 timed revision B's routed layout at the
+grade's constraints before any change: -98.1 ps at SS, with the paths into the register files at -96.0 ps, out of them
+at -19.1 ps and between them at -18.8 ps (SG-01). Synthesis at the grade's clock, which maps the deep cones again,
+and setup repair with margin from placement on are the first fixes, because wire is under 7% of every failing path.
+
+Register-file lead
+~~~~~~~~~~~~~~~~~~
+
+The lead stays at 50 ps at SS. Moving it later would take from the paths out of the register files what it gives to
+the paths into them, and each picosecond off it returns as hold delay on the register files' inputs, whose worst hold
+slack at FF in revision B is +32.7 ps with 97 inputs under 50 ps (run speed-1). The paths between register files,
+among them P2's lookup from the lock table to the wait-list read address, gain nothing from it. The grade's paths met
+with the lead as it is, so there was no reason to move it.
+
+Clocks in capture mode
+~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` and ``fabric_clk`` stay asynchronous in capture mode, as in the functional modes. At 800 and 400 MHz every
+fabric edge falls on a core edge, but at 900 and 400 MHz the nearest edges of related clocks would be 278 ps apart, and
+no path between the domains is built for that. Every such path ends in a synchronizer or in data that a synchronized
+handshake holds, so the constraints bound it by one core period, ignoring latency, and check no hold on it. A capture
+pattern therefore tests each domain's own paths at speed. The crossings are not tested at speed, and a tester that
+pulses both clocks in one capture must mask the flops that capture across the domains.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The grade keeps release 1.0's floorplan, macro placement, pin placement, clock tree and register-file branch. It
+changes these settings, each for a cause in run speed-1 or in the grade's own runs:
+
+- Synthesis runs at 1.111 ns.
+- Setup repair aims 45 ps past the period from placement on, so that the placed design has at least +35 ps (SG-03).
+  The repair swaps thresholds and sizes cells. SLVT stays under the 25% bound without a limit of its own.
+- The scan chains are stitched again once the tree is built, flop after flop along the tree's leaves in the order in
+  which the tree reaches them, so that a chain's hop joins two flops of one leaf, or two leaves of one branch. The 16
+  chains keep lengths within one flop, with a lockup latch at the one change of clock. Revision B's flow, which
+  stitched by place before the tree, left 2,009 hold buffers on scan inputs (run recovery-1).
+- Hold is repaired from the tree on with the kit's delay cells ``HB1xp67`` to ``HB4xp67`` let out of the bar on the
+  ``xp`` cells, and with 5 ps in hand instead of 15. Before the tree they stay barred, because setup repair would take
+  them for buffers.
+- A routed ECO stage then times the routed layout one corner at a time on the router's extraction and gives every end
+  under 3 ps of hold slack a delay cell, as the recovery's last step does (section *Hold repair*), so that the grade
+  needs no recovery.
