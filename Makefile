@@ -13,7 +13,9 @@ help:
 	@echo "make sim RUN=test=workload   one bench run in the team's simulator; make sim-all for every run"
 	@echo "make model      the two Murphi protocol models (outside CI)"
 	@echo "make synth | floorplan | place | equivalence | check-floorplan"
-	@echo "make signoff    both revisions to GDS, sign-off in each configuration, the project's checks and the hand-off views"
+	@echo "make signoff    the three releases and the 900 MHz grade to GDS, sign-off in each configuration, the project's"
+	@echo "                checks and the hand-off views"
+	@echo "make grade-final   the 900 MHz grade to GDS in build/grade_900 (grade-STAGE for any stage)"
 	@echo "make revb-eco   revision B: the patched sources, their synthesis, the ECO on release 1.0's routed database"
 	@echo "make recovery   revision B's area and power recovery: routed timing, the plan, the ECO on revision B's layout"
 	@echo "make views      hand-off views of the routed block in build/views, each read back"
@@ -40,11 +42,12 @@ REVB_VIEWS := build/revb/views
 REVB_CHECKS := CHECK_DESIGN=$(REVB_DESIGN) NETLIST=$(REVB_FINAL_DIR)/$(FLOW_TOP).v DEF=$(REVB_FINAL_DIR)/$(FLOW_TOP).def \
 	CHAIN_REPORT=$(REVB_CHAIN_REPORT) CHECK_DIR=build/checks/revb
 
-signoff: $(FLOW_FINAL_GDS) $(REVB_FINAL_DIR)/$(FLOW_TOP).gds $(REC_FINAL_DIR)/$(FLOW_TOP).gds
+signoff: $(FLOW_FINAL_GDS) $(REVB_FINAL_DIR)/$(FLOW_TOP).gds $(REC_FINAL_DIR)/$(FLOW_TOP).gds grade-final
 	status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-revb || status=1; \
 	$(MAKE) --no-print-directory signoff-recovery || status=1; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	exit $$status
 
 signoff-release: $(FLOW_FINAL_GDS)
@@ -82,7 +85,19 @@ signoff-recovery: $(REC_FINAL_DIR)/$(FLOW_TOP).gds
 	python3 scripts/lef_pins.py $(REVB_VIEWS)/grimma_op.lef $(REC_VIEWS)/grimma_op.lef || status=1; \
 	exit $$status
 
-.PHONY: signoff signoff-release signoff-revb signoff-recovery
+# The 900 MHz grade keeps release 1.2's die and pins: utilization is held to the ceiling alone, and its LEF must
+# have release 1.2's pins
+signoff-grade: grade-final
+	status=0; \
+	signoff run signoff/grimma_op_900.toml -j 8 --out build/signoff/grade_900 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(MAKE) --no-print-directory grade-equivalence || status=1; \
+	$(MAKE) --no-print-directory check-pin-order PIN_ORDER_DEF=$(GRADE_FINAL_DIR)/$(FLOW_TOP).def || status=1; \
+	$(MAKE) --no-print-directory grade-views || status=1; \
+	python3 scripts/lef_pins.py $(REC_VIEWS)/grimma_op.lef $(GRADE_VIEWS)/grimma_op.lef || status=1; \
+	exit $$status
+
+.PHONY: signoff signoff-release signoff-revb signoff-recovery signoff-grade
 
 # sign-off groups on the sources alone
 check-function:
@@ -121,4 +136,9 @@ doc/layout.png: flow/image.py
 # the same picture of release 1.2, the recovered layout
 doc/layout_release_1_2.png: flow/image.py
 	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_DEF=build/recovery/flow/final/grimma_op.def FLOW_IMAGE=$@ \
+	    FLOW_IMAGE_SIZE=800x500 klayout -zz -r flow/image.py
+
+# the same picture of release 1.3, the 900 MHz grade
+doc/layout_release_1_3.png: flow/image.py
+	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_DEF=build/grade_900/flow/final/grimma_op.def FLOW_IMAGE=$@ \
 	    FLOW_IMAGE_SIZE=800x500 klayout -zz -r flow/image.py

@@ -3,6 +3,12 @@
 include $(FLOW_SCRIPTS)/config.mk
 
 # Floorplan
+# Power grid from the grade's first drop map (run speed-3): VDD dropped 2.403% at the west wait-list macro, the
+# far corner from the VDD bumps, and 59% of the grid's loss was in the M8 and M9 mesh and 19% in the M6 straps, which
+# reach the M7 risers every 10.8 um. Risers twice as dense halve the M6 run, and M8 straps at 1.08 um spacing in
+# place of 1.24 widen the M8 mesh by 5%.
+export PDN_RISER_PITCH        = 5.4
+export PDN_M8_SPACING         = 1.08
 
 # Placement
 # Setup repair aims 45 ps past the period, from placement on, since the layout must place at +35 ps or better before
@@ -13,6 +19,10 @@ export SETUP_SLACK_MARGIN     = 45
 # The scan chains are stitched again once the tree is built, flop after flop along the tree's leaves, so that
 # neighbouring flops of a chain share a leaf and their hops need no hold delay for skew between branches
 export SCAN_ORDER             = clock_leaf
+
+# The tree builder took the delay cells for two tree buffers (run speed-4), so they are barred while it runs and
+# freed again for hold repair
+export HOLD_ONLY_CELLS        = HB1xp67 HB2xp67 HB3xp67 HB4xp67
 
 # Hold is repaired with the kit's delay cells allowed and 5 ps in hand, because the routed check of the final stage
 # takes over what the estimated wires leave (specification, section Hold repair)

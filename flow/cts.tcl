@@ -3,6 +3,14 @@
 # The platform estimates clock wires at 51 ohm/um, close to M1. The trunks run on M5, which has 19.
 set_wire_rc -clock -layer M5
 
+# Cells that only hold repair may use (the 900 MHz grade's delay cells) stay out of the tree, whose skew and slew
+# the buffers set; post_cts.tcl frees them for repair
+if {[info exists ::env(HOLD_ONLY_CELLS)]} {
+    foreach cell $::env(HOLD_ONLY_CELLS) {
+        set_dont_use [get_lib_cells */${cell}_ASAP7_75t_*]
+    }
+}
+
 # The tree builder would give the register files a macro tree of their own and balance it apart from the
 # registers. Their clock pins come off here, and post_cts.tcl clocks them from a branch of their own at a designed
 # offset ahead of the registers.

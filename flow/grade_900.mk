@@ -45,7 +45,7 @@ GRADE_SETTINGS = FLOW_DIR=$(GRADE_FLOW) \
 	FLOW_CONSTRAINTS=$(GRADE_CONSTRAINTS) \
 	FLOW_REPAIR_DONT_USE="$(GRADE_REPAIR_DONT_USE)"
 
-GRADE_STAGES := synth floorplan place cts grt route final equivalence check-floorplan place-image
+GRADE_STAGES := synth floorplan place cts grt route final check-floorplan place-image
 
 $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(REVB_DESIGN)
 	$(MAKE) --no-print-directory $(GRADE_SETTINGS) $*
@@ -63,3 +63,16 @@ grade-checks: $(REVB_DESIGN)
 	$(MAKE) --no-print-directory checks $(GRADE_CHECKS)
 
 .PHONY: grade-checks
+
+# Equivalence of the grade's final netlist with revision B's RTL
+grade-equivalence: $(REVB_DESIGN)
+	$(MAKE) --no-print-directory $(GRADE_SETTINGS) FLOW_PLACED_NETLIST=$(GRADE_FINAL_DIR)/$(FLOW_TOP).v equivalence
+
+# The grade's hand-off views, from its final layout and its own constraints
+GRADE_VIEWS := build/grade_900/views
+
+grade-views: $(REVB_DESIGN)
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(GRADE_VIEWS) VIEWS_SOURCE=$(GRADE_FINAL_DIR) \
+	    VIEWS_DATABASE=$(GRADE_FLOW)/results/asap7/$(FLOW_TOP)/base/6_final.odb VIEWS_SDC_SUFFIX=_900
+
+.PHONY: grade-equivalence grade-views

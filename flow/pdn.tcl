@@ -15,9 +15,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # Risers and mesh for the bumps. The M8 and M9 straps are the layers' widest, 6.48 um apart, and the M7 risers
 # 10.8 um apart: at the first placement's estimated power, 1.6 um straps 10.8 um apart with risers every 21.6 um
-# dropped 3.4 % against the 2.4 % that sign-off allows
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.24 -pitch 6.48 -offset 1.0
+# dropped 3.4 % against the 2.4 % that sign-off allows. The 900 MHz grade sets the riser pitch and the M8 spacing
+# from its own drop map (flow/config_900.mk); the M9 straps carry the bumps' feed points and stay.
+set riser_pitch [expr {[info exists ::env(PDN_RISER_PITCH)] ? $::env(PDN_RISER_PITCH) : 10.8}]
+set m8_spacing [expr {[info exists ::env(PDN_M8_SPACING)] ? $::env(PDN_M8_SPACING) : 1.24}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $riser_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing $m8_spacing -pitch [expr {2 * (2.0 + $m8_spacing)}] -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.24 -pitch 6.48 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

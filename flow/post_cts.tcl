@@ -224,6 +224,11 @@ estimate_parasitics -placement
 report_corner_slack $::env(REPORTS_DIR)/4_cts_before_repair.rpt
 
 # Setup and hold at both corners
+if {[info exists ::env(HOLD_ONLY_CELLS)]} {
+    foreach cell $::env(HOLD_ONLY_CELLS) {
+        unset_dont_use [get_lib_cells */${cell}_ASAP7_75t_*]
+    }
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

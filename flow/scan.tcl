@@ -264,15 +264,22 @@ proc wire_scan_chains {sequence chain_count domains instances places arrange rep
         foreach name $order {
             set inst [dict get $instances $name]
             if {$previous_inst ne "" && [dict get $domains [$previous_inst getName]] ne [dict get $domains $name]} {
-                set flavour [lindex [split [[$previous_inst getMaster] getName] _] end]
-                set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_$flavour] "scan_lockup_${chain}_[incr lockups]"]
+                set latch [take_lockup_latch [lindex [dict get $domains [$previous_inst getName]] 0]]
+                if {$latch eq ""} {
+                    set flavour [lindex [split [[$previous_inst getMaster] getName] _] end]
+                    set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_$flavour] "scan_lockup_${chain}_[incr lockups]"]
+                    [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+                    set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+                    [$latch findITerm Q] connect $latch_net
+                    set box [$previous_inst getBBox]
+                    $latch setLocation [$box xMin] [$box yMin]
+                    $latch setPlacementStatus PLACED
+                } else {
+                    $latch rename "scan_lockup_${chain}_[incr lockups]"
+                    set latch_net [[$latch findITerm Q] getNet]
+                    $latch_net rename "scan_lockup_${chain}_${lockups}_q"
+                }
                 [$latch findITerm D] connect $previous
-                [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
-                set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
-                [$latch findITerm Q] connect $latch_net
-                set box [$previous_inst getBBox]
-                $latch setLocation [$box xMin] [$box yMin]
-                $latch setPlacementStatus PLACED
                 set previous $latch_net
             }
             [$inst findITerm SI] connect $previous
@@ -404,15 +411,15 @@ proc restitch_scan_chains {chain_count report} {
         dict lappend by_domain $domain $name
         dict set instances $name $inst
     }
+    # The lockup latches stay where the tree balanced them, on their leaves, and wait to be used again
+    set ::lockup_pool {}
     set latches 0
     foreach inst [$block getInsts] {
         if {[string match scan_lockup_* [$inst getName]]} {
-            set net [[$inst findITerm Q] getNet]
-            odb::dbInst_destroy $inst
-            if {$net ne "NULL"} {
-                odb::dbNet_destroy $net
-            }
-            incr latches
+            [$inst findITerm D] disconnect
+            $inst rename "scan_lockup_kept_[incr latches]"
+            [[$inst findITerm Q] getNet] rename "scan_lockup_kept_${latches}_q"
+            dict lappend ::lockup_pool [clock_port $inst] $inst
         }
     }
     for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -463,6 +470,33 @@ proc restitch_scan_chains {chain_count report} {
         incr unreached [dict size $members]
         lappend sequence {*}[lsort -command [list by_coordinate $places 0] [dict keys $members]]
     }
-    puts "scan: $latches lockup latches and $idle idle buffers taken out, $unreached flops on no leaf of their tree"
-    return [wire_scan_chains $sequence $chain_count $domains $instances $places keep_order $report]
+    set lengths [wire_scan_chains $sequence $chain_count $domains $instances $places keep_order $report]
+
+    # Latches that no chain needs any more go
+    set unused 0
+    dict for {port pooled} $::lockup_pool {
+        foreach inst $pooled {
+            set net [[$inst findITerm Q] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr unused
+        }
+    }
+    unset ::lockup_pool
+    puts "scan: $latches lockup latches kept for use again ($unused of them unused and taken out), $idle idle buffers\
+        taken out, $unreached flops on no leaf of their tree"
+    return $lengths
+}
+
+# A lockup latch of the stitching before the tree, clocked from the given port, or nothing
+proc take_lockup_latch {port} {
+    if {![info exists ::lockup_pool] || ![dict exists $::lockup_pool $port]} {
+        return ""
+    }
+    set pooled [dict get $::lockup_pool $port]
+    if {[llength $pooled] == 0} {
+        return ""
+    }
+    dict set ::lockup_pool $port [lrange $pooled 1 end]
+    return [lindex $pooled 0]
 }

@@ -94,8 +94,10 @@ $(VIEWS_DIR)/grimma_op.lef: $(VIEWS_WORK)/closed.lef $(VIEWS_WORK)/exact.lef $(V
 	    || { cat $(VIEWS_WORK)/abstract_lef.log; rm -f $@; exit 1; }
 	@grep '^abstract: M' $(VIEWS_WORK)/abstract_lef.log
 
-# One flat SDC a mode, written with both corners loaded
-$(VIEWS_DIR)/grimma_op_%.sdc: constraints/%.sdc $(wildcard constraints/*.tcl) $(VIEWS_DIR)/grimma_op.def \
+# One flat SDC a mode, written with both corners loaded. VIEWS_SDC_SUFFIX=_900 takes the 900 MHz grade's constraints.
+VIEWS_SDC_SUFFIX ?=
+
+$(VIEWS_DIR)/grimma_op_%.sdc: constraints/%$(VIEWS_SDC_SUFFIX).sdc $(wildcard constraints/*.tcl) $(VIEWS_DIR)/grimma_op.def \
 		$(VIEWS_DIR)/grimma_op.spef $(VIEWS_SCRIPTS)/sdc.tcl $(VIEWS_SCRIPTS)/design.tcl $(VIEWS_LIBRARY_COPIES)
 	$(call views_run,$(VIEWS_OPENROAD),sdc.tcl,sdc_$*.log,VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_MODE=$* \
 	    VIEWS_MODE_SDC=$< VIEWS_OUTPUT=$@,$@)

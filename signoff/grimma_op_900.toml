@@ -8,14 +8,14 @@ synth = "build/grade_900/flow/synth/grimma_op.v"
 def = "build/grade_900/flow/final/grimma_op.def"
 gds = "build/grade_900/flow/final/grimma_op.gds"
 
-# Modes at 900 MHz; shift keeps the release's 100 MHz constraints
+# Modes at 900 MHz; shift keeps the releases' 100 MHz constraints
 [[mode]]
 name = "func"
 sdc = ["constraints/func_900.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift_900.sdc"]
 
 [[mode]]
 name = "capture"
