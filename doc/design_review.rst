@@ -329,3 +329,53 @@ ratio, and no counter read too many.
        and ``clear_dropped`` alone. The flop ``clear_dropped`` is needed: a model without it counted too many in 621
        runs.
      - review model (the control without ``clear_again``, all cases)
+
+Review of the 900 MHz grade
+---------------------------
+
+The grade's part of the plan and its limits were reviewed against the budgets in one pass, with release 1.2's
+measured figures, before the work was planned. Four faults were shown, and the plan was fixed. Left open by that
+review was whether capture mode relates ``core_clk`` and ``fabric_clk``; the specification (section *Speed grade at
+900 MHz*) keeps them asynchronous.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SG-01
+     - At 1.111 ns the paths into the register files are at about -86 ps and those out of them at about -20 ps.
+       Moving the 50 ps lead 33 ps later leaves both near -53 ps, each picosecond taken off it comes back as hold
+       delay on the 1,436 register-file inputs, and P2's path between register files gains nothing from it.
+     - high
+     - The lead stays at 50 ps unless the grade's paths show margin out of the register files. The budgets into, out
+       of and between the register files are stated, threshold swaps and sizing come first, and the RTL study of P1
+       and P2 runs beside the first layout.
+     - run speed-1 (revision B by path group: into -96.0 ps, out -19.1 ps, between -18.8 ps; register-file hold at
+       FF); the register-file lead in the grade's layout figures (``make grade-checks``)
+   * - SG-02
+     - Release 1.2 leaves 97 um2 under the 50% ceiling and reached it only by its recovery. One ``HB1xp67`` on each
+       register-file input takes 84 um2, and one ``HB2xp67`` each puts the die at 50.04% before any setup repair.
+     - high
+     - Threshold swaps, which cost no area, before sizing. Hold repaired with the kit's delay cells and checked on
+       routed parasitics in the grade's own flow. The die and pins stay, and utilization would be the listed miss
+       after three attempts.
+     - the goal on cell area (at most 5,884.3 um2) in ``grimma_op_900``; the utilization in the grade's layout
+       figures
+   * - SG-03
+     - "Within 5% of the period" at placement accepts -55 ps, but revision B lost 56 ps from placement to the tree
+       and 33 ps to sign-off, so such a layout ends near -86 ps.
+     - medium
+     - Placed timing at SS of at least +35 ps before detailed routing.
+     - the grade's placed slack in its run records (setup repair aims 45 ps past the period from placement on)
+   * - SG-04
+     - The lock held only the die's area, so a 176 by 97.7 um die (1.8:1) passes every locked limit and does not fit
+       the chip's place for the slice.
+     - medium
+     - Locked goals on the die's width and height, and a frozen check of ports, pins, pin order and outline
+       against release 1.2's layout.
+     - sign-off's goals and frozen check in ``grimma_op_900``; ``make check-pin-order`` on the grade
