@@ -104,11 +104,11 @@ check-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/function
 
 # revision B's bench on its patched sources, and the recovery's and the 900 MHz grade's configurations against the
-# lock
+# lock. Where no lock is at hand the lock check has nothing to judge, so each run judges the sources' design check too.
 check-function-revb: revb-sources
 	signoff run signoff/grimma_op_revb.toml --only lock,design,bench -j 8 --out build/signoff/function_revb
-	signoff run signoff/grimma_op_revb_recovery.toml --only lock -j 8 --out build/signoff/lock_recovery
-	signoff run signoff/grimma_op_900.toml --only lock -j 8 --out build/signoff/lock_900
+	signoff run signoff/grimma_op_revb_recovery.toml --only lock,design -j 8 --out build/signoff/lock_recovery
+	signoff run signoff/grimma_op_900.toml --only lock,design -j 8 --out build/signoff/lock_900
 
 # constraints and taps of the placed design in every mode and corner
 early: $(FLOW_PLACED_DEF)

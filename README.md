@@ -146,11 +146,15 @@ placed DEF, the floorplan, pin order and scan check, and the project's netlist c
 | `make recovery-diagnosis` | the diagnosis of revision B's hold buffers and power (`build/recovery/diagnosis.rpt`), after a sign-off run of revision B |
 | `make recovery-equivalence` | the recovered netlist against revision B's RTL |
 | `make signoff` | the three layouts to GDS, sign-off in each configuration, `make checks`, equivalence, pin order and `make views` on each final layout; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make grade-final` | the 900 MHz grade (release 1.3) from revision B's sources to GDS in `build/grade_900`; `grade-synth`, `grade-place` and the rest stop at a stage |
+| `make grade-checks`, `grade-equivalence`, `grade-views` | the project's checks, the equivalence proof and the hand-off views of the grade's final layout |
+| `make grade-diagnosis` | revision B's layout timed by path group at the grade's constraints (run speed-1) |
 | `make ir-estimate` | static IR drop of the routed block with the specification's 1.5 mW per register file (integration notes, section *Power*) |
 | `make check-pin-order PIN_ORDER_DEF=FILE` | a routed layout's pins against `doc/pin_order.csv` |
 | `make pin-order PIN_ORDER_RUN=NAME` | the pin order file `doc/pin_order.csv` from the routed layout |
 | `make doc/layout.png` | the picture above, from the routed DEF |
 | `make doc/layout_release_1_2.png` | the same picture of release 1.2, from the recovered DEF |
+| `make doc/layout_release_1_3.png` | the same picture of release 1.3, the 900 MHz grade |
 
 The build folder `build/` is never committed; a link to a folder under /var/cache keeps long results.
 
@@ -170,11 +174,11 @@ models. Everything that names the synthesis, layout, simulation and equivalence 
 | `tb/` | the top-level testbench and its reference model |
 | `tests/` | Murphi counterexamples as cases (`tests/cases/`), the netlist bench (`tests/netlist/`), planted faults for the project's own checks (`tests/faults/`) |
 | `model/` | the Murphi message and pipeline models |
-| `constraints/` | one SDC per mode (func, shift, capture, bist) and one for the flow |
-| `flow/` | the flow's settings and Tcl hooks: floorplan, pins, grid, scan, clock tree, routing |
+| `constraints/` | one SDC per mode (func, shift, capture, bist) and one for the flow, and the same at 900 MHz (`*_900.sdc`) |
+| `flow/` | the flow's settings and Tcl hooks: floorplan, pins, grid, scan, clock tree, routing; the 900 MHz grade's settings (`config_900.mk`) and targets (`grade_900.mk`) |
 | `scripts/` | the project's own checks and small generators |
-| `eco/` | revision B's patches and functional ECO, and the recovery's diagnosis, plan and physical ECO (release 1.2) |
-| `signoff/` | the sign-off configurations of the three releases, the locked limits and the pending list |
+| `eco/` | revision B's patches and functional ECO, and the recovery's diagnosis, plan and physical ECO (release 1.2), whose routed hold check the 900 MHz grade's flow also runs |
+| `signoff/` | the sign-off configurations of the four releases, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, the design review table and the pin order file |
 | `runs/` | the runs table and the records of the runs that decided something |
 
