@@ -510,6 +510,11 @@ arrivals (derates removed) with the router's parasitics, and fails where a group
      - every flop clock pin of ``tap_tck``, both edges
      - spread at most 30 ps
 
+The same check reads the slew at every pin of the trees, from each clock port through the buffers, inverters and
+clock gates to the register and register-file clock pins, and fails where one is over 60 ps at SS or FF. The
+register-file branch misses it (the pending list): its leaf buffers are sized for the arrival that gives the lead,
+not for their edges.
+
 The FF lead takes the same 10 ps tolerance as at SS although it is half as large, because the branch is tuned at SS
 and buffers of different drive scale differently between the corners. Sign-off's own clocks check judges the
 registers on port paths against the mean arrival, and its skew figure is taken over launch and capture pairs, which

@@ -16,6 +16,8 @@ set slvt_limit 25.0
 set chain_count 16
 set chain_spread 5
 set skew_limit 30.0
+# Clock slew at every pin of the trees (specification, section Clock tree)
+set clock_slew_limit 60.0
 set macro_count 10
 # The register files' designed lead on the core_clk registers' mean, and its tolerance, at each corner
 set macro_offset $::env(FIGURES_MACRO_OFFSET_PS)
@@ -485,6 +487,56 @@ if {[llength $treed] == 0} {
             judge "register file offset $corner" 0 "no mean arrival for the register files or the core_clk registers"
         }
     }
+
+    # Clock slew at every pin of the trees, from each clock port through buffers, inverters and clock gates to the
+    # register and register-file clock pins, the worse of SS and FF
+    set tree_pins {}
+    foreach clock $clock_ports {
+        set nets [list [[$block findBTerm $clock] getNet]]
+        while {[llength $nets] > 0} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                lappend tree_pins "[$inst getName]/$pin"
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|INV|ICG)} $master] && $pin in {A CLK}} {
+                    set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+                    if {[$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    set worst_slew 0.0
+    set worst_pin ""
+    set unread 0
+    set over_limit {}
+    foreach name $tree_pins {
+        set pin [sta::find_pin $name]
+        set slew [expr {$pin eq "NULL" ? "" : [get_property $pin slew_max]}]
+        if {![string is double -strict $slew]} {
+            incr unread
+            continue
+        }
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin $name
+        }
+        if {$slew > $clock_slew_limit} {
+            lappend over_limit [format "%s %.1f" $name $slew]
+        }
+    }
+    puts [format "FIGURE clock slew: %.1f ps at %s, worst of %d tree pins at SS and FF" $worst_slew $worst_pin \
+        [llength $tree_pins]]
+    foreach entry [lrange $over_limit 0 19] {
+        puts "NOTE clock slew over the limit: $entry ps"
+    }
+    judge "clock_slew" [expr {$unread == 0 && [llength $tree_pins] > 0 && $worst_slew <= $clock_slew_limit}] \
+        [format "%.1f ps at the worst of %d tree pins (%d without a slew), limit %.0f ps" $worst_slew \
+            [llength $tree_pins] $unread $clock_slew_limit]
 
     # Scan enable reach: the latest arrival at every scan flop's SE pin and every clock gate's test enable, from the
     # pin driven by the buffer that sign-off puts on every input. The SDC holds scan_en constant, so that comes off.
