@@ -5,6 +5,7 @@ by line address, sit between the host crossbar and the memory controllers. A sli
 lines: it back-invalidates every host that holds a line, grants the write to the memory controller once they have all
 answered, and queues later writers behind it. The block `grimma_op` is one flat level in ASAP7 at 800 MHz (SS,
 0.63 V, 100 C) with ten two-port SRAM macros, full scan in 16 chains, a March C- memory BIST and an IEEE 1149.1 TAP.
+Release 1.3 is a faster grade of the same function at 900 MHz, in the same die and pins.
 
 ![Placed cells of the routed grimma_op](doc/layout.png)
 
@@ -17,8 +18,25 @@ setup +49.2 ps at SS and hold +12.6 ps at FF in every mode; no router, DRC or LV
 cell's place; its ECO added 44 cells and removed 12 inside the register file and the TAP (run eco-1). Release 1.2
 keeps them too, less 2,320 hold buffers, with 738 buffers resized and 14 delay cells added (run recovery-1). Its
 picture, drawn the same way from run recovery-1's DEF, is [doc/layout_release_1_2.png](doc/layout_release_1_2.png).
+Release 1.3, the 900 MHz grade, is a layout of its own (run speed-5):
+[doc/layout_release_1_3.png](doc/layout_release_1_3.png).
 
 ## Status
+
+**Release 1.3** is the **900 MHz grade of revision B** (commit `1fe9df6`): revision B's RTL, bench and IDCODE laid
+out anew at 1.111 ns (`make grade-final`, settings in `flow/config_900.mk`) in release 1.2's die, pins and pin order,
+with its own configuration `signoff/grimma_op_900.toml`. Sign-off gives **SIGNOFF PASS** (run speed-5, 30 checks,
+goals 13 of 13, 3 of 3 planted faults): setup +66.2 ps at SS in func, capture and BIST, hold +4.9 ps at FF, 76.98 mW,
+a static drop of 2.01% on VDD, 5,755.8 um2 of cells (49.25% of the die). Every project check of the release run
+passed on it, its final netlist was proved equal to the RTL, and its pin order, LEF pins and views are as release
+1.2's. RELEASE_RUN_TEXT
+
+**Open on every release**: the project's layout figures now also read the clock slew at every pin of the clock
+trees, and the register-file branch misses the 60 ps: 135.1 ps in release 1.3 and 108.0 ps in releases 1.0 to 1.2
+(pending list). That item joined after the release runs and no fix was tried, so `make signoff` fails it on the
+layouts of releases 1.2 and 1.3 and prints it as a listed miss on releases 1.0 and 1.1. By the project's rule a
+release is signed off when sign-off passes and the project's checks pass, so this miss stands against every release
+until it is mended.
 
 **Release 1.2** is **revision B after area and power recovery** (commit `bb7b470`), **signed off** (runs recovery-1
 and signoff-8 in `runs/`). It has revision B's RTL, bench and IDCODE; a physical ECO on revision B's routed database
@@ -45,27 +63,64 @@ counters' clock-ratio bound after a fabric reset (review row W-12) and reads IDC
 ECO on release 1.0's routed database (`make revb-eco`, run eco-1): `rtl/` and `tb/` stay as released, and `eco/revb`
 holds the RTL and bench patches.
 
-The pending list (`signoff/pending`) holds one project row: the routed utilization of releases 1.0 and 1.1, 50.58%
-and 50.59% of the die against the specification's 50%. Release 1.2's layout is judged without it.
+The pending list (`signoff/pending`) holds two project rows: the routed utilization of releases 1.0 and 1.1, 50.58%
+and 50.59% of the die against the specification's 50% (releases 1.2 and 1.3 are judged without it), and the clock
+slew at the register-file branch of every release.
 
 RTL freeze is declared at commit `8fdcb1d`, the last commit that changed `rtl/` or `macros/`. Later changes go
 through `eco/` patches with a reason from a report, a review or a failing test.
 
 ## Releases
 
-| item | release 1.2 (revision B, recovered) | release 1.1 (revision B) | release 1.0 |
-|---|---|---|---|
-| commit | `bb7b470` | `8853b14` | `7f51cc7` |
-| sign-off configuration | `signoff/grimma_op_revb_recovery.toml` (`grimma_op_revb_recovery`) | `signoff/grimma_op_revb.toml` (`grimma_op_revb`) | `signoff/grimma_op.toml` (`grimma_op`) |
-| runs | recovery-1 (diagnosis, plan, ECO, sign-off), signoff-8: `make signoff SIGNOFF_ARGS=--record` over the three layouts and `signoff run --release` | eco-1, signoff-7; again SIGNOFF PASS in signoff-8 | signoff-6; again SIGNOFF PASS in signoff-7 and signoff-8 |
-| verdicts | SIGNOFF PASS (30 checks, locked limits compared, goals 15 of 15, 3 of 3 planted faults), project checks pass, equivalence proved, pin order as released, LEF pins as release 1.1's, VIEWS PASS; `--release` SIGNOFF PASS (31 checks, record 18 of 18) | SIGNOFF PASS (30 checks), project checks pass, equivalence proved, pin order as released, VIEWS PASS; `--release` SIGNOFF PASS (31 checks) | SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; `--release` SIGNOFF PASS (30 checks) |
-| layout | release 1.1's with 2,320 hold buffers removed, 738 resized, 14 delay cells added, 40 moved, 5,235 nets rerouted (DEF sha256 `9c28182c5d89`) | release 1.0's with 44 cells added, 12 removed, none moved, 107 nets rerouted (DEF sha256 `daf4ca6438b1`) | DEF sha256 `f42ec9f721fd` |
-| utilization (cells and macros over the die) | 49.44% | 50.59% (listed miss) | 50.58% (listed miss) |
-| views | `build/recovery/views` | `build/revb/views` | `build/views` |
-| IDCODE | 32'h2475_2001 | 32'h2475_2001 | 32'h1475_2001 |
-| counters after a fabric reset | any clock ratio, `fabric_clk` period below 14 `core_clk` periods | as release 1.2 | `core_clk` period below about twice the `fabric_clk` period (W-12) |
+| item | release 1.3 (revision B, 900 MHz grade) | release 1.2 (revision B, recovered) | release 1.1 (revision B) | release 1.0 |
+|---|---|---|---|---|
+| commit | `1fe9df6` | `bb7b470` | `8853b14` | `7f51cc7` |
+| sign-off configuration | `signoff/grimma_op_900.toml` (`grimma_op_900`) | `signoff/grimma_op_revb_recovery.toml` (`grimma_op_revb_recovery`) | `signoff/grimma_op_revb.toml` (`grimma_op_revb`) | `signoff/grimma_op.toml` (`grimma_op`) |
+| runs | speed-1 (diagnosis), speed-2 to speed-4 (layouts), speed-5 (sign-off), signoff-9: `make signoff SIGNOFF_ARGS=--record` over the four layouts and `signoff run --release` | recovery-1 (diagnosis, plan, ECO, sign-off), signoff-8: `make signoff SIGNOFF_ARGS=--record` over the three layouts and `signoff run --release` | eco-1, signoff-7; again SIGNOFF PASS in signoff-8 | signoff-6; again SIGNOFF PASS in signoff-7 and signoff-8 |
+| verdicts | VERDICT_13 | SIGNOFF PASS (30 checks, locked limits compared, goals 15 of 15, 3 of 3 planted faults), project checks pass, equivalence proved, pin order as released, LEF pins as release 1.1's, VIEWS PASS; `--release` SIGNOFF PASS (31 checks, record 18 of 18) | SIGNOFF PASS (30 checks), project checks pass, equivalence proved, pin order as released, VIEWS PASS; `--release` SIGNOFF PASS (31 checks) | SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; `--release` SIGNOFF PASS (30 checks) |
+| layout | a new layout of revision B at 1.111 ns in release 1.2's die and pins (DEF sha256 `a61c6320a4fe`) | release 1.1's with 2,320 hold buffers removed, 738 resized, 14 delay cells added, 40 moved, 5,235 nets rerouted (DEF sha256 `9c28182c5d89`) | release 1.0's with 44 cells added, 12 removed, none moved, 107 nets rerouted (DEF sha256 `daf4ca6438b1`) | DEF sha256 `f42ec9f721fd` |
+| utilization (cells and macros over the die) | 49.25% | 49.44% | 50.59% (listed miss) | 50.58% (listed miss) |
+| views | `build/grade_900/views` | `build/recovery/views` | `build/revb/views` | `build/views` |
+| IDCODE | 32'h2475_2001 | 32'h2475_2001 | 32'h2475_2001 | 32'h1475_2001 |
+| core clock | 900 MHz (1.111 ns) | 800 MHz | 800 MHz | 800 MHz |
+| counters after a fabric reset | as release 1.2 | any clock ratio, `fabric_clk` period below 14 `core_clk` periods | as release 1.2 | `core_clk` period below about twice the `fabric_clk` period (W-12) |
 
 ## Targets and results
+
+### Release 1.3, the 900 MHz grade
+
+From the sign-off of the grade's layout in run speed-5 (`signoff run signoff/grimma_op_900.toml --record` on the
+layout of `fef0e0e`) and the project's checks on it; RUN_TARGETS_TEXT
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock at SS with 5% OCV and uncertainty, every mode | 900 MHz (1.111 ns, 33.4 ps setup uncertainty) | setup +66.2 ps (func, capture, bist), +1,236.5 ps (shift) | speed-5 |
+| hold at FF, TT and SS, every mode, 10 ps uncertainty in | met | +4.9 ps FF, +16.8 ps TT, +29.0 ps SS | speed-5 |
+| placed timing at SS before detailed routing | at least +35 ps | +38.8 ps | speed-5 |
+| operations and grants per 1000 cycles; uncontended latency | 1000, 1000; at most 7 cycles | 1000, 1000; 6 cycles | speed-5 (bench) |
+| cells | about 48,000 | 32,488 synthesized, 37,891 placed | speed-5 |
+| cell area | at most 5,884.3 um2 (50% of the die less the macros) | 5,755.8 um2 | speed-5 goals |
+| outline and utilization | release 1.2's die, 165.888 x 103.68 um; at most 50% | as release 1.2 (frozen check, goals); 49.25% routed | speed-5 |
+| pins and pin order | release 1.2's | unchanged (frozen check, `make check-pin-order`); LEF size and 1,069 pins equal to release 1.2's | speed-5 |
+| routing layers | signals M1 to M7, M8 and M9 power | met | speed-5 |
+| SLVT share | at most 25% | 1.9% of cells | `make grade-checks` |
+| static IR drop at the workload's power | 2.4% (3% at 1.25 times) | 2.01% VDD, 1.98% VSS (estimate: macros typical-only) | speed-5 |
+| power of the workload at 900 MHz | 1.69 mW per register file | 76.98 mW: register files 66.59 (estimate), logic and clock 10.39 | speed-5 |
+| skew, `core_clk` registers | 30 ps at SS and FF | 29.9 ps SS, 14.1 ps FF | `make grade-checks` |
+| register files' clock lead | 50 ps SS, 27 ps FF, within 10 ps | 50.9 to 53.9 ps SS, 23.4 to 35.6 ps FF | `make grade-checks` |
+| skew, `fabric_clk` and TCK registers | 30 ps | fabric 14.2 ps SS, 7.5 ps FF; TCK 2.6 ps SS, 4.8 ps FF | `make grade-checks` |
+| clock slew at register pins (sign-off) | 60 ps | 35.5 ps | speed-5 |
+| clock slew at every pin of the trees | 60 ps | **135.1 ps** at the register-file branch (listed miss) | layout figures, after speed-5 |
+| `scan_en` reach, SS and FF | 2 ns | 1,043.9 ps SS, 484.2 ps FF | `make grade-checks` |
+| 16 chains within 5 flops, lockups | | 445 to 446 flops along the tree's leaves, 1 lockup latch at the one clock change | `make grade-checks` |
+| chain shift, BIST at 1.111 ns and four-state reset simulations on the final netlist | pass | pass | `make grade-checks` |
+| coverage; mutants | 90%; 85% and 70% | 99.05% and 99.40%; 100% and 100% | speed-5 |
+| own checks seen to fail on a planted fault | each | 3 of 3 (chain cut, cells over the ceiling, register-file lead) | speed-5 faults check |
+| equivalence of the final netlist with revision B's RTL | proved | proved in about 12 s (`make grade-equivalence`), and sign-off's equiv and rtl checks | speed-5 |
+| DRC, LVS, router violations | none | 0, pass, 0 | speed-5 |
+| hand-off views, each read back | all | VIEWS PASS (`make grade-views` into `build/grade_900/views`) | speed-5 |
+
+### Release 1.2
 
 Release 1.2, from the sign-off of the recovered layout in run recovery-1 and in run signoff-8 (the clean
 `make signoff` of commit `3c31d97`), which built the same layout byte for byte. Run recovery-1 sets release 1.1 and
@@ -108,8 +163,12 @@ estimates.
 
 | item | figure | cause and state |
 |---|---|---|
+| clock slew at every pin of the trees, every release | 135.1 ps in release 1.3, 108.0 ps in releases 1.0 to 1.2, against 60 ps | The register-file branch's leaf buffers are sized for the arrival that gives the 50 ps lead, and each drives two 25 fF macro clock pins, so their edges are slow; in release 1.3 eight `core_clk` tree buffer inputs also reach 60.4 to 63.5 ps. The item joined the layout figures after the release runs; no fix was tried. Listed in `signoff/pending`. Sign-off's own clock slew at the register pins is 35.5 ps (release 1.3) and 28.2 ps (release 1.2). |
+| `core_clk` register skew of release 1.3 | 29.9 ps at SS against 30 ps | Met by 0.1 ps. The tree builder spends its room on skew on purpose at the grade's clock; a tighter bound made the tree later and broke the register files' lead at FF (run speed-4). |
+| hold margin of release 1.3 | +4.9 ps at FF | Met with the 10 ps uncertainty in; the flow keeps 5 ps in hand and the routed ECO stage 3 ps (specification, section *Hold repair*). |
+| planted faults of release 1.3's configuration | 3 (chain cut, cells over the ceiling, register-file lead) against release 1.0's 13 | The grade shares release 1.0's pin, outline and RTL checks, which release 1.0's configuration plants faults for. |
 | utilization of releases 1.0 and 1.1 | 50.58% and 50.59% routed against 50% | One definition (cells with signal pins and macros over the die). The outline was fixed at freeze from run signoff-3's 5,863 um2 of cells; the frozen RTL routes to 5,984 um2, and neither released layout may change. Listed in `signoff/pending`; the check prints it as a listed miss. Release 1.2 meets it (49.44%, run recovery-1). |
-| cell count | 32,451 (release 1.0: 32,343) against about 48,000 | With `TRACKER_DEPTH` at its legal maximum of 48 the design holds what its function needs; nothing was added (specification, section *Floorplan*). |
+| cell count | 32,451 (release 1.0: 32,343; release 1.3: 32,488) against about 48,000 | With `TRACKER_DEPTH` at its legal maximum of 48 the design holds what its function needs; nothing was added (specification, section *Floorplan*). |
 | counter restart at slow `core_clk` | release 1.0 only | Release 1.0's counters may count a few events too many after a fabric reset with a `core_clk` period above about twice the `fabric_clk` period (review row W-12); revision B fixes it. Both revisions need the `fabric_clk` period below 14 `core_clk` periods (R3-3). |
 | planted faults of the ECO configurations | 3 in revision B's and 3 in the recovery's, against release 1.0's 13 | Each ECO configuration damages its own netlist and DEF where its stage could (revision B: chain cut, weak `scan_en` tree, weak `fabric_clk` leaf; recovery: chain cut, unequal chains, cells over the ceiling); the pin-order, outline and RTL faults of release 1.0's configuration act on files and sources that the ECOs share or patch, and were not repeated. |
 | hold margin of release 1.2 | +1.6 ps at FF (release 1.1: +12.6 ps) | Met with the 10 ps uncertainty in; the recovery keeps 5 ps in its model and 3 ps in its routed check (specification, section *Hold repair*). |
