@@ -29,7 +29,8 @@ with its own configuration `signoff/grimma_op_900.toml`. Sign-off gives **SIGNOF
 goals 13 of 13, 3 of 3 planted faults): setup +66.2 ps at SS in func, capture and BIST, hold +4.9 ps at FF, 76.98 mW,
 a static drop of 2.01% on VDD, 5,755.8 um2 of cells (49.25% of the die). Every project check of the release run
 passed on it, its final netlist was proved equal to the RTL, and its pin order, LEF pins and views are as release
-1.2's. RELEASE_RUN_TEXT
+1.2's. The release run, signoff-9 (one clean `make signoff` of `1fe9df6` over the four layouts and
+`signoff run --release` on that commit), had not ended when this README was written.
 
 **Open on every release**: the project's layout figures now also read the clock slew at every pin of the clock
 trees, and the register-file branch misses the 60 ps: 135.1 ps in release 1.3 and 108.0 ps in releases 1.0 to 1.2
@@ -77,7 +78,7 @@ through `eco/` patches with a reason from a report, a review or a failing test.
 | commit | `1fe9df6` | `bb7b470` | `8853b14` | `7f51cc7` |
 | sign-off configuration | `signoff/grimma_op_900.toml` (`grimma_op_900`) | `signoff/grimma_op_revb_recovery.toml` (`grimma_op_revb_recovery`) | `signoff/grimma_op_revb.toml` (`grimma_op_revb`) | `signoff/grimma_op.toml` (`grimma_op`) |
 | runs | speed-1 (diagnosis), speed-2 to speed-4 (layouts), speed-5 (sign-off), signoff-9: `make signoff SIGNOFF_ARGS=--record` over the four layouts and `signoff run --release` | recovery-1 (diagnosis, plan, ECO, sign-off), signoff-8: `make signoff SIGNOFF_ARGS=--record` over the three layouts and `signoff run --release` | eco-1, signoff-7; again SIGNOFF PASS in signoff-8 | signoff-6; again SIGNOFF PASS in signoff-7 and signoff-8 |
-| verdicts | VERDICT_13 | SIGNOFF PASS (30 checks, locked limits compared, goals 15 of 15, 3 of 3 planted faults), project checks pass, equivalence proved, pin order as released, LEF pins as release 1.1's, VIEWS PASS; `--release` SIGNOFF PASS (31 checks, record 18 of 18) | SIGNOFF PASS (30 checks), project checks pass, equivalence proved, pin order as released, VIEWS PASS; `--release` SIGNOFF PASS (31 checks) | SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; `--release` SIGNOFF PASS (30 checks) |
+| verdicts | SIGNOFF PASS in speed-5 (30 checks, goals 13 of 13, 3 of 3 planted faults), project checks pass but the clock slew at every pin of the trees (listed miss), equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS | SIGNOFF PASS (30 checks, locked limits compared, goals 15 of 15, 3 of 3 planted faults), project checks pass, equivalence proved, pin order as released, LEF pins as release 1.1's, VIEWS PASS; `--release` SIGNOFF PASS (31 checks, record 18 of 18) | SIGNOFF PASS (30 checks), project checks pass, equivalence proved, pin order as released, VIEWS PASS; `--release` SIGNOFF PASS (31 checks) | SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; `--release` SIGNOFF PASS (30 checks) |
 | layout | a new layout of revision B at 1.111 ns in release 1.2's die and pins (DEF sha256 `a61c6320a4fe`) | release 1.1's with 2,320 hold buffers removed, 738 resized, 14 delay cells added, 40 moved, 5,235 nets rerouted (DEF sha256 `9c28182c5d89`) | release 1.0's with 44 cells added, 12 removed, none moved, 107 nets rerouted (DEF sha256 `daf4ca6438b1`) | DEF sha256 `f42ec9f721fd` |
 | utilization (cells and macros over the die) | 49.25% | 49.44% | 50.59% (listed miss) | 50.58% (listed miss) |
 | views | `build/grade_900/views` | `build/recovery/views` | `build/revb/views` | `build/views` |
@@ -90,7 +91,7 @@ through `eco/` patches with a reason from a report, a review or a failing test.
 ### Release 1.3, the 900 MHz grade
 
 From the sign-off of the grade's layout in run speed-5 (`signoff run signoff/grimma_op_900.toml --record` on the
-layout of `fef0e0e`) and the project's checks on it; RUN_TARGETS_TEXT
+layout of `fef0e0e`) and the project's checks on it; the clean run signoff-9 had not ended when this table was written.
 
 | target | limit | measured | run |
 |---|---|---|---|
