@@ -529,8 +529,8 @@ if {[llength $treed] == 0} {
             lappend over_limit [format "%s %.1f" $name $slew]
         }
     }
-    puts [format "FIGURE clock slew: %.1f ps at %s, worst of %d tree pins at SS and FF" $worst_slew $worst_pin \
-        [llength $tree_pins]]
+    puts [format "FIGURE clock slew: %.1f ps at %s, worst of %d tree pins at SS and FF, %d over %.0f ps" $worst_slew \
+        $worst_pin [llength $tree_pins] [llength $over_limit] $clock_slew_limit]
     foreach entry [lrange $over_limit 0 19] {
         puts "NOTE clock slew over the limit: $entry ps"
     }

@@ -164,7 +164,7 @@ estimates.
 
 | item | figure | cause and state |
 |---|---|---|
-| clock slew at every pin of the trees, every release | 135.1 ps in release 1.3, 108.0 ps in releases 1.0 to 1.2, against 60 ps | The register-file branch's leaf buffers are sized for the arrival that gives the 50 ps lead, and each drives two 25 fF macro clock pins, so their edges are slow; in release 1.3 eight `core_clk` tree buffer inputs also reach 60.4 to 63.5 ps. The item joined the layout figures after the release runs; no fix was tried. Listed in `signoff/pending`. Sign-off's own clock slew at the register pins is 35.5 ps (release 1.3) and 28.2 ps (release 1.2). |
+| clock slew at every pin of the trees, every release | 135.1 ps in release 1.3 (22 of 8,357 tree pins over), 108.0 ps in releases 1.0 to 1.2 (13 of 8,537 in release 1.2), against 60 ps | The register-file branch's leaf buffers are sized for the arrival that gives the 50 ps lead, and each drives two 25 fF macro clock pins, so their edges are slow; in release 1.3 eight `core_clk` tree buffer inputs also reach 60.4 to 63.5 ps. The item joined the layout figures after the release runs; no fix was tried. Listed in `signoff/pending`. Sign-off's own clock slew at the register pins is 35.5 ps (release 1.3) and 28.2 ps (release 1.2). |
 | `core_clk` register skew of release 1.3 | 29.9 ps at SS against 30 ps | Met by 0.1 ps. The tree builder spends its room on skew on purpose at the grade's clock; a tighter bound made the tree later and broke the register files' lead at FF (run speed-4). |
 | hold margin of release 1.3 | +4.9 ps at FF | Met with the 10 ps uncertainty in; the flow keeps 5 ps in hand and the routed ECO stage 3 ps (specification, section *Hold repair*). |
 | planted faults of release 1.3's configuration | 3 (chain cut, cells over the ceiling, register-file lead) against release 1.0's 13 | The grade shares release 1.0's pin, outline and RTL checks, which release 1.0's configuration plants faults for. |
