@@ -435,6 +435,11 @@ the bench's random traffic comes out slightly different in the team's simulator.
 and M9 resistance, the same analysis gives sign-off's drop. The integration notes give the figures in millivolts and
 the differences in full.
 
+The 900 MHz grade draws about 12% more from the same bumps, and release 1.2's grid would have dropped 2.403% on VDD
+(run speed-3). Its M7 risers stand every 5.4 um instead of 10.8 um and its M8 straps at 6.16 um pitch instead of
+6.48 um, which brings the drop to 2.01% on VDD and 1.98% on VSS (run speed-5). The M9 straps, which carry the bumps'
+feed points, stay as they are.
+
 Clock tree
 ----------
 
