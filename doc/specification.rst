@@ -694,11 +694,13 @@ changes these settings, each for a cause in run speed-1 or in the grade's own ru
   The repair swaps thresholds and sizes cells. SLVT stays under the 25% bound without a limit of its own.
 - The scan chains are stitched again once the tree is built, flop after flop along the tree's leaves in the order in
   which the tree reaches them, so that a chain's hop joins two flops of one leaf, or two leaves of one branch. The 16
-  chains keep lengths within one flop, with a lockup latch at the one change of clock. Revision B's flow, which
-  stitched by place before the tree, left 2,009 hold buffers on scan inputs (run recovery-1).
+  chains keep lengths within one flop, with the first stitching's lockup latch, which the tree balanced, at the one
+  change of clock. Revision B's flow, which stitched by place before the tree, left 2,009 hold buffers on scan inputs
+  (run recovery-1); the grade leaves 68 (run speed-5).
 - Hold is repaired from the tree on with the kit's delay cells ``HB1xp67`` to ``HB4xp67`` let out of the bar on the
-  ``xp`` cells, and with 5 ps in hand instead of 15. Before the tree they stay barred, because setup repair would take
-  them for buffers.
+  ``xp`` cells, and with 5 ps in hand instead of 15. Before the tree and while it is built they stay barred, because
+  setup repair would take them for buffers and the tree builder for tree cells.
+- The power grid is set from the grade's drop map (section *Power grid*).
 - A routed ECO stage then times the routed layout one corner at a time on the router's extraction and gives every end
   under 3 ps of hold slack a delay cell, as the recovery's last step does (section *Hold repair*), so that the grade
   needs no recovery.
