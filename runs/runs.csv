@@ -13,6 +13,8 @@ signoff-7,2026-12-24,release 1.1 (revision B): make signoff of 8e6190f and --rel
 recovery-1,2026-12-24,commit 3c31d97: recovery of revision B's layout (signoff-7),ECO routed and extracted; sign-off (PASS) and --release on bb7b470 (PASS),+49.1,0,+1.6 (FF),0,0,5787,53.7,recovery-1.rst
 signoff-8,2026-12-24,releases 1.0 to 1.2: make signoff of 3c31d97 from a clean clone,make signoff over the three layouts,+49.1,0,+1.6 (FF),0,0,5787,53.7,signoff-8.rst
 speed-1,2026-12-25,revision B's routed layout (signoff-7) and synthesized netlist at the 900 MHz grade's constraints,timing by path group (no change),-98.1,-10698,+32.7 (FF; register-file inputs),,,5987,,speed-1.rst
-speed-2,2026-12-25,commit c8cedc0: the grade's first layout,routed; sign-off structure failed (8 loops and fighting drivers),+29.2 (flow),0,+8.8 (flow),,0,5794,49.48,speed-2.rst
-speed-3,2026-12-25,commits 34d71ac and a2ffddb: delay cells from the tree on; 45 ps aimed from placement; routed ECO,routed and signed off: power and IR not run then IR 2.403% VDD over the limit,+65.1,0,+10.0 (FF),,0,5737,49.14,speed-3.rst
-speed-4,2026-12-25,commit fef0e0e: grid from the drop map; delay cells out of the tree; lockup latches kept,routed; IR 2.01% VDD; three tries on the tree's skew,+67.7 (flow),0,+5.3 (flow),183,0,5756,49.25,speed-4.rst
+speed-2,2026-12-25,commit c8cedc0: the grade's first layout,routed; sign-off structure failed (8 loops and fighting drivers),+29.2 (flow),0,+8.8 (flow),,0,5794,53.7,speed-2.rst
+speed-3,2026-12-25,commits 34d71ac and a2ffddb: delay cells from the tree on; 45 ps aimed from placement; routed ECO,routed and signed off: power and IR not run then IR 2.403% VDD over the limit,+65.1,0,+10.0 (FF),,0,5737,53.4,speed-3.rst
+speed-4,2026-12-25,commit fef0e0e: grid from the drop map; delay cells out of the tree; lockup latches kept,routed; IR 2.01% VDD; three tries on the tree's skew,+67.7 (flow),0,+5.3 (flow),183,0,5756,53.5,speed-4.rst
+speed-5,2026-12-25,commit fef0e0e: the 900 MHz grade's layout (release 1.3),routed and extracted; sign-off --record (PASS) and --release on 1fe9df6 (PASS),+66.2,0,+4.9 (FF),183,0,5756,53.5,speed-5.rst
+signoff-9,2026-12-25,releases 1.0 to 1.3: make signoff of 1fe9df6 from a clean clone,make signoff over the four layouts and sign-off --release of the grade (PASS),+66.2,0,+4.9 (FF),183,0,5756,53.5,signoff-9.rst

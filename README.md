@@ -29,8 +29,13 @@ with its own configuration `signoff/grimma_op_900.toml`. Sign-off gives **SIGNOF
 goals 13 of 13, 3 of 3 planted faults): setup +66.2 ps at SS in func, capture and BIST, hold +4.9 ps at FF, 76.98 mW,
 a static drop of 2.01% on VDD, 5,755.8 um2 of cells (49.25% of the die). Every project check of the release run
 passed on it, its final netlist was proved equal to the RTL, and its pin order, LEF pins and views are as release
-1.2's. The release run, signoff-9 (one clean `make signoff` of `1fe9df6` over the four layouts and
-`signoff run --release` on that commit), had not ended when this README was written.
+1.2's. Run signoff-9 is one `make signoff SIGNOFF_ARGS=--record` of `1fe9df6` from a
+clean clone with an empty build folder and HOME: it built releases 1.0, 1.1 and 1.2 byte for byte (DEF sha256
+`f42ec9f721fd`, `daf4ca6438b1`, `9c28182c5d89`) and the grade from nothing, again byte for byte as run speed-5's
+(`a61c6320a4fe`), gave SIGNOFF PASS in all four configurations with every project check, proof, pin order, LEF pin
+and views check passing, and recorded figures equal to those committed (138 min). `signoff run
+signoff/grimma_op_900.toml --release` on `1fe9df6` gave **SIGNOFF PASS** (record 18 of 18; 30 checks in the clean
+clone, 31 with the lock compared in the project's folder).
 
 **Open on every release**: the project's layout figures now also read the clock slew at every pin of the clock
 trees, and the register-file branch misses the 60 ps: 135.1 ps in release 1.3 and 108.0 ps in releases 1.0 to 1.2
@@ -78,7 +83,7 @@ through `eco/` patches with a reason from a report, a review or a failing test.
 | commit | `1fe9df6` | `bb7b470` | `8853b14` | `7f51cc7` |
 | sign-off configuration | `signoff/grimma_op_900.toml` (`grimma_op_900`) | `signoff/grimma_op_revb_recovery.toml` (`grimma_op_revb_recovery`) | `signoff/grimma_op_revb.toml` (`grimma_op_revb`) | `signoff/grimma_op.toml` (`grimma_op`) |
 | runs | speed-1 (diagnosis), speed-2 to speed-4 (layouts), speed-5 (sign-off), signoff-9: `make signoff SIGNOFF_ARGS=--record` over the four layouts and `signoff run --release` | recovery-1 (diagnosis, plan, ECO, sign-off), signoff-8: `make signoff SIGNOFF_ARGS=--record` over the three layouts and `signoff run --release` | eco-1, signoff-7; again SIGNOFF PASS in signoff-8 | signoff-6; again SIGNOFF PASS in signoff-7 and signoff-8 |
-| verdicts | SIGNOFF PASS in speed-5 (30 checks, goals 13 of 13, 3 of 3 planted faults), project checks pass but the clock slew at every pin of the trees (listed miss), equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS | SIGNOFF PASS (30 checks, locked limits compared, goals 15 of 15, 3 of 3 planted faults), project checks pass, equivalence proved, pin order as released, LEF pins as release 1.1's, VIEWS PASS; `--release` SIGNOFF PASS (31 checks, record 18 of 18) | SIGNOFF PASS (30 checks), project checks pass, equivalence proved, pin order as released, VIEWS PASS; `--release` SIGNOFF PASS (31 checks) | SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; `--release` SIGNOFF PASS (30 checks) |
+| verdicts | SIGNOFF PASS (30 checks, locked limits compared, goals 13 of 13, 3 of 3 planted faults), project checks pass, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS; `--release` SIGNOFF PASS (31 checks, record 18 of 18); the clock-slew item added later fails (listed miss) | SIGNOFF PASS (30 checks, locked limits compared, goals 15 of 15, 3 of 3 planted faults), project checks pass, equivalence proved, pin order as released, LEF pins as release 1.1's, VIEWS PASS; `--release` SIGNOFF PASS (31 checks, record 18 of 18) | SIGNOFF PASS (30 checks), project checks pass, equivalence proved, pin order as released, VIEWS PASS; `--release` SIGNOFF PASS (31 checks) | SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; `--release` SIGNOFF PASS (30 checks) |
 | layout | a new layout of revision B at 1.111 ns in release 1.2's die and pins (DEF sha256 `a61c6320a4fe`) | release 1.1's with 2,320 hold buffers removed, 738 resized, 14 delay cells added, 40 moved, 5,235 nets rerouted (DEF sha256 `9c28182c5d89`) | release 1.0's with 44 cells added, 12 removed, none moved, 107 nets rerouted (DEF sha256 `daf4ca6438b1`) | DEF sha256 `f42ec9f721fd` |
 | utilization (cells and macros over the die) | 49.25% | 49.44% | 50.59% (listed miss) | 50.58% (listed miss) |
 | views | `build/grade_900/views` | `build/recovery/views` | `build/revb/views` | `build/views` |
@@ -91,7 +96,8 @@ through `eco/` patches with a reason from a report, a review or a failing test.
 ### Release 1.3, the 900 MHz grade
 
 From the sign-off of the grade's layout in run speed-5 (`signoff run signoff/grimma_op_900.toml --record` on the
-layout of `fef0e0e`) and the project's checks on it; the clean run signoff-9 had not ended when this table was written.
+layout of `fef0e0e`) and the project's checks on it; run signoff-9, the clean `make signoff` of `1fe9df6`, built the same layout byte for byte and gave the same
+figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -185,11 +191,13 @@ The test command, which CI runs from a clean checkout (`.ci/run`), is
     make ci
 
 It runs sign-off's lock, design, bench, mutants and coverage checks, then revision B's lock, design and bench checks
-on the patched sources and the recovery configuration's lock check, the flow through placement (which stops on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
-equivalence proof of the placed netlist against the RTL (anything but a proof fails), `signoff run --early` on the
-placed DEF, the floorplan, pin order and scan check, and the project's netlist checks on the placed design. It took
-10 min 0 s on a clean clone of commit f3a75eb with an empty HOME.
+on the patched sources and the recovery's and the 900 MHz grade's lock and design checks, the flow through placement
+(which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
+supply), the equivalence proof of the placed netlist against the RTL (anything but a proof fails), `signoff run
+--early` on the placed DEF, the floorplan, pin order and scan check, the project's netlist checks on the placed
+design, and then the grade's flow through placement with its floorplan check and `signoff run --early` on its placed
+DEF. It took 11 min 46 s on a clean clone of commit c209c3a with an empty HOME, outside the project's usual folder
+(so the lock checks had nothing to compare), while sign-off runs shared the machine.
 
 | target | what it does |
 |---|---|
@@ -205,7 +213,7 @@ placed DEF, the floorplan, pin order and scan check, and the project's netlist c
 | `make recovery` | release 1.2: revision B's routed timing one corner at a time, the plan for its hold buffers and the ECO on its routed database, to GDS |
 | `make recovery-diagnosis` | the diagnosis of revision B's hold buffers and power (`build/recovery/diagnosis.rpt`), after a sign-off run of revision B |
 | `make recovery-equivalence` | the recovered netlist against revision B's RTL |
-| `make signoff` | the three layouts to GDS, sign-off in each configuration, `make checks`, equivalence, pin order and `make views` on each final layout; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the four layouts to GDS, sign-off in each configuration, `make checks`, equivalence, pin order and `make views` on each final layout; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make grade-final` | the 900 MHz grade (release 1.3) from revision B's sources to GDS in `build/grade_900`; `grade-synth`, `grade-place` and the rest stop at a stage |
 | `make grade-checks`, `grade-equivalence`, `grade-views` | the project's checks, the equivalence proof and the hand-off views of the grade's final layout |
 | `make grade-diagnosis` | revision B's layout timed by path group at the grade's constraints (run speed-1) |
