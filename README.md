@@ -82,7 +82,7 @@ through `eco/` patches with a reason from a report, a review or a failing test.
 |---|---|---|---|---|
 | commit | `1fe9df6` | `bb7b470` | `8853b14` | `7f51cc7` |
 | sign-off configuration | `signoff/grimma_op_900.toml` (`grimma_op_900`) | `signoff/grimma_op_revb_recovery.toml` (`grimma_op_revb_recovery`) | `signoff/grimma_op_revb.toml` (`grimma_op_revb`) | `signoff/grimma_op.toml` (`grimma_op`) |
-| runs | speed-1 (diagnosis), speed-2 to speed-4 (layouts), speed-5 (sign-off), signoff-9: `make signoff SIGNOFF_ARGS=--record` over the four layouts and `signoff run --release` | recovery-1 (diagnosis, plan, ECO, sign-off), signoff-8: `make signoff SIGNOFF_ARGS=--record` over the three layouts and `signoff run --release` | eco-1, signoff-7; again SIGNOFF PASS in signoff-8 | signoff-6; again SIGNOFF PASS in signoff-7 and signoff-8 |
+| runs | speed-1 (diagnosis), speed-2 to speed-4 (layouts), speed-5 (sign-off), signoff-9: `make signoff SIGNOFF_ARGS=--record` over the four layouts and `signoff run --release` | recovery-1 (diagnosis, plan, ECO, sign-off), signoff-8: `make signoff SIGNOFF_ARGS=--record` over the three layouts and `signoff run --release`; again SIGNOFF PASS in signoff-9 | eco-1, signoff-7; again SIGNOFF PASS in signoff-8 and signoff-9 | signoff-6; again SIGNOFF PASS in signoff-7 to signoff-9 |
 | verdicts | SIGNOFF PASS (30 checks, locked limits compared, goals 13 of 13, 3 of 3 planted faults), project checks pass, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS; `--release` SIGNOFF PASS (31 checks, record 18 of 18); the clock-slew item added later fails (listed miss) | SIGNOFF PASS (30 checks, locked limits compared, goals 15 of 15, 3 of 3 planted faults), project checks pass, equivalence proved, pin order as released, LEF pins as release 1.1's, VIEWS PASS; `--release` SIGNOFF PASS (31 checks, record 18 of 18) | SIGNOFF PASS (30 checks), project checks pass, equivalence proved, pin order as released, VIEWS PASS; `--release` SIGNOFF PASS (31 checks) | SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; `--release` SIGNOFF PASS (30 checks) |
 | layout | a new layout of revision B at 1.111 ns in release 1.2's die and pins (DEF sha256 `a61c6320a4fe`) | release 1.1's with 2,320 hold buffers removed, 738 resized, 14 delay cells added, 40 moved, 5,235 nets rerouted (DEF sha256 `9c28182c5d89`) | release 1.0's with 44 cells added, 12 removed, none moved, 107 nets rerouted (DEF sha256 `daf4ca6438b1`) | DEF sha256 `f42ec9f721fd` |
 | utilization (cells and macros over the die) | 49.25% | 49.44% | 50.59% (listed miss) | 50.58% (listed miss) |
