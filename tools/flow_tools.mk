@@ -30,8 +30,10 @@ endef
 
 # The tree builder trades skew for setup slack unless a bound is given, and sign-off holds the registers on port
 # paths to 30 ps of the mean arrival, so the whole skew is bounded at 50 ps. A bound of 25 ps made the tree about
-# 60 ps deeper, which costs more in on-chip variation than it saves in skew.
-FLOW_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 50
+# 60 ps deeper, which costs more in on-chip variation than it saves in skew. Where a layout's settings give
+# FLOW_CTS_SLEW (ps), the tree aims its register clock pins at that slew in place of the libraries' pace (37.5 ps),
+# which also sharpens the trunk's edges.
+FLOW_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50$(if $(FLOW_CTS_SLEW), -max_slew $(FLOW_CTS_SLEW))
 
 # Place and route: the stock flow's Makefile, with the router for OpenROAD
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
