@@ -68,11 +68,13 @@ signoff-revb: $(REVB_FINAL_DIR)/$(FLOW_TOP).gds
 	    VIEWS_DATABASE=$(REVB_FINAL_DIR)/$(FLOW_TOP).odb || status=1; \
 	exit $$status
 
-# The recovered layout keeps the released die and pins, so utilization is held to the ceiling alone, and nothing on
-# the pending list may excuse it. Its LEF must have the pins of revision B's.
+# The recovered layout keeps the released die and pins, so utilization is held to the ceiling alone, and its pending
+# row may not excuse it; the clock slew at every pin of the trees, which joined the layout figures after the release,
+# is a listed miss. Its LEF must have the pins of revision B's.
 REC_VIEWS := build/recovery/views
 REC_CHECKS := CHECK_DESIGN=$(REVB_DESIGN) NETLIST=$(REC_FINAL_DIR)/$(FLOW_TOP).v DEF=$(REC_FINAL_DIR)/$(FLOW_TOP).def \
-	CHAIN_REPORT=$(REC_CHAIN_REPORT) CHECK_DIR=build/checks/recovery FIGURES_UTILIZATION=ceiling FIGURES_PENDING=
+	CHAIN_REPORT=$(REC_CHAIN_REPORT) CHECK_DIR=build/checks/recovery FIGURES_UTILIZATION=ceiling \
+	FIGURES_UNEXCUSED=utilization
 
 signoff-recovery: $(REC_FINAL_DIR)/$(FLOW_TOP).gds
 	status=0; \

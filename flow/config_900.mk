@@ -24,6 +24,12 @@ export SCAN_ORDER             = clock_leaf
 # freed again for hold repair
 export HOLD_ONLY_CELLS        = HB1xp67 HB2xp67 HB3xp67 HB4xp67
 
+# The register files' branch keeps every pin's slew within 50 ps on estimated wires at the worse corner, 10 ps under
+# the specification's 60 ps for what routing adds: one leaf buffer for each macro clock pin, and delay stages ahead
+# of each group's trunk for the arrival that the leaves' sizes no longer give (flow/macro_clock_branch.tcl). The
+# first branch's leaves, sized for arrival alone, reached 135.1 ps on the routed layout (run speed-5).
+export MACRO_CLOCK_SLEW       = 50
+
 # Hold is repaired with the kit's delay cells allowed and 5 ps in hand, because the routed check of the final stage
 # takes over what the estimated wires leave (specification, section Hold repair)
 export HOLD_SLACK_MARGIN      = 5

@@ -28,6 +28,9 @@ FLOW_MACRO_LIBS := $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(FLOW_PLATF
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # From the clock tree on, where hold is repaired (the 900 MHz grade lets the kit's delay cells out here)
 FLOW_REPAIR_DONT_USE ?= $(FLOW_DONT_USE)
+# Slew aim of the clock trees at the register clock pins in ps; empty leaves the libraries' own (the 900 MHz grade
+# sets one)
+FLOW_CTS_SLEW ?=
 FLOW_EQUIVALENCE_LIBS = $(foreach flavour,$(FLOW_FLAVOURS),$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_SS_nldm_2*.lib*)) $(FLOW_MACRO_LIBS)
 FLOW_SCAN_OUTPUTS := scan_out
 
@@ -37,7 +40,7 @@ FLOW_PLACED_DEF := $(FLOW_DIR)/place/$(FLOW_TOP).def
 
 FLOW_FLOORPLAN_HOOKS := $(addprefix flow/,read_constraints.tcl pre_floorplan.tcl floorplan.tcl pins.tcl pdn.tcl scan.tcl checks.tcl post_floorplan.tcl post_pdn.tcl)
 FLOW_PLACE_HOOKS := $(addprefix flow/,scan.tcl checks.tcl post_global_place.tcl post_detail_place.tcl)
-FLOW_CTS_HOOKS := $(addprefix flow/,read_constraints.tcl cts.tcl post_cts.tcl scan.tcl slack.tcl)
+FLOW_CTS_HOOKS := $(addprefix flow/,read_constraints.tcl cts.tcl post_cts.tcl macro_clock_branch.tcl scan.tcl slack.tcl)
 FLOW_ROUTE_HOOKS := $(addprefix flow/,pre_global_route.tcl post_global_route.tcl slack.tcl)
 FLOW_FINAL_HOOKS := $(addprefix flow/,final_timing.tcl slack.tcl)
 
@@ -127,7 +130,7 @@ place-image: $(FLOW_DIR)/place/$(FLOW_TOP).png
 
 # Clock tree, with timing repaired at both corners against the built tree
 $(FLOW_DIR)/hash/cts: $(FLOW_PLACED_DEF) FORCE
-	$(call flow_hash,$(FLOW_RESULTS)/3_place.odb $(FLOW_CONSTRAINT_FILES) $(FLOW_CTS_HOOKS) tools/flow_tools.mk,$(FLOW_REPAIR_DONT_USE),Global route)
+	$(call flow_hash,$(FLOW_RESULTS)/3_place.odb $(FLOW_CONSTRAINT_FILES) $(FLOW_CTS_HOOKS) tools/flow_tools.mk,$(FLOW_REPAIR_DONT_USE)$(if $(FLOW_CTS_SLEW), cts_slew=$(FLOW_CTS_SLEW)),Global route)
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_DIR)/hash/cts
 	rm -f $(FLOW_RESULTS)/4_*

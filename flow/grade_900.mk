@@ -43,7 +43,13 @@ GRADE_SETTINGS = FLOW_DIR=$(GRADE_FLOW) \
 	FLOW_CONFIGS="flow/config.mk flow/config_900.mk" \
 	FLOW_SOURCES="$(REVB_SOURCES)" \
 	FLOW_CONSTRAINTS=$(GRADE_CONSTRAINTS) \
-	FLOW_REPAIR_DONT_USE="$(GRADE_REPAIR_DONT_USE)"
+	FLOW_REPAIR_DONT_USE="$(GRADE_REPAIR_DONT_USE)" \
+	FLOW_CTS_SLEW=$(GRADE_CTS_SLEW)
+
+# The tree's register clock pins aim at 30 ps in place of the libraries' 37.5 ps, which also keeps the trunk's edges
+# under the specification's 60 ps: at 37.5 ps, nine inputs of the tree's fourth level reached 60.4 to 72.0 ps on the
+# routed layout (runs speed-5 and clock-1)
+GRADE_CTS_SLEW := 30
 
 GRADE_STAGES := synth floorplan place cts grt route final check-floorplan place-image
 

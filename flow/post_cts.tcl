@@ -42,166 +42,171 @@ foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin port_net
     dict lappend branches $port_net $inst_name
 }
-set count 0
-foreach port_net [dict keys $branches] {
-    set macros [lsort -unique [dict get $branches $port_net]]
+# The branch sized for its edges too, where the settings give a slew aim
+if {[info exists ::env(MACRO_CLOCK_SLEW)]} {
+    source [file join [file dirname [info script]] macro_clock_branch.tcl]
+} else {
+    set count 0
+    foreach port_net [dict keys $branches] {
+        set macros [lsort -unique [dict get $branches $port_net]]
 
-    # The root buffer is the one cell that the port's net drives once the tree is built. The branch taps that net
-    # beside it, so the register tree keeps its own root and the branch has the depth to reach the offset.
-    set net [$block findNet $port_net]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] != 1} {
-        error "post_cts: $port_net drives [llength $loads] cells, not one root buffer"
-    }
-    set root_buffer [[lindex $loads 0] getInst]
-    set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] "macro_clock_root_buffer_$port_net"]
-    set branch_net [odb::dbNet_create $block "macro_clock_root_$port_net"]
-    $branch_net setSigType CLOCK
-    [$branch_root findITerm A] connect $net
-    [$branch_root findITerm Y] connect $branch_net
-    $branch_root setLocation {*}[$root_buffer getLocation]
-    $branch_root setPlacementStatus PLACED
-
-    set clock ""
-    foreach candidate [all_clocks] {
-        if {[get_full_name [get_property $candidate sources]] eq [[lindex [$net getBTerms] 0] getName]} {
-            set clock [get_name $candidate]
-        }
-    }
-    if {$clock eq ""} {
-        error "post_cts: no clock is defined on the port of $port_net"
-    }
-
-    # Groups by die quarter: west and east columns of the table and node macros, and the grant queue at the south
-    set die [$block getDieArea]
-    set groups {}
-    foreach inst_name $macros {
-        set box [[$block findInst $inst_name] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$y < [$die yMin] + [$die dy] / 4} {
-            set group south
-        } elseif {$x < ([$die xMin] + [$die xMax]) / 2} {
-            set group west
-        } else {
-            set group east
-        }
-        dict lappend groups $group $inst_name
-    }
-
-    set leaf_buffers {}
-    set trunk_buffers {}
-    foreach group [dict keys $groups] {
-        # Trunk buffer at the centre of its macros' clock pins
-        set sum_x 0
-        set sum_y 0
-        set members [dict get $groups $group]
-        foreach inst_name $members {
-            set box [[[$block findInst $inst_name] findITerm rclk] getBBox]
-            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] "macro_clock_trunk_buffer_${port_net}_$group"]
-        set trunk_net [odb::dbNet_create $block "macro_clock_trunk_${port_net}_$group"]
-        $trunk_net setSigType CLOCK
-        [$trunk findITerm A] connect $branch_net
-        [$trunk findITerm Y] connect $trunk_net
-        $trunk setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-        $trunk setPlacementStatus PLACED
-        lappend trunk_buffers $trunk
-
-        # One buffer beside each macro's clock pins, just outside the halo; detailed placement legalizes it
-        foreach inst_name $members {
-            incr count
-            set inst [$block findInst $inst_name]
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] "macro_clock_buffer_$count"]
-            set net [odb::dbNet_create $block "macro_clock_$count"]
-            $net setSigType CLOCK
-            [$buffer findITerm A] connect $trunk_net
-            [$buffer findITerm Y] connect $net
-            foreach entry [lsearch -exact -all -inline -index 0 $::macro_clock_pins $inst_name] {
-                [$inst findITerm [lindex $entry 1]] connect $net
+        # The root buffer is the one cell that the port's net drives once the tree is built. The branch taps that net
+        # beside it, so the register tree keeps its own root and the branch has the depth to reach the offset.
+        set net [$block findNet $port_net]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
             }
-            set pin_box [[$inst findITerm rclk] getBBox]
-            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-            set macro_box [$inst getBBox]
-            if {([$pin_box xMin] + [$pin_box xMax]) / 2 < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-                set x [expr {[$macro_box xMin] - round(1.5 * $dbu) - [[$buffer getMaster] getWidth]}]
+        }
+        if {[llength $loads] != 1} {
+            error "post_cts: $port_net drives [llength $loads] cells, not one root buffer"
+        }
+        set root_buffer [[lindex $loads 0] getInst]
+        set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] "macro_clock_root_buffer_$port_net"]
+        set branch_net [odb::dbNet_create $block "macro_clock_root_$port_net"]
+        $branch_net setSigType CLOCK
+        [$branch_root findITerm A] connect $net
+        [$branch_root findITerm Y] connect $branch_net
+        $branch_root setLocation {*}[$root_buffer getLocation]
+        $branch_root setPlacementStatus PLACED
+
+        set clock ""
+        foreach candidate [all_clocks] {
+            if {[get_full_name [get_property $candidate sources]] eq [[lindex [$net getBTerms] 0] getName]} {
+                set clock [get_name $candidate]
+            }
+        }
+        if {$clock eq ""} {
+            error "post_cts: no clock is defined on the port of $port_net"
+        }
+
+        # Groups by die quarter: west and east columns of the table and node macros, and the grant queue at the south
+        set die [$block getDieArea]
+        set groups {}
+        foreach inst_name $macros {
+            set box [[$block findInst $inst_name] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$y < [$die yMin] + [$die dy] / 4} {
+                set group south
+            } elseif {$x < ([$die xMin] + [$die xMax]) / 2} {
+                set group west
             } else {
-                set x [expr {[$macro_box xMax] + round(1.5 * $dbu)}]
+                set group east
             }
-            $buffer setLocation $x $pin_y
-            $buffer setPlacementStatus PLACED
-            dict set leaf_buffers $inst_name $buffer
+            dict lappend groups $group $inst_name
         }
-    }
 
-    # Sizes: every trunk and leaf size is timed, and each macro keeps the pair of its group's trunk size and its own
-    # leaf size whose arrival lies nearest the target
-    estimate_parasitics -placement
-    set target [expr {[register_mean_arrival $clock] - $offset}]
-    set best {}
-    foreach trunk_size {BUFx6f BUFx12f BUFx24} {
-        foreach trunk $trunk_buffers {
-            $trunk swapMaster [[ord::get_db] findMaster ${trunk_size}_ASAP7_75t_R]
-        }
-        foreach size $buffer_sizes {
-            dict for {inst_name buffer} $leaf_buffers {
-                $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+        set leaf_buffers {}
+        set trunk_buffers {}
+        foreach group [dict keys $groups] {
+            # Trunk buffer at the centre of its macros' clock pins
+            set sum_x 0
+            set sum_y 0
+            set members [dict get $groups $group]
+            foreach inst_name $members {
+                set box [[[$block findInst $inst_name] findITerm rclk] getBBox]
+                incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
             }
-            estimate_parasitics -placement
-            dict for {inst_name buffer} $leaf_buffers {
-                set error [expr {abs([clock_pin_arrival $inst_name rclk] - $target)}]
-                if {![dict exists $best $inst_name] || $error < [lindex [dict get $best $inst_name] 0]} {
-                    dict set best $inst_name [list $error $trunk_size $size]
+            set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] "macro_clock_trunk_buffer_${port_net}_$group"]
+            set trunk_net [odb::dbNet_create $block "macro_clock_trunk_${port_net}_$group"]
+            $trunk_net setSigType CLOCK
+            [$trunk findITerm A] connect $branch_net
+            [$trunk findITerm Y] connect $trunk_net
+            $trunk setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $trunk setPlacementStatus PLACED
+            lappend trunk_buffers $trunk
+
+            # One buffer beside each macro's clock pins, just outside the halo; detailed placement legalizes it
+            foreach inst_name $members {
+                incr count
+                set inst [$block findInst $inst_name]
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] "macro_clock_buffer_$count"]
+                set net [odb::dbNet_create $block "macro_clock_$count"]
+                $net setSigType CLOCK
+                [$buffer findITerm A] connect $trunk_net
+                [$buffer findITerm Y] connect $net
+                foreach entry [lsearch -exact -all -inline -index 0 $::macro_clock_pins $inst_name] {
+                    [$inst findITerm [lindex $entry 1]] connect $net
                 }
+                set pin_box [[$inst findITerm rclk] getBBox]
+                set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+                set macro_box [$inst getBBox]
+                if {([$pin_box xMin] + [$pin_box xMax]) / 2 < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+                    set x [expr {[$macro_box xMin] - round(1.5 * $dbu) - [[$buffer getMaster] getWidth]}]
+                } else {
+                    set x [expr {[$macro_box xMax] + round(1.5 * $dbu)}]
+                }
+                $buffer setLocation $x $pin_y
+                $buffer setPlacementStatus PLACED
+                dict set leaf_buffers $inst_name $buffer
             }
         }
-    }
 
-    # One trunk size for a group: the one that most of its macros chose; then the leaves again against it
-    foreach group [dict keys $groups] {
-        set votes {}
-        foreach inst_name [dict get $groups $group] {
-            dict incr votes [lindex [dict get $best $inst_name] 1]
-        }
-        set trunk_size [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-        [$block findInst "macro_clock_trunk_buffer_${port_net}_$group"] swapMaster [[ord::get_db] findMaster ${trunk_size}_ASAP7_75t_R]
-    }
-    dict for {inst_name buffer} $leaf_buffers {
-        $buffer swapMaster [[ord::get_db] findMaster [lindex [dict get $best $inst_name] 2]_ASAP7_75t_R]
-    }
-
-    # The leaves share their trunk's load, so each is sized again while the others keep theirs, three times over
-    for {set round 0} {$round < 3} {incr round} {
+        # Sizes: every trunk and leaf size is timed, and each macro keeps the pair of its group's trunk size and its own
+        # leaf size whose arrival lies nearest the target
         estimate_parasitics -placement
         set target [expr {[register_mean_arrival $clock] - $offset}]
-        dict for {inst_name buffer} $leaf_buffers {
-            set best_size ""
-            set best_error 1e9
+        set best {}
+        foreach trunk_size {BUFx6f BUFx12f BUFx24} {
+            foreach trunk $trunk_buffers {
+                $trunk swapMaster [[ord::get_db] findMaster ${trunk_size}_ASAP7_75t_R]
+            }
             foreach size $buffer_sizes {
-                $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+                dict for {inst_name buffer} $leaf_buffers {
+                    $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+                }
                 estimate_parasitics -placement
-                set error [expr {abs([clock_pin_arrival $inst_name rclk] - $target)}]
-                if {$error < $best_error} {
-                    set best_error $error
-                    set best_size $size
+                dict for {inst_name buffer} $leaf_buffers {
+                    set error [expr {abs([clock_pin_arrival $inst_name rclk] - $target)}]
+                    if {![dict exists $best $inst_name] || $error < [lindex [dict get $best $inst_name] 0]} {
+                        dict set best $inst_name [list $error $trunk_size $size]
+                    }
                 }
             }
-            $buffer swapMaster [[ord::get_db] findMaster ${best_size}_ASAP7_75t_R]
         }
-    }
-    estimate_parasitics -placement
-    set mean [register_mean_arrival $clock]
-    dict for {inst_name buffer} $leaf_buffers {
-        puts [format "post_cts: %s clocked by %s (%s) at %.1f ps, %.1f ps ahead of the %s registers' mean of %.1f ps" \
-            $inst_name [$buffer getName] [[$buffer getMaster] getName] [clock_pin_arrival $inst_name rclk] \
-            [expr {$mean - [clock_pin_arrival $inst_name rclk]}] $clock $mean]
+
+        # One trunk size for a group: the one that most of its macros chose; then the leaves again against it
+        foreach group [dict keys $groups] {
+            set votes {}
+            foreach inst_name [dict get $groups $group] {
+                dict incr votes [lindex [dict get $best $inst_name] 1]
+            }
+            set trunk_size [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+            [$block findInst "macro_clock_trunk_buffer_${port_net}_$group"] swapMaster [[ord::get_db] findMaster ${trunk_size}_ASAP7_75t_R]
+        }
+        dict for {inst_name buffer} $leaf_buffers {
+            $buffer swapMaster [[ord::get_db] findMaster [lindex [dict get $best $inst_name] 2]_ASAP7_75t_R]
+        }
+
+        # The leaves share their trunk's load, so each is sized again while the others keep theirs, three times over
+        for {set round 0} {$round < 3} {incr round} {
+            estimate_parasitics -placement
+            set target [expr {[register_mean_arrival $clock] - $offset}]
+            dict for {inst_name buffer} $leaf_buffers {
+                set best_size ""
+                set best_error 1e9
+                foreach size $buffer_sizes {
+                    $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+                    estimate_parasitics -placement
+                    set error [expr {abs([clock_pin_arrival $inst_name rclk] - $target)}]
+                    if {$error < $best_error} {
+                        set best_error $error
+                        set best_size $size
+                    }
+                }
+                $buffer swapMaster [[ord::get_db] findMaster ${best_size}_ASAP7_75t_R]
+            }
+        }
+        estimate_parasitics -placement
+        set mean [register_mean_arrival $clock]
+        dict for {inst_name buffer} $leaf_buffers {
+            puts [format "post_cts: %s clocked by %s (%s) at %.1f ps, %.1f ps ahead of the %s registers' mean of %.1f ps" \
+                $inst_name [$buffer getName] [[$buffer getMaster] getName] [clock_pin_arrival $inst_name rclk] \
+                [expr {$mean - [clock_pin_arrival $inst_name rclk]}] $clock $mean]
+        }
     }
 }
 

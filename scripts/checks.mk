@@ -75,6 +75,8 @@ FIGURES_SDC ?= constraints/func.sdc
 FIGURES_THREADS ?= 4
 FIGURES_ITEMS ?=
 FIGURES_PENDING ?= signoff/pending
+# Items, separated by commas, whose pending rows may not excuse a miss on this layout
+FIGURES_UNEXCUSED ?=
 # outline: the routed design also sized the die (at most 50% of it, over 50% of the next smaller outline);
 # ceiling: the layout keeps a released die and pins, and is held to the 50% ceiling alone (specification, section
 # Outline)
@@ -87,7 +89,7 @@ check-layout-figures:
 	FIGURES_DEF=$(DEF) FIGURES_SPEF=$(SPEF) FIGURES_PLATFORM=$(FLOW_HOME)/platforms/asap7 FIGURES_SDC=$(FIGURES_SDC) \
 	    FIGURES_MACRO_OFFSET_PS='$(FIGURES_MACRO_OFFSET_PS)' FIGURES_MACRO_TOLERANCE_PS='$(FIGURES_MACRO_TOLERANCE_PS)' \
 	    FIGURES_ITEMS='$(FIGURES_ITEMS)' FIGURES_PENDING=$(FIGURES_PENDING) FIGURES_UTILIZATION=$(FIGURES_UTILIZATION) \
-	    timeout $(FIGURES_SECONDS) openroad -exit -no_init -threads $(FIGURES_THREADS) scripts/layout_figures.tcl \
+	    FIGURES_UNEXCUSED='$(FIGURES_UNEXCUSED)' timeout $(FIGURES_SECONDS) openroad -exit -no_init -threads $(FIGURES_THREADS) scripts/layout_figures.tcl \
 	    > $(CHECK_DIR)/layout_figures.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|NOTE|FIGURE|LAYOUT|Error)" $(CHECK_DIR)/layout_figures.log; \
 	echo "layout_figures.log: $$(( $$(date +%s) - start )) s, exit $$status"; \

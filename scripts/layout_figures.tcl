@@ -37,13 +37,15 @@ set selection [split $::env(FIGURES_ITEMS) ,]
 set selected 0
 
 # Items that the pending list names as known misses (rows layout_figures:ITEM) still fail in print, but leave the
-# verdict alone
+# verdict alone. FIGURES_UNEXCUSED, items separated by commas, keeps the rows of those items from excusing a miss on
+# this layout, such as utilization on a layout that the specification holds to the ceiling alone.
 set listed {}
 set listed_misses 0
+set unexcused [expr {[info exists ::env(FIGURES_UNEXCUSED)] ? [split $::env(FIGURES_UNEXCUSED) ,] : {}}]
 if {[info exists ::env(FIGURES_PENDING)] && $::env(FIGURES_PENDING) ne ""} {
     set pending [open $::env(FIGURES_PENDING)]
     foreach line [split [read $pending] "\n"] {
-        if {[regexp {^layout_figures:(\S+)} $line -> item]} {
+        if {[regexp {^layout_figures:(\S+)} $line -> item] && [lsearch -exact $unexcused $item] < 0} {
             lappend listed $item
         }
     }

@@ -6,8 +6,8 @@ python3 tests/faults/layout_damage.py KIND DEF OUTPUT, with KIND one of
   slvt    RVT logic cells become SLVT until SLVT makes up 30% of the logic cells
   area    every INVx1 of the logic becomes an INVx3, 0.029 um2 more each, which takes a layout that keeps the
           released die over the 50% utilization ceiling
-  lead    the buffer beside the first register file becomes the kit's slowest delay cell, which takes that
-          macro's clock from ahead of the registers to behind them
+  lead    the first register-file clock buffer (beside the first register file) becomes the kit's slowest delay
+          cell, which takes that macro's clock pin from ahead of the registers to behind them
 Only the COMPONENTS and the nets' connections change; the routed wires stay as they were.
 """
 
