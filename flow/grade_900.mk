@@ -48,7 +48,7 @@ GRADE_SETTINGS = FLOW_DIR=$(GRADE_FLOW) \
 
 # The tree's register clock pins aim at 30 ps in place of the libraries' 37.5 ps, which also keeps the trunk's edges
 # under the specification's 60 ps: at 37.5 ps, nine inputs of the tree's fourth level reached 60.4 to 72.0 ps on the
-# routed layout (runs speed-5 and clock-1)
+# routed layout (runs speed-5 and speed-6)
 GRADE_CTS_SLEW := 30
 
 GRADE_STAGES := synth floorplan place cts grt route final check-floorplan place-image
