@@ -11,7 +11,7 @@ Two revisions of the block exist in four releases, and the README names each rel
 Release 1.0 is signed off on runs signoff-5 and signoff-6. Revision B (release 1.1, run signoff-7) is a functional ECO
 on release 1.0's layout. Release 1.2 is revision B after area and power recovery (runs recovery-1 and signoff-8), a
 physical ECO on release 1.1's layout. Release 1.3 is revision B at 900 MHz, a layout of its own in release 1.2's die
-and pins (runs speed-1 to speed-5 and signoff-9). Each has its own sign-off configuration; release 1.3's has its own
+and pins (runs speed-1 to speed-7). Each has its own sign-off configuration; release 1.3's has its own
 limits. The figures below are release 1.0's unless they say otherwise.
 
 Revision B
@@ -67,7 +67,7 @@ Release 1.3, the 900 MHz grade
 ------------------------------
 
 Release 1.3 has revision B's function, ports, IDCODE, pins, pin order and outline, laid out anew for a ``core_clk`` of
-900 MHz (run speed-5). It drops into the place of release 1.2: the frozen check of its configuration finds no change
+900 MHz (run speed-7). It drops into the place of release 1.2: the frozen check of its configuration finds no change
 of ports, pins, pin order or outline against release 1.2's layout, and its LEF abstract has release 1.2's size and
 1,069 pins (``scripts/lef_pins.py``). Everything inside is new, the obstructions included, so the LEF goes with its
 own GDS. For the chip:
@@ -77,24 +77,26 @@ own GDS. For the chip:
   path shrinks by 135 ps (specification, section *Speed grade at 900 MHz*).
 * Its views are in ``build/grade_900/views`` (``make signoff`` builds all four sets), with Liberty models of the
   func, shift and capture modes at SS and FF, each written in a session of its own corner. Against release 1.2's, all
-  54 sampled rows of ``port_timing.txt`` change. In func at SS the crossbar inputs need at most 129.3 ps of setup
-  (release 1.2: 247.9 ps) and the outputs leave at most 479.8 ps after the clock (517.1 ps); the memory controller's
-  ``mc_grant_ready`` needs 301.0 ps (442.2 ps) and ``mc_grant_valid`` leaves at 508.7 ps (491.0 ps); the pass-through
-  inputs need 36.1 ps (-42.3 ps) and the outputs leave at 419.6 ps (418.4 ps). In shift ``scan_in[0]`` needs
-  218.7 ps of setup and -61.9 ps of hold at SS (57.0 and 41.2 ps in release 1.2), and ``scan_out[0]`` leaves up to
-  432.4 ps after the clock (374.7 ps).
-* Worst setup at SS +66.2 ps in every functional mode at 1.111 ns, +1,236.5 ps in shift; worst hold +4.9 ps at FF,
-  +16.8 ps at TT, +29.0 ps at SS. Clock skew 26.3 ps, port skew 11.9 ps, clock slew at the register pins 35.5 ps,
-  mean latency 230.3 ps.
-* The workload's power at 900 MHz is 76.98 mW, with the specification's 1.69 mW on each register file
-  (66.59 mW for the ten with their Liberty power), 2.50 mW in the clock tree and 1.31 mW of leakage. The static drop is
-  2.01% on VDD and 1.98% on VSS at the workload's power, with the M7 risers every 5.4 um and the M8 straps at 6.16 um
-  pitch; the M9 straps and the bump feed points are release 1.2's. The chip keeps 0.49% on VDD of the 3% at 1.25
+  54 sampled rows of ``port_timing.txt`` change (run speed-7). In func at SS the crossbar inputs need at most 83.4 ps
+  of setup (release 1.2: 247.9 ps) and the outputs leave at most 479.6 ps after the clock (517.1 ps); the memory
+  controller's ``mc_grant_ready`` needs 289.2 ps (442.2 ps) and ``mc_grant_valid`` leaves at 514.8 ps (491.0 ps); the
+  pass-through inputs need -23.8 ps (-42.3 ps) and the outputs leave at 422.7 ps (418.4 ps). In shift ``scan_in[0]``
+  needs 185.0 ps of setup and -36.2 ps of hold at SS (57.0 and 41.2 ps in release 1.2), and ``scan_out[0]`` leaves up
+  to 437.6 ps after the clock (374.7 ps). The ``core_clk`` tree is about 15 ps later at SS than in the grade's first
+  layout, and the model's arcs count from the port, so they carry it.
+* Worst setup at SS +83.3 ps in every functional mode at 1.111 ns, +1,235.4 ps in shift; worst hold +5.2 ps at FF,
+  +12.7 ps at TT, +21.5 ps at SS. Clock skew 23.2 ps, port skew 9.7 ps, clock slew at the register pins 22.1 ps,
+  mean latency 247.3 ps (run speed-7).
+* The workload's power at 900 MHz is 77.69 mW, with the specification's 1.69 mW on each register file
+  (66.59 mW for the ten with their Liberty power), 3.17 mW in the clock tree and 1.31 mW of leakage. The static drop is
+  2.02% on VDD and 1.98% on VSS at the workload's power, with the M7 risers every 5.4 um and the M8 straps at 6.16 um
+  pitch; the M9 straps and the bump feed points are release 1.2's. The chip keeps 0.48% on VDD of the 3% at 1.25
   times the power.
 
-The grade's clock trees have the same structure as release 1.2's, with the register files 50 ps ahead of the registers'
-mean at SS, and the same open item: the register-file branch's leaf buffers give 75 to 135 ps edges at the macros'
-clock pins (the README's open items).
+The grade's register files are clocked 50 ps ahead of the registers' mean at SS, as in release 1.2, from a branch with
+one leaf buffer for each macro clock pin and delay stages ahead of its trunks, and its trees aim at 30 ps at the
+register pins. Every pin of its clock trees keeps its slew within 60 ps (57.9 ps at worst), where releases 1.0 to 1.2
+reach 108.0 ps at their register-file branch (specification, section *Speed grade at 900 MHz*, *Clock edges*).
 
 Outline and placement
 ---------------------

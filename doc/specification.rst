@@ -437,7 +437,7 @@ the differences in full.
 
 The 900 MHz grade draws about 12% more from the same bumps, and release 1.2's grid would have dropped 2.403% on VDD
 (run speed-3). Its M7 risers stand every 5.4 um instead of 10.8 um and its M8 straps at 6.16 um pitch instead of
-6.48 um, which brings the drop to 2.01% on VDD and 1.98% on VSS (run speed-5). The M9 straps, which carry the bumps'
+6.48 um, which brings the drop to 2.01% on VDD and 1.98% on VSS (run speed-5; 2.02% and 1.98% in run speed-7). The M9 straps, which carry the bumps'
 feed points, stay as they are.
 
 Clock tree
@@ -516,9 +516,10 @@ arrivals (derates removed) with the router's parasitics, and fails where a group
      - spread at most 30 ps
 
 The same check reads the slew at every pin of the trees, from each clock port through the buffers, inverters and
-clock gates to the register and register-file clock pins, and fails where one is over 60 ps at SS or FF. The
-register-file branch misses it (the pending list): its leaf buffers are sized for the arrival that gives the lead,
-not for their edges.
+clock gates to the register and register-file clock pins, and fails where one is over 60 ps at SS or FF. Releases
+1.0 to 1.2 miss it at the register-file branch (the pending list): each leaf buffer there drives both 25 fF clock
+pins of its macro and is sized for the arrival that gives the lead, not for its edges. Release 1.3 meets it with a
+branch sized for both (section *Speed grade at 900 MHz*, *Clock edges*).
 
 The FF lead takes the same 10 ps tolerance as at SS although it is half as large, because the branch is tuned at SS
 and buffers of different drive scale differently between the corners. Sign-off's own clocks check judges the
@@ -686,8 +687,8 @@ pulses both clocks in one capture must mask the flops that capture across the do
 Implementation
 ~~~~~~~~~~~~~~
 
-The grade keeps release 1.0's floorplan, macro placement, pin placement, clock tree and register-file branch. It
-changes these settings, each for a cause in run speed-1 or in the grade's own runs:
+The grade keeps release 1.0's floorplan, macro placement and pin placement. It changes these settings, each for a
+cause in run speed-1 or in the grade's own runs:
 
 - Synthesis runs at 1.111 ns.
 - Setup repair aims 45 ps past the period from placement on, so that the placed design has at least +35 ps (SG-03).
@@ -696,11 +697,42 @@ changes these settings, each for a cause in run speed-1 or in the grade's own ru
   which the tree reaches them, so that a chain's hop joins two flops of one leaf, or two leaves of one branch. The 16
   chains keep lengths within one flop, with the first stitching's lockup latch, which the tree balanced, at the one
   change of clock. Revision B's flow, which stitched by place before the tree, left 2,009 hold buffers on scan inputs
-  (run recovery-1); the grade leaves 68 (run speed-5).
+  (run recovery-1); the grade leaves 73 (run speed-7; 68 in run speed-5).
 - Hold is repaired from the tree on with the kit's delay cells ``HB1xp67`` to ``HB4xp67`` let out of the bar on the
   ``xp`` cells, and with 5 ps in hand instead of 15. Before the tree and while it is built they stay barred, because
   setup repair would take them for buffers and the tree builder for tree cells.
 - The power grid is set from the grade's drop map (section *Power grid*).
+- The clock trees are sized for their edges as well as their arrivals (*Clock edges*, below).
 - A routed ECO stage then times the routed layout one corner at a time on the router's extraction and gives every end
   under 3 ps of hold slack a delay cell, as the recovery's last step does (section *Hold repair*), so that the grade
   needs no recovery.
+
+Clock edges
+~~~~~~~~~~~
+
+The specification holds the slew at every pin of the clock trees to 60 ps at SS and FF (section *Clock tree*, *Skew
+groups*). The first layout of the grade (run speed-5) reached 135.1 ps, with 22 of its 8,357 tree pins over, for two
+causes (run speed-6):
+
+- Each leaf buffer of the register-file branch drove both clock pins of its macro, 50 fF, and was sized for the
+  arrival that gives the lead alone. The grant queue's branch lies nearest the root, so its leaves were the slowest
+  that still reached the lead: ``BUFx6f``, 125 ps of output slew at 50 fF at SS by the kit's tables. Even ``BUFx24``
+  gives 48 ps there, which leaves no room to size a leaf for its arrival.
+- Nine inputs of the ``core_clk`` tree's fourth level reached 60.4 to 72.0 ps at the far ends of one trunk net, which
+  a ``BUFx24`` already drove over about 75 um to 13 loads. A larger driver does not help there; the tree must split the
+  net.
+
+The grade's branch therefore has one leaf buffer for each macro clock pin, which halves a leaf's load: at 25 fF the
+leaf sizes ``BUFx12`` to ``BUFx24`` give 30 to 41 ps by the tables. Since a leaf sized for its edge can no longer be
+slowed by its size alone, a chain of up to three delay stages stands ahead of each group's trunk. For each group the
+flow times every count and size of stages with every trunk size and keeps, of the choices whose slews stay within
+50 ps on estimated wires at the worse corner, the one whose mean arrival lies nearest the target; each leaf is then
+sized in the same way, three times over. The 10 ps between 50 and 60 ps is for what routing adds: routed output
+slews came out up to 8% over the tables' in run speed-5. The input of the branch's root buffer is left out of that
+choice, because the chip's driver at the clock port sets its slew. The root buffer is a ``BUFx24``, which loads the
+port's net no more than the first branch's ``BUFx12f`` (2.2 fF). The settings are ``MACRO_CLOCK_SLEW`` in
+``flow/config_900.mk`` and ``flow/macro_clock_branch.tcl``; releases 1.0 to 1.2 keep the first branch.
+
+The tree builder aims the register clock pins at 30 ps instead of the libraries' 37.5 ps (``GRADE_CTS_SLEW`` in
+``flow/grade_900.mk``). With that aim no pin of the ``core_clk``, ``fabric_clk`` and TCK trees passes 60 ps on the
+routed layout; the ``core_clk`` tree is about 15 ps later at SS and its skew smaller (runs speed-6 and speed-7).

@@ -18,19 +18,19 @@ grimma_op,wire_length_um,367633
 grimma_op_900,bench_grants_per_1000_cycles,1000
 grimma_op_900,bench_ops_per_1000_cycles,1000
 grimma_op_900,bench_uncontended_latency_cycles,6
-grimma_op_900,cell_area_um2,5755.82
+grimma_op_900,cell_area_um2,5775.11
 grimma_op_900,core_area_um2,16053.4
 grimma_op_900,die_area_um2,17199.3
 grimma_op_900,excepted_endpoints,12254
 grimma_op_900,exceptions,26
-grimma_op_900,hold_slack_ns,0.004907
+grimma_op_900,hold_slack_ns,0.005213
 grimma_op_900,max_delays_ns,11.111
 grimma_op_900,period_ns,1.111
-grimma_op_900,power_mw,76.9831
-grimma_op_900,setup_slack_ns,0.066169
+grimma_op_900,power_mw,77.6945
+grimma_op_900,setup_slack_ns,0.083289
 grimma_op_900,synth_cells,32488
 grimma_op_900,timed_endpoints,65310
-grimma_op_900,wire_length_um,372680
+grimma_op_900,wire_length_um,374847
 grimma_op_revb,bench_grants_per_1000_cycles,1000
 grimma_op_revb,bench_ops_per_1000_cycles,1000
 grimma_op_revb,bench_uncontended_latency_cycles,6

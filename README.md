@@ -18,31 +18,28 @@ setup +49.2 ps at SS and hold +12.6 ps at FF in every mode; no router, DRC or LV
 cell's place; its ECO added 44 cells and removed 12 inside the register file and the TAP (run eco-1). Release 1.2
 keeps them too, less 2,320 hold buffers, with 738 buffers resized and 14 delay cells added (run recovery-1). Its
 picture, drawn the same way from run recovery-1's DEF, is [doc/layout_release_1_2.png](doc/layout_release_1_2.png).
-Release 1.3, the 900 MHz grade, is a layout of its own (run speed-5):
+Release 1.3, the 900 MHz grade, is a layout of its own (run speed-7):
 [doc/layout_release_1_3.png](doc/layout_release_1_3.png).
 
 ## Status
 
-**Release 1.3** is the **900 MHz grade of revision B** (commit `1fe9df6`): revision B's RTL, bench and IDCODE laid
-out anew at 1.111 ns (`make grade-final`, settings in `flow/config_900.mk`) in release 1.2's die, pins and pin order,
-with its own configuration `signoff/grimma_op_900.toml`. Sign-off gives **SIGNOFF PASS** (run speed-5, 30 checks,
-goals 13 of 13, 3 of 3 planted faults): setup +66.2 ps at SS in func, capture and BIST, hold +4.9 ps at FF, 76.98 mW,
-a static drop of 2.01% on VDD, 5,755.8 um2 of cells (49.25% of the die). Every project check of the release run
-passed on it, its final netlist was proved equal to the RTL, and its pin order, LEF pins and views are as release
-1.2's. Run signoff-9 is one `make signoff SIGNOFF_ARGS=--record` of `1fe9df6` from a
-clean clone with an empty build folder and HOME: it built releases 1.0, 1.1 and 1.2 byte for byte (DEF sha256
-`f42ec9f721fd`, `daf4ca6438b1`, `9c28182c5d89`) and the grade from nothing, again byte for byte as run speed-5's
-(`a61c6320a4fe`), gave SIGNOFF PASS in all four configurations with every project check, proof, pin order, LEF pin
-and views check passing, and recorded figures equal to those committed (138 min). `signoff run
-signoff/grimma_op_900.toml --release` on `1fe9df6` gave **SIGNOFF PASS** (record 18 of 18; 30 checks in the clean
-clone, 31 with the lock compared in the project's folder).
+**Release 1.3** is the **900 MHz grade of revision B** (the commit that records run speed-7's figures, after
+`c90c62e`): revision B's RTL, bench and IDCODE laid out anew at 1.111 ns (`make grade-final`, settings in
+`flow/config_900.mk` and `flow/grade_900.mk`) in release 1.2's die, pins and pin order, with its own configuration
+`signoff/grimma_op_900.toml`. Sign-off gives **SIGNOFF PASS** (run speed-7, 30 checks, goals 13 of 13, 3 of 3 planted
+faults): setup +83.3 ps at SS in func, capture and BIST, hold +5.2 ps at FF, 77.69 mW, a static drop of 2.02% on
+VDD, 5,775.1 um2 of cells (49.37% of the die). Every project check passes on it, the clock slew at every pin of its
+trees included (57.9 ps against 60 ps), its final netlist was proved equal to the RTL, and its pin order, LEF pins
+and views are as release 1.2's. Its clock trees are sized for their edges (run speed-6): the grade's first layout
+(run speed-5, recorded at `1fe9df6`) passed sign-off but reached 135.1 ps of clock slew at the register-file branch,
+and is superseded; `1fe9df6` still builds it. The clean `make signoff` and `--release` runs of this layout are
+given in the runs table once made.
 
-**Open on every release**: the project's layout figures now also read the clock slew at every pin of the clock
-trees, and the register-file branch misses the 60 ps: 135.1 ps in release 1.3 and 108.0 ps in releases 1.0 to 1.2
-(pending list). That item joined after the release runs and no fix was tried, so `make signoff` fails it on the
-layouts of releases 1.2 and 1.3 and prints it as a listed miss on releases 1.0 and 1.1. By the project's rule a
-release is signed off when sign-off passes and the project's checks pass, so this miss stands against every release
-until it is mended.
+**Open on releases 1.0 to 1.2**: the project's layout figures also read the clock slew at every pin of the clock
+trees, and the register-file branch of these three layouts misses the 60 ps with 108.0 ps (pending list). The item
+joined after their release runs and their layouts may not change; `make signoff` prints it as a listed miss on all
+three. By the project's rule a release is signed off when sign-off passes and the project's checks pass, so this miss
+stands against releases 1.0 to 1.2.
 
 **Release 1.2** is **revision B after area and power recovery** (commit `bb7b470`), **signed off** (runs recovery-1
 and signoff-8 in `runs/`). It has revision B's RTL, bench and IDCODE; a physical ECO on revision B's routed database
@@ -71,7 +68,7 @@ holds the RTL and bench patches.
 
 The pending list (`signoff/pending`) holds two project rows: the routed utilization of releases 1.0 and 1.1, 50.58%
 and 50.59% of the die against the specification's 50% (releases 1.2 and 1.3 are judged without it), and the clock
-slew at the register-file branch of every release.
+slew at the register-file branch of releases 1.0 to 1.2 (release 1.3 is judged without it).
 
 RTL freeze is declared at commit `8fdcb1d`, the last commit that changed `rtl/` or `macros/`. Later changes go
 through `eco/` patches with a reason from a report, a review or a failing test.
@@ -80,12 +77,12 @@ through `eco/` patches with a reason from a report, a review or a failing test.
 
 | item | release 1.3 (revision B, 900 MHz grade) | release 1.2 (revision B, recovered) | release 1.1 (revision B) | release 1.0 |
 |---|---|---|---|---|
-| commit | `1fe9df6` | `bb7b470` | `8853b14` | `7f51cc7` |
+| commit | the record of run speed-7, after `c90c62e` (first recorded at `1fe9df6`, run speed-5, superseded) | `bb7b470` | `8853b14` | `7f51cc7` |
 | sign-off configuration | `signoff/grimma_op_900.toml` (`grimma_op_900`) | `signoff/grimma_op_revb_recovery.toml` (`grimma_op_revb_recovery`) | `signoff/grimma_op_revb.toml` (`grimma_op_revb`) | `signoff/grimma_op.toml` (`grimma_op`) |
-| runs | speed-1 (diagnosis), speed-2 to speed-4 (layouts), speed-5 (sign-off), signoff-9: `make signoff SIGNOFF_ARGS=--record` over the four layouts and `signoff run --release` | recovery-1 (diagnosis, plan, ECO, sign-off), signoff-8: `make signoff SIGNOFF_ARGS=--record` over the three layouts and `signoff run --release`; again SIGNOFF PASS in signoff-9 | eco-1, signoff-7; again SIGNOFF PASS in signoff-8 and signoff-9 | signoff-6; again SIGNOFF PASS in signoff-7 to signoff-9 |
-| verdicts | SIGNOFF PASS (30 checks, locked limits compared, goals 13 of 13, 3 of 3 planted faults), project checks pass, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS; `--release` SIGNOFF PASS (31 checks, record 18 of 18); the clock-slew item added later fails (listed miss) | SIGNOFF PASS (30 checks, locked limits compared, goals 15 of 15, 3 of 3 planted faults), project checks pass, equivalence proved, pin order as released, LEF pins as release 1.1's, VIEWS PASS; `--release` SIGNOFF PASS (31 checks, record 18 of 18) | SIGNOFF PASS (30 checks), project checks pass, equivalence proved, pin order as released, VIEWS PASS; `--release` SIGNOFF PASS (31 checks) | SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; `--release` SIGNOFF PASS (30 checks) |
-| layout | a new layout of revision B at 1.111 ns in release 1.2's die and pins (DEF sha256 `a61c6320a4fe`) | release 1.1's with 2,320 hold buffers removed, 738 resized, 14 delay cells added, 40 moved, 5,235 nets rerouted (DEF sha256 `9c28182c5d89`) | release 1.0's with 44 cells added, 12 removed, none moved, 107 nets rerouted (DEF sha256 `daf4ca6438b1`) | DEF sha256 `f42ec9f721fd` |
-| utilization (cells and macros over the die) | 49.25% | 49.44% | 50.59% (listed miss) | 50.58% (listed miss) |
+| runs | speed-1 (diagnosis), speed-2 to speed-4 (layouts), speed-5 (first sign-off), signoff-9 (clean `make signoff` and `--release` of speed-5's layout), speed-6 (clock edges), speed-7 (sign-off) | recovery-1 (diagnosis, plan, ECO, sign-off), signoff-8: `make signoff SIGNOFF_ARGS=--record` over the three layouts and `signoff run --release`; again SIGNOFF PASS in signoff-9 | eco-1, signoff-7; again SIGNOFF PASS in signoff-8 and signoff-9 | signoff-6; again SIGNOFF PASS in signoff-7 to signoff-9 |
+| verdicts | SIGNOFF PASS (30 checks, locked limits compared, goals 13 of 13, 3 of 3 planted faults), every project check passes, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS | SIGNOFF PASS (30 checks, locked limits compared, goals 15 of 15, 3 of 3 planted faults), project checks pass, equivalence proved, pin order as released, LEF pins as release 1.1's, VIEWS PASS; `--release` SIGNOFF PASS (31 checks, record 18 of 18) | SIGNOFF PASS (30 checks), project checks pass, equivalence proved, pin order as released, VIEWS PASS; `--release` SIGNOFF PASS (31 checks) | SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; `--release` SIGNOFF PASS (30 checks) |
+| layout | a new layout of revision B at 1.111 ns in release 1.2's die and pins (DEF sha256 `d657e2aec3e8`) | release 1.1's with 2,320 hold buffers removed, 738 resized, 14 delay cells added, 40 moved, 5,235 nets rerouted (DEF sha256 `9c28182c5d89`) | release 1.0's with 44 cells added, 12 removed, none moved, 107 nets rerouted (DEF sha256 `daf4ca6438b1`) | DEF sha256 `f42ec9f721fd` |
+| utilization (cells and macros over the die) | 49.37% | 49.44% | 50.59% (listed miss) | 50.58% (listed miss) |
 | views | `build/grade_900/views` | `build/recovery/views` | `build/revb/views` | `build/views` |
 | IDCODE | 32'h2475_2001 | 32'h2475_2001 | 32'h2475_2001 | 32'h1475_2001 |
 | core clock | 900 MHz (1.111 ns) | 800 MHz | 800 MHz | 800 MHz |
@@ -95,37 +92,36 @@ through `eco/` patches with a reason from a report, a review or a failing test.
 
 ### Release 1.3, the 900 MHz grade
 
-From the sign-off of the grade's layout in run speed-5 (`signoff run signoff/grimma_op_900.toml --record` on the
-layout of `fef0e0e`) and the project's checks on it; run signoff-9, the clean `make signoff` of `1fe9df6`, built the same layout byte for byte and gave the same
-figures.
+From the sign-off of the grade's layout in run speed-7 (`signoff run signoff/grimma_op_900.toml --record` on the
+layout of `c90c62e`) and the project's checks on it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS with 5% OCV and uncertainty, every mode | 900 MHz (1.111 ns, 33.4 ps setup uncertainty) | setup +66.2 ps (func, capture, bist), +1,236.5 ps (shift) | speed-5 |
-| hold at FF, TT and SS, every mode, 10 ps uncertainty in | met | +4.9 ps FF, +16.8 ps TT, +29.0 ps SS | speed-5 |
-| placed timing at SS before detailed routing | at least +35 ps | +38.8 ps | speed-5 |
-| operations and grants per 1000 cycles; uncontended latency | 1000, 1000; at most 7 cycles | 1000, 1000; 6 cycles | speed-5 (bench) |
-| cells | about 48,000 | 32,488 synthesized, 37,891 placed | speed-5 |
-| cell area | at most 5,884.3 um2 (50% of the die less the macros) | 5,755.8 um2 | speed-5 goals |
-| outline and utilization | release 1.2's die, 165.888 x 103.68 um; at most 50% | as release 1.2 (frozen check, goals); 49.25% routed | speed-5 |
-| pins and pin order | release 1.2's | unchanged (frozen check, `make check-pin-order`); LEF size and 1,069 pins equal to release 1.2's | speed-5 |
-| routing layers | signals M1 to M7, M8 and M9 power | met | speed-5 |
-| SLVT share | at most 25% | 1.9% of cells | `make grade-checks` |
-| static IR drop at the workload's power | 2.4% (3% at 1.25 times) | 2.01% VDD, 1.98% VSS (estimate: macros typical-only) | speed-5 |
-| power of the workload at 900 MHz | 1.69 mW per register file | 76.98 mW: register files 66.59 (estimate), logic and clock 10.39 | speed-5 |
-| skew, `core_clk` registers | 30 ps at SS and FF | 29.9 ps SS, 14.1 ps FF | `make grade-checks` |
-| register files' clock lead | 50 ps SS, 27 ps FF, within 10 ps | 50.9 to 53.9 ps SS, 23.4 to 35.6 ps FF | `make grade-checks` |
-| skew, `fabric_clk` and TCK registers | 30 ps | fabric 14.2 ps SS, 7.5 ps FF; TCK 2.6 ps SS, 4.8 ps FF | `make grade-checks` |
-| clock slew at register pins (sign-off) | 60 ps | 35.5 ps | speed-5 |
-| clock slew at every pin of the trees | 60 ps | **135.1 ps** at the register-file branch (listed miss) | layout figures, after speed-5 |
-| `scan_en` reach, SS and FF | 2 ns | 1,043.9 ps SS, 484.2 ps FF | `make grade-checks` |
+| core clock at SS with 5% OCV and uncertainty, every mode | 900 MHz (1.111 ns, 33.4 ps setup uncertainty) | setup +83.3 ps (func, capture, bist), +1,235.4 ps (shift) | speed-7 |
+| hold at FF, TT and SS, every mode, 10 ps uncertainty in | met | +5.2 ps FF, +12.7 ps TT, +21.5 ps SS | speed-7 |
+| placed timing at SS before detailed routing | at least +35 ps | +38.8 ps | speed-5, speed-7 (same placement) |
+| operations and grants per 1000 cycles; uncontended latency | 1000, 1000; at most 7 cycles | 1000, 1000; 6 cycles | speed-7 (bench) |
+| cells | about 48,000 | 32,488 synthesized, 37,737 final | speed-7 |
+| cell area | at most 5,884.3 um2 (50% of the die less the macros) | 5,775.1 um2 | speed-7 goals |
+| outline and utilization | release 1.2's die, 165.888 x 103.68 um; at most 50% | as release 1.2 (frozen check, goals); 49.37% routed | speed-7 |
+| pins and pin order | release 1.2's | unchanged (frozen check, `make check-pin-order`); LEF size and 1,069 pins equal to release 1.2's | speed-7 |
+| routing layers | signals M1 to M7, M8 and M9 power | met | speed-7 |
+| SLVT share | at most 25% | 2.7% of cells | `make grade-checks` |
+| static IR drop at the workload's power | 2.4% (3% at 1.25 times) | 2.02% VDD, 1.98% VSS (estimate: macros typical-only) | speed-7 |
+| power of the workload at 900 MHz | 1.69 mW per register file | 77.69 mW: register files 66.59 (estimate), logic and clock 11.10 | speed-7 |
+| skew, `core_clk` registers | 30 ps at SS and FF | 24.9 ps SS, 15.6 ps FF | `make grade-checks` |
+| register files' clock lead | 50 ps SS, 27 ps FF, within 10 ps | 50.4 to 54.6 ps SS, 20.1 to 25.0 ps FF | `make grade-checks` |
+| skew, `fabric_clk` and TCK registers | 30 ps | fabric 10.7 ps SS, 5.3 ps FF; TCK 1.5 ps SS, 10.9 ps FF | `make grade-checks` |
+| clock slew at register pins (sign-off) | 60 ps | 22.1 ps | speed-7 |
+| clock slew at every pin of the trees | 60 ps | 57.9 ps, 0 of 8,935 pins over | `make grade-checks` |
+| `scan_en` reach, SS and FF | 2 ns | 1,050.5 ps SS, 488.0 ps FF | `make grade-checks` |
 | 16 chains within 5 flops, lockups | | 445 to 446 flops along the tree's leaves, 1 lockup latch at the one clock change | `make grade-checks` |
 | chain shift, BIST at 1.111 ns and four-state reset simulations on the final netlist | pass | pass | `make grade-checks` |
-| coverage; mutants | 90%; 85% and 70% | 99.05% and 99.40%; 100% and 100% | speed-5 |
-| own checks seen to fail on a planted fault | each | 3 of 3 (chain cut, cells over the ceiling, register-file lead) | speed-5 faults check |
-| equivalence of the final netlist with revision B's RTL | proved | proved in about 12 s (`make grade-equivalence`), and sign-off's equiv and rtl checks | speed-5 |
-| DRC, LVS, router violations | none | 0, pass, 0 | speed-5 |
-| hand-off views, each read back | all | VIEWS PASS (`make grade-views` into `build/grade_900/views`) | speed-5 |
+| coverage; mutants | 90%; 85% and 70% | 99.05% and 99.40%; 100% and 100% | speed-7 |
+| own checks seen to fail on a planted fault | each | 3 of 3 (chain cut, cells over the ceiling, register-file lead) | speed-7 faults check |
+| equivalence of the final netlist with revision B's RTL | proved | proved in about 10 s (`make grade-equivalence`), and sign-off's equiv and rtl checks | speed-7 |
+| DRC, LVS, router violations | none | 0, pass, 0 | speed-7 |
+| hand-off views, each read back | all | VIEWS PASS (`make grade-views` into `build/grade_900/views`) | speed-7 |
 
 ### Release 1.2
 
@@ -170,9 +166,9 @@ estimates.
 
 | item | figure | cause and state |
 |---|---|---|
-| clock slew at every pin of the trees, every release | 135.1 ps in release 1.3 (22 of 8,357 tree pins over), 108.0 ps in releases 1.0 to 1.2 (13 of 8,537 in release 1.2), against 60 ps | The register-file branch's leaf buffers are sized for the arrival that gives the 50 ps lead, and each drives two 25 fF macro clock pins, so their edges are slow; in release 1.3 eight `core_clk` tree buffer inputs also reach 60.4 to 63.5 ps. The item joined the layout figures after the release runs; no fix was tried. Listed in `signoff/pending`. Sign-off's own clock slew at the register pins is 35.5 ps (release 1.3) and 28.2 ps (release 1.2). |
-| `core_clk` register skew of release 1.3 | 29.9 ps at SS against 30 ps | Met by 0.1 ps. The tree builder spends its room on skew on purpose at the grade's clock; a tighter bound made the tree later and broke the register files' lead at FF (run speed-4). |
-| hold margin of release 1.3 | +4.9 ps at FF | Met with the 10 ps uncertainty in; the flow keeps 5 ps in hand and the routed ECO stage 3 ps (specification, section *Hold repair*). |
+| clock slew at every pin of the trees, releases 1.0 to 1.2 | 108.0 ps (13 of 8,537 tree pins over in release 1.2) against 60 ps | Each leaf buffer of their register-file branch drives both 25 fF clock pins of its macro and is sized for the arrival that gives the 50 ps lead, so its edges are slow. The item joined the layout figures after their release runs, and their layouts may not change. Listed in `signoff/pending`; sign-off's own clock slew at the register pins is 28.2 ps (release 1.2). Release 1.3 meets it with a branch sized for its edges and a tree aimed at 30 ps (57.9 ps, runs speed-6 and speed-7). |
+| thinnest clock slew of release 1.3 | 57.9 ps against 60 ps at `clkbuf_leaf_0__08035_/A` | Met by 2.1 ps. A `BUFx5` that the tree builder chose behind a clock gate drives 16 fF; nothing in the flow sizes it again (run speed-7). |
+| hold margin of release 1.3 | +5.2 ps at FF | Met with the 10 ps uncertainty in; the flow keeps 5 ps in hand and the routed ECO stage 3 ps (specification, section *Hold repair*). |
 | planted faults of release 1.3's configuration | 3 (chain cut, cells over the ceiling, register-file lead) against release 1.0's 13 | The grade shares release 1.0's pin, outline and RTL checks, which release 1.0's configuration plants faults for. |
 | utilization of releases 1.0 and 1.1 | 50.58% and 50.59% routed against 50% | One definition (cells with signal pins and macros over the die). The outline was fixed at freeze from run signoff-3's 5,863 um2 of cells; the frozen RTL routes to 5,984 um2, and neither released layout may change. Listed in `signoff/pending`; the check prints it as a listed miss. Release 1.2 meets it (49.44%, run recovery-1). |
 | cell count | 32,451 (release 1.0: 32,343; release 1.3: 32,488) against about 48,000 | With `TRACKER_DEPTH` at its legal maximum of 48 the design holds what its function needs; nothing was added (specification, section *Floorplan*). |
