@@ -20,3 +20,4 @@ speed-5,2026-12-25,commit fef0e0e: the 900 MHz grade's layout (release 1.3),rout
 signoff-9,2026-12-25,releases 1.0 to 1.3: make signoff of 1fe9df6 from a clean clone,make signoff over the four layouts and sign-off --release of the grade (PASS),+66.2,0,+4.9 (FF),183,0,5756,53.5,signoff-9.rst
 speed-6,2026-12-25,commit 8dcf7d9 and its trials on speed-5's placement: tree aimed at 30 ps; register-file branch sized for its edges,four trials routed from the tree on; layout figures of each,+85.7 (flow; trial T4),0,+5.2 (flow; T4),140,0,5775,53.6,speed-6.rst
 speed-7,2026-12-25,commit c90c62e: the 900 MHz grade's layout with clock edges within 60 ps (release 1.3),routed and extracted; sign-off --record (PASS),+83.3,0,+5.2 (FF),140,0,5775,53.6,speed-7.rst
+signoff-10,2026-12-25,releases 1.0 to 1.3: make signoff of 408e8d5 from a clean clone,make signoff over the four layouts and sign-off --release of the grade (PASS),+83.3,0,+5.2 (FF),140,0,5775,53.6,signoff-10.rst

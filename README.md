@@ -23,8 +23,7 @@ Release 1.3, the 900 MHz grade, is a layout of its own (run speed-7):
 
 ## Status
 
-**Release 1.3** is the **900 MHz grade of revision B** (the commit that records run speed-7's figures, after
-`c90c62e`): revision B's RTL, bench and IDCODE laid out anew at 1.111 ns (`make grade-final`, settings in
+**Release 1.3** is the **900 MHz grade of revision B** (commit `408e8d5`, which records run speed-7's figures): revision B's RTL, bench and IDCODE laid out anew at 1.111 ns (`make grade-final`, settings in
 `flow/config_900.mk` and `flow/grade_900.mk`) in release 1.2's die, pins and pin order, with its own configuration
 `signoff/grimma_op_900.toml`. Sign-off gives **SIGNOFF PASS** (run speed-7, 30 checks, goals 13 of 13, 3 of 3 planted
 faults): setup +83.3 ps at SS in func, capture and BIST, hold +5.2 ps at FF, 77.69 mW, a static drop of 2.02% on
@@ -32,8 +31,13 @@ VDD, 5,775.1 um2 of cells (49.37% of the die). Every project check passes on it,
 trees included (57.9 ps against 60 ps), its final netlist was proved equal to the RTL, and its pin order, LEF pins
 and views are as release 1.2's. Its clock trees are sized for their edges (run speed-6): the grade's first layout
 (run speed-5, recorded at `1fe9df6`) passed sign-off but reached 135.1 ps of clock slew at the register-file branch,
-and is superseded; `1fe9df6` still builds it. The clean `make signoff` and `--release` runs of this layout are
-given in the runs table once made.
+and is superseded; `1fe9df6` still builds it. Run signoff-10 is one `make signoff SIGNOFF_ARGS=--record` of
+`408e8d5` from a clean clone with an empty build folder and HOME: it built releases 1.0, 1.1 and 1.2 byte for byte
+(DEF sha256 `f42ec9f721fd`, `daf4ca6438b1`, `9c28182c5d89`) and the grade from nothing, byte for byte as run
+speed-7's (`d657e2aec3e8`), gave SIGNOFF PASS in all four configurations with every project check, proof, pin order,
+LEF pin and views check passing (the listed misses of releases 1.0 to 1.2 printed as such), and recorded figures
+equal to those committed (145 min). `signoff run signoff/grimma_op_900.toml --release` on `408e8d5` gave **SIGNOFF
+PASS** (31 checks, lock compared, record 18 of 18).
 
 **Open on releases 1.0 to 1.2**: the project's layout figures also read the clock slew at every pin of the clock
 trees, and the register-file branch of these three layouts misses the 60 ps with 108.0 ps (pending list). The item
@@ -61,7 +65,7 @@ runs/signoff-8.rst).
 
 **Release 1.1** is **revision B** (commit `8853b14`, run signoff-7), and **release 1.0** (commit `7f51cc7`, run
 signoff-6) stays signed off. The same `make signoff` still builds both byte for byte (DEF sha256 `daf4ca6438b1` and
-`f42ec9f721fd`) and signs them off in their own configurations (run signoff-8). Revision B removes the event
+`f42ec9f721fd`) and signs them off in their own configurations (runs signoff-8 to signoff-10). Revision B removes the event
 counters' clock-ratio bound after a fabric reset (review row W-12) and reads IDCODE 32'h2475_2001. It is a functional
 ECO on release 1.0's routed database (`make revb-eco`, run eco-1): `rtl/` and `tb/` stay as released, and `eco/revb`
 holds the RTL and bench patches.
@@ -77,10 +81,10 @@ through `eco/` patches with a reason from a report, a review or a failing test.
 
 | item | release 1.3 (revision B, 900 MHz grade) | release 1.2 (revision B, recovered) | release 1.1 (revision B) | release 1.0 |
 |---|---|---|---|---|
-| commit | the record of run speed-7, after `c90c62e` (first recorded at `1fe9df6`, run speed-5, superseded) | `bb7b470` | `8853b14` | `7f51cc7` |
+| commit | `408e8d5` (first recorded at `1fe9df6`, run speed-5, superseded) | `bb7b470` | `8853b14` | `7f51cc7` |
 | sign-off configuration | `signoff/grimma_op_900.toml` (`grimma_op_900`) | `signoff/grimma_op_revb_recovery.toml` (`grimma_op_revb_recovery`) | `signoff/grimma_op_revb.toml` (`grimma_op_revb`) | `signoff/grimma_op.toml` (`grimma_op`) |
-| runs | speed-1 (diagnosis), speed-2 to speed-4 (layouts), speed-5 (first sign-off), signoff-9 (clean `make signoff` and `--release` of speed-5's layout), speed-6 (clock edges), speed-7 (sign-off) | recovery-1 (diagnosis, plan, ECO, sign-off), signoff-8: `make signoff SIGNOFF_ARGS=--record` over the three layouts and `signoff run --release`; again SIGNOFF PASS in signoff-9 | eco-1, signoff-7; again SIGNOFF PASS in signoff-8 and signoff-9 | signoff-6; again SIGNOFF PASS in signoff-7 to signoff-9 |
-| verdicts | SIGNOFF PASS (30 checks, locked limits compared, goals 13 of 13, 3 of 3 planted faults), every project check passes, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS | SIGNOFF PASS (30 checks, locked limits compared, goals 15 of 15, 3 of 3 planted faults), project checks pass, equivalence proved, pin order as released, LEF pins as release 1.1's, VIEWS PASS; `--release` SIGNOFF PASS (31 checks, record 18 of 18) | SIGNOFF PASS (30 checks), project checks pass, equivalence proved, pin order as released, VIEWS PASS; `--release` SIGNOFF PASS (31 checks) | SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; `--release` SIGNOFF PASS (30 checks) |
+| runs | speed-1 (diagnosis), speed-2 to speed-4 (layouts), speed-5 (first sign-off), signoff-9 (clean `make signoff` and `--release` of speed-5's layout), speed-6 (clock edges), speed-7 (sign-off), signoff-10: `make signoff SIGNOFF_ARGS=--record` over the four layouts and `signoff run --release` | recovery-1 (diagnosis, plan, ECO, sign-off), signoff-8: `make signoff SIGNOFF_ARGS=--record` over the three layouts and `signoff run --release`; again SIGNOFF PASS in signoff-9 and signoff-10 | eco-1, signoff-7; again SIGNOFF PASS in signoff-8 to signoff-10 | signoff-6; again SIGNOFF PASS in signoff-7 to signoff-10 |
+| verdicts | SIGNOFF PASS (30 checks, locked limits compared, goals 13 of 13, 3 of 3 planted faults), every project check passes, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS; `--release` SIGNOFF PASS (31 checks, record 18 of 18) | SIGNOFF PASS (30 checks, locked limits compared, goals 15 of 15, 3 of 3 planted faults), project checks pass, equivalence proved, pin order as released, LEF pins as release 1.1's, VIEWS PASS; `--release` SIGNOFF PASS (31 checks, record 18 of 18) | SIGNOFF PASS (30 checks), project checks pass, equivalence proved, pin order as released, VIEWS PASS; `--release` SIGNOFF PASS (31 checks) | SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; `--release` SIGNOFF PASS (30 checks) |
 | layout | a new layout of revision B at 1.111 ns in release 1.2's die and pins (DEF sha256 `d657e2aec3e8`) | release 1.1's with 2,320 hold buffers removed, 738 resized, 14 delay cells added, 40 moved, 5,235 nets rerouted (DEF sha256 `9c28182c5d89`) | release 1.0's with 44 cells added, 12 removed, none moved, 107 nets rerouted (DEF sha256 `daf4ca6438b1`) | DEF sha256 `f42ec9f721fd` |
 | utilization (cells and macros over the die) | 49.37% | 49.44% | 50.59% (listed miss) | 50.58% (listed miss) |
 | views | `build/grade_900/views` | `build/recovery/views` | `build/revb/views` | `build/views` |
@@ -93,7 +97,8 @@ through `eco/` patches with a reason from a report, a review or a failing test.
 ### Release 1.3, the 900 MHz grade
 
 From the sign-off of the grade's layout in run speed-7 (`signoff run signoff/grimma_op_900.toml --record` on the
-layout of `c90c62e`) and the project's checks on it.
+layout of `c90c62e`) and the project's checks on it; run signoff-10, the clean `make signoff` of `408e8d5`, built the
+same layout byte for byte and gave the same figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -192,8 +197,8 @@ on the patched sources and the recovery's and the 900 MHz grade's lock and desig
 supply), the equivalence proof of the placed netlist against the RTL (anything but a proof fails), `signoff run
 --early` on the placed DEF, the floorplan, pin order and scan check, the project's netlist checks on the placed
 design, and then the grade's flow through placement with its floorplan check and `signoff run --early` on its placed
-DEF. It took 11 min 46 s on a clean clone of commit c209c3a with an empty HOME, outside the project's usual folder
-(so the lock checks had nothing to compare), while sign-off runs shared the machine.
+DEF. It took 12 min 19 s on a clean clone of commit 408e8d5 with an empty HOME, outside the project's usual folder
+(so the lock checks had nothing to compare), while a clean `make signoff` shared the machine.
 
 | target | what it does |
 |---|---|
