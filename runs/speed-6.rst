@@ -52,7 +52,7 @@ detailed routing, the routed ECO stage and the final stage at 4 threads in a fol
      - 50.9 to 53.9 / 23.4 to 35.6 ps
      -
    * - T1
-     - tree aims its register pins at 30 ps (``-max_slew``), first branch
+     - tree aims its register pins at 30 ps (FLOW_CTS_SLEW), first branch
      - 161.5 ps, 24, all on the register-file branch; no tree buffer input over
      - 24.2 / 14.7 ps
      - 52.1 to 56.2 / 26.7 to 34.6 ps
