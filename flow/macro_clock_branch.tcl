@@ -1,5 +1,6 @@
 # The register files' clock branch sized for its edges as well as its arrival, where the settings give
-# MACRO_CLOCK_SLEW (ps). Sourced by post_cts.tcl in its own scope, with block, dbu, offset and branches set there.
+# MACRO_CLOCK_SLEW (ps). Sourced by post_cts.tcl in its own scope, with block, dbu, offset and branches set there, and
+# its procedures for the branch's root, clock and groups.
 #
 # The branch taps the clock port's net beside the root buffer, as the first branch does, but every pin of it keeps a
 # slew at most MACRO_CLOCK_SLEW on estimated wires, the worse of the two corners, so that the routed edges stay under
@@ -104,51 +105,9 @@ set count 0
 foreach port_net [dict keys $branches] {
     set macros [lsort -unique [dict get $branches $port_net]]
 
-    set net [$block findNet $port_net]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] != 1} {
-        error "post_cts: $port_net drives [llength $loads] cells, not one root buffer"
-    }
-    set root_buffer [[lindex $loads 0] getInst]
-    set branch_root [odb::dbInst_create $block [branch_master $root_size] "macro_clock_root_buffer_$port_net"]
-    set branch_net [odb::dbNet_create $block "macro_clock_root_$port_net"]
-    $branch_net setSigType CLOCK
-    [$branch_root findITerm A] connect $net
-    [$branch_root findITerm Y] connect $branch_net
-    $branch_root setLocation {*}[$root_buffer getLocation]
-    $branch_root setPlacementStatus PLACED
-
-    set clock ""
-    foreach candidate [all_clocks] {
-        if {[get_full_name [get_property $candidate sources]] eq [[lindex [$net getBTerms] 0] getName]} {
-            set clock [get_name $candidate]
-        }
-    }
-    if {$clock eq ""} {
-        error "post_cts: no clock is defined on the port of $port_net"
-    }
-
-    # Groups by die quarter, as in the first branch
-    set die [$block getDieArea]
-    set groups {}
-    foreach inst_name $macros {
-        set box [[$block findInst $inst_name] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$y < [$die yMin] + [$die dy] / 4} {
-            set group south
-        } elseif {$x < ([$die xMin] + [$die xMax]) / 2} {
-            set group west
-        } else {
-            set group east
-        }
-        dict lappend groups $group $inst_name
-    }
+    lassign [macro_branch_root $block $port_net $root_size] branch_root branch_net
+    set clock [macro_branch_clock $block $port_net]
+    set groups [macro_branch_groups $block $macros]
 
     # Trunk buffers at the centre of their macros' clock pins, and a leaf buffer beside each clock pin, just outside
     # the halo; detailed placement legalizes them

@@ -35,6 +35,66 @@ proc register_mean_arrival {clock} {
     return [expr {$total / $count}]
 }
 
+# The branch's root: a buffer of the given size beside the root buffer, which is the one cell that the port's net
+# drives once the tree is built. The branch taps that net beside it, so the register tree keeps its own root and the
+# branch has the depth to reach the offset. Returns the buffer and the net that it drives.
+proc macro_branch_root {block port_net size} {
+    set net [$block findNet $port_net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        error "post_cts: $port_net drives [llength $loads] cells, not one root buffer"
+    }
+    set root_buffer [[lindex $loads 0] getInst]
+    set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster ${size}_ASAP7_75t_R] "macro_clock_root_buffer_$port_net"]
+    set branch_net [odb::dbNet_create $block "macro_clock_root_$port_net"]
+    $branch_net setSigType CLOCK
+    [$branch_root findITerm A] connect $net
+    [$branch_root findITerm Y] connect $branch_net
+    $branch_root setLocation {*}[$root_buffer getLocation]
+    $branch_root setPlacementStatus PLACED
+    return [list $branch_root $branch_net]
+}
+
+# The clock defined on the port whose net this is
+proc macro_branch_clock {block port_net} {
+    set net [$block findNet $port_net]
+    set clock ""
+    foreach candidate [all_clocks] {
+        if {[get_full_name [get_property $candidate sources]] eq [[lindex [$net getBTerms] 0] getName]} {
+            set clock [get_name $candidate]
+        }
+    }
+    if {$clock eq ""} {
+        error "post_cts: no clock is defined on the port of $port_net"
+    }
+    return $clock
+}
+
+# Groups by die quarter: west and east columns of the table and node macros, and the grant queue at the south
+proc macro_branch_groups {block macros} {
+    set die [$block getDieArea]
+    set groups {}
+    foreach inst_name $macros {
+        set box [[$block findInst $inst_name] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y < [$die yMin] + [$die dy] / 4} {
+            set group south
+        } elseif {$x < ([$die xMin] + [$die xMax]) / 2} {
+            set group west
+        } else {
+            set group east
+        }
+        dict lappend groups $group $inst_name
+    }
+    return $groups
+}
+
 set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set offset $::env(MACRO_CLOCK_OFFSET)
 set branches {}
@@ -50,53 +110,9 @@ if {[info exists ::env(MACRO_CLOCK_SLEW)]} {
     foreach port_net [dict keys $branches] {
         set macros [lsort -unique [dict get $branches $port_net]]
 
-        # The root buffer is the one cell that the port's net drives once the tree is built. The branch taps that net
-        # beside it, so the register tree keeps its own root and the branch has the depth to reach the offset.
-        set net [$block findNet $port_net]
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        if {[llength $loads] != 1} {
-            error "post_cts: $port_net drives [llength $loads] cells, not one root buffer"
-        }
-        set root_buffer [[lindex $loads 0] getInst]
-        set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] "macro_clock_root_buffer_$port_net"]
-        set branch_net [odb::dbNet_create $block "macro_clock_root_$port_net"]
-        $branch_net setSigType CLOCK
-        [$branch_root findITerm A] connect $net
-        [$branch_root findITerm Y] connect $branch_net
-        $branch_root setLocation {*}[$root_buffer getLocation]
-        $branch_root setPlacementStatus PLACED
-
-        set clock ""
-        foreach candidate [all_clocks] {
-            if {[get_full_name [get_property $candidate sources]] eq [[lindex [$net getBTerms] 0] getName]} {
-                set clock [get_name $candidate]
-            }
-        }
-        if {$clock eq ""} {
-            error "post_cts: no clock is defined on the port of $port_net"
-        }
-
-        # Groups by die quarter: west and east columns of the table and node macros, and the grant queue at the south
-        set die [$block getDieArea]
-        set groups {}
-        foreach inst_name $macros {
-            set box [[$block findInst $inst_name] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {$y < [$die yMin] + [$die dy] / 4} {
-                set group south
-            } elseif {$x < ([$die xMin] + [$die xMax]) / 2} {
-                set group west
-            } else {
-                set group east
-            }
-            dict lappend groups $group $inst_name
-        }
+        lassign [macro_branch_root $block $port_net BUFx12f] branch_root branch_net
+        set clock [macro_branch_clock $block $port_net]
+        set groups [macro_branch_groups $block $macros]
 
         set leaf_buffers {}
         set trunk_buffers {}
