@@ -83,6 +83,14 @@ compared (3 of 3), record 18 of 18 against ``runs/signoff.csv`` (27 min 26 s).
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS grimma_op_900: 31 passed; not applicable: antenna, rebuilt, levels
 
+Later commits
+-------------
+
+Commit ``4eaa2c4`` moved the register-file branch's root, clock and grouping into procedures that both
+branches share (``flow/post_cts.tcl``). The tree stage ran again for release 1.0 and for the grade, each in a copy of
+its folder, and wrote the same tree database as before, so the later stages were not redone and the DEFs stayed
+``f42ec9f721fd`` and ``d657e2aec3e8``. The other commits after ``408e8d5`` change documents and run records only.
+
 Not run or not checked
 ----------------------
 
