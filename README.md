@@ -37,7 +37,8 @@ and is superseded; `1fe9df6` still builds it. Run signoff-10 is one `make signof
 speed-7's (`d657e2aec3e8`), gave SIGNOFF PASS in all four configurations with every project check, proof, pin order,
 LEF pin and views check passing (the listed misses of releases 1.0 to 1.2 printed as such), and recorded figures
 equal to those committed (145 min). `signoff run signoff/grimma_op_900.toml --release` on `408e8d5` gave **SIGNOFF
-PASS** (31 checks, lock compared, record 18 of 18).
+PASS** (31 checks, lock compared, record 18 of 18). Later commits change documents and run records, and once the
+tree stage's scripts, which then wrote the same databases for release 1.0 and the grade (runs/signoff-10.rst).
 
 **Open on releases 1.0 to 1.2**: the project's layout figures also read the clock slew at every pin of the clock
 trees, and the register-file branch of these three layouts misses the 60 ps with 108.0 ps (pending list). The item
