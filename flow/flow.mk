@@ -40,7 +40,8 @@ FLOW_PLACED_DEF := $(FLOW_DIR)/place/$(FLOW_TOP).def
 
 FLOW_FLOORPLAN_HOOKS := $(addprefix flow/,read_constraints.tcl pre_floorplan.tcl floorplan.tcl pins.tcl pdn.tcl scan.tcl checks.tcl post_floorplan.tcl post_pdn.tcl)
 FLOW_PLACE_HOOKS := $(addprefix flow/,scan.tcl checks.tcl post_global_place.tcl post_detail_place.tcl)
-FLOW_CTS_HOOKS := $(addprefix flow/,read_constraints.tcl cts.tcl post_cts.tcl macro_clock_branch.tcl scan.tcl slack.tcl)
+FLOW_CTS_HOOKS := $(addprefix flow/,read_constraints.tcl cts.tcl post_cts.tcl clock_branch_procs.tcl macro_clock_branch.tcl scan.tcl \
+	slack.tcl)
 FLOW_ROUTE_HOOKS := $(addprefix flow/,pre_global_route.tcl post_global_route.tcl slack.tcl)
 FLOW_FINAL_HOOKS := $(addprefix flow/,final_timing.tcl slack.tcl)
 
