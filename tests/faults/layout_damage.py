@@ -8,6 +8,7 @@ python3 tests/faults/layout_damage.py KIND DEF OUTPUT, with KIND one of
           released die over the 50% utilization ceiling
   lead    the first register-file clock buffer (beside the first register file) becomes the kit's slowest delay
           cell, which takes that macro's clock pin from ahead of the registers to behind them
+  branch  the first register-file clock buffer becomes a BUFx2, far too weak for a 25 fF macro clock pin
 Only the COMPONENTS and the nets' connections change; the routed wires stay as they were.
 """
 
@@ -153,6 +154,13 @@ elif kind == "lead":
         sys.exit("layout_damage: no register file clock buffer")
     swap_master(buffers[0], "HB4xp67_ASAP7_75t_R")
     print(f"layout_damage: {buffers[0]} ({masters[buffers[0]][0]}) is now an HB4xp67_ASAP7_75t_R")
+
+elif kind == "branch":
+    buffers = sorted(name for name in masters if re.fullmatch(r"macro_clock_buffer_\d+", name))
+    if not buffers:
+        sys.exit("layout_damage: no register file clock buffer")
+    swap_master(buffers[0], "BUFx2_ASAP7_75t_R")
+    print(f"layout_damage: {buffers[0]} ({masters[buffers[0]][0]}) is now a BUFx2_ASAP7_75t_R")
 
 else:
     sys.exit(f"layout_damage: unknown kind {kind}")
