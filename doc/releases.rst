@@ -1,0 +1,521 @@
+Releases
+========
+
+Grimma-OP has been released four times from two revisions of its function. Release 1.0 is the frozen RTL. Revision B
+changes how the event counters restart after a fabric reset and the IDCODE, and was released as release 1.1, a
+functional ECO on release 1.0's routed database. Release 1.2 is revision B after area and power recovery, a physical
+ECO on release 1.1's routed database. Release 1.3 is a 900 MHz grade of revision B, a layout of its own in release
+1.2's die, pins and pin order. Each release has its own commit, sign-off configuration and views, and one
+``make signoff`` builds all four from a clean checkout. Every figure below names the run that made it, and the runs
+table and the run records hold the reports behind it.
+
+RTL freeze is declared at commit ``8fdcb1d``, the last commit that changed ``rtl/`` or ``macros/``. Later changes go
+through ``eco/`` patches with a reason from a report, a review or a failing test.
+
+Timing, power and IR figures that involve the register-file macros rest on their typical-only Liberty views and are
+estimates.
+
+Summary
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3 (revision B, 900 MHz grade)
+     - release 1.2 (revision B, recovered)
+     - release 1.1 (revision B)
+     - release 1.0
+   * - commit
+     - ``408e8d5`` (first recorded at ``1fe9df6``, run speed-5, superseded)
+     - ``bb7b470``
+     - ``8853b14``
+     - ``7f51cc7``
+   * - sign-off configuration
+     - ``signoff/grimma_op_900.toml`` (``grimma_op_900``)
+     - ``signoff/grimma_op_revb_recovery.toml`` (``grimma_op_revb_recovery``)
+     - ``signoff/grimma_op_revb.toml`` (``grimma_op_revb``)
+     - ``signoff/grimma_op.toml`` (``grimma_op``)
+   * - runs
+     - speed-1 (diagnosis), speed-2 to speed-4 (layouts), speed-5 (first sign-off), signoff-9 (clean ``make signoff``
+       and ``--release`` of speed-5's layout), speed-6 (clock edges), speed-7 (sign-off), signoff-10
+       (``make signoff SIGNOFF_ARGS=--record`` over the four layouts and ``signoff run --release``)
+     - recovery-1 (diagnosis, plan, ECO, sign-off), signoff-8 (``make signoff SIGNOFF_ARGS=--record`` over the three
+       layouts and ``signoff run --release``), and SIGNOFF PASS again in signoff-9 and signoff-10
+     - eco-1, signoff-7, and SIGNOFF PASS again in signoff-8 to signoff-10
+     - signoff-6, and SIGNOFF PASS again in signoff-7 to signoff-10
+   * - verdicts
+     - SIGNOFF PASS (30 checks, locked limits compared, goals 13 of 13, 3 of 3 planted faults), every project check
+       passes, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS; ``--release`` SIGNOFF PASS
+       (31 checks, record 18 of 18)
+     - SIGNOFF PASS (30 checks, locked limits compared, goals 15 of 15, 3 of 3 planted faults), project checks pass,
+       equivalence proved, pin order as released, LEF pins as release 1.1's, VIEWS PASS; ``--release`` SIGNOFF PASS
+       (31 checks, record 18 of 18)
+     - SIGNOFF PASS (30 checks), project checks pass, equivalence proved, pin order as released, VIEWS PASS;
+       ``--release`` SIGNOFF PASS (31 checks)
+     - SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; ``--release`` SIGNOFF PASS (30 checks)
+   * - layout
+     - a new layout of revision B at 1.111 ns in release 1.2's die and pins (DEF sha256 ``d657e2aec3e8``)
+     - release 1.1's with 2,320 hold buffers removed, 738 resized, 14 delay cells added, 40 moved, 5,235 nets
+       rerouted (DEF sha256 ``9c28182c5d89``)
+     - release 1.0's with 44 cells added, 12 removed, none moved, 107 nets rerouted (DEF sha256 ``daf4ca6438b1``)
+     - DEF sha256 ``f42ec9f721fd``
+   * - utilization (cells and macros over the die)
+     - 49.37%
+     - 49.44%
+     - 50.59% (listed miss)
+     - 50.58% (listed miss)
+   * - views
+     - ``build/grade_900/views``
+     - ``build/recovery/views``
+     - ``build/revb/views``
+     - ``build/views``
+   * - IDCODE
+     - 32'h2475_2001
+     - 32'h2475_2001
+     - 32'h2475_2001
+     - 32'h1475_2001
+   * - core clock
+     - 900 MHz (1.111 ns)
+     - 800 MHz
+     - 800 MHz
+     - 800 MHz
+   * - counters after a fabric reset
+     - as release 1.2
+     - any clock ratio, ``fabric_clk`` period below 14 ``core_clk`` periods
+     - as release 1.2
+     - ``core_clk`` period below about twice the ``fabric_clk`` period (W-12)
+
+Release 1.3, the 900 MHz grade
+------------------------------
+
+Release 1.3 is the 900 MHz grade of revision B, released at commit ``408e8d5``, which records run speed-7's figures.
+Revision B's RTL, bench and IDCODE are laid out anew at 1.111 ns (``make grade-final``, with the settings in
+``flow/config_900.mk`` and ``flow/grade_900.mk``) in release 1.2's die, pins and pin order, and the grade has its own
+configuration ``signoff/grimma_op_900.toml``. Sign-off gives SIGNOFF PASS in run speed-7 (30 checks, goals 13 of 13,
+3 of 3 planted faults) with setup +83.3 ps at SS in func, capture and BIST, hold +5.2 ps at FF, 77.69 mW, a static
+drop of 2.02% on VDD and 5,775.1 um2 of cells (49.37% of the die). Every project check passes on it, the clock slew at
+every pin of its trees included (57.9 ps against 60 ps). Its final netlist was proved equal to the RTL, and its pin
+order, LEF pins and views are as release 1.2's.
+
+Its clock trees are sized for their edges (run speed-6). The grade's first layout (run speed-5, recorded at
+``1fe9df6``) passed sign-off but reached 135.1 ps of clock slew at the register-file branch. That layout is
+superseded, and ``1fe9df6`` still builds it.
+
+Run signoff-10 is one ``make signoff SIGNOFF_ARGS=--record`` of ``408e8d5`` from a clean clone with an empty build
+folder and HOME, which took 145 min. It built releases 1.0, 1.1 and 1.2 byte for byte (DEF sha256 ``f42ec9f721fd``,
+``daf4ca6438b1`` and ``9c28182c5d89``) and the grade from nothing, byte for byte as run speed-7's
+(``d657e2aec3e8``). It gave SIGNOFF PASS in all four configurations with every project check, proof, pin order, LEF
+pin and views check passing, printed the listed misses of releases 1.0 to 1.2 as such, and recorded figures equal to
+those committed. ``signoff run signoff/grimma_op_900.toml --release`` on ``408e8d5`` gave SIGNOFF PASS (31 checks,
+lock compared, record 18 of 18). The commits that followed up to ``49c4d9b`` change documents and run records, and
+once the tree stage's scripts (``4eaa2c4``). Rerun, that stage wrote the same databases for release 1.0 and the grade
+(run signoff-10's record).
+
+CI took 12 min 19 s on a clean clone of commit ``408e8d5`` with an empty HOME, outside the project's usual folder (so
+the lock checks had nothing to compare), while a clean ``make signoff`` shared the machine.
+
+The figures below come from the sign-off of the grade's layout in run speed-7 (``signoff run
+signoff/grimma_op_900.toml --record`` on the layout of ``c90c62e``) and the project's checks on it. Run signoff-10,
+the clean ``make signoff`` of ``408e8d5``, built the same layout byte for byte and gave the same figures. The layout
+is drawn in `layout_release_1_3.png <layout_release_1_3.png>`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - core clock at SS with 5% OCV and uncertainty, every mode
+     - 900 MHz (1.111 ns, 33.4 ps setup uncertainty)
+     - setup +83.3 ps (func, capture, bist), +1,235.4 ps (shift)
+     - speed-7
+   * - hold at FF, TT and SS, every mode, 10 ps uncertainty in
+     - met
+     - +5.2 ps FF, +12.7 ps TT, +21.5 ps SS
+     - speed-7
+   * - placed timing at SS before detailed routing
+     - at least +35 ps
+     - +38.8 ps
+     - speed-5, speed-7 (same placement)
+   * - operations and grants per 1000 cycles; uncontended latency
+     - 1000, 1000; at most 7 cycles
+     - 1000, 1000; 6 cycles
+     - speed-7 (bench)
+   * - cells
+     - about 48,000
+     - 32,488 synthesized, 37,737 final
+     - speed-7
+   * - cell area
+     - at most 5,884.3 um2 (50% of the die less the macros)
+     - 5,775.1 um2
+     - speed-7 goals
+   * - outline and utilization
+     - release 1.2's die, 165.888 x 103.68 um; at most 50%
+     - as release 1.2 (frozen check, goals); 49.37% routed
+     - speed-7
+   * - pins and pin order
+     - release 1.2's
+     - unchanged (frozen check, ``make check-pin-order``); LEF size and 1,069 pins equal to release 1.2's
+     - speed-7
+   * - routing layers
+     - signals M1 to M7, M8 and M9 power
+     - met
+     - speed-7
+   * - SLVT share
+     - at most 25%
+     - 2.7% of cells
+     - ``make grade-checks``
+   * - static IR drop at the workload's power
+     - 2.4% (3% at 1.25 times)
+     - 2.02% VDD, 1.98% VSS (estimate: macros typical-only)
+     - speed-7
+   * - power of the workload at 900 MHz
+     - 1.69 mW per register file
+     - 77.69 mW: register files 66.59 (estimate), logic and clock 11.10
+     - speed-7
+   * - skew, ``core_clk`` registers
+     - 30 ps at SS and FF
+     - 24.9 ps SS, 15.6 ps FF
+     - ``make grade-checks``
+   * - register files' clock lead
+     - 50 ps SS, 27 ps FF, within 10 ps
+     - 50.4 to 54.6 ps SS, 20.1 to 25.0 ps FF
+     - ``make grade-checks``
+   * - skew, ``fabric_clk`` and TCK registers
+     - 30 ps
+     - fabric 10.7 ps SS, 5.3 ps FF; TCK 1.5 ps SS, 10.9 ps FF
+     - ``make grade-checks``
+   * - clock slew at register pins (sign-off)
+     - 60 ps
+     - 22.1 ps
+     - speed-7
+   * - clock slew at every pin of the trees
+     - 60 ps
+     - 57.9 ps, 0 of 8,935 pins over
+     - ``make grade-checks``
+   * - ``scan_en`` reach, SS and FF
+     - 2 ns
+     - 1,050.5 ps SS, 488.0 ps FF
+     - ``make grade-checks``
+   * - 16 chains within 5 flops, lockups
+     -
+     - 445 to 446 flops along the tree's leaves, 1 lockup latch at the one clock change
+     - ``make grade-checks``
+   * - chain shift, BIST at 1.111 ns and four-state reset simulations on the final netlist
+     - pass
+     - pass
+     - ``make grade-checks``
+   * - coverage; mutants
+     - 90%; 85% and 70%
+     - 99.05% and 99.40%; 100% and 100%
+     - speed-7
+   * - own checks seen to fail on a planted fault
+     - each
+     - 3 of 3 (chain cut, cells over the ceiling, register-file lead)
+     - speed-7 faults check
+   * - equivalence of the final netlist with revision B's RTL
+     - proved
+     - proved in about 10 s (``make grade-equivalence``), and sign-off's equiv and rtl checks
+     - speed-7
+   * - DRC, LVS, router violations
+     - none
+     - 0, pass, 0
+     - speed-7
+   * - hand-off views, each read back
+     - all
+     - VIEWS PASS (``make grade-views`` into ``build/grade_900/views``)
+     - speed-7
+
+The ``make grade-checks`` figures were taken on the same layout in run speed-7.
+
+Release 1.2
+-----------
+
+Release 1.2 is revision B after area and power recovery, released at commit ``bb7b470`` (runs recovery-1 and
+signoff-8). It has revision B's RTL, bench and IDCODE. A physical ECO on revision B's routed database
+(``make recovery``) took 2,320 of its 3,637 hold buffers out where the routed parasitics show them unneeded, gave 738
+of the kept ones the kit's delay cells and added 14 delay cells where the routed result left an end under 3 ps
+(specification, section *Hold repair*). The clock tree, ports, pins, pin order, outline and every other cell are
+revision B's. The cells now fill 49.44% of the die, within the specification's 50% (run recovery-1). The workload's
+power is 68.84 mW against revision B's 69.10 mW, and every margin holds: setup +49.1 ps at SS, hold +1.6 ps at FF,
++14.7 ps at TT and +24.2 ps at SS in every mode.
+
+In run recovery-1 the recovered layout gave SIGNOFF PASS (30 checks, with ``--record``), and every project check
+passed on it, with utilization judged against the ceiling alone and no pending row. Its equivalence with revision B's
+RTL was proved, its pin order and LEF pins are release 1.1's, and its views read back. Commit ``bb7b470`` adds the
+figures that run recorded, and of what a build reads it changes only the pending row's reason text. On it,
+``signoff run signoff/grimma_op_revb_recovery.toml --release`` gave SIGNOFF PASS (31 checks, record 18 of 18,
+29 min 42 s).
+
+Run signoff-8 is one ``make signoff SIGNOFF_ARGS=--record`` of ``3c31d97`` from a clean clone with an empty build
+folder and HOME, which took 113 min. It rebuilt all three layouts byte for byte (release 1.2's DEF sha256
+``9c28182c5d89``), gave SIGNOFF PASS in all three configurations with every project check, proof, pin order, LEF pin
+and views check passing, and recorded release 1.2's figures equal to those committed (run signoff-8's record).
+
+.. figure:: layout_release_1_2.png
+
+   Release 1.2, drawn from run recovery-1's DEF in the same way as release 1.0 below.
+
+The figures below come from the sign-off of the recovered layout in run recovery-1 and in run signoff-8 (the clean
+``make signoff`` of commit ``3c31d97``), which built the same layout byte for byte. Run recovery-1 sets release 1.1 and
+release 1.2 side by side by mode and corner, and release 1.1's own figures are in run signoff-7. The ``make checks``
+figures were taken on the recovered layout in run recovery-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - core clock at SS with 5% OCV and uncertainty, every mode
+     - 800 MHz, and no worse than +44 ps for the recovery
+     - setup +49.1 ps (func, capture, bist), +1,248.3 ps (shift)
+     - recovery-1, signoff-8
+   * - hold at FF, TT and SS, every mode, 10 ps uncertainty in
+     - met
+     - +1.6 ps FF, +14.7 ps TT, +24.2 ps SS
+     - recovery-1, signoff-8
+   * - placed timing before routing
+     - WNS no worse than -62 ps
+     - +82.2 ps at placement, +26.0 ps after the tree, +23.1 ps at global route (release 1.0's placement, which both
+       ECOs keep)
+     - flow of signoff-6 and signoff-8
+   * - operations and grants per 1000 cycles
+     - 1000, 1000
+     - 1000, 1000
+     - bench, ``+test=workload``
+   * - uncontended latency
+     - at most 7 cycles
+     - 6 cycles
+     - bench
+   * - counters after a fabric reset
+     - within the interface's bound (12 ``core_clk`` plus 12 ``fabric_clk`` cycles) at any clock ratio
+     - ``+test=counter_restart`` passes (fails on release 1.0's RTL, 311 errors)
+     - bench, eco-1
+   * - cells
+     - about 48,000
+     - 32,451 synthesized, 37,692 placed (``TRACKER_DEPTH`` 48, see *Open items*)
+     - recovery-1
+   * - recovery goals, set from the diagnosis and plan
+     - removed 2,689, resized 945, added 189, moved 945, nets rerouted 9,914, cell area 5,884.3 um2, power under
+       69.09 mW
+     - 2,320, 738, 14, 40, 5,235, 5,787.3 um2, 68.84 mW
+     - recovery-1 goals and frozen checks
+   * - outline and utilization
+     - 1.6:1; cells and macros at most 50% of the die
+     - 165.888 x 103.68 um, as released; 49.44% routed
+     - recovery-1 (``make checks``)
+   * - routing layers
+     - signals M1 to M7, M8 and M9 power
+     - met (sign-off routing check)
+     - recovery-1
+   * - SLVT share
+     - at most 25%
+     - 0.7% of cells
+     - ``make checks``
+   * - static IR drop at the workload's power
+     - 2.4% (3% at 1.25 times)
+     - 2.14% VDD, 2.07% VSS (estimate: macros typical-only)
+     - recovery-1
+   * - power of the workload
+     - below release 1.1's 69.10 mW
+     - 68.84 mW: combinational 2.32, sequential 4.79, clock 2.39, register files 59.35 (estimate)
+     - recovery-1
+   * - skew, ``core_clk`` registers, gated and ungated
+     - 30 ps at SS and FF
+     - 19.3 ps SS, 16.4 ps FF
+     - ``make checks``
+   * - register files' clock lead on the registers
+     - 50 ps SS, 27 ps FF, within 10 ps
+     - 48.2 to 50.9 ps SS, 18.3 to 30.6 ps FF
+     - ``make checks``
+   * - skew, ``fabric_clk`` and TCK registers
+     - 30 ps
+     - fabric 16.3 ps SS, 8.6 ps FF; TCK 2.6 ps SS, 5.0 ps FF
+     - ``make checks``
+   * - clock slew at register pins
+     - 60 ps
+     - 28.2 ps
+     - recovery-1
+   * - clock slew at every pin of the trees
+     - 60 ps
+     - 108.0 ps, 13 of 8,537 tree pins over (listed miss, see *Open items*)
+     - signoff-10 (the item joined after recovery-1)
+   * - ``scan_en`` reach to every scan and test enable, SS and FF
+     - 2 ns (integration notes, section *Test*)
+     - 928.7 ps SS, 416.0 ps FF
+     - ``make checks``
+   * - 16 chains within 5 flops, lockups
+     -
+     - 445 to 446 flops in revision B's order, 1 lockup latch at the one clock change
+     - ``make checks``
+   * - chain shift, BIST and four-state reset simulations on the final netlist
+     - pass
+     - pass
+     - ``make checks``
+   * - coverage
+     - 90% lines and branches
+     - 99.05% and 99.40%
+     - recovery-1
+   * - mutants
+     - 85% and 70%
+     - 100% and 100%
+     - recovery-1
+   * - own checks seen to fail on a planted fault
+     - each
+     - 3 of 3 in the recovery's configuration (chain cut, chain imbalance, cells over the ceiling)
+     - recovery-1 faults check
+   * - equivalence of the final netlist with revision B's RTL
+     - proved
+     - proved in 14 s (``make recovery-equivalence``), and sign-off's equiv check
+     - recovery-1
+   * - pin order; LEF pins
+     - as released; as release 1.1's
+     - as ``doc/pin_order.csv``; size and 1,069 pins equal to release 1.1's
+     - recovery-1
+   * - DRC, LVS, router violations
+     - none
+     - 0, pass, 0
+     - recovery-1
+   * - hand-off views, each read back
+     - all
+     - GDS, LEF, Liberty, netlists, SPEF, SDC, DEF, database: VIEWS PASS
+     - recovery-1 (``make views`` into ``build/recovery/views``)
+
+Release 1.1, revision B
+-----------------------
+
+Release 1.1 is revision B, released at commit ``8853b14`` (run signoff-7). Revision B removes the event counters'
+clock-ratio bound after a fabric reset (review row W-12) and reads IDCODE 32'h2475_2001. It is a functional ECO on
+release 1.0's routed database (``make revb-eco``, run eco-1). ``rtl/`` and ``tb/`` stay as released, and
+``eco/revb`` holds the RTL and bench patches. The ECO added 44 cells and removed 12 inside the register file and the
+TAP, and every other cell keeps its place. The same ``make signoff`` still builds it byte for byte (DEF sha256
+``daf4ca6438b1``) and signs it off in its own configuration (runs signoff-8 to signoff-10).
+
+Release 1.0
+-----------
+
+Release 1.0 is the frozen RTL in ``rtl/`` with the bench in ``tb/``, released at commit ``7f51cc7`` (run
+signoff-6). The same ``make signoff`` still builds it byte for byte (DEF sha256 ``f42ec9f721fd``) and signs it off in
+its own configuration (runs signoff-8 to signoff-10), with the listed misses under *Open items*.
+
+.. figure:: layout.png
+
+   The routed design of release 1.0 (runs signoff-5 and signoff-6), 165.888 by 103.68 um, without its wires:
+   register files dark, flops blue, other cells grey, pins red.
+
+The crossbar and AHB-Lite pins are on the north edge and the memory-controller, TAP and scan pins on the south edge.
+The 288-bit pass-through bus runs from the flop column at the west edge to the east edge. The lock-table and
+wait-list macros stand in columns on both sides with pin channels between them, and the grant queue sits at the south
+centre. Release 1.0 has 39,966 cells, 5,984 um2 of cells and 2,715 um2 of macros, setup +49.2 ps at SS and hold
++12.6 ps at FF in every mode, and no router, DRC or LVS fault. Release 1.1 keeps every cell's place, and release 1.2
+keeps them too, less 2,320 hold buffers, with 738 buffers resized and 14 delay cells added (run recovery-1).
+
+Open items
+----------
+
+The project's layout figures also read the clock slew at every pin of the clock trees, and the register-file branch
+of releases 1.0 to 1.2 misses the 60 ps with 108.0 ps. The item joined after their release runs, and their layouts may
+not change, so ``make signoff`` prints it as a listed miss on all three. A release is signed off when sign-off passes
+and the project's checks pass, so this miss stands against releases 1.0 to 1.2.
+
+The pending list (``signoff/pending``) holds two project rows. One is the routed utilization of releases 1.0 and 1.1,
+50.58% and 50.59% of the die against the specification's 50%, and releases 1.2 and 1.3 are judged without it. The
+other is the clock slew at the register-file branch of releases 1.0 to 1.2, and release 1.3 is judged without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause and state
+   * - clock slew at every pin of the trees, releases 1.0 to 1.2
+     - 108.0 ps (13 of 8,537 tree pins over in release 1.2) against 60 ps
+     - Each leaf buffer of their register-file branch drives both 25 fF clock pins of its macro and is sized for the
+       arrival that gives the 50 ps lead, so its edges are slow. The item joined the layout figures after their
+       release runs, and their layouts may not change. It is listed in ``signoff/pending``. Sign-off's own clock slew
+       at the register pins is 28.2 ps (release 1.2). Release 1.3 meets the item with a branch sized for its edges
+       and a tree aimed at 30 ps (57.9 ps, runs speed-6 and speed-7).
+   * - thinnest clock slew of release 1.3
+     - 57.9 ps against 60 ps at ``clkbuf_leaf_0__08035_/A``
+     - Met by 2.1 ps. A ``BUFx5`` that the tree builder chose behind a clock gate drives 16 fF, and nothing in the
+       flow sizes it again (run speed-7).
+   * - hold margin of release 1.3
+     - +5.2 ps at FF
+     - Met with the 10 ps uncertainty in. The flow keeps 5 ps in hand and the routed ECO stage 3 ps (specification,
+       section *Hold repair*).
+   * - planted faults of release 1.3's configuration
+     - 3 (chain cut, cells over the ceiling, register-file lead) against release 1.0's 13
+     - The grade shares release 1.0's pin, outline and RTL checks, which release 1.0's configuration plants faults
+       for.
+   * - utilization of releases 1.0 and 1.1
+     - 50.58% and 50.59% routed against 50%
+     - One definition is used (cells with signal pins and macros over the die). The outline was fixed at freeze from
+       run signoff-3's 5,863 um2 of cells, the frozen RTL routes to 5,984 um2, and neither released layout may
+       change. It is listed in ``signoff/pending``, and the check prints it as a listed miss. Release 1.2 meets it
+       (49.44%, run recovery-1).
+   * - cell count
+     - 32,451 (release 1.0: 32,343; release 1.3: 32,488) against about 48,000
+     - With ``TRACKER_DEPTH`` at its legal maximum of 48 the design holds what its function needs, and nothing was
+       added (specification, section *Floorplan*).
+   * - counter restart at slow ``core_clk``
+     - release 1.0 only
+     - Release 1.0's counters may count a few events too many after a fabric reset with a ``core_clk`` period above
+       about twice the ``fabric_clk`` period (review row W-12), and revision B fixes it. Both revisions need the
+       ``fabric_clk`` period below 14 ``core_clk`` periods (R3-3).
+   * - planted faults of the ECO configurations
+     - 3 in revision B's and 3 in the recovery's, against release 1.0's 13
+     - Each ECO configuration damages its own netlist and DEF where its stage could (revision B: chain cut, weak
+       ``scan_en`` tree, weak ``fabric_clk`` leaf; recovery: chain cut, unequal chains, cells over the ceiling). The
+       pin-order, outline and RTL faults of release 1.0's configuration act on files and sources that the ECOs share
+       or patch, and were not repeated.
+   * - hold margin of release 1.2
+     - +1.6 ps at FF (release 1.1: +12.6 ps)
+     - Met with the 10 ps uncertainty in. The recovery keeps 5 ps in its model and 3 ps in its routed check
+       (specification, section *Hold repair*).
+   * - hold buffers on logic pins
+     - 576 kept in release 1.2
+     - Trees that feed a pin of logic stay as they were, because the plan's model would count a path through two
+       trees twice (run recovery-1).
+
+Building the releases
+---------------------
+
+``make signoff`` builds all four layouts. The ECOs and the grade can also be built and checked on their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make revb-eco``
+     - revision B: patched sources in ``build/revb``, their synthesis, the synthesized difference and the ECO on
+       release 1.0's routed database, to GDS
+   * - ``make revb-equivalence``
+     - the ECO's netlist against revision B's RTL
+   * - ``make recovery``
+     - release 1.2: revision B's routed timing one corner at a time, the plan for its hold buffers and the ECO on its
+       routed database, to GDS
+   * - ``make recovery-diagnosis``
+     - the diagnosis of revision B's hold buffers and power (``build/recovery/diagnosis.rpt``), after a sign-off run
+       of revision B
+   * - ``make recovery-equivalence``
+     - the recovered netlist against revision B's RTL
+   * - ``make grade-final``
+     - the 900 MHz grade (release 1.3) from revision B's sources to GDS in ``build/grade_900``; ``grade-synth``,
+       ``grade-place`` and the rest stop at a stage
+   * - ``make grade-diagnosis``
+     - revision B's layout timed by path group at the grade's constraints (run speed-1)
+   * - ``make doc/layout.png``
+     - the picture of release 1.0, from the routed DEF
+   * - ``make doc/layout_release_1_2.png``
+     - the same picture of release 1.2, from the recovered DEF
+   * - ``make doc/layout_release_1_3.png``
+     - the same picture of release 1.3, the 900 MHz grade
+
+``eco/`` holds revision B's patches and functional ECO, and the recovery's diagnosis, plan and physical ECO, whose
+routed hold check the 900 MHz grade's flow also runs. ``signoff/`` holds the sign-off configurations of the four
+releases, their locked limits and the pending list.
