@@ -23,28 +23,6 @@ set start_cells {}
 foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] [$inst isDoNotTouch]]
 }
-set start_area 0.0
-proc signal_area {} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set total 0.0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master isFiller]} {
-            continue
-        }
-        set signal 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} {
-                set signal 1
-                break
-            }
-        }
-        if {$signal} {
-            set total [expr {$total + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-        }
-    }
-    return $total
-}
 set start_area [signal_area]
 lassign [trace_chains $::env(RECOVERY_REPORTS)/chains_before.rpt] - - start_orders
 
@@ -137,61 +115,7 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-proc route_touched {round route_args} {
-    set unwired [unwire]
-    global_route -end_incremental
-    detailed_route -output_drc $::env(RECOVERY_REPORTS)/5_route_drc.rpt -verbose 1 {*}$route_args
-    return $unwired
-}
-
-# Routed hold from the extracted wires, judged as the plan judged it: the flow's constraints read with all three
-# corners loaded, then one corner at a time (eco/recovery_timing.tcl in the open timer on the written DEF and SPEF).
-# This session's two corners would pick other registers for the port budgets to count from. Returns the ends under
-# the slack to keep, with their worst slack.
 define_process_corner -ext_model_index 0 X
-proc hold_misses {keep round} {
-    set dir $::env(RECOVERY_REPORTS)/timing_$round
-    file delete -force $dir
-    file mkdir $dir
-    extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(RECOVERY_EXTRACT_ARGS)
-    write_spef $dir/layout.spef
-    write_def $dir/layout.def
-    set common "DIAG_DEF=$dir/layout.def DIAG_SPEF=$dir/layout.spef DIAG_PLATFORM=$::env(PLATFORM_DIR)"
-    file mkdir $dir/all
-    exec sh -c "$common DIAG_SDC=$::env(FLOW_CONSTRAINTS) DIAG_CORNER=all DIAG_OUT=$dir/all\
-        DIAG_WRITE_SDC=$dir/all/constraints.sdc openroad -exit -no_init -threads 4 $::env(RECOVERY_TIMING_SCRIPT)\
-        > $dir/all/log 2>&1; true"
-    set jobs {}
-    foreach corner {FF TT SS} {
-        file mkdir $dir/$corner
-        lappend jobs "$common DIAG_SDC=$dir/all/constraints.sdc DIAG_CORNER=$corner DIAG_OUT=$dir/$corner\
-            DIAG_HOLD_ENDS=$keep openroad -exit -no_init -threads 2 $::env(RECOVERY_TIMING_SCRIPT)\
-            > $dir/$corner/log 2>&1 &"
-    }
-    exec sh -c "[join $jobs { }] wait"
-    set worst {}
-    foreach corner {all FF TT SS} {
-        set log [open $dir/$corner/log]
-        set lines [split [string trim [read $log]] "\n"]
-        close $log
-        if {[lindex $lines end] ne "DIAGNOSIS TIMING DONE"} {
-            error "recover: the $corner timing of round $round did not finish: [lindex $lines end]"
-        }
-        if {$corner eq "all"} {
-            continue
-        }
-        set stream [open $dir/$corner/hold_ends.tsv]
-        gets $stream
-        while {[gets $stream line] >= 0} {
-            lassign [split $line "\t"] pin slack
-            if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
-                dict set worst $pin $slack
-            }
-        }
-        close $stream
-    }
-    return [lmap {pin slack} $worst {list $pin $slack}]
-}
 
 set unwired [route_touched 1 $route_args]
 set misses [hold_misses $keep_hold 1]
@@ -203,21 +127,7 @@ set added {}
 for {set round 2} {$round <= 5 && [llength $misses] > 0} {incr round} {
     global_route -start_incremental
     set before [llength $added]
-    foreach miss $misses {
-        lassign $miss pin_name slack
-        set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pin_name -buffer_name recovery_hold \
-            -net_name recovery_hold_net]
-        if {[catch {$buffer getName} buffer_name]} {
-            set buffer_name [get_full_name $buffer]
-        }
-        lappend added $buffer_name
-        puts $report "  round $round: $delay_cell before $pin_name at [format %.1f $slack] ps"
-        foreach iterm [[[ord::get_db_block] findInst $buffer_name] getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                dict set ::touched [[$iterm getNet] getName] 1
-            }
-        }
-    }
+    set added [concat $added [add_hold_delays $misses $delay_cell recovery_hold $report $round]]
     legalize $locked
     touch_cells $start_cells
     set unwired [route_touched $round $route_args]
