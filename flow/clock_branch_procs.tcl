@@ -79,8 +79,12 @@ proc macro_branch_groups {block macros} {
 }
 
 
+# A size such as BUFx12 names the regular-threshold cell; BUFx12/L and BUFx12/SL name the lower thresholds, whose
+# delay falls more at the slow corner than at the fast one
 proc branch_master {size} {
-    return [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+    set threshold R
+    regexp {^([^/]+)/(L|SL)$} $size -> size threshold
+    return [[ord::get_db] findMaster ${size}_ASAP7_75t_$threshold]
 }
 
 # Worst slew over the input and output pins of the given cells and the pins that their outputs drive, and its pin.
@@ -163,12 +167,32 @@ proc group_mean_arrival {leaves group} {
 
 # Root, trunks and leaves of a branch sized for its edges: a trunk buffer at the centre of each group's macro clock
 # pins and a leaf buffer beside each clock pin, just outside the halo. Detailed placement legalizes them. Leaves are
-# numbered on from first. Returns the branch as a dict.
-proc branch_build {block port_net macros root_size first} {
+# numbered on from first. With split set, the root drives a buffer of each group's beside it, so that no buffer
+# drives the long wires to all three trunks while the port's net keeps the branch's one load; an existing root buffer
+# may be given, whose input keeps its wiring. Returns the branch as a dict.
+proc branch_build {block port_net macros root_size first {split 0} {root ""}} {
     set dbu [$block getDbUnitsPerMicron]
-    lassign [macro_branch_root $block $port_net $root_size] branch_root branch_net
+    if {$root ne ""} {
+        set branch_root $root
+        set branch_net [[$root findITerm Y] getNet]
+    } else {
+        lassign [macro_branch_root $block $port_net $root_size] branch_root branch_net
+    }
     set clock [macro_branch_clock $block $port_net]
     set groups [macro_branch_groups $block $macros]
+    set group_roots {}
+    if {$split} {
+        foreach group [dict keys $groups] {
+            set root [odb::dbInst_create $block [branch_master $root_size] "macro_clock_root_buffer_${port_net}_$group"]
+            set net [odb::dbNet_create $block "macro_clock_root_${port_net}_$group"]
+            $net setSigType CLOCK
+            [$root findITerm A] connect $branch_net
+            [$root findITerm Y] connect $net
+            $root setLocation {*}[$branch_root getLocation]
+            $root setPlacementStatus PLACED
+            dict set group_roots $group [list $root $net]
+        }
+    }
 
     set count $first
     set leaves {}
@@ -191,7 +215,7 @@ proc branch_build {block port_net macros root_size first} {
         set trunk [odb::dbInst_create $block [branch_master BUFx16f] "macro_clock_trunk_buffer_${port_net}_$group"]
         set trunk_net [odb::dbNet_create $block "macro_clock_trunk_${port_net}_$group"]
         $trunk_net setSigType CLOCK
-        [$trunk findITerm A] connect $branch_net
+        [$trunk findITerm A] connect [expr {$split ? [lindex [dict get $group_roots $group] 1] : $branch_net}]
         [$trunk findITerm Y] connect $trunk_net
         $trunk setLocation [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]
         $trunk setPlacementStatus PLACED
@@ -222,7 +246,22 @@ proc branch_build {block port_net macros root_size first} {
         }
     }
     return [dict create port_net $port_net root $branch_root net $branch_net clock $clock groups $groups \
-        leaves $leaves group_cells $group_cells count $count]
+        leaves $leaves group_cells $group_cells count $count group_roots $group_roots]
+}
+
+# A group's root buffer and the net that it drives
+proc branch_root_of {branch group} {
+    if {[dict size [dict get $branch group_roots]] > 0} {
+        return [lindex [dict get $branch group_roots $group] 0]
+    }
+    return [dict get $branch root]
+}
+
+proc branch_net_of {branch group} {
+    if {[dict size [dict get $branch group_roots]] > 0} {
+        return [lindex [dict get $branch group_roots $group] 1]
+    }
+    return [dict get $branch net]
 }
 
 proc branch_stage_prefix {branch group} {
@@ -231,7 +270,11 @@ proc branch_stage_prefix {branch group} {
 
 # Cells whose slews a group's choice must keep: the branch root, the group's trunk and leaves, and its stages
 proc branch_group_cells {block branch group} {
-    return [concat [list [dict get $branch root]] [dict get $branch group_cells $group] \
+    set roots [list [dict get $branch root]]
+    if {[dict size [dict get $branch group_roots]] > 0} {
+        lappend roots [branch_root_of $branch $group]
+    }
+    return [concat $roots [dict get $branch group_cells $group] \
         [branch_stages $block [branch_stage_prefix $branch $group]]]
 }
 
@@ -258,7 +301,7 @@ proc branch_choose_groups {block branch slew_aim most_stages stage_sizes trunk_s
         for {set stages 0} {$stages <= $most_stages} {incr stages} {
             set sizes [expr {$stages == 0 ? [list -] : $stage_sizes}]
             foreach stage_size $sizes {
-                branch_set_stages $block [dict get $branch net] $trunk $prefix $stages $stage_size
+                branch_set_stages $block [branch_net_of $branch $group] $trunk $prefix $stages $stage_size
                 foreach trunk_size $trunk_sizes {
                     $trunk swapMaster [branch_master $trunk_size]
                     estimate_parasitics -placement
@@ -273,7 +316,7 @@ proc branch_choose_groups {block branch slew_aim most_stages stage_sizes trunk_s
             }
         }
         lassign $best legal error worst stages stage_size trunk_size described worst_pin
-        branch_set_stages $block [dict get $branch net] $trunk $prefix $stages $stage_size
+        branch_set_stages $block [branch_net_of $branch $group] $trunk $prefix $stages $stage_size
         $trunk swapMaster [branch_master $trunk_size]
         puts [format "clock branch: %s group of %s: %d delay stages (%s), trunk %s, %s, worst slew %.1f ps at %s\
             against %.1f ps" $group [dict get $branch port_net] $stages $stage_size $trunk_size $described $worst \
