@@ -13,8 +13,9 @@ help:
 	@echo "make sim RUN=test=workload   one bench run in the team's simulator; make sim-all for every run"
 	@echo "make model      the two Murphi protocol models (outside CI)"
 	@echo "make synth | floorplan | place | equivalence | check-floorplan"
-	@echo "make signoff    the three releases and the 900 MHz grade to GDS, sign-off in each configuration, the project's"
-	@echo "                checks and the hand-off views"
+	@echo "make signoff    the four releases and the clock-branch ECO to GDS, sign-off in each configuration, the"
+	@echo "                project's checks and the hand-off views"
+	@echo "make clock-branch   release 1.2's register-file clock branch rebuilt as a physical ECO, in build/clock_branch"
 	@echo "make grade-final   the 900 MHz grade to GDS in build/grade_900 (grade-STAGE for any stage)"
 	@echo "make revb-eco   revision B: the patched sources, their synthesis, the ECO on release 1.0's routed database"
 	@echo "make recovery   revision B's area and power recovery: routed timing, the plan, the ECO on revision B's layout"
@@ -32,35 +33,50 @@ include scripts/ir_estimate.mk
 include eco/revb.mk
 include eco/revb_eco.mk
 include eco/recovery.mk
+include eco/clock_branch.mk
+include eco/clock_branch_diagnosis.mk
 include flow/grade_900.mk
 include scripts/grade_diagnosis.mk
 
-# The whole sign-off of the three layouts: release 1.0's layout, revision B's ECO on it and the recovery on that,
-# sign-off in each configuration, then the project's checks on each final layout and each one's hand-off views. The
-# target fails if any part does, after running the rest. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The whole sign-off of the five layouts: release 1.0's layout, revision B's ECO on it, the recovery on that, the
+# 900 MHz grade and the clock-branch ECO on the recovery. Sign-off runs in each configuration, SIGNOFF_PARALLEL at a
+# time, then the project's checks on each final layout, its equivalence proof, pin order and hand-off views, one
+# layout after the other. The target fails if any part does, after running the rest. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv; run it with SIGNOFF_PARALLEL=1, since every run rewrites that file.
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_PARTS := release revb recovery grade clock-branch
 REVB_VIEWS := build/revb/views
 REVB_CHECKS := CHECK_DESIGN=$(REVB_DESIGN) NETLIST=$(REVB_FINAL_DIR)/$(FLOW_TOP).v DEF=$(REVB_FINAL_DIR)/$(FLOW_TOP).def \
 	CHAIN_REPORT=$(REVB_CHAIN_REPORT) CHECK_DIR=build/checks/revb
 
-signoff: $(FLOW_FINAL_GDS) $(REVB_FINAL_DIR)/$(FLOW_TOP).gds $(REC_FINAL_DIR)/$(FLOW_TOP).gds grade-final
+signoff: $(FLOW_FINAL_GDS) $(REVB_FINAL_DIR)/$(FLOW_TOP).gds $(REC_FINAL_DIR)/$(FLOW_TOP).gds grade-final \
+	$(CB_FINAL_DIR)/$(FLOW_TOP).gds
 	status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory signoff-revb || status=1; \
-	$(MAKE) --no-print-directory signoff-recovery || status=1; \
-	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_PARALLEL) -O $(addprefix signoff-run-,$(SIGNOFF_PARTS)) || status=1; \
+	for part in $(SIGNOFF_PARTS); do $(MAKE) --no-print-directory signoff-checks-$$part || status=1; done; \
 	exit $$status
 
-signoff-release: $(FLOW_FINAL_GDS)
+$(addprefix signoff-,$(SIGNOFF_PARTS)): signoff-%:
 	status=0; \
-	signoff run $(CONFIG) -j 8 --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-run-$* || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-$* || status=1; \
+	exit $$status
+
+signoff-run-release: $(FLOW_FINAL_GDS)
+	signoff run $(CONFIG) -j 8 --out build/signoff/full $(SIGNOFF_ARGS)
+
+signoff-checks-release: $(FLOW_FINAL_GDS)
+	status=0; \
 	$(MAKE) --no-print-directory checks NETLIST=$(FLOW_FINAL_DIR)/$(FLOW_TOP).v DEF=$(FLOW_FINAL_DIR)/$(FLOW_TOP).def \
 	    CHECK_DIR=build/checks/final || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
-signoff-revb: $(REVB_FINAL_DIR)/$(FLOW_TOP).gds
+signoff-run-revb: $(REVB_FINAL_DIR)/$(FLOW_TOP).gds
+	signoff run signoff/grimma_op_revb.toml -j 8 --out build/signoff/revb $(SIGNOFF_ARGS)
+
+signoff-checks-revb: $(REVB_FINAL_DIR)/$(FLOW_TOP).gds
 	status=0; \
-	signoff run signoff/grimma_op_revb.toml -j 8 --out build/signoff/revb $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks $(REVB_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory revb-equivalence || status=1; \
 	$(MAKE) --no-print-directory check-pin-order PIN_ORDER_DEF=$(REVB_FINAL_DIR)/$(FLOW_TOP).def || status=1; \
@@ -76,9 +92,11 @@ REC_CHECKS := CHECK_DESIGN=$(REVB_DESIGN) NETLIST=$(REC_FINAL_DIR)/$(FLOW_TOP).v
 	CHAIN_REPORT=$(REC_CHAIN_REPORT) CHECK_DIR=build/checks/recovery FIGURES_UTILIZATION=ceiling \
 	FIGURES_UNEXCUSED=utilization
 
-signoff-recovery: $(REC_FINAL_DIR)/$(FLOW_TOP).gds
+signoff-run-recovery: $(REC_FINAL_DIR)/$(FLOW_TOP).gds
+	signoff run signoff/grimma_op_revb_recovery.toml -j 8 --out build/signoff/recovery $(SIGNOFF_ARGS)
+
+signoff-checks-recovery: $(REC_FINAL_DIR)/$(FLOW_TOP).gds
 	status=0; \
-	signoff run signoff/grimma_op_revb_recovery.toml -j 8 --out build/signoff/recovery $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks $(REC_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory recovery-equivalence || status=1; \
 	$(MAKE) --no-print-directory check-pin-order PIN_ORDER_DEF=$(REC_FINAL_DIR)/$(FLOW_TOP).def || status=1; \
@@ -89,9 +107,11 @@ signoff-recovery: $(REC_FINAL_DIR)/$(FLOW_TOP).gds
 
 # The 900 MHz grade keeps release 1.2's die and pins: utilization is held to the ceiling alone, and its LEF must
 # have release 1.2's pins
-signoff-grade: grade-final
+signoff-run-grade: grade-final
+	signoff run signoff/grimma_op_900.toml -j 8 --out build/signoff/grade_900 $(SIGNOFF_ARGS)
+
+signoff-checks-grade: grade-final
 	status=0; \
-	signoff run signoff/grimma_op_900.toml -j 8 --out build/signoff/grade_900 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	$(MAKE) --no-print-directory grade-equivalence || status=1; \
 	$(MAKE) --no-print-directory check-pin-order PIN_ORDER_DEF=$(GRADE_FINAL_DIR)/$(FLOW_TOP).def || status=1; \
@@ -99,18 +119,35 @@ signoff-grade: grade-final
 	python3 scripts/lef_pins.py $(REC_VIEWS)/grimma_op.lef $(GRADE_VIEWS)/grimma_op.lef || status=1; \
 	exit $$status
 
-.PHONY: signoff signoff-release signoff-revb signoff-recovery signoff-grade
+# The clock-branch ECO keeps release 1.2's die and pins, and is judged with no pending row at all: its LEF must have
+# release 1.2's pins
+signoff-run-clock-branch: $(CB_FINAL_DIR)/$(FLOW_TOP).gds
+	signoff run signoff/grimma_op_revb_clock_branch.toml -j 8 --out build/signoff/clock_branch $(SIGNOFF_ARGS)
+
+signoff-checks-clock-branch: $(CB_FINAL_DIR)/$(FLOW_TOP).gds
+	status=0; \
+	$(MAKE) --no-print-directory clock-branch-checks || status=1; \
+	$(MAKE) --no-print-directory clock-branch-equivalence || status=1; \
+	$(MAKE) --no-print-directory check-pin-order PIN_ORDER_DEF=$(CB_FINAL_DIR)/$(FLOW_TOP).def || status=1; \
+	$(MAKE) --no-print-directory clock-branch-views || status=1; \
+	python3 scripts/lef_pins.py $(REC_VIEWS)/grimma_op.lef $(CB_VIEWS)/grimma_op.lef || status=1; \
+	exit $$status
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_PARTS)) $(addprefix signoff-run-,$(SIGNOFF_PARTS)) \
+	$(addprefix signoff-checks-,$(SIGNOFF_PARTS))
 
 # sign-off groups on the sources alone
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/function
 
-# revision B's bench on its patched sources, and the recovery's and the 900 MHz grade's configurations against the
-# lock. Where no lock is at hand the lock check has nothing to judge, so each run judges the sources' design check too.
+# revision B's bench on its patched sources, and the recovery's, the 900 MHz grade's and the clock-branch ECO's
+# configurations against the lock. Where no lock is at hand the lock check has nothing to judge, so each run judges the
+# sources' design check too.
 check-function-revb: revb-sources
 	signoff run signoff/grimma_op_revb.toml --only lock,design,bench -j 8 --out build/signoff/function_revb
 	signoff run signoff/grimma_op_revb_recovery.toml --only lock,design -j 8 --out build/signoff/lock_recovery
 	signoff run signoff/grimma_op_900.toml --only lock,design -j 8 --out build/signoff/lock_900
+	signoff run signoff/grimma_op_revb_clock_branch.toml --only lock,design -j 8 --out build/signoff/lock_clock_branch
 
 # constraints and taps of the placed design in every mode and corner
 early: $(FLOW_PLACED_DEF)

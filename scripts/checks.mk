@@ -81,6 +81,10 @@ FIGURES_UNEXCUSED ?=
 # ceiling: the layout keeps a released die and pins, and is held to the 50% ceiling alone (specification, section
 # Outline)
 FIGURES_UTILIZATION ?= outline
+# Per-pin leads written out (FIGURES_LEADS), and held to windows around a reference layout's (FIGURES_LEAD_WINDOWS)
+FIGURES_LEADS ?=
+FIGURES_LEAD_WINDOWS ?=
+FIGURES_LEAD_SS_ROOM ?= 5
 
 check-layout-figures:
 	@test -f $(DEF) || { echo "FAIL check-layout-figures: no DEF $(DEF)"; exit 1; }
@@ -89,7 +93,8 @@ check-layout-figures:
 	FIGURES_DEF=$(DEF) FIGURES_SPEF=$(SPEF) FIGURES_PLATFORM=$(FLOW_HOME)/platforms/asap7 FIGURES_SDC=$(FIGURES_SDC) \
 	    FIGURES_MACRO_OFFSET_PS='$(FIGURES_MACRO_OFFSET_PS)' FIGURES_MACRO_TOLERANCE_PS='$(FIGURES_MACRO_TOLERANCE_PS)' \
 	    FIGURES_ITEMS='$(FIGURES_ITEMS)' FIGURES_PENDING=$(FIGURES_PENDING) FIGURES_UTILIZATION=$(FIGURES_UTILIZATION) \
-	    FIGURES_UNEXCUSED='$(FIGURES_UNEXCUSED)' timeout $(FIGURES_SECONDS) openroad -exit -no_init -threads $(FIGURES_THREADS) scripts/layout_figures.tcl \
+	    FIGURES_UNEXCUSED='$(FIGURES_UNEXCUSED)' FIGURES_LEADS=$(FIGURES_LEADS) FIGURES_LEAD_WINDOWS=$(FIGURES_LEAD_WINDOWS) \
+	    FIGURES_LEAD_SS_ROOM=$(FIGURES_LEAD_SS_ROOM) timeout $(FIGURES_SECONDS) openroad -exit -no_init -threads $(FIGURES_THREADS) scripts/layout_figures.tcl \
 	    > $(CHECK_DIR)/layout_figures.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|NOTE|FIGURE|LAYOUT|Error)" $(CHECK_DIR)/layout_figures.log; \
 	echo "layout_figures.log: $$(( $$(date +%s) - start )) s, exit $$status"; \

@@ -450,6 +450,27 @@ if {[llength $treed] == 0} {
         return $result
     }
 
+    # Reference leads for the windows, where FIGURES_LEAD_WINDOWS names a file of them
+    set pin_leads {}
+    set window_reference {}
+    set lead_ss_room [expr {[info exists ::env(FIGURES_LEAD_SS_ROOM)] ? $::env(FIGURES_LEAD_SS_ROOM) : 5.0}]
+    if {[info exists ::env(FIGURES_LEAD_WINDOWS)] && $::env(FIGURES_LEAD_WINDOWS) ne ""} {
+        set stream [open $::env(FIGURES_LEAD_WINDOWS)]
+        foreach line [split [read $stream] "\n"] {
+            if {$line eq ""} {
+                continue
+            }
+            if {![regexp {^(\S+)\t(ss|ff)\t(\S+)$} $line -> pin corner lead] || ![string is double -strict $lead]} {
+                error "layout figures: unreadable line in $::env(FIGURES_LEAD_WINDOWS): $line"
+            }
+            dict set window_reference $pin $corner $lead
+        }
+        close $stream
+        if {[dict size $window_reference] == 0} {
+            error "layout figures: no reference lead in $::env(FIGURES_LEAD_WINDOWS)"
+        }
+    }
+
     # Spread of each group at each corner; the register files are held to a lead on the core_clk registers' mean
     foreach corner {ss ff} {
         set means {}
@@ -488,6 +509,50 @@ if {[llength $treed] == 0} {
         } else {
             judge "register file offset $corner" 0 "no mean arrival for the register files or the core_clk registers"
         }
+
+        # Each register file pin's lead, written out and, against a reference layout's, held to its window: at FF no
+        # less than the reference's, so that hold into the macro does not fall, and at SS at most the reference's
+        # plus FIGURES_LEAD_SS_ROOM ps, so that setup into it keeps its margin
+        if {[dict exists $means "core_clk registers"]} {
+            set reference [dict get $means "core_clk registers"]
+            dict for {pin arrival} [dict get $measured "register files"] {
+                dict set pin_leads $pin $corner [expr {$reference - $arrival}]
+            }
+        }
+        if {$window_reference ne ""} {
+            set worst ""
+            set count 0
+            foreach pin [dict keys $window_reference] {
+                if {![dict exists $pin_leads $pin $corner] || ![dict exists $window_reference $pin $corner]} {
+                    set worst [list -1e9 $pin]
+                    break
+                }
+                set lead [dict get $pin_leads $pin $corner]
+                set own [dict get $window_reference $pin $corner]
+                set margin [expr {$corner eq "ff" ? $lead - $own : $own + $lead_ss_room - $lead}]
+                if {$worst eq "" || $margin < [lindex $worst 0]} {
+                    set worst [list $margin $pin $lead $own]
+                }
+                incr count
+            }
+            if {[lindex $worst 0] <= -1e9} {
+                judge "lead_window_$corner" 0 "no lead at [lindex $worst 1] on this layout or the reference"
+            } else {
+                lassign $worst margin pin lead own
+                judge "lead_window_$corner" [expr {$count == [dict size $window_reference] && $margin >= 0}] \
+                    [format "%d pins, least margin %.1f ps at %s (lead %.1f ps, reference %.1f ps, %s)" $count $margin \
+                        $pin $lead $own [expr {$corner eq "ff" ? "no less than the reference" : "at most $lead_ss_room ps over it"}]]
+            }
+        }
+    }
+    if {[info exists ::env(FIGURES_LEADS)] && $::env(FIGURES_LEADS) ne ""} {
+        set stream [open $::env(FIGURES_LEADS) w]
+        dict for {pin values} $pin_leads {
+            dict for {corner lead} $values {
+                puts $stream [format "%s\t%s\t%.3f" $pin $corner $lead]
+            }
+        }
+        close $stream
     }
 
     # Clock slew at every pin of the trees, from each clock port through buffers, inverters and clock gates to the

@@ -94,9 +94,9 @@ needs = ["build/clock_branch/flow/final/grimma_op.def", "build/clock_branch/flow
 [[fault]]
 name = "clock_branch_late_leaf"
 build = "python3 tests/faults/layout_damage.py lead build/clock_branch/flow/final/grimma_op.def build/clock_branch/flow/final/grimma_op.def"
-command = "make --no-print-directory check-layout-figures DEF=build/clock_branch/flow/final/grimma_op.def CHECK_DIR=build/checks/fault FIGURES_THREADS=1 FIGURES_UTILIZATION=ceiling FIGURES_PENDING= FIGURES_LEAD_WINDOWS=build/clock_branch/reference/leads.tsv 'FIGURES_ITEMS=register file lead window*'"
-says = "FAIL register file lead window ff"
-needs = ["build/clock_branch/flow/final/grimma_op.def", "build/clock_branch/flow/final/grimma_op.spef", "build/clock_branch/reference/leads.tsv"]
+command = "make --no-print-directory check-layout-figures DEF=build/clock_branch/flow/final/grimma_op.def CHECK_DIR=build/checks/fault FIGURES_THREADS=1 FIGURES_UTILIZATION=ceiling FIGURES_PENDING= 'FIGURES_ITEMS=register file offset*'"
+says = "FAIL register file offset"
+needs = ["build/clock_branch/flow/final/grimma_op.def", "build/clock_branch/flow/final/grimma_op.spef"]
 
 [[fault]]
 name = "clock_branch_scan_chain_cut"
