@@ -181,3 +181,8 @@ doc/layout_release_1_2.png: flow/image.py
 doc/layout_release_1_3.png: flow/image.py
 	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_DEF=build/grade_900/flow/final/grimma_op.def FLOW_IMAGE=$@ \
 	    FLOW_IMAGE_SIZE=800x500 klayout -zz -r flow/image.py
+
+# the same picture of release 1.4, the clock-branch ECO
+doc/layout_release_1_4.png: flow/image.py
+	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_DEF=build/clock_branch/flow/final/grimma_op.def FLOW_IMAGE=$@ \
+	    FLOW_IMAGE_SIZE=800x500 klayout -zz -r flow/image.py

@@ -269,10 +269,9 @@ foreach group [dict keys [dict get $::branch groups]] {
         $trunk setLocation {*}[dict get $old_sites [$trunk getName]]
     }
 }
-# Sizes in two thresholds: a swap between them moves the slow corner's delay about 2.7 times as far as the fast
-# one's, against about 2.1 for a buffer of one threshold, which is what a pin needs whose windows are narrow at one
-# corner only
-set leaf_sizes {BUFx10 BUFx12 BUFx12f BUFx16f BUFx24 BUFx10/SL BUFx12/SL BUFx12f/SL BUFx16f/SL BUFx24/SL}
+# Leaves of the regular threshold only: lower-threshold leaves, chosen to lift a pin's FF lead on this session's
+# extraction, took it 1.5 to 4.5 ps over its SS window on the final parasitics (run clock-2)
+set leaf_sizes {BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set stage_sizes {BUFx2 BUFx4 BUFx2/SL BUFx4/SL}
 # Small trunks too: one delay stage is about 30 ps at SS, so a group between none and one needs the trunk's own delay
 set trunk_sizes {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
