@@ -74,14 +74,15 @@ min = 0.044
 figure = "setup_slack_shift_SS_ns"
 min = 0.044
 
-# The ECO starts from release 1.2's routed layout. Its own cells are the branch's, the delay cells of mended hold
-# ends and the fill around them; every other cell keeps its place, and the rest of the clock tree, the ports, pins
-# and outline stay.
+# The ECO starts from release 1.2's routed layout. Its own cells are the branch's, and the ten macros' clock pins
+# move onto its leaves; every other cell keeps its place, and the rest of the clock tree, the ports, pins and outline
+# stay. The ECO would also add delay cells (clock_branch_hold*) for hold ends under 3 ps, and none was needed; fill,
+# which the ECO takes out and puts back, is not compared.
 [frozen]
 start = "build/recovery/flow/final/grimma_op.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["macro_clock_*", "clock_branch_hold*", "FILLER_*"]
-reason = "the ECO rebuilds the register files' clock branch for its edges, mends the hold ends that the new branch leaves under 3 ps with delay cells, and fills the rows again around them (runs/clock-1.rst)"
+except = ["macro_clock_*", "u_node_sram_*.u_macro", "u_table_sram_*.u_macro", "u_queue_sram_*.u_macro"]
+reason = "the ECO rebuilds the register files' clock branch for its edges, which moves the macros' clock pins onto its new leaves (runs clock-1 and clock-2)"
 
 # The ECO's layout and netlist, damaged the way a rebuilt branch could go wrong: the project's checks must catch each
 [[fault]]
