@@ -379,3 +379,42 @@ review was whether capture mode relates ``core_clk`` and ``fabric_clk``; the spe
      - Locked goals on the die's width and height, and a frozen check of ports, pins, pin order and outline
        against release 1.2's layout.
      - sign-off's goals and frozen check in ``grimma_op_900``; ``make check-pin-order`` on the grade
+
+Review of the clock-branch ECO
+------------------------------
+
+The plan for rebuilding release 1.2's register-file clock branch was reviewed against release 1.2's measured leads
+and hold ends and against release 1.3's branch, before the ECO was written. Two faults were shown, and the plan was
+fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CB-01
+     - One arrival target cannot hold both corners. Release 1.3's branch of the same structure came out 0.4 to 4.6 ps
+       early at SS and 2 to 7 ps late at FF against its one lead. Matching release 1.2 at SS can take up to 11.5 ps of
+       FF lead, which fails hold into a macro at the +1.6 ps end, and matching it at FF can take the +49.1 ps path
+       into a macro below +44 ps. The risk is on the paths into the macros; those out of them keep about 170 ps of
+       hold.
+     - high
+     - A window for each macro clock pin against release 1.2's own lead: at FF no less, at SS at most 5 ps more, both
+       inside the specification's lead. Delay stages are chosen for their delay at both corners, with a stage for one
+       leaf where its group cannot meet both windows, and the windows are judged on estimated wires before routing
+       and on extracted wires after it.
+     - run clock-1 (lead per macro pin at SS and FF, FF hold and SS setup of the macro-input ends, before and after);
+       the lead window item of the layout figures on the ECO's layout
+   * - CB-02
+     - Mended hold ends and new cells need nets and sites that a fully frozen routed database does not give. Release
+       1.2 already has an end at +1.6 ps, delay cells go on data nets at macro inputs, and after fill no site is free.
+     - medium
+     - The frozen table excepts the branch's cells, the delay cells and the fill, which leaves the rows and comes back
+       around the change. New cells go beside the pins that they drive or delay, and their area fits the 97 um2 under
+       the ceiling. Nets of mended ends are rerouted and counted.
+     - the frozen table and goals of ``grimma_op_revb_clock_branch``, set before the ECO ran (run clock-1); the
+       cell-area goal and the utilization check

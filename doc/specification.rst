@@ -519,7 +519,31 @@ The same check reads the slew at every pin of the trees, from each clock port th
 clock gates to the register and register-file clock pins, and fails where one is over 60 ps at SS or FF. Releases
 1.0 to 1.2 miss it at the register-file branch (the pending list): each leaf buffer there drives both 25 fF clock
 pins of its macro and is sized for the arrival that gives the lead, not for its edges. Release 1.3 meets it with a
-branch sized for both (section *Speed grade at 900 MHz*, *Clock edges*).
+branch sized for both (section *Speed grade at 900 MHz*, *Clock edges*), and release 1.4 with the branch below.
+
+Release 1.4's branch
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 rebuilds release 1.2's branch on its routed database, as a physical ECO (``make clock-branch``). Release
+1.2's root buffer keeps its place and the wiring of its input on the clock port's net, so the ``core_clk`` tree and
+the registers' mean arrival do not move. It drives one ``BUFx24`` root for each group beside it, and each of those
+drives its group's trunk over M6 and M7. A trunk drives one leaf buffer for each of its macros' clock pins, and the
+sizes follow the 900 MHz grade's procedures: every pin of the branch keeps 50 ps of slew on estimated wires at the
+worse corner. Three other structures were tried first (run clock-2): one root for all three trunks could not drive
+the 175 um to them within the slew aim, and roots of each group's on the port's net made the port's net slower, the
+whole ``core_clk`` tree about 7 ps later and 49 hold ends elsewhere fall under 3 ps.
+
+Each macro clock pin is held to a window around release 1.2's own lead rather than to one target: at FF a lead no
+less than release 1.2's, so that hold into the macro does not fall, and at SS at most 5 ps more, so that setup into it
+keeps its margin, both inside the lead of the table above. The branch is chosen on estimated wires, routed, extracted,
+and chosen again with each pin's estimate corrected by what extraction showed. The layout figures judge the windows
+pin by pin (``lead_window_ss``, ``lead_window_ff``) against release 1.2's leads.
+
+A branch of legal edges cannot keep both windows at every pin. The old leaves' slow edges (108 ps at SS) made release
+1.2's branch relatively faster at FF than at SS, and a buffer moves its delay about twice as far at SS as at FF, so
+the 5 ps of room at SS buys only about 2.5 ps at FF. The windows that release 1.4 misses are on the pending list with
+their figures. The risk they stand for is small: hold into the macros at FF keeps about 30 ps, and setup into them at
+SS more than 60 ps (run clock-1).
 
 The FF lead takes the same 10 ps tolerance as at SS although it is half as large, because the branch is tuned at SS
 and buffers of different drive scale differently between the corners. Sign-off's own clocks check judges the

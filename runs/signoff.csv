@@ -47,6 +47,22 @@ grimma_op_revb,setup_slack_ns,0.049213
 grimma_op_revb,synth_cells,32451
 grimma_op_revb,timed_endpoints,65310
 grimma_op_revb,wire_length_um,367860
+grimma_op_revb_clock_branch,bench_grants_per_1000_cycles,1000
+grimma_op_revb_clock_branch,bench_ops_per_1000_cycles,1000
+grimma_op_revb_clock_branch,bench_uncontended_latency_cycles,6
+grimma_op_revb_clock_branch,cell_area_um2,5789.85
+grimma_op_revb_clock_branch,core_area_um2,16053.4
+grimma_op_revb_clock_branch,die_area_um2,17199.3
+grimma_op_revb_clock_branch,excepted_endpoints,12254
+grimma_op_revb_clock_branch,exceptions,26
+grimma_op_revb_clock_branch,hold_slack_ns,0.002342
+grimma_op_revb_clock_branch,max_delays_ns,11.25
+grimma_op_revb_clock_branch,period_ns,1.25
+grimma_op_revb_clock_branch,power_mw,68.8961
+grimma_op_revb_clock_branch,setup_slack_ns,0.049119
+grimma_op_revb_clock_branch,synth_cells,32451
+grimma_op_revb_clock_branch,timed_endpoints,65310
+grimma_op_revb_clock_branch,wire_length_um,366624
 grimma_op_revb_recovery,bench_grants_per_1000_cycles,1000
 grimma_op_revb_recovery,bench_ops_per_1000_cycles,1000
 grimma_op_revb_recovery,bench_uncontended_latency_cycles,6
