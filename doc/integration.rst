@@ -7,12 +7,14 @@ between the host crossbar on its north edge and its memory controller on its sou
 power, clock, time and test the slices. The ports, registers and field maps are in the interface document
 (*Grimma-OP interface*), and each figure below names the run that measured it (see the runs table).
 
-Two revisions of the block exist in four releases, and the README names each release with its commit and runs.
-Release 1.0 is signed off on runs signoff-5 and signoff-6. Revision B (release 1.1, run signoff-7) is a functional ECO
-on release 1.0's layout. Release 1.2 is revision B after area and power recovery (runs recovery-1 and signoff-8), a
-physical ECO on release 1.1's layout. Release 1.3 is revision B at 900 MHz, a layout of its own in release 1.2's die
-and pins (runs speed-1 to speed-7). Each has its own sign-off configuration; release 1.3's has its own
-limits. The figures below are release 1.0's unless they say otherwise.
+Two revisions of the block exist in five releases, and the *Releases* document names each release with its commit
+and runs. Release 1.0 is signed off on runs signoff-5 and signoff-6. Revision B (release 1.1, run signoff-7) is a
+functional ECO on release 1.0's layout. Release 1.2 is revision B after area and power recovery (runs recovery-1 and
+signoff-8), a physical ECO on release 1.1's layout. Release 1.3 is revision B at 900 MHz, a layout of its own in
+release 1.2's die and pins (runs speed-1 to speed-7). Release 1.4 is release 1.2 with its register-file clock branch
+rebuilt, a physical ECO on release 1.2's layout (runs clock-1 to clock-3), and is the 800 MHz release to take. Each
+has its own sign-off configuration; releases 1.3 and 1.4 have their own limits. The figures below are release 1.0's
+unless they say otherwise.
 
 Revision B
 ----------
@@ -62,6 +64,29 @@ where they grew), added 14 delay cells and rerouted 5,235 nets. For the chip:
   before.
 * The workload's power is 68.84 mW (release 1.1: 69.10): the combinational part falls from 2.57 to 2.32 mW, the rest
   is unchanged. The static drop is 2.14% on VDD and 2.07% on VSS (release 1.1: 2.15% and 2.07%).
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.2 with its register-file clock branch rebuilt for its edges (runs clock-1 to clock-3). It
+has release 1.2's function, ports, IDCODE, pins, pin order, outline, macro places, power grid and ``core_clk``,
+``fabric_clk`` and TCK trees, and the frozen check of its configuration finds no other change against release 1.2's
+layout. The ECO added 13 cells, moved and resized the branch's own 13 and rerouted 28 nets. For the chip:
+
+* Its views are in ``build/clock_branch/views`` (``make signoff`` builds all five sets). The LEF abstract has release
+  1.2's size and 1,069 pins (``scripts/lef_pins.py``); its obstructions follow the new wires, so the LEF goes with its
+  own GDS.
+* The Liberty models barely move: 25 of the 90 rows of ``port_timing.txt`` differ from release 1.2's, each by at most
+  0.1 ps, because the registers' mean arrival, which the port budgets count from, is release 1.2's (247.5 ps at SS,
+  126.6 ps at FF in the layout figures).
+* Worst setup at SS +49.1 ps in every functional mode and +1,248.3 ps in shift, as release 1.2; worst hold +2.3 ps
+  at FF (release 1.2: +1.6 ps), +13.8 ps at TT, +24.2 ps at SS. Clock skew 17.1 ps, port skew 10.6 ps, clock slew at
+  the register pins 28.2 ps, latency as before.
+* Every pin of the clock trees keeps its slew within 60 ps (55.3 ps at worst), where release 1.2 reached 108.0 ps at
+  its register-file branch. The register files lead the registers' mean by 44.3 to 58.4 ps at SS and 18.9 to 30.9 ps
+  at FF; the windows around release 1.2's own leads that release 1.4 misses are on the pending list.
+* The workload's power is 68.90 mW (release 1.2: 68.84 mW), 2.44 mW of it in the clock tree (release 1.2:
+  2.39 mW). The static drop is 2.14% on VDD and 2.07% on VSS, as release 1.2's.
 
 Release 1.3, the 900 MHz grade
 ------------------------------

@@ -1,12 +1,13 @@
 Releases
 ========
 
-Grimma-OP has been released four times from two revisions of its function. Release 1.0 is the frozen RTL. Revision B
+Grimma-OP has been released five times from two revisions of its function. Release 1.0 is the frozen RTL. Revision B
 changes how the event counters restart after a fabric reset and the IDCODE, and was released as release 1.1, a
 functional ECO on release 1.0's routed database. Release 1.2 is revision B after area and power recovery, a physical
 ECO on release 1.1's routed database. Release 1.3 is a 900 MHz grade of revision B, a layout of its own in release
-1.2's die, pins and pin order. Each release has its own commit, sign-off configuration and views, and one
-``make signoff`` builds all four from a clean checkout. Every figure below names the run that made it, and the runs
+1.2's die, pins and pin order. Release 1.4 is release 1.2 with its register-file clock branch rebuilt for its
+edges, a physical ECO on release 1.2's routed database. Each release has its own commit, sign-off configuration and
+views, and one ``make signoff`` builds all five from a clean checkout. Every figure below names the run that made it, and the runs
 table and the run records hold the reports behind it.
 
 RTL freeze is declared at commit ``8fdcb1d``, the last commit that changed ``rtl/`` or ``macros/``. Later changes go
@@ -22,21 +23,26 @@ Summary
    :header-rows: 1
 
    * - item
+     - release 1.4 (revision B, clock branch rebuilt)
      - release 1.3 (revision B, 900 MHz grade)
      - release 1.2 (revision B, recovered)
      - release 1.1 (revision B)
      - release 1.0
    * - commit
+     - ``1acc9da``
      - ``408e8d5`` (first recorded at ``1fe9df6``, run speed-5, superseded)
      - ``bb7b470``
      - ``8853b14``
      - ``7f51cc7``
    * - sign-off configuration
+     - ``signoff/grimma_op_revb_clock_branch.toml`` (``grimma_op_revb_clock_branch``)
      - ``signoff/grimma_op_900.toml`` (``grimma_op_900``)
      - ``signoff/grimma_op_revb_recovery.toml`` (``grimma_op_revb_recovery``)
      - ``signoff/grimma_op_revb.toml`` (``grimma_op_revb``)
      - ``signoff/grimma_op.toml`` (``grimma_op``)
    * - runs
+     - clock-1 (diagnosis, goals), clock-2 (the ECO's attempts and layout), clock-3 (sign-off), signoff-11
+       (clean ``make signoff`` over the five layouts and ``signoff run --release``)
      - speed-1 (diagnosis), speed-2 to speed-4 (layouts), speed-5 (first sign-off), signoff-9 (clean ``make signoff``
        and ``--release`` of speed-5's layout), speed-6 (clock edges), speed-7 (sign-off), signoff-10
        (``make signoff SIGNOFF_ARGS=--record`` over the four layouts and ``signoff run --release``)
@@ -45,6 +51,9 @@ Summary
      - eco-1, signoff-7, and SIGNOFF PASS again in signoff-8 to signoff-10
      - signoff-6, and SIGNOFF PASS again in signoff-7 to signoff-10
    * - verdicts
+     - SIGNOFF PASS (30 checks, locked limits compared, goals 19 of 19, 3 of 3 planted faults), project checks
+       pass with the two lead windows as listed misses, equivalence proved, pin order as released, LEF pins as
+       release 1.2's, VIEWS PASS
      - SIGNOFF PASS (30 checks, locked limits compared, goals 13 of 13, 3 of 3 planted faults), every project check
        passes, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS; ``--release`` SIGNOFF PASS
        (31 checks, record 18 of 18)
@@ -55,17 +64,21 @@ Summary
        ``--release`` SIGNOFF PASS (31 checks)
      - SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; ``--release`` SIGNOFF PASS (30 checks)
    * - layout
+     - release 1.2's with its clock branch rebuilt: 13 cells added, 10 moved and 13 resized (the branch's own),
+       28 nets rerouted (DEF sha256 ``9fa9c670a7e3``)
      - a new layout of revision B at 1.111 ns in release 1.2's die and pins (DEF sha256 ``d657e2aec3e8``)
      - release 1.1's with 2,320 hold buffers removed, 738 resized, 14 delay cells added, 40 moved, 5,235 nets
        rerouted (DEF sha256 ``9c28182c5d89``)
      - release 1.0's with 44 cells added, 12 removed, none moved, 107 nets rerouted (DEF sha256 ``daf4ca6438b1``)
      - DEF sha256 ``f42ec9f721fd``
    * - utilization (cells and macros over the die)
+     - 49.45%
      - 49.37%
      - 49.44%
      - 50.59% (listed miss)
      - 50.58% (listed miss)
    * - views
+     - ``build/clock_branch/views``
      - ``build/grade_900/views``
      - ``build/recovery/views``
      - ``build/revb/views``
@@ -74,17 +87,45 @@ Summary
      - 32'h2475_2001
      - 32'h2475_2001
      - 32'h2475_2001
+     - 32'h2475_2001
      - 32'h1475_2001
    * - core clock
+     - 800 MHz
      - 900 MHz (1.111 ns)
      - 800 MHz
      - 800 MHz
      - 800 MHz
    * - counters after a fabric reset
      - as release 1.2
+     - as release 1.2
      - any clock ratio, ``fabric_clk`` period below 14 ``core_clk`` periods
      - as release 1.2
      - ``core_clk`` period below about twice the ``fabric_clk`` period (W-12)
+
+Release 1.4, the clock-branch ECO
+---------------------------------
+
+Release 1.4 is revision B at 800 MHz with its register-file clock branch rebuilt for its edges, released at commit
+``1acc9da``. Release 1.2's branch missed the specification's 60 ps of clock slew at every pin of the trees: each of
+its leaf buffers drove both 25 fF clock pins of a macro and was sized for the arrival alone, and one root drove the
+long wires to all three trunks (108.0 ps at worst, run clock-1). ``make clock-branch`` rebuilds the branch on release
+1.2's routed database and keeps every other cell, net and pin (specification, section *Clock tree*, *Release 1.4's
+branch*). Release 1.2's root buffer stays with the wiring of its input, drives a root of each group's beside it, and
+those drive the trunks over M6 and M7; each of the 20 macro clock pins has a leaf of its own. The ECO added 13 cells,
+moved and resized the branch's own, rerouted 28 nets and needed no delay cell for hold (run clock-2).
+
+Sign-off gives SIGNOFF PASS in run clock-3 (30 checks, goals 19 of 19, 3 of 3 planted faults) with release 1.2's
+setup (+49.1 ps at SS), hold +2.3 ps at FF, 68.90 mW, a static drop of 2.14% on VDD and 5,789.8 um2 of cells (49.45%
+of the die). Every pin of the clock trees keeps its slew within 60 ps (55.3 ps at worst). The final netlist was proved
+equal to revision B's RTL, and the pin order, the LEF's pins and the views are as release 1.2's.
+
+One target stays open. Each macro clock pin's lead on the registers' mean is held to a window around release 1.2's
+own (at FF no less, at SS at most 5 ps more; review row CB-01). The grant queues' four pins lead by 3.4 to 4.5 ps too
+much at SS, and six pins of the columns lead by 0.02 to 1.21 ps too little at FF. Ten attempts over three structures
+of the branch did not meet both windows at every pin (run clock-2): release 1.2's old leaves, with 108 ps edges, made
+its branch relatively fast at FF, and a buffer moves its delay about twice as far at SS as at FF. The misses are on
+the pending list. Setup into the grant queues at SS keeps more than 200 ps and hold into the other macros at FF more
+than 45 ps (run clock-1, after the ECO).
 
 Release 1.3, the 900 MHz grade
 ------------------------------
@@ -422,9 +463,10 @@ of releases 1.0 to 1.2 misses the 60 ps with 108.0 ps. The item joined after the
 not change, so ``make signoff`` prints it as a listed miss on all three. A release is signed off when sign-off passes
 and the project's checks pass, so this miss stands against releases 1.0 to 1.2.
 
-The pending list (``signoff/pending``) holds two project rows. One is the routed utilization of releases 1.0 and 1.1,
-50.58% and 50.59% of the die against the specification's 50%, and releases 1.2 and 1.3 are judged without it. The
-other is the clock slew at the register-file branch of releases 1.0 to 1.2, and release 1.3 is judged without it.
+The pending list (``signoff/pending``) holds four project rows. One is the routed utilization of releases 1.0 and
+1.1, 50.58% and 50.59% of the die against the specification's 50%, and releases 1.2 to 1.4 are judged without it.
+One is the clock slew at the register-file branch of releases 1.0 to 1.2, and releases 1.3 and 1.4 are judged
+without it. Two are release 1.4's lead windows at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -432,13 +474,22 @@ other is the clock slew at the register-file branch of releases 1.0 to 1.2, and 
    * - item
      - figure
      - cause and state
+   * - lead windows of release 1.4
+     - SS: the grant queues' four pins 3.4 to 4.5 ps over release 1.2's own lead plus 5 ps; FF: six pins 0.02 to
+       1.21 ps under release 1.2's own
+     - A branch whose every pin keeps its slew within the aim cannot lead the grant queues less at SS without leading
+       them less at FF, where they keep 0.3 to 1.0 ps, since a buffer moves its delay about twice as far at SS as at
+       FF. The FF misses come from release 1.2's own leads, set by its old leaves' 108 ps edges. Ten attempts over
+       three structures are in run clock-2. Listed in ``signoff/pending``. Setup into the grant queues keeps more
+       than 200 ps, hold into the other macros more than 45 ps at FF.
    * - clock slew at every pin of the trees, releases 1.0 to 1.2
      - 108.0 ps (13 of 8,537 tree pins over in release 1.2) against 60 ps
      - Each leaf buffer of their register-file branch drives both 25 fF clock pins of its macro and is sized for the
        arrival that gives the 50 ps lead, so its edges are slow. The item joined the layout figures after their
        release runs, and their layouts may not change. It is listed in ``signoff/pending``. Sign-off's own clock slew
        at the register pins is 28.2 ps (release 1.2). Release 1.3 meets the item with a branch sized for its edges
-       and a tree aimed at 30 ps (57.9 ps, runs speed-6 and speed-7).
+       and a tree aimed at 30 ps (57.9 ps, runs speed-6 and speed-7), and release 1.4 with its rebuilt branch
+       (55.3 ps, run clock-2).
    * - thinnest clock slew of release 1.3
      - 57.9 ps against 60 ps at ``clkbuf_leaf_0__08035_/A``
      - Met by 2.1 ps. A ``BUFx5`` that the tree builder chose behind a clock gate drives 16 fF, and nothing in the
@@ -467,13 +518,14 @@ other is the clock slew at the register-file branch of releases 1.0 to 1.2, and 
        about twice the ``fabric_clk`` period (review row W-12), and revision B fixes it. Both revisions need the
        ``fabric_clk`` period below 14 ``core_clk`` periods (R3-3).
    * - planted faults of the ECO configurations
-     - 3 in revision B's and 3 in the recovery's, against release 1.0's 13
+     - 3 in revision B's, 3 in the recovery's and 3 in the clock-branch ECO's (weak leaf, late leaf, chain cut),
+       against release 1.0's 13
      - Each ECO configuration damages its own netlist and DEF where its stage could (revision B: chain cut, weak
        ``scan_en`` tree, weak ``fabric_clk`` leaf; recovery: chain cut, unequal chains, cells over the ceiling). The
        pin-order, outline and RTL faults of release 1.0's configuration act on files and sources that the ECOs share
        or patch, and were not repeated.
-   * - hold margin of release 1.2
-     - +1.6 ps at FF (release 1.1: +12.6 ps)
+   * - hold margin of releases 1.2 and 1.4
+     - +1.6 ps and +2.3 ps at FF (release 1.1: +12.6 ps)
      - Met with the 10 ps uncertainty in. The recovery keeps 5 ps in its model and 3 ps in its routed check
        (specification, section *Hold repair*).
    * - hold buffers on logic pins
