@@ -10,8 +10,7 @@ A faster grade of the same function runs at 900 MHz in the same die and pins.
 ![Placed cells of release 1.4](doc/layout_release_1_4.png)
 
 Release 1.4 as routed in run clock-2, 165.888 by 103.68 um, drawn without its wires: register files dark, flops
-blue, other cells grey, pins red. The crossbar and AHB-Lite pins are on the north edge and the memory-controller, TAP
-and scan pins on the south edge. The lock-table and wait-list macros stand in columns on both sides, and the grant
+blue, other cells grey, pins red. The lock-table and wait-list macros stand in columns on both sides, and the grant
 queue sits at the south centre.
 
 ## Status
@@ -122,10 +121,10 @@ models. Everything that names the four tools lives in `tools/`.
 | `rtl/` | the SystemVerilog, one module per file |
 | `macros/` | simulation models of the two register-file macros, with the LEF's pins |
 | `tb/` | the top-level testbench and its reference model |
-| `tests/` | Murphi counterexamples as cases (`tests/cases/`), the netlist bench (`tests/netlist/`), planted faults for the project's own checks (`tests/faults/`) |
+| `tests/` | Murphi counterexamples, the netlist bench, planted faults for the project's own checks |
 | `model/` | the Murphi message and pipeline models |
-| `constraints/` | one SDC per mode (func, shift, capture, bist) and one for the flow, and the same at 900 MHz (`*_900.sdc`) |
-| `flow/` | the flow's settings and Tcl hooks (floorplan, pins, grid, scan, clock tree, routing), and the grade's settings (`config_900.mk`) and targets (`grade_900.mk`) |
+| `constraints/` | one SDC per mode and one for the flow, and the same at 900 MHz (`*_900.sdc`) |
+| `flow/` | the flow's settings and hooks, and the grade's settings and targets |
 | `scripts/` | the project's own checks and small generators |
 | `eco/`, `signoff/` | the ECOs' patches and scripts; sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, releases, and the pin order file |
