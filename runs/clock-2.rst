@@ -164,4 +164,6 @@ at SS more than 200 ps (run clock-1).
 Also checked on the ECO's layout: the shift simulation through all 16 chains, March C- BIST on the final netlist at
 1.25 ns, the four-state reset simulation (all pass); equivalence of the final netlist with revision B's RTL (proved,
 13 s); pin order as ``doc/pin_order.csv``; the views, each read back (VIEWS PASS); the LEF's size and its 1,069 pins
-as release 1.2's. What was not done: the ECO did not repeat antenna repair, since no antenna rule is in the kit.
+as release 1.2's. What was not done: the ECO did not repeat antenna repair, since the kit has no antenna rule. It
+takes the fill out of every row (51,432 cells) and fills the rows again, and the frozen check does not compare fill,
+so whether the new fill equals release 1.2's away from the branch was not compared.
