@@ -42,7 +42,7 @@ Summary
      - ``signoff/grimma_op.toml`` (``grimma_op``)
    * - runs
      - clock-1 (diagnosis, goals), clock-2 (the ECO's attempts and layout), clock-3 (sign-off), signoff-11
-       (clean ``make signoff`` over the five layouts and ``signoff run --release``)
+       (clean ``make signoff`` over the five layouts and ``signoff run --release``: SIGNOFF PASS)
      - speed-1 (diagnosis), speed-2 to speed-4 (layouts), speed-5 (first sign-off), signoff-9 (clean ``make signoff``
        and ``--release`` of speed-5's layout), speed-6 (clock edges), speed-7 (sign-off), signoff-10
        (``make signoff SIGNOFF_ARGS=--record`` over the four layouts and ``signoff run --release``)
@@ -126,6 +126,14 @@ of the branch did not meet both windows at every pin (run clock-2): release 1.2'
 its branch relatively fast at FF, and a buffer moves its delay about twice as far at SS as at FF. The misses are on
 the pending list. Setup into the grant queues at SS keeps more than 200 ps and hold into the other macros at FF more
 than 45 ps (run clock-1, after the ECO).
+
+Run signoff-11 is one ``make signoff`` of ``1acc9da`` from a clean clone with an empty build folder and HOME, which
+took 140 min with two sign-off runs at a time. It built releases 1.0 to 1.3 byte for byte (DEF sha256
+``f42ec9f721fd``, ``daf4ca6438b1``, ``9c28182c5d89`` and ``d657e2aec3e8``) and release 1.4 byte for byte as run
+clock-2's (``9fa9c670a7e3``), gave SIGNOFF PASS in all five configurations with every project check, proof, pin
+order, LEF pin and views check passing, and printed the listed misses as such. ``signoff run
+signoff/grimma_op_revb_clock_branch.toml --release`` on ``1acc9da`` gave SIGNOFF PASS (31 checks, locked limits
+compared, record 18 of 18).
 
 Release 1.3, the 900 MHz grade
 ------------------------------

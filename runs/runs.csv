@@ -24,3 +24,4 @@ signoff-10,2026-12-25,releases 1.0 to 1.3: make signoff of 408e8d5 from a clean 
 clock-1,2026-12-25,release 1.2's routed layout (9c28182c5d89) and again release 1.4's: make clock-branch-diagnosis,diagnosis (routed and extracted),+36.5 (open timer; sign-off +49.1),0,+3.4 (FF; sign-off +1.6),,0,5787,53.7,clock-1.rst
 clock-2,2026-12-25,commits aaa3c1f to b4f2845: the register-file clock branch rebuilt by ECO on release 1.2's routed database (ten attempts),routed and extracted; layout figures,,0,,,0,5790,53.7,clock-2.rst
 clock-3,2026-12-25,commit b4f2845 with the configuration of 0e601ca: release 1.4's layout (9fa9c670a7e3),sign-off --record (PASS),+49.1,0,+2.3 (FF),,0,5790,53.7,clock-3.rst
+signoff-11,2026-12-25,releases 1.0 to 1.4: make signoff of 1acc9da from a clean clone,make signoff over the five layouts and sign-off --release of release 1.4 (PASS),+49.1,0,+2.3 (FF),,0,5790,53.7,signoff-11.rst

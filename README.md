@@ -21,8 +21,9 @@ PASS in run clock-3 (30 checks, goals 19 of 19, planted faults 3 of 3), and ever
 slew within 60 ps (55.3 ps at worst). It stays open on one target: the lead of each macro clock pin on the
 registers' mean is held to a window around release 1.2's own, and a branch of legal edges misses it at the grant
 queues at SS (by up to 4.5 ps) and at six pins at FF (by up to 1.2 ps). These are listed misses, after ten attempts
-over three structures of the branch (run clock-2). Run signoff-11 rebuilds all five layouts from a clean clone and
-records the release.
+over three structures of the branch (run clock-2). Run signoff-11 rebuilt all five layouts byte for byte from a clean
+clone, with SIGNOFF PASS and every project check passing in each, and `signoff run --release` gave SIGNOFF PASS on
+`1acc9da`.
 
 Release 1.3, the 900 MHz grade of revision B (commit `408e8d5`), is closed. Releases 1.0 to 1.2 stay as released and
 keep their listed misses (clock slew 108.0 ps at their register-file branch, and utilization for 1.0 and 1.1). The
@@ -90,7 +91,7 @@ The test command is `make ci`, which CI runs from a clean checkout (`.ci/run`). 
   on the placed design
 - the grade's flow through placement, its floorplan check and `signoff run --early` on its placed DEF
 
-It took 12 min 19 s on a clean clone of commit `408e8d5`.
+It took 16 min 28 s on a clean clone of commit `8370555`, with two sign-off runs sharing the machine.
 
 | target | what it does |
 |---|---|
