@@ -43,32 +43,6 @@ foreach inst [$block getInsts] {
 set pins [lmap entry $::macro_clock_pins {join [lrange $entry 0 1] /}]
 set macros [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]]
 
-# Late rising arrival of each pin at one corner
-proc scene_arrivals {names scene} {
-    sta::redirect_string_begin
-    foreach name $names {
-        sta::report_line "PIN $name"
-        report_arrival -scene $scene -digits 3 $name
-    }
-    set text [sta::redirect_string_end]
-    set result {}
-    set name ""
-    foreach line [split $text "\n"] {
-        if {[regexp {^PIN (.+)$} $line -> name]} {
-            continue
-        }
-        if {$name ne "" && [regexp {^\(\S+ \^\) r \S+:(\S+) f} $line -> late] && [string is double -strict $late]} {
-            dict set result $name $late
-        }
-    }
-    foreach name $names {
-        if {![dict exists $result $name]} {
-            error "clock branch: no $scene arrival at $name"
-        }
-    }
-    return $result
-}
-
 # The core_clk registers' clock pins, register files left out
 set register_pins {}
 foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {

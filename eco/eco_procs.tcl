@@ -22,9 +22,10 @@ proc instance {name} {
     return $inst
 }
 
+# Setup repair may put a clock inverter on a data net that also carries a chain, so those count too
 proc is_repeater {inst} {
     set iterms [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] || [$iterm isOutputSignal] ? $iterm : [continue]}}]
-    return [expr {[llength $iterms] == 2 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}]
+    return [expr {[llength $iterms] == 2 && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]}]
 }
 
 proc output_of {inst} {

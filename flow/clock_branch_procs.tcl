@@ -18,6 +18,32 @@ proc register_mean_arrival {clock} {
     return [expr {$total / $count}]
 }
 
+# Late rising arrival of each pin at one corner
+proc scene_arrivals {names scene} {
+    sta::redirect_string_begin
+    foreach name $names {
+        sta::report_line "PIN $name"
+        report_arrival -scene $scene -digits 3 $name
+    }
+    set text [sta::redirect_string_end]
+    set result {}
+    set name ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^PIN (.+)$} $line -> name]} {
+            continue
+        }
+        if {$name ne "" && [regexp {^\(\S+ \^\) r \S+:(\S+) f} $line -> late] && [string is double -strict $late]} {
+            dict set result $name $late
+        }
+    }
+    foreach name $names {
+        if {![dict exists $result $name]} {
+            error "clock branch: no $scene arrival at $name"
+        }
+    }
+    return $result
+}
+
 # The branch's root: a buffer of the given size beside the root buffer, which is the one cell that the port's net
 # drives once the tree is built. The branch taps that net beside it, so the register tree keeps its own root and the
 # branch has the depth to reach the offset. Returns the buffer and the net that it drives.
@@ -117,7 +143,9 @@ proc branch_worst_slew {insts} {
     return [list $worst $worst_pin]
 }
 
-# Puts count delay stages of the given size between the branch net and a group's trunk, in place of the earlier ones
+# Puts count delay stages of the given size between the branch net and a group's trunk, in place of the earlier ones.
+# They stand beside the trunk, or where ::branch_stage_spread is set, evenly along the line from the branch net's
+# driver to the trunk, so that each drives a part of the long wire.
 proc branch_set_stages {block branch_net trunk prefix count size} {
     set old 0
     while {[set stage [$block findInst "${prefix}_[incr old]"]] ne "NULL"} {
@@ -136,7 +164,15 @@ proc branch_set_stages {block branch_net trunk prefix count size} {
         $net setSigType CLOCK
         [$stage findITerm A] connect $driven
         [$stage findITerm Y] connect $net
-        $stage setLocation {*}[$trunk getLocation]
+        if {[info exists ::branch_stage_spread] && $::branch_stage_spread} {
+            lassign [[[$branch_net getFirstOutput] getInst] getLocation] from_x from_y
+            lassign [$trunk getLocation] to_x to_y
+            set fraction [expr {double($index) / ($count + 1)}]
+            $stage setLocation [expr {round($from_x + $fraction * ($to_x - $from_x))}] \
+                [expr {round($from_y + $fraction * ($to_y - $from_y))}]
+        } else {
+            $stage setLocation {*}[$trunk getLocation]
+        }
         $stage setPlacementStatus PLACED
         set driven $net
     }

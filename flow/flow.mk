@@ -42,6 +42,10 @@ FLOW_FLOORPLAN_HOOKS := $(addprefix flow/,read_constraints.tcl pre_floorplan.tcl
 FLOW_PLACE_HOOKS := $(addprefix flow/,scan.tcl checks.tcl post_global_place.tcl post_detail_place.tcl)
 FLOW_CTS_HOOKS := $(addprefix flow/,read_constraints.tcl cts.tcl post_cts.tcl clock_branch_procs.tcl macro_clock_branch.tcl scan.tcl \
 	slack.tcl)
+# Hooks and inputs that a layout's own settings add to the floorplan and placement stages (release 1.5's pins and
+# spare islands)
+FLOW_FLOORPLAN_EXTRA ?=
+FLOW_PLACE_EXTRA ?=
 FLOW_ROUTE_HOOKS := $(addprefix flow/,pre_global_route.tcl post_global_route.tcl slack.tcl)
 FLOW_FINAL_HOOKS := $(addprefix flow/,final_timing.tcl slack.tcl)
 
@@ -83,7 +87,7 @@ synth: $(FLOW_NETLIST)
 
 # Floorplan: die, pins, scan flops, macros, taps and power grid
 $(FLOW_DIR)/hash/floorplan: $(FLOW_NETLIST) FORCE
-	$(call flow_hash,$(FLOW_NETLIST) $(FLOW_CONSTRAINT_FILES) $(FLOW_FLOORPLAN_HOOKS) tools/flow_tools.mk,$(FLOW_DONT_USE) $(FLOW_THREADS),Clock tree)
+	$(call flow_hash,$(FLOW_NETLIST) $(FLOW_CONSTRAINT_FILES) $(FLOW_FLOORPLAN_HOOKS) $(FLOW_FLOORPLAN_EXTRA) tools/flow_tools.mk,$(FLOW_DONT_USE) $(FLOW_THREADS),Clock tree)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_DIR)/hash/floorplan
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
@@ -98,7 +102,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 # Placement: global placement, scan stitching, repair and detailed placement
 $(FLOW_DIR)/hash/place: $(FLOW_RESULTS)/2_floorplan.odb FORCE
-	$(call flow_hash,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PLACE_HOOKS) tools/flow_tools.mk,$(FLOW_DONT_USE) $(FLOW_THREADS),Clock tree)
+	$(call flow_hash,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PLACE_HOOKS) $(FLOW_PLACE_EXTRA) tools/flow_tools.mk,$(FLOW_DONT_USE) $(FLOW_THREADS),Clock tree)
 
 $(FLOW_PLACED_DEF): $(FLOW_DIR)/hash/place
 	@mkdir -p $(FLOW_DIR)/place
@@ -121,6 +125,16 @@ equivalence: $(FLOW_PLACED_DEF)
 check-floorplan: $(FLOW_PLACED_DEF)
 	FLOW_DEF=$(FLOW_PLACED_DEF) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CONFIG="$(FLOW_CONFIGS)" \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+
+# The same check on a final layout (FINAL_DEF), with the settings of the flow that made it (FINAL_CONFIGS)
+FINAL_CONFIGS ?= $(FLOW_CONFIGS)
+
+check-floorplan-final:
+	@test -f "$(FINAL_DEF)" || { echo "FAIL check-floorplan-final: no DEF '$(FINAL_DEF)'"; exit 1; }
+	FLOW_DEF=$(FINAL_DEF) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CONFIG="$(FINAL_CONFIGS)" \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan-final
 
 # Picture of the placed design
 $(FLOW_DIR)/place/$(FLOW_TOP).png: $(FLOW_PLACED_DEF) flow/image.py

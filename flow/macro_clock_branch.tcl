@@ -33,6 +33,55 @@ proc renew_target {} {
     set ::branch_target [expr {[register_mean_arrival [dict get $::branch clock]] - $::branch_offset}]
 }
 
+# Where the settings bound the lead at both corners (MACRO_CLOCK_FF_FLOOR, MACRO_CLOCK_SS_CEILING, ps), the errors
+# weigh the fast corner too. Wire delay is the same at both corners while a cell's halves at the fast one, so a pin
+# that sits at the slow target behind long wires leads too little at the fast corner. Each picosecond of lead under
+# the floor or over the ceiling costs four times a picosecond off the slow target, so a choice gives up about two
+# picoseconds at the slow corner for one at the fast corner.
+proc corner_error {lead_slow lead_fast} {
+    return [expr {abs($lead_slow - $::branch_offset) + 4 * max(0.0, $::env(MACRO_CLOCK_FF_FLOOR) - $lead_fast)
+        + 4 * max(0.0, $lead_slow - $::env(MACRO_CLOCK_SS_CEILING))}]
+}
+
+proc group_corner_error {group} {
+    set pins {}
+    dict for {name leaf} [dict get $::branch leaves] {
+        if {[lindex $leaf 0] eq $group} {
+            lappend pins $name
+        }
+    }
+    set slow [tcl::mathop::+ {*}[dict values [scene_arrivals $pins slow]]]
+    set fast [tcl::mathop::+ {*}[dict values [scene_arrivals $pins fast]]]
+    set lead_slow [expr {[dict get $::register_means slow] - $slow / [llength $pins]}]
+    set lead_fast [expr {[dict get $::register_means fast] - $fast / [llength $pins]}]
+    return [list [corner_error $lead_slow $lead_fast] [format "mean lead %.1f ps slow, %.1f ps fast" $lead_slow $lead_fast]]
+}
+
+proc leaf_corner_error {name} {
+    set lead_slow [expr {[dict get $::register_means slow] - [dict get [scene_arrivals [list $name] slow] $name]}]
+    set lead_fast [expr {[dict get $::register_means fast] - [dict get [scene_arrivals [list $name] fast] $name]}]
+    return [corner_error $lead_slow $lead_fast]
+}
+
+proc renew_means {} {
+    estimate_parasitics -placement
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock [dict get $::branch clock] -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival < 1e20} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    set ::register_means {}
+    foreach scene {slow fast} {
+        set times [dict values [scene_arrivals $pins $scene]]
+        dict set ::register_means $scene [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+}
+
+set both_corners [expr {[info exists ::env(MACRO_CLOCK_FF_FLOOR)] && $::env(MACRO_CLOCK_FF_FLOOR) ne ""}]
+set ::branch_stage_spread [expr {[info exists ::env(MACRO_CLOCK_STAGE_SPREAD)] && $::env(MACRO_CLOCK_STAGE_SPREAD)}]
+
 set count 0
 set ::branch_offset $offset
 foreach port_net [dict keys $branches] {
@@ -43,10 +92,17 @@ foreach port_net [dict keys $branches] {
 
     # Stages and trunk sizes by the group's mean arrival, then the leaves by their own, of the choices whose slews
     # keep the aim
-    renew_target
-    branch_choose_groups $block $branch $slew_aim $most_stages $stage_sizes $trunk_sizes group_target_error
-    branch_size_leaves $block $branch $slew_aim 3 [list [lmap size $leaf_sizes {list - $size}]] -1 renew_target \
-        leaf_target_error
+    if {$both_corners} {
+        renew_means
+        branch_choose_groups $block $branch $slew_aim $most_stages $stage_sizes $trunk_sizes group_corner_error
+        branch_size_leaves $block $branch $slew_aim 3 [list [lmap size $leaf_sizes {list - $size}]] -1 renew_means \
+            leaf_corner_error
+    } else {
+        renew_target
+        branch_choose_groups $block $branch $slew_aim $most_stages $stage_sizes $trunk_sizes group_target_error
+        branch_size_leaves $block $branch $slew_aim 3 [list [lmap size $leaf_sizes {list - $size}]] -1 renew_target \
+            leaf_target_error
+    }
 
     estimate_parasitics -placement
     set clock [dict get $branch clock]

@@ -361,7 +361,8 @@ proc nearest_order {flops places x y} {
     return $order
 }
 
-# Takes a buffer out where its output drives nothing any more, and the buffers before it that this leaves idle
+# Takes a buffer out where its output drives nothing any more, and the buffers before it that this leaves idle. A
+# cell kept from repair (a spare island's buffer, whose output is open by design) stays.
 proc remove_idle_buffers {} {
     set block [ord::get_db_block]
     set removed 0
@@ -369,7 +370,7 @@ proc remove_idle_buffers {} {
     while {$found} {
         set found 0
         foreach inst [$block getInsts] {
-            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
                 continue
             }
             set output [[$inst findITerm Y] getNet]
