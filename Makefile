@@ -13,10 +13,11 @@ help:
 	@echo "make sim RUN=test=workload   one bench run in the team's simulator; make sim-all for every run"
 	@echo "make model      the two Murphi protocol models (outside CI)"
 	@echo "make synth | floorplan | place | equivalence | check-floorplan"
-	@echo "make signoff    the four releases and the clock-branch ECO to GDS, sign-off in each configuration, the"
+	@echo "make signoff    the six layouts to GDS, sign-off in each configuration, the"
 	@echo "                project's checks and the hand-off views"
 	@echo "make clock-branch   release 1.2's register-file clock branch rebuilt as a physical ECO, in build/clock_branch"
 	@echo "make grade-final   the 900 MHz grade to GDS in build/grade_900 (grade-STAGE for any stage)"
+	@echo "make spares-final  release 1.5, revision B with spare islands, to GDS in build/spares (spares-STAGE)"
 	@echo "make revb-eco   revision B: the patched sources, their synthesis, the ECO on release 1.0's routed database"
 	@echo "make recovery   revision B's area and power recovery: routed timing, the plan, the ECO on revision B's layout"
 	@echo "make views      hand-off views of the routed block in build/views, each read back"
@@ -36,21 +37,22 @@ include eco/recovery.mk
 include eco/clock_branch.mk
 include eco/clock_branch_diagnosis.mk
 include flow/grade_900.mk
+include flow/spares.mk
 include scripts/grade_diagnosis.mk
 
-# The whole sign-off of the five layouts: release 1.0's layout, revision B's ECO on it, the recovery on that, the
-# 900 MHz grade and the clock-branch ECO on the recovery. Sign-off runs in each configuration, SIGNOFF_PARALLEL at a
+# The whole sign-off of the six layouts: release 1.0's layout, revision B's ECO on it, the recovery on that, the
+# 900 MHz grade, the clock-branch ECO on the recovery and release 1.5 with its spare islands. Sign-off runs in each configuration, SIGNOFF_PARALLEL at a
 # time, then the project's checks on each final layout, its equivalence proof, pin order and hand-off views, one
 # layout after the other. The target fails if any part does, after running the rest. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv; run it with SIGNOFF_PARALLEL=1, since every run rewrites that file.
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_PARTS := release revb recovery grade clock-branch
+SIGNOFF_PARTS := release revb recovery grade clock-branch spares
 REVB_VIEWS := build/revb/views
 REVB_CHECKS := CHECK_DESIGN=$(REVB_DESIGN) NETLIST=$(REVB_FINAL_DIR)/$(FLOW_TOP).v DEF=$(REVB_FINAL_DIR)/$(FLOW_TOP).def \
 	CHAIN_REPORT=$(REVB_CHAIN_REPORT) CHECK_DIR=build/checks/revb
 
 signoff: $(FLOW_FINAL_GDS) $(REVB_FINAL_DIR)/$(FLOW_TOP).gds $(REC_FINAL_DIR)/$(FLOW_TOP).gds grade-final \
-	$(CB_FINAL_DIR)/$(FLOW_TOP).gds
+	$(CB_FINAL_DIR)/$(FLOW_TOP).gds spares-final
 	status=0; \
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_PARALLEL) -O $(addprefix signoff-run-,$(SIGNOFF_PARTS)) || status=1; \
 	for part in $(SIGNOFF_PARTS); do $(MAKE) --no-print-directory signoff-checks-$$part || status=1; done; \
@@ -131,6 +133,24 @@ signoff-checks-clock-branch: $(CB_FINAL_DIR)/$(FLOW_TOP).gds
 	$(MAKE) --no-print-directory check-pin-order PIN_ORDER_DEF=$(CB_FINAL_DIR)/$(FLOW_TOP).def || status=1; \
 	$(MAKE) --no-print-directory clock-branch-views || status=1; \
 	python3 scripts/lef_pins.py $(REC_VIEWS)/grimma_op.lef $(CB_VIEWS)/grimma_op.lef || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final FINAL_DEF=$(CB_FINAL_DIR)/$(FLOW_TOP).def \
+	    FINAL_CONFIGS=flow/config.mk || status=1; \
+	exit $$status
+
+# Release 1.5 keeps release 1.2's die and pins and is judged with no pending row at all: its LEF must have release
+# 1.2's pins, and the floorplan check runs on its final layout
+signoff-run-spares: spares-final
+	signoff run signoff/grimma_op_revb_spares.toml -j 8 --out build/signoff/spares $(SIGNOFF_ARGS)
+
+signoff-checks-spares: spares-final
+	status=0; \
+	$(MAKE) --no-print-directory spares-checks || status=1; \
+	$(MAKE) --no-print-directory spares-equivalence || status=1; \
+	$(MAKE) --no-print-directory check-pin-order PIN_ORDER_DEF=$(SPARES_FINAL_DIR)/$(FLOW_TOP).def || status=1; \
+	$(MAKE) --no-print-directory spares-views || status=1; \
+	python3 scripts/lef_pins.py $(REC_VIEWS)/grimma_op.lef $(SPARES_VIEWS)/grimma_op.lef || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final FINAL_DEF=$(SPARES_FINAL_DIR)/$(FLOW_TOP).def \
+	    FINAL_CONFIGS="flow/config.mk flow/config_spares.mk" || status=1; \
 	exit $$status
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_PARTS)) $(addprefix signoff-run-,$(SIGNOFF_PARTS)) \
@@ -140,14 +160,15 @@ signoff-checks-clock-branch: $(CB_FINAL_DIR)/$(FLOW_TOP).gds
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/function
 
-# revision B's bench on its patched sources, and the recovery's, the 900 MHz grade's and the clock-branch ECO's
-# configurations against the lock. Where no lock is at hand the lock check has nothing to judge, so each run judges the
+# revision B's bench on its patched sources, and the recovery's, the 900 MHz grade's, the clock-branch ECO's and
+# release 1.5's configurations against the lock. Where no lock is at hand the lock check has nothing to judge, so each run judges the
 # sources' design check too.
 check-function-revb: revb-sources
 	signoff run signoff/grimma_op_revb.toml --only lock,design,bench -j 8 --out build/signoff/function_revb
 	signoff run signoff/grimma_op_revb_recovery.toml --only lock,design -j 8 --out build/signoff/lock_recovery
 	signoff run signoff/grimma_op_900.toml --only lock,design -j 8 --out build/signoff/lock_900
 	signoff run signoff/grimma_op_revb_clock_branch.toml --only lock,design -j 8 --out build/signoff/lock_clock_branch
+	signoff run signoff/grimma_op_revb_spares.toml --only lock,design -j 8 --out build/signoff/lock_spares
 
 # constraints and taps of the placed design in every mode and corner
 early: $(FLOW_PLACED_DEF)
@@ -180,6 +201,11 @@ doc/layout_release_1_2.png: flow/image.py
 # the same picture of release 1.3, the 900 MHz grade
 doc/layout_release_1_3.png: flow/image.py
 	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_DEF=build/grade_900/flow/final/grimma_op.def FLOW_IMAGE=$@ \
+	    FLOW_IMAGE_SIZE=800x500 klayout -zz -r flow/image.py
+
+# the same picture of release 1.5, with its spare islands
+doc/layout_release_1_5.png: flow/image.py
+	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_DEF=build/spares/flow/final/grimma_op.def FLOW_IMAGE=$@ \
 	    FLOW_IMAGE_SIZE=800x500 klayout -zz -r flow/image.py
 
 # the same picture of release 1.4, the clock-branch ECO
