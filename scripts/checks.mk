@@ -85,6 +85,12 @@ FIGURES_UTILIZATION ?= outline
 FIGURES_LEADS ?=
 FIGURES_LEAD_WINDOWS ?=
 FIGURES_LEAD_SS_ROOM ?= 5
+# Bounds on every register file pin's lead at a corner, such as "ss_max 55 ff_min 20"; empty judges none
+FIGURES_LEAD_BOUNDS ?=
+# Spare islands: their number, empty where the layout has none, and the farthest that a standard-cell site outside
+# the pass-through region may lie from one
+FIGURES_SPARES ?=
+FIGURES_SPARE_REACH_UM ?= 20
 
 check-layout-figures:
 	@test -f $(DEF) || { echo "FAIL check-layout-figures: no DEF $(DEF)"; exit 1; }
@@ -94,7 +100,9 @@ check-layout-figures:
 	    FIGURES_MACRO_OFFSET_PS='$(FIGURES_MACRO_OFFSET_PS)' FIGURES_MACRO_TOLERANCE_PS='$(FIGURES_MACRO_TOLERANCE_PS)' \
 	    FIGURES_ITEMS='$(FIGURES_ITEMS)' FIGURES_PENDING=$(FIGURES_PENDING) FIGURES_UTILIZATION=$(FIGURES_UTILIZATION) \
 	    FIGURES_UNEXCUSED='$(FIGURES_UNEXCUSED)' FIGURES_LEADS=$(FIGURES_LEADS) FIGURES_LEAD_WINDOWS=$(FIGURES_LEAD_WINDOWS) \
-	    FIGURES_LEAD_SS_ROOM=$(FIGURES_LEAD_SS_ROOM) timeout $(FIGURES_SECONDS) openroad -exit -no_init -threads $(FIGURES_THREADS) scripts/layout_figures.tcl \
+	    FIGURES_LEAD_SS_ROOM=$(FIGURES_LEAD_SS_ROOM) FIGURES_LEAD_BOUNDS='$(FIGURES_LEAD_BOUNDS)' \
+	    FIGURES_SPARES=$(FIGURES_SPARES) FIGURES_SPARE_REACH_UM=$(FIGURES_SPARE_REACH_UM) \
+	    timeout $(FIGURES_SECONDS) openroad -exit -no_init -threads $(FIGURES_THREADS) scripts/layout_figures.tcl \
 	    > $(CHECK_DIR)/layout_figures.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|NOTE|FIGURE|LAYOUT|Error)" $(CHECK_DIR)/layout_figures.log; \
 	echo "layout_figures.log: $$(( $$(date +%s) - start )) s, exit $$status"; \

@@ -22,6 +22,16 @@ set macro_count 10
 # The register files' designed lead on the core_clk registers' mean, and its tolerance, at each corner
 set macro_offset $::env(FIGURES_MACRO_OFFSET_PS)
 set macro_tolerance $::env(FIGURES_MACRO_TOLERANCE_PS)
+# Bounds on every register file pin's lead, such as "ss_max 55 ff_min 20", where FIGURES_LEAD_BOUNDS sets them
+set lead_bounds [expr {[info exists ::env(FIGURES_LEAD_BOUNDS)] ? $::env(FIGURES_LEAD_BOUNDS) : ""}]
+if {[llength $lead_bounds] % 2} {
+    error "FIGURES_LEAD_BOUNDS is $lead_bounds, not pairs of a bound and a lead in ps"
+}
+foreach {bound limit} $lead_bounds {
+    if {![regexp {^(ss|ff)_(min|max)$} $bound] || ![string is double -strict $limit]} {
+        error "FIGURES_LEAD_BOUNDS: $bound $limit is not a bound such as ss_max 55"
+    }
+}
 set clock_ports {core_clk fabric_clk tap_tck}
 # The tester leaves 2 ns between a scan_en change and the next edge of either core clock (Integration notes, section
 # Test), a fifth of the 10 ns shift period
@@ -196,8 +206,8 @@ proc domain_of {inst} {
     return "[clock_port [$inst findITerm CLK]] $edge"
 }
 
-# Loads of a net, looking through buffers and inverters: hold buffers and the inverter pairs of timing repair may
-# sit on a chain, and the scan shift simulation checks the chain's polarity
+# Loads of a net, looking through buffers and inverters: hold buffers and the inverter pairs of timing repair, clock
+# inverters among them, may sit on a chain, and the scan shift simulation checks the chain's polarity
 proc loads_of {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -205,7 +215,7 @@ proc loads_of {net} {
             continue
         }
         set cell [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} [[$cell getMaster] getName]]} {
             lappend loads {*}[loads_of [[$cell findITerm Y] getNet]]
         } else {
             lappend loads $iterm
@@ -312,6 +322,407 @@ judge "chain continuity" [expr {[llength $problems] == 0}] \
     "[llength $problems] problems[expr {[llength $problems] ? ": [join [lrange $problems 0 4] {; }]" : ""}]"
 judge "lockup latches" [expr {$lockups == $crossings}] "$crossings clock changes along the chains, $lockups with a lockup latch"
 
+# Spare islands, judged where FIGURES_SPARES gives their number (specification, section Spare cells)
+set spare_target [expr {[info exists ::env(FIGURES_SPARES)] ? $::env(FIGURES_SPARES) : ""}]
+if {$spare_target ne ""} {
+    if {![string is integer -strict $spare_target] || $spare_target <= 0} {
+        error "FIGURES_SPARES is $spare_target, not a number of islands"
+    }
+    set reach_limit $::env(FIGURES_SPARE_REACH_UM)
+    if {![string is double -strict $reach_limit]} {
+        error "FIGURES_SPARE_REACH_UM is $reach_limit, not a distance in um"
+    }
+
+    # Island contents
+    set gate_kinds {
+        inv    INVx1_ASAP7_75t_R    2
+        buf    BUFx2_ASAP7_75t_R    2
+        nand2  NAND2x1_ASAP7_75t_R  3
+        nor2   NOR2x1_ASAP7_75t_R   3
+        aoi21  AOI21x1_ASAP7_75t_R  1
+        oai21  OAI21x1_ASAP7_75t_R  1
+        ao22   AO22x1_ASAP7_75t_R   1
+        aoi22  AOI22x1_ASAP7_75t_R  1
+        xor2   XOR2x2_ASAP7_75t_R   1
+        delay  HB1xp67_ASAP7_75t_R  1
+    }
+    set gate_masters {}
+    foreach {kind master count} $gate_kinds {
+        dict set gate_masters $kind $master
+    }
+    set flop_count 2
+    set flop_masters {core_clk SDFHx1_ASAP7_75t_R fabric_clk SDFHx1_ASAP7_75t_R tap_tck DFFASRHQNx1_ASAP7_75t_R}
+    set tie_masters {tielow TIELOx1_ASAP7_75t_R tiehigh TIEHIx1_ASAP7_75t_R}
+    set fabric_target 3
+    set tap_target 1
+    set tie_fanout_limit 8
+    set kind_order {flop inv buf nand2 nor2 aoi21 oai21 ao22 aoi22 xor2 delay tielow tiehigh}
+
+    # Spare cells by island, and the macros with their halos
+    set members {}
+    set spare_area 0.0
+    set spare_cells 0
+    set keepouts {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> island kind]} {
+            dict lappend members $island [list $kind $inst]
+            set spare_area [expr {$spare_area + [area_um2 [$inst getMaster]]}]
+            incr spare_cells
+        } elseif {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set halo [$inst getHalo]
+            lassign {0 0 0 0} left bottom right top
+            if {$halo ne "NULL"} {
+                lassign [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] left bottom right top
+            }
+            lappend keepouts [list [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
+                [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]]
+        }
+    }
+    judge "spare islands" [expr {[dict size $members] == $spare_target}] \
+        "[dict size $members] islands of spare cells, target $spare_target"
+    puts [format "FIGURE spare cells: %d cells in %d islands, %.3f um2" $spare_cells [dict size $members] $spare_area]
+
+    # Net helpers: tie level, port behind buffers, input loads
+    proc tie_level {net} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        switch -glob [[[$driver getInst] getMaster] getName] {
+            TIELO* {return low}
+            TIEHI* {return high}
+        }
+        return ""
+    }
+    proc port_behind {net masters} {
+        for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+            foreach bterm [$net getBTerms] {
+                return [$bterm getName]
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp $masters [[[$driver getInst] getMaster] getName]]} {
+                return ""
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        return ""
+    }
+    proc load_count {net} {
+        set count [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr count
+            }
+        }
+        return $count
+    }
+
+    # Each island's cells, flops and connections
+    set kind_problems {}
+    set clock_problems {}
+    set tie_problems {}
+    set island_clocks {}
+    set island_boxes {}
+    set tied_inputs 0
+    set open_outputs 0
+    set tie_nets 0
+    set most_loads 0
+    set crowded {}
+    set scan_spares {}
+    foreach island [lsort [dict keys $members]] {
+        set found {}
+        set flops {}
+        set edges_x {}
+        set edges_y {}
+        foreach entry [dict get $members $island] {
+            lassign $entry kind inst
+            dict incr found $kind
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+
+            set box [$inst getBBox]
+            lappend edges_x [$box xMin] [$box xMax]
+            lappend edges_y [$box yMin] [$box yMax]
+
+            if {$kind eq "flop"} {
+                set clock [port_behind [[$inst findITerm CLK] getNet] {^(BUF|INV|CKINV)}]
+                if {$clock eq ""} {
+                    set clock "no ungated clock"
+                }
+                lappend flops [list $master $clock]
+                if {[string match SDF* $master]} {
+                    lappend scan_spares $name
+                }
+            } elseif {[dict exists $tie_masters $kind]} {
+                if {$master ne [dict get $tie_masters $kind]} {
+                    lappend kind_problems "$name is a $master"
+                }
+            } elseif {![dict exists $gate_masters $kind]} {
+                lappend kind_problems "$name is of no spare kind"
+            } elseif {$master ne [dict get $gate_masters $kind]} {
+                lappend kind_problems "$name is a $master"
+            }
+
+            # Inputs tied, outputs open; scan flops keep SI, QN and CLK for the chains and the tree
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set pin [$mterm getName]
+                set net [$iterm getNet]
+                if {[$mterm getIoType] eq "OUTPUT"} {
+                    if {$kind in {tielow tiehigh}} {
+                        set loads [expr {$net eq "NULL" ? 0 : [load_count $net]}]
+                        set most_loads [expr {max($most_loads, $loads)}]
+                        incr tie_nets
+                        if {$loads > $tie_fanout_limit} {
+                            lappend crowded "$name drives $loads"
+                        }
+                    } elseif {$kind ne "flop" || ![string match SDF* $master]} {
+                        if {$net ne "NULL" && [load_count $net] > 0} {
+                            lappend tie_problems "$name/$pin drives [load_count $net] loads"
+                        } else {
+                            incr open_outputs
+                        }
+                    }
+                    continue
+                }
+                set wanted [switch -- "$kind $pin" {
+                    "flop CLK" - "flop SI" {list ""}
+                    "flop SE" {list scan_en}
+                    "flop SETN" - "flop RESETN" {list high}
+                    "flop D" {list low}
+                    default {list tie}
+                }]
+                if {$net eq "NULL"} {
+                    lappend tie_problems "$name/$pin has no net"
+                    continue
+                }
+                switch $wanted {
+                    scan_en {
+                        set ok [expr {[port_behind $net {^(BUF|HB)}] eq "scan_en"}]
+                    }
+                    low - high {
+                        set ok [expr {[tie_level $net] eq $wanted}]
+                    }
+                    tie {
+                        set ok [expr {[tie_level $net] ne ""}]
+                    }
+                    default {
+                        continue
+                    }
+                }
+                if {$ok} {
+                    incr tied_inputs
+                } else {
+                    lappend tie_problems "$name/$pin is on [$net getName], not\
+                        [expr {$wanted eq "scan_en" ? "scan_en" : "a tie net"}]"
+                }
+            }
+        }
+        lappend island_boxes [list [tcl::mathfunc::min {*}$edges_x] [tcl::mathfunc::min {*}$edges_y] \
+            [tcl::mathfunc::max {*}$edges_x] [tcl::mathfunc::max {*}$edges_y]]
+
+        # Cells by kind against the list; the ties are as many as the inputs need
+        foreach {kind master count} [concat [list flop - $flop_count] $gate_kinds] {
+            set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+            if {$have != $count} {
+                lappend kind_problems "spare_$island has $have $kind, not $count"
+            }
+        }
+        if {![dict exists $found tielow]} {
+            lappend kind_problems "spare_$island has no tie-low cell"
+        }
+
+        # Both flops on one clock, the master that this clock takes
+        set flop_kinds [lsort -unique $flops]
+        set flop_text [join [lmap flop $flop_kinds {format "%s on %s" {*}$flop}] {, }]
+        lassign [lindex $flop_kinds 0] master port
+        if {[llength $flop_kinds] != 1 || ![dict exists $flop_masters $port] ||
+            [dict get $flop_masters $port] ne $master} {
+            lappend clock_problems "spare_$island holds [expr {[llength $flops] ? $flop_text : "no flop"}]"
+            set port unclocked
+        }
+        dict lappend island_clocks $port $island
+        set shown [lmap kind [concat $kind_order [dict keys [dict remove $found {*}$kind_order]]] {
+            if {![dict exists $found $kind]} {
+                continue
+            }
+            format "%s %d" $kind [dict get $found $kind]
+        }]
+        puts "FIGURE spare_$island: [join $shown {, }]; flops $flop_text"
+    }
+    judge "spare island cells" [expr {[llength $kind_problems] == 0 && [dict size $members] > 0}] \
+        "[llength $kind_problems] problems in [dict size $members] islands[expr {[llength $kind_problems] ?\
+            ": [join [lrange $kind_problems 0 4] {; }]" : ""}]"
+
+    set count_of [lmap port {core_clk fabric_clk tap_tck} {
+        expr {[dict exists $island_clocks $port] ? [llength [dict get $island_clocks $port]] : 0}}]
+    lassign $count_of core_islands fabric_islands tap_islands
+    judge "spare flop clocks" [expr {[llength $clock_problems] == 0 && $fabric_islands == $fabric_target &&
+        $tap_islands == $tap_target && $core_islands + $fabric_islands + $tap_islands == [dict size $members]}] \
+        "$core_islands islands on core_clk, $fabric_islands on fabric_clk (target $fabric_target), $tap_islands with\
+            set and reset flops on tap_tck (target $tap_target)[expr {[llength $clock_problems] ?\
+            "; [join [lrange $clock_problems 0 4] {; }]" : ""}]"
+    judge "spare ties" [expr {[llength $tie_problems] == 0 && $tied_inputs > 0}] \
+        "$tied_inputs inputs tied or on scan_en, $open_outputs outputs open, [llength $tie_problems]\
+            problems[expr {[llength $tie_problems] ? ": [join [lrange $tie_problems 0 4] {; }]" : ""}]"
+    judge "spare tie fanout" [expr {$tie_nets > 0 && $most_loads <= $tie_fanout_limit}] \
+        "$tie_nets tie cells drive at most $most_loads inputs, limit $tie_fanout_limit[expr {[llength $crowded] ?\
+            ": [join [lrange $crowded 0 4] {; }]" : ""}]"
+
+    # Scan spares in the chains traced above
+    set per_chain [lrepeat $chain_count 0]
+    set unchained {}
+    foreach name $scan_spares {
+        if {[dict exists $chained $name]} {
+            set chain [dict get $chained $name]
+            lset per_chain $chain [expr {[lindex $per_chain $chain] + 1}]
+        } else {
+            lappend unchained $name
+        }
+    }
+    puts "FIGURE spare scan flops by chain: [join $per_chain { }] (chains 0 to [expr {$chain_count - 1}])"
+    judge "spare chains" [expr {[llength $scan_spares] > 0 && [llength $unchained] == 0}] \
+        "[expr {[llength $scan_spares] - [llength $unchained]}] of [llength $scan_spares] scan spares in a\
+            chain[expr {[llength $unchained] ? ", not [join [lrange $unchained 0 4] {, }]" : ""}]"
+
+    # Reach: the farthest row site from the nearest island's box (the bounding box of its cells). Sites under a
+    # macro or its halo are left out, and those in the pass-through flops' region, where no island may stand, are
+    # measured apart.
+    proc split_intervals {intervals cuts} {
+        set outside $intervals
+        set inside {}
+        foreach cut $cuts {
+            lassign $cut low high
+            set remaining {}
+            foreach interval $outside {
+                lassign $interval from to
+                if {$high <= $from || $low >= $to} {
+                    lappend remaining $interval
+                    continue
+                }
+                if {$from < $low} {
+                    lappend remaining [list $from $low]
+                }
+                if {$high < $to} {
+                    lappend remaining [list $high $to]
+                }
+                lappend inside [list [expr {max($from, $low)}] [expr {min($to, $high)}]]
+            }
+            set outside $remaining
+        }
+        return [list $outside $inside]
+    }
+    proc island_distance {x gaps} {
+        set nearest 1e30
+        foreach {x0 x1 dy} $gaps {
+            set distance [expr {hypot(max($x0 - $x, 0, $x - $x1), $dy)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        return $nearest
+    }
+    set columns {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend columns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
+    # Sites are sampled every 20th in each row. The distance changes no faster than the position, so a sample bounds
+    # every site within half a stride of it, and only samples whose bound beats the farthest site found are searched
+    # site by site afterwards.
+    set stride 20
+    foreach area {open column} {
+        set best($area) 0.0
+        set at($area) {0 0}
+        set sites($area) 0
+        set candidates($area) {}
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set pitch [$row getSpacing]
+        set first [expr {[$box xMin] + [[$row getSite] getWidth] / 2.0}]
+        set last [expr {[$row getSiteCount] - 1}]
+
+        set blocked {}
+        foreach keepout $keepouts {
+            lassign $keepout kx0 ky0 kx1 ky1
+            if {$y > $ky0 && $y < $ky1} {
+                lappend blocked [list $kx0 $kx1]
+            }
+        }
+        set column_cuts {}
+        foreach column $columns {
+            lassign $column cx0 cy0 cx1 cy1
+            if {$y > $cy0 && $y < $cy1} {
+                lappend column_cuts [list $cx0 $cx1]
+            }
+        }
+        lassign [split_intervals [list [list [$box xMin] [$box xMax]]] $blocked] free
+        lassign [split_intervals $free $column_cuts] intervals(open) intervals(column)
+
+        set gaps {}
+        foreach island_box $island_boxes {
+            lassign $island_box x0 y0 x1 y1
+            lappend gaps $x0 $x1 [expr {max($y0 - $y, 0, $y - $y1)}]
+        }
+        foreach area {open column} {
+            foreach interval $intervals($area) {
+                lassign $interval from to
+                set low [expr {max(0, int(ceil(($from - $first) / double($pitch))))}]
+                set high [expr {min($last, int(floor(($to - $first) / double($pitch))))}]
+                incr sites($area) [expr {max(0, $high - $low + 1)}]
+                for {set start $low} {$start <= $high} {incr start $stride} {
+                    set end [expr {min($start + $stride - 1, $high)}]
+                    set middle [expr {($start + $end) / 2}]
+                    set x [expr {$first + $middle * $pitch}]
+                    set distance [island_distance $x $gaps]
+                    if {$distance > $best($area)} {
+                        set best($area) $distance
+                        set at($area) [list $x $y]
+                    }
+                    set bound [expr {$distance + max($middle - $start, $end - $middle) * $pitch}]
+                    if {$bound > $best($area)} {
+                        lappend candidates($area) [list $bound $start $end $first $pitch $y $gaps]
+                    }
+                }
+            }
+        }
+    }
+    foreach area {open column} {
+        foreach candidate $candidates($area) {
+            lassign $candidate bound start end first pitch y gaps
+            if {$bound <= $best($area)} {
+                continue
+            }
+            for {set index $start} {$index <= $end} {incr index} {
+                set x [expr {$first + $index * $pitch}]
+                set distance [island_distance $x $gaps]
+                if {$distance > $best($area)} {
+                    set best($area) $distance
+                    set at($area) [list $x $y]
+                }
+            }
+        }
+    }
+    set reach [expr {$best(open) / $dbu}]
+    puts [format "FIGURE spare reach: %.2f um from the site at (%.2f, %.2f) um to the nearest island's box, over %d\
+        sites outside the macros, their halos and the pass-through region" $reach \
+        {*}[lmap value $at(open) {expr {$value / $dbu}}] $sites(open)]
+    judge "spare reach" [expr {$sites(open) > 0 && [llength $columns] > 0 && $reach <= $reach_limit}] \
+        [format "%.2f um, limit %.1f um, over %d sites, %d pass-through region boxes" $reach $reach_limit \
+            $sites(open) [llength $columns]]
+    puts [format "FIGURE spare reach in the pass-through region: %.2f um from the site at (%.2f, %.2f) um, over %d\
+        sites, not judged because no island may stand there" [expr {$best(column) / $dbu}] \
+        {*}[lmap value $at(column) {expr {$value / $dbu}}] $sites(column)]
+}
+
 # Clock trees: a clock has one when no clock pin sits on its port's own net
 set direct {}
 foreach clock $clock_ports {
@@ -338,6 +749,9 @@ if {[llength $treed] == 0} {
     puts "NOTE no clock tree in this DEF ([join [lmap clock $clock_ports {format "%s drives %d clock pins directly" \
         $clock [dict get $direct $clock]}] {, }]): skew, insertion delay and the scan_en reach are judged once the\
         tree is built"
+    foreach {bound limit} $lead_bounds {
+        judge "register file lead $bound" 0 "no clock tree in this DEF"
+    }
 } else {
     foreach clock $clock_ports {
         judge "$clock tree" [expr {$clock in $treed}] "[dict get $direct $clock] clock pins on the port's own net"
@@ -506,8 +920,23 @@ if {[llength $treed] == 0} {
                 [expr {abs($least - $offset) <= $tolerance && abs($most - $offset) <= $tolerance}] \
                 [format "lead of %.1f to %.1f ps on the core_clk registers' mean of %.1f ps, target %.0f ps within %.0f ps" \
                     $least $most $reference $offset $tolerance]
+
+            # Lead bounds: the earliest pin has the most lead, the latest the least
+            set by_arrival [lsort -real -stride 2 -index 1 [dict get $measured "register files"]]
+            foreach {bound limit} [dict filter $lead_bounds key ${corner}_*] {
+                if {[string match *_max $bound]} {
+                    judge "register file lead $bound" [expr {$most <= $limit}] [format "most lead %.1f ps at %s,\
+                        at most %s ps" $most [lindex $by_arrival 0] $limit]
+                } else {
+                    judge "register file lead $bound" [expr {$least >= $limit}] [format "least lead %.1f ps at %s,\
+                        at least %s ps" $least [lindex $by_arrival end-1] $limit]
+                }
+            }
         } else {
             judge "register file offset $corner" 0 "no mean arrival for the register files or the core_clk registers"
+            foreach {bound limit} [dict filter $lead_bounds key ${corner}_*] {
+                judge "register file lead $bound" 0 "no mean arrival for the register files or the core_clk registers"
+            }
         }
 
         # Each register file pin's lead, written out and, against a reference layout's, held to its window: at FF no

@@ -9,7 +9,11 @@ python3 tests/faults/layout_damage.py KIND DEF OUTPUT, with KIND one of
   lead    the first register-file clock buffer (beside the first register file) becomes the kit's slowest delay
           cell, which takes that macro's clock pin from ahead of the registers to behind them
   branch  the first register-file clock buffer becomes a BUFx2, far too weak for a 25 fF macro clock pin
-Only the COMPONENTS and the nets' connections change; the routed wires stay as they were.
+  spare_island  the last island of scan spares loses every cell, and its chain closes over its flops, which leaves
+          one island fewer than the layout was built with
+  spare_open  the first spare gate's first tied input leaves its tie net and floats
+Only the COMPONENTS and the nets' connections change; the routed wires stay as they were, except those of the nets
+that the removed island alone used.
 """
 
 import re
@@ -91,14 +95,34 @@ def chain(number):
     return flops
 
 
-def move_pin(instance, pin, old, new):
+def drop_pin(instance, pin, net):
     token = f"( {instance} {pin} )"
-    holding = [number for number in net_lines[old] if token in lines[number]]
+    holding = [number for number in net_lines[net] if token in lines[number]]
     if not holding:
-        sys.exit(f"layout_damage: {instance} {pin} is not on net {old}")
+        sys.exit(f"layout_damage: {instance} {pin} is not on net {net}")
     lines[holding[0]] = re.sub(re.escape(token) + " ?", "", lines[holding[0]], count=1)
+    connections[net].remove((instance, pin))
+    del pin_net[(instance, pin)]
+
+
+def move_pin(instance, pin, old, new):
+    drop_pin(instance, pin, old)
+    token = f"( {instance} {pin} )"
     first = net_lines[new][0]
     lines[first] = lines[first].replace(f"- {new} ", f"- {new} {token} ", 1)
+    connections[new].append((instance, pin))
+    pin_net[(instance, pin)] = new
+
+
+def island_of(name):
+    match = re.match(r"spare_(\d+)_[a-z0-9]+_\d+$", name)
+    return match.group(1) if match else None
+
+
+def chain_ahead(net, cells):
+    """The chain net that feeds the first of the cells' flops in a row ending on net."""
+    drivers = [instance for instance, pin in connections[net] if instance in cells and pin == "QN"]
+    return chain_ahead(pin_net[(drivers[0], "SI")], cells) if drivers else net
 
 
 if kind == "leaf":
@@ -162,8 +186,55 @@ elif kind == "branch":
     swap_master(buffers[0], "BUFx2_ASAP7_75t_R")
     print(f"layout_damage: {buffers[0]} ({masters[buffers[0]][0]}) is now a BUFx2_ASAP7_75t_R")
 
+elif kind == "spare_island":
+    islands = sorted({island_of(name) for name in masters} - {None})
+    scan_islands = [island for island in islands
+                    if masters[f"spare_{island}_flop_0"][0].startswith("SDF")]
+    if not scan_islands:
+        sys.exit("layout_damage: no island of scan spares")
+    island = scan_islands[-1]
+    cells = {name for name in masters if island_of(name) == island}
+
+    # Each removed flop's chain successors move onto the net ahead of the island, so the chain closes over it
+    for flop in sorted(name for name in cells if masters[name][0].startswith("SDF")):
+        after = pin_net.get((flop, "QN"))
+        for instance, pin in list(connections.get(after, [])):
+            if instance not in cells:
+                move_pin(instance, pin, after, chain_ahead(after, cells))
+
+    touched = set()
+    for net in list(connections):
+        for instance, pin in list(connections[net]):
+            if instance in cells:
+                drop_pin(instance, pin, net)
+                touched.add(net)
+    emptied = sorted(net for net in touched if not connections[net])
+    for net in emptied:
+        for number in net_lines[net]:
+            lines[number] = None
+    for name in cells:
+        lines[masters[name][1]] = None
+    for start, removed in ((components_start, len(cells)), (nets_start, len(emptied))):
+        count = int(lines[start].split()[1])
+        lines[start] = lines[start].replace(str(count), str(count - removed), 1)
+    print(f"layout_damage: spare_{island} removed, {len(cells)} cells and the {len(emptied)} nets that they alone used")
+
+elif kind == "spare_open":
+    gates = sorted(name for name in masters if island_of(name) is not None
+                   and not re.match(r"spare_\d+_(flop|tielow|tiehigh)_", name))
+    for gate in gates:
+        tied = [(pin, net) for (instance, pin), net in pin_net.items()
+                if instance == gate and re.match(r"spare_\d+_tie(low|high)_\d+$", net)]
+        if tied:
+            pin, net = sorted(tied)[0]
+            drop_pin(gate, pin, net)
+            print(f"layout_damage: {gate} {pin} taken off {net}, so it floats")
+            break
+    else:
+        sys.exit("layout_damage: no spare gate on a tie net")
+
 else:
     sys.exit(f"layout_damage: unknown kind {kind}")
 
 with open(output, "w") as handle:
-    handle.write("\n".join(lines))
+    handle.write("\n".join(line for line in lines if line is not None))
