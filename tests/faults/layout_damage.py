@@ -222,9 +222,11 @@ elif kind == "spare_island":
 elif kind == "spare_open":
     gates = sorted(name for name in masters if island_of(name) is not None
                    and not re.match(r"spare_\d+_(flop|tielow|tiehigh)_", name))
+    # A tie net is the one that a TIELO or TIEHI cell of the island drives
+    tie_nets = {net for (instance, pin), net in pin_net.items()
+                if instance in masters and re.match(r"TIE(LO|HI)x", masters[instance][0])}
     for gate in gates:
-        tied = [(pin, net) for (instance, pin), net in pin_net.items()
-                if instance == gate and re.match(r"spare_\d+_tie(low|high)_\d+$", net)]
+        tied = [(pin, net) for (instance, pin), net in pin_net.items() if instance == gate and net in tie_nets]
         if tied:
             pin, net = sorted(tied)[0]
             drop_pin(gate, pin, net)
