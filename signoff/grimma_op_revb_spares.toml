@@ -54,3 +54,32 @@ min = 0.044
 start = "build/recovery/flow/final/grimma_op.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.5 is a new layout of revision B's function in release 1.2's die and pins, so that it takes the same place in the chip"
+
+# Release 1.5's layout and netlist, damaged the way its flow could go wrong: the project's checks must catch each
+[[fault]]
+name = "spares_island_missing"
+build = "python3 tests/faults/layout_damage.py spare_island build/spares/flow/final/grimma_op.def build/spares/flow/final/grimma_op.def"
+command = "make --no-print-directory check-layout-figures DEF=build/spares/flow/final/grimma_op.def CHECK_DIR=build/checks/fault FIGURES_THREADS=1 FIGURES_UTILIZATION=ceiling FIGURES_PENDING= FIGURES_SPARES=24 'FIGURES_ITEMS=spare*'"
+says = "FAIL spare islands"
+needs = ["build/spares/flow/final/grimma_op.def", "build/spares/flow/final/grimma_op.spef"]
+
+[[fault]]
+name = "spares_input_open"
+build = "python3 tests/faults/layout_damage.py spare_open build/spares/flow/final/grimma_op.def build/spares/flow/final/grimma_op.def"
+command = "make --no-print-directory check-layout-figures DEF=build/spares/flow/final/grimma_op.def CHECK_DIR=build/checks/fault FIGURES_THREADS=1 FIGURES_UTILIZATION=ceiling FIGURES_PENDING= FIGURES_SPARES=24 'FIGURES_ITEMS=spare*'"
+says = "FAIL spare ties"
+needs = ["build/spares/flow/final/grimma_op.def", "build/spares/flow/final/grimma_op.spef"]
+
+[[fault]]
+name = "spares_late_leaf"
+build = "python3 tests/faults/layout_damage.py lead build/spares/flow/final/grimma_op.def build/spares/flow/final/grimma_op.def"
+command = "make --no-print-directory check-layout-figures DEF=build/spares/flow/final/grimma_op.def CHECK_DIR=build/checks/fault FIGURES_THREADS=1 FIGURES_UTILIZATION=ceiling FIGURES_PENDING= 'FIGURES_LEAD_BOUNDS=ss_max 55 ff_min 20' 'FIGURES_ITEMS=register file lead*'"
+says = "FAIL register file lead"
+needs = ["build/spares/flow/final/grimma_op.def", "build/spares/flow/final/grimma_op.spef"]
+
+[[fault]]
+name = "spares_scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py build/spares/flow/final/grimma_op.v build/spares/flow/reports/asap7/grimma_op/base/4_scan_chains.rpt 9 build/spares/flow/final/grimma_op.v"
+command = "make --no-print-directory check-scan NETLIST=build/spares/flow/final/grimma_op.v CHAIN_REPORT=build/spares/flow/reports/asap7/grimma_op/base/4_scan_chains.rpt CHECK_DESIGN=build/revb/design.json CHECK_DIR=build/checks/fault"
+says = "chain 9: scan_out"
+needs = ["build/spares/flow/final/grimma_op.v", "build/spares/flow/reports/asap7/grimma_op/base/4_scan_chains.rpt"]
