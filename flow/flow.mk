@@ -169,13 +169,14 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/hash/grt
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
 # Detailed route and filler. The stock do-route target would run global routing again, so its steps are named. Where
-# the settings name a routed ECO (FLOW_ROUTED_ECO, a macro with its files in FLOW_ROUTED_ECO_FILES), it runs on the
-# routed database and writes 5_route.odb again.
+# the settings name a routed ECO (FLOW_ROUTED_ECO, a macro with its files in FLOW_ROUTED_ECO_FILES and its settings in
+# FLOW_ROUTED_ECO_SETTINGS), it runs on the routed database and writes 5_route.odb again.
 FLOW_ROUTED_ECO ?=
 FLOW_ROUTED_ECO_FILES ?=
+FLOW_ROUTED_ECO_SETTINGS ?=
 
 $(FLOW_DIR)/hash/route: $(FLOW_RESULTS)/5_1_grt.odb FORCE
-	$(call flow_hash,$(FLOW_RESULTS)/5_1_grt.odb tools/flow_tools.mk $(FLOW_ROUTED_ECO_FILES),,Finish)
+	$(call flow_hash,$(FLOW_RESULTS)/5_1_grt.odb tools/flow_tools.mk $(FLOW_ROUTED_ECO_FILES),$(FLOW_ROUTED_ECO_SETTINGS),Finish)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_DIR)/hash/route
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*

@@ -10,6 +10,8 @@ config.lef_files = [os.path.join(platform, "lef", name) for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_128x64.lef", "fakeregfile_64x64.lef")]
 config.macro_resolution_mode = 1
+config.produce_inst_names = True
+config.inst_property_name = 1
 options.lefdef_config = config
 layout = pya.Layout(True)
 layout.read(os.environ["FLOW_DEF"], options)
@@ -17,12 +19,15 @@ layout.read(os.environ["FLOW_DEF"], options)
 # Each instance becomes its box on a layer of its own kind, and the instances go
 top = layout.top_cell()
 kinds = {"macro": layout.layer(100, 0, "MACROS"), "tap": layout.layer(101, 0, "TAPS"),
-         "flop": layout.layer(102, 0, "FLOPS"), "cell": layout.layer(103, 0, "CELLS")}
+         "flop": layout.layer(102, 0, "FLOPS"), "cell": layout.layer(103, 0, "CELLS"),
+         "spare": layout.layer(104, 0, "SPARES")}
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith(("VIA", "FILLER", "DECAP")):
         continue
-    if name.startswith("fakeregfile"):
+    if str(instance.property(1) or "").startswith("spare_"):
+        kind = "spare"
+    elif name.startswith("fakeregfile"):
         kind = "macro"
     elif name.startswith("TAPCELL"):
         kind = "tap"
@@ -46,6 +51,7 @@ shown = {
     "FLOPS": (0x7080a8, 0),
     "TAPS": (0xd8d8d8, 0),
     "MACROS": (0x303848, 0),
+    "SPARES": (0xe07010, 0),
     "REGIONS": (0x2060d0, 1),
     "PLACEMENT_BLK": (0x20a040, 1),
     "M4.PIN": (0xd02020, 0),

@@ -7,9 +7,16 @@ SPARES_DIR := build/spares
 SPARES_FLOW := $(CURDIR)/$(SPARES_DIR)/flow
 SPARES_PINS_DEF := $(REC_FINAL_DIR)/$(FLOW_TOP).def
 
+# The routed ECO gives every end under 8 ps of hold slack a delay cell, where the grade's takes 3 ps: release 1.5
+# keeps at least 5 ps at FF, and sign-off's timing of the pass-through ports came out 1.7 ps under the flow's on
+# release 1.5's first signed-off layout (+4.6 ps against +6.3 ps, run spares-2)
+SPARES_ROUTED_HOLD_PS := 8
+
 SPARES_SETTINGS = FLOW_DIR=$(SPARES_FLOW) \
 	FLOW_ROUTED_ECO=grade_routed_eco \
 	FLOW_ROUTED_ECO_FILES="$(GRADE_ECO_FILES)" \
+	FLOW_ROUTED_ECO_SETTINGS="keep_hold_ps=$(SPARES_ROUTED_HOLD_PS)" \
+	REC_KEEP_HOLD_PS=$(SPARES_ROUTED_HOLD_PS) \
 	FLOW_CONFIG=$(CURDIR)/flow/config_spares.mk \
 	FLOW_CONFIGS="flow/config.mk flow/config_spares.mk" \
 	FLOW_SOURCES="$(REVB_SOURCES)" \

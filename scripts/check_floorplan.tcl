@@ -515,7 +515,8 @@ proc domain_of {inst} {
     return "[clock_of $inst] $edge"
 }
 
-# Loads of a net, looking through buffers
+# Loads of a net, looking through buffers, and on a routed layout through the hold delay cells and the inverters of
+# timing repair
 proc loads_of {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -523,7 +524,7 @@ proc loads_of {net} {
             continue
         }
         set cell [$iterm getInst]
-        if {[string match BUF* [[$cell getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} [[$cell getMaster] getName]]} {
             lappend loads {*}[loads_of [[$cell findITerm Y] getNet]]
         } else {
             lappend loads $iterm
