@@ -418,3 +418,54 @@ fixed.
        the ceiling. Nets of mended ends are rerouted and counted.
      - the frozen table and goals of ``grimma_op_revb_clock_branch``, set before the ECO ran (run clock-1); the
        cell-area goal and the utilization check
+
+Review of the spare cells and the metal-only change
+---------------------------------------------------
+
+Four faults were found in the plan for release 1.5's spare cells and release 1.6's metal-only change before the
+flow was written, against the grade's area and release 1.4's setup floor. The plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-01
+     - The spares take about 56 um2. With the specification's FF lead window alone (27 ps within 10 ps) a lead of
+       17 ps passes, and each picosecond below the grade's 20 ps comes back as hold delay on the 1,436 register-file
+       inputs, up to 84 um2 with an ``HB1xp67`` on each. On release 1.2's 5,787 um2 with the branch's 10 um2 that is
+       5,938 um2, 50.3% of a die that cannot grow.
+     - high
+     - An area tally from the grade's fresh layout (at most about 5,831 um2 with the spares), the FF lead held to at
+       least 20 ps, the core islands dropped to one flop each before anything else if the first routed layout is
+       over, and the spares' area reported on its own line.
+     - the cell-area goal and the utilization item of ``grimma_op_revb_spares``; the lead bound at FF and the spare
+       item (spares' area) of the layout figures on release 1.5
+   * - SP-02
+     - Release 1.4's +44 ps setup floor came from release 1.2's +49.1 ps with the SS lead allowed to rise by at most
+       5 ps. Allowing any lead up to the window's 60 ps leaves the paths into the register files about 5 ps under
+       +44 ps.
+     - medium
+     - The SS lead at most 55 ps beside the setup floor, both judged.
+     - the setup goals at SS in every mode of ``grimma_op_revb_spares``; the lead bound at SS in the layout figures
+   * - SP-03
+     - The management controller reads the slices over AHB-Lite, where revision C kept revision B's ``ID``
+       (32'h4752_0001). Firmware that polls ``STATUS`` bit 5 on a revision B part reads 0 for ever and misses every
+       protocol and parity error, with no way to learn that it must read the counters.
+     - medium
+     - Revision C's ``ID`` reads 32'h4752_0003 (one bit, made in metal like the IDCODE bit), its low half equal to the
+       IDCODE's version field, and the integration notes say how software tells the revisions apart.
+     - revision C's bench test of ``ID`` and IDCODE, and the same read on its final netlist (release 1.6, not yet
+       built)
+   * - SP-04
+     - The TAP island held plain scan flops, which have no reset pin. A later TAP control bit made from one could only
+       reset through D on a TCK edge, so after ``tap_trst_n`` with TCK stopped it keeps its old value and test logic
+       can stay enabled in functional operation.
+     - low
+     - The TAP island's two flops are the kit's asynchronous set and reset flop with both tied inactive, outside the
+       chains.
+     - the spare item of the layout figures on release 1.5 (cell kinds and clock of each island, ties)

@@ -617,7 +617,10 @@ die, under the 50% ceiling that section *Floorplan* applies to a layout in the r
 sign-off configuration ``grimma_op_revb_recovery`` has the same limits, and its frozen check compares the layout with
 revision B's.
 
-Release 1.3 is the 900 MHz grade of revision B (section *Speed grade at 900 MHz*).
+Release 1.3 is the 900 MHz grade of revision B (section *Speed grade at 900 MHz*). Release 1.4 rebuilds release
+1.2's register-file clock branch for its edges (section *Clock tree*, *Release 1.4's branch*). Release 1.5 is
+revision B laid out anew at 800 MHz with spare cells, so that later fixes can be made in metal (section *Spare
+cells*).
 
 Speed grade at 900 MHz
 ----------------------
@@ -760,3 +763,116 @@ port's net no more than the first branch's ``BUFx12f`` (2.2 fF). The settings ar
 The tree builder aims the register clock pins at 30 ps instead of the libraries' 37.5 ps (``GRADE_CTS_SLEW`` in
 ``flow/grade_900.mk``). With that aim no pin of the ``core_clk``, ``fabric_clk`` and TCK trees passes 60 ps on the
 routed layout; the ``core_clk`` tree is about 15 ps later at SS and its skew smaller (runs speed-6 and speed-7).
+
+Spare cells
+-----------
+
+A block that has taped out is mended in metal, so its base layers must already hold the cells that a fix needs.
+Release 1.5 is revision B laid out anew at 800 MHz with 24 islands of spare cells. It has revision B's RTL, bench and
+IDCODE, and release 1.2's die, pins and pin order, so that the chip takes it in release 1.4's place. Its flow is
+release 1.0's with the settings of ``flow/config_spares.mk`` on top (``make spares-final``, in ``build/spares``), with
+release 1.2's constraints and synthesis at 1.25 ns, and its sign-off configuration is ``grimma_op_revb_spares``.
+Releases 1.0 to 1.4 are built beside it unchanged.
+
+Islands
+~~~~~~~
+
+The islands go in after global placement (``flow/spare_islands.tcl``), before the chains are first stitched. The
+script takes the core from the database and lays a grid of 6 columns by 4 rows over it, and each of the 24 cells of
+the grid gives an island its point at the cell's centre. An island stands in a box of 52 sites by 4 rows (2.808 by
+1.08 um), which fits the 3 um pin channels between the macro columns. Its box goes to the free spot nearest its
+point, searched ring by ring on the row and site grid: inside the core, clear of every macro with its halo, of the
+pass-through flops' region and of the islands already placed, all found by query. The pin channels' blockages are
+soft, and global placement alone heeds them, so they do not keep an island out. The cells are packed into the box
+row by row, and detailed placement legalizes them with the rest.
+
+Every island holds the same gates. Its flops depend on the clock of its region: the island nearest the TAP's cells
+holds the TAP's spare flops, the three nearest the register file's cells hold ``fabric_clk`` scan flops, and the other
+20 hold ``core_clk`` scan flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - master (RVT)
+     - count in an island
+   * - scan flops (``core_clk`` or ``fabric_clk``)
+     - ``SDFHx1``
+     - 2
+   * - TAP flops, in the TAP's island only
+     - ``DFFASRHQNx1``
+     - 2
+   * - inverters, buffers
+     - ``INVx1``, ``BUFx2``
+     - 2 each
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+   * - AOI21, OAI21, AO22, AOI22, XOR2
+     - ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``AOI22x1``, ``XOR2x2``
+     - 1 each
+   * - delay cell
+     - ``HB1xp67``
+     - 1
+   * - tie cells
+     - ``TIELOx1``, and ``TIEHIx1`` in the TAP's island
+     - 5, and 1
+
+The kit has no multiplexer cell. ``XOR2x2`` is taken because it is smaller than ``XOR2x1``. An island holds 23 cells,
+the TAP's 24, with 2.435 um2 of cell area (the TAP's 2.508 um2), and the 24 islands hold 553 cells and 58.51 um2,
+1.0% of the standard cells' area (run spares-1).
+
+On release 1.5's placement the register file's 677 cells centre at (135.4, 20.0) um and the TAP's at (118.9, 20.2)
+um, so the TAP's island is ``spare_04`` at (121.9, 14.0) um and the register file's are ``spare_05``, ``spare_10`` and
+``spare_11`` (run spares-1). The layout figures measure the distance from every standard-cell site outside the
+macros and their halos to the nearest island's box, and hold it to 20 um. On release 1.5 the farthest site lies
+19.70 um away, and in the pass-through column, where no island may stand, 19.36 um, from the islands in the pin
+channel across the west macro column (run spares-1).
+
+Ties, repair and chains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate is tied low, and so is every spare flop's D. The TAP's spare flops have set and reset tied
+high, inactive. A tie cell drives at most 8 inputs, so an island has five ``TIELOx1``. Sign-off sets no fanout limit
+for this kit, and 8 is the smallest that it applies to any kit. Gate outputs are left open. The gates, the tie cells
+and their nets, and the TAP's flops are marked dont_touch, so that no repair sizes, buffers or removes them, and the
+step that takes out idle buffers leaves them too.
+
+The scan spares are left free like any flop. Their SE pin is on ``scan_en`` and their clock on the ungated net of
+their region's clock, so the tree builder takes them as sinks and the stitching takes them into the chains by place,
+then again along the tree's leaves. The 46 of them make the 16 chains 448 and 449 flops long. The TAP's spare flops
+stay out of the chains, as the TAP's own flops do, because the TAP holds test mode during shift.
+
+Each spare adds its area to the cell tally of section *Floorplan*, and the layout figures give the spares' area on a
+line of its own. If a routed layout is over the 5,884.3 um2 ceiling, the core islands drop to one flop each before
+anything else in them changes.
+
+A metal-only fix
+~~~~~~~~~~~~~~~~
+
+A fix cuts a spare's tie connections in metal and joins its pins to the nets that it needs, on M1 to M5 where it can,
+so that the masks from M6 up stay. A gate's output is joined to the input that it drives, and a cut net of old logic
+is reused only where its function is proved. A spare scan flop keeps its place in its chain and its clock, so its D
+and Q are all that change. The islands nearest the register file hold 48 gates and 6 ``fabric_clk`` flops and the
+TAP's island two TCK flops with asynchronous set and reset, so that a fix there need not reach across the die.
+
+Release 1.5's branch and lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 follows the grade's practice (section *Speed grade at 900 MHz*, *Implementation*): synthesis, setup repair
+aimed 50 ps past the period from placement on, the kit's delay cells barred while the tree is built and freed for hold
+repair with 5 ps in hand, the chains stitched again along the tree's leaves, the register-file branch sized for its
+edges with a leaf for each macro clock pin, the tree's register pins aimed at 30 ps, and the routed ECO stage that
+gives every end under 3 ps of hold slack a delay cell.
+
+The lead of each macro clock pin must lie inside the windows of section *Clock tree* and also at most 55 ps at SS and
+at least 20 ps at FF (review rows SP-01 and SP-02). The grade's branch is chosen by its SS lead alone. On release
+1.5's first layout that left the east group, whose trunk is fed over the longest wires, 13.6 ps of lead at FF: the
+wires' delay is the same at both corners while a cell's halves at FF, so a pin behind long wires leads less at FF at
+the same SS lead. Release 1.5's branch is chosen by its lead at both corners instead. A choice's error is the distance
+of its SS lead from the aim, plus four times every picosecond of lead above 54 ps at SS or below 24 ps at FF, all on
+estimated wires, so the choice gives up about two picoseconds at SS for one at FF where it must. Its delay stages stand evenly along the line from the branch root to their trunk, each
+driving part of the long wire. On estimated wires the aim at SS sits at 52 ps, since routed leads came out up to 5 ps
+under the estimates at FF and from 3 ps under to 1 ps over them at SS (run spares-1). The settings are
+``MACRO_CLOCK_OFFSET``, ``MACRO_CLOCK_FF_FLOOR``, ``MACRO_CLOCK_SS_CEILING`` and ``MACRO_CLOCK_STAGE_SPREAD``.
+

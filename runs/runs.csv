@@ -25,3 +25,6 @@ clock-1,2026-12-25,release 1.2's routed layout (9c28182c5d89) and again release 
 clock-2,2026-12-25,commits aaa3c1f to b4f2845: the register-file clock branch rebuilt by ECO on release 1.2's routed database (ten attempts),routed and extracted; layout figures,,0,,,0,5790,53.7,clock-2.rst
 clock-3,2026-12-25,commit b4f2845 with the configuration of 0e601ca: release 1.4's layout (9fa9c670a7e3),sign-off --record (PASS),+49.1,0,+2.3 (FF),,0,5790,53.7,clock-3.rst
 signoff-11,2026-12-25,releases 1.0 to 1.4: make signoff of 1acc9da from a clean clone,make signoff over the five layouts and sign-off --release of release 1.4 (PASS),+49.1,0,+2.3 (FF),,0,5790,53.7,signoff-11.rst
+spares-1,2026-12-25,commits fa814cf to 2132f25 and their work tree: release 1.5 laid out with spare islands (five layouts),routed and extracted; layout figures,+95.1 (flow),0,+6.3 (flow),26 gcell edges (free tracks),0,5792,53.7,spares-1.rst
+spares-2,2026-12-25,layout 5 of spares-1 (49d55c2bda75) with the configuration of 2132f25,sign-off (FAIL: record only; hold +4.6 ps at FF under the release's 5 ps),+95.6,0,+4.6 (FF),,0,5792,53.7,spares-2.rst
+spares-3,2026-12-25,commit fadaab3: release 1.5's layout (afa55cc3b65d),sign-off --record (PASS),+95.6,0,+6.6 (FF),,0,5792,53.7,spares-3.rst

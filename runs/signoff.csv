@@ -79,3 +79,19 @@ grimma_op_revb_recovery,setup_slack_ns,0.049116
 grimma_op_revb_recovery,synth_cells,32451
 grimma_op_revb_recovery,timed_endpoints,65310
 grimma_op_revb_recovery,wire_length_um,366573
+grimma_op_revb_spares,bench_grants_per_1000_cycles,1000
+grimma_op_revb_spares,bench_ops_per_1000_cycles,1000
+grimma_op_revb_spares,bench_uncontended_latency_cycles,6
+grimma_op_revb_spares,cell_area_um2,5792.42
+grimma_op_revb_spares,core_area_um2,16053.4
+grimma_op_revb_spares,die_area_um2,17199.3
+grimma_op_revb_spares,excepted_endpoints,12254
+grimma_op_revb_spares,exceptions,26
+grimma_op_revb_spares,hold_slack_ns,0.006578
+grimma_op_revb_spares,max_delays_ns,11.25
+grimma_op_revb_spares,period_ns,1.25
+grimma_op_revb_spares,power_mw,69.1006
+grimma_op_revb_spares,setup_slack_ns,0.095592
+grimma_op_revb_spares,synth_cells,32451
+grimma_op_revb_spares,timed_endpoints,65494
+grimma_op_revb_spares,wire_length_um,371527
