@@ -7,13 +7,14 @@ between the host crossbar on its north edge and its memory controller on its sou
 power, clock, time and test the slices. The ports, registers and field maps are in the interface document
 (*Grimma-OP interface*), and each figure below names the run that measured it (see the runs table).
 
-Two revisions of the block exist in five releases, and the *Releases* document names each release with its commit
+Two revisions of the block exist in six releases, and the *Releases* document names each release with its commit
 and runs. Release 1.0 is signed off on runs signoff-5 and signoff-6. Revision B (release 1.1, run signoff-7) is a
 functional ECO on release 1.0's layout. Release 1.2 is revision B after area and power recovery (runs recovery-1 and
 signoff-8), a physical ECO on release 1.1's layout. Release 1.3 is revision B at 900 MHz, a layout of its own in
 release 1.2's die and pins (runs speed-1 to speed-7). Release 1.4 is release 1.2 with its register-file clock branch
-rebuilt, a physical ECO on release 1.2's layout (runs clock-1 to clock-3), and is the 800 MHz release to take. Each
-has its own sign-off configuration; releases 1.3 and 1.4 have their own limits. The figures below are release 1.0's
+rebuilt, a physical ECO on release 1.2's layout (runs clock-1 to clock-3). Release 1.5 is revision B laid out anew with
+spare cells in release 1.2's die and pins (runs spares-1 to spares-3), and is the 800 MHz release to take. Each has
+its own sign-off configuration; releases 1.3 to 1.5 have their own limits. The figures below are release 1.0's
 unless they say otherwise.
 
 Revision B
@@ -64,6 +65,31 @@ where they grew), added 14 delay cells and rerouted 5,235 nets. For the chip:
   before.
 * The workload's power is 68.84 mW (release 1.1: 69.10): the combinational part falls from 2.57 to 2.32 mW, the rest
   is unchanged. The static drop is 2.14% on VDD and 2.07% on VSS (release 1.1: 2.15% and 2.07%).
+
+Release 1.5
+-----------
+
+Release 1.5 has revision B's function, ports, IDCODE (32'h2475_2001), pins, pin order and outline, laid out anew at
+800 MHz with 24 islands of spare cells (run spares-3). It takes release 1.4's place in the chip: the frozen check of
+its configuration finds no change of ports, pins, pin order or outline against release 1.2's layout, and its LEF
+abstract has release 1.2's size and 1,069 pins (``scripts/lef_pins.py``). Everything inside is new, the obstructions
+included, so the LEF goes with its own GDS. For the chip:
+
+* Its views are in ``build/spares/views`` (``make signoff`` builds all six sets), from release 1.2's constraints.
+* The Liberty models change: all 54 sampled rows of ``port_timing.txt`` differ from release 1.4's, by -76.8 to
+  +67.0 ps at SS. The registers' mean arrival, which the port budgets count from, is 261.0 ps at SS and 130.1 ps at
+  FF (release 1.4: 247.5 and 126.6 ps), and the paths behind each port are new. Every port budget of the
+  specification is met, as sign-off's timing checks show. The largest moves are on the crossbar (``xbar_snoop_ready``
+  needs 76.8 ps less setup at SS) and on the scan outputs, which leave up to 67.0 ps later in shift.
+* Worst setup at SS +95.6 ps in every functional mode (release 1.4: +49.1 ps) and +1,251.2 ps in shift; worst hold
+  +6.6 ps at FF (+2.3 ps), +16.9 ps at TT, +22.0 ps at SS. Clock skew 23.3 ps, port skew 11.4 ps, clock slew at the
+  register pins 23.4 ps; every pin of the clock trees within 60 ps (57.1 ps at worst).
+* The register files lead the registers' mean by 48.0 to 51.6 ps at SS and 20.6 to 24.6 ps at FF.
+* The workload's power is 69.10 mW (release 1.4: 68.90 mW), 2.71 mW of it in the clock tree (2.44 mW). The static
+  drop is 2.13% on VDD and 2.08% on VSS.
+* The 46 scan spares make each chain three flops longer: 448 and 449 flops in place of 445 and 446, so a test
+  program must take the chain lengths of ``build/spares/flow/reports/asap7/grimma_op/base/4_scan_chains.rpt``. The
+  spare flops shift like any other and hold 0 in functional operation. The TAP's two spare flops are off the chains.
 
 Release 1.4
 -----------

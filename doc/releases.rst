@@ -1,13 +1,14 @@
 Releases
 ========
 
-Grimma-OP has been released five times from two revisions of its function. Release 1.0 is the frozen RTL. Revision B
+Grimma-OP has been released six times from two revisions of its function. Release 1.0 is the frozen RTL. Revision B
 changes how the event counters restart after a fabric reset and the IDCODE, and was released as release 1.1, a
 functional ECO on release 1.0's routed database. Release 1.2 is revision B after area and power recovery, a physical
 ECO on release 1.1's routed database. Release 1.3 is a 900 MHz grade of revision B, a layout of its own in release
 1.2's die, pins and pin order. Release 1.4 is release 1.2 with its register-file clock branch rebuilt for its
-edges, a physical ECO on release 1.2's routed database. Each release has its own commit, sign-off configuration and
-views, and one ``make signoff`` builds all five from a clean checkout. Every figure below names the run that made it, and the runs
+edges, a physical ECO on release 1.2's routed database. Release 1.5 is revision B laid out anew at 800 MHz with 24
+islands of spare cells in release 1.2's die and pins, the base for fixes in metal. Each release has its own commit,
+sign-off configuration and views, and one ``make signoff`` builds all six from a clean checkout. Every figure below names the run that made it, and the runs
 table and the run records hold the reports behind it.
 
 RTL freeze is declared at commit ``8fdcb1d``, the last commit that changed ``rtl/`` or ``macros/``. Later changes go
@@ -23,24 +24,28 @@ Summary
    :header-rows: 1
 
    * - item
+     - release 1.5 (revision B, spare cells)
      - release 1.4 (revision B, clock branch rebuilt)
      - release 1.3 (revision B, 900 MHz grade)
      - release 1.2 (revision B, recovered)
      - release 1.1 (revision B)
      - release 1.0
    * - commit
+     - ``807d267``
      - ``1acc9da``
      - ``408e8d5`` (first recorded at ``1fe9df6``, run speed-5, superseded)
      - ``bb7b470``
      - ``8853b14``
      - ``7f51cc7``
    * - sign-off configuration
+     - ``signoff/grimma_op_revb_spares.toml`` (``grimma_op_revb_spares``)
      - ``signoff/grimma_op_revb_clock_branch.toml`` (``grimma_op_revb_clock_branch``)
      - ``signoff/grimma_op_900.toml`` (``grimma_op_900``)
      - ``signoff/grimma_op_revb_recovery.toml`` (``grimma_op_revb_recovery``)
      - ``signoff/grimma_op_revb.toml`` (``grimma_op_revb``)
      - ``signoff/grimma_op.toml`` (``grimma_op``)
    * - runs
+     - spares-1 (layouts), spares-2 (first sign-off), spares-3 (sign-off), signoff-12 (clean ``make signoff`` over the six layouts and ``signoff run --release``)
      - clock-1 (diagnosis, goals), clock-2 (the ECO's attempts and layout), clock-3 (sign-off), signoff-11
        (clean ``make signoff`` over the five layouts and ``signoff run --release``: SIGNOFF PASS)
      - speed-1 (diagnosis), speed-2 to speed-4 (layouts), speed-5 (first sign-off), signoff-9 (clean ``make signoff``
@@ -51,6 +56,8 @@ Summary
      - eco-1, signoff-7, and SIGNOFF PASS again in signoff-8 to signoff-10
      - signoff-6, and SIGNOFF PASS again in signoff-7 to signoff-10
    * - verdicts
+     - SIGNOFF PASS (30 checks, locked limits compared, goals 14 of 14, 4 of 4 planted faults), every project
+       check passes with no pending row, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS
      - SIGNOFF PASS (30 checks, locked limits compared, goals 19 of 19, 3 of 3 planted faults), project checks
        pass with the two lead windows as listed misses, equivalence proved, pin order as released, LEF pins as
        release 1.2's, VIEWS PASS
@@ -64,6 +71,8 @@ Summary
        ``--release`` SIGNOFF PASS (31 checks)
      - SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; ``--release`` SIGNOFF PASS (30 checks)
    * - layout
+     - a new layout of revision B at 1.25 ns with 24 spare islands (553 cells, 58.5 um2) in release 1.2's die and
+       pins (DEF sha256 ``afa55cc3b65d``)
      - release 1.2's with its clock branch rebuilt: 13 cells added, 10 moved and 13 resized (the branch's own),
        28 nets rerouted (DEF sha256 ``9fa9c670a7e3``)
      - a new layout of revision B at 1.111 ns in release 1.2's die and pins (DEF sha256 ``d657e2aec3e8``)
@@ -72,12 +81,14 @@ Summary
      - release 1.0's with 44 cells added, 12 removed, none moved, 107 nets rerouted (DEF sha256 ``daf4ca6438b1``)
      - DEF sha256 ``f42ec9f721fd``
    * - utilization (cells and macros over the die)
+     - 49.47%
      - 49.45%
      - 49.37%
      - 49.44%
      - 50.59% (listed miss)
      - 50.58% (listed miss)
    * - views
+     - ``build/spares/views``
      - ``build/clock_branch/views``
      - ``build/grade_900/views``
      - ``build/recovery/views``
@@ -88,8 +99,10 @@ Summary
      - 32'h2475_2001
      - 32'h2475_2001
      - 32'h2475_2001
+     - 32'h2475_2001
      - 32'h1475_2001
    * - core clock
+     - 800 MHz
      - 800 MHz
      - 900 MHz (1.111 ns)
      - 800 MHz
@@ -98,9 +111,38 @@ Summary
    * - counters after a fabric reset
      - as release 1.2
      - as release 1.2
+     - as release 1.2
      - any clock ratio, ``fabric_clk`` period below 14 ``core_clk`` periods
      - as release 1.2
      - ``core_clk`` period below about twice the ``fabric_clk`` period (W-12)
+
+Release 1.5, spare cells
+------------------------
+
+Release 1.5 is revision B laid out anew at 800 MHz with 24 islands of spare cells, released at commit ``807d267``. A
+block that has taped out is mended in metal, so its base layers must already hold the cells that a fix needs, and no
+earlier release has any. ``make spares-final`` takes revision B's sources through synthesis at 1.25 ns and the whole
+flow with release 1.2's constraints, die, pins and pin order (the pins read from release 1.2's routed DEF), and the
+900 MHz grade's practice (specification, section *Spare cells*). The islands go in after global placement at the
+free spots nearest the points of a 6 by 4 grid: each has two flops, 16 gates, a delay cell and its tie cells, 553
+cells and 58.5 um2 in all. The three islands nearest the register file hold ``fabric_clk`` scan flops, the one nearest
+the TAP two flops with asynchronous set and reset on TCK, and the rest ``core_clk`` scan flops. The 46 scan spares
+sit in the chains, which are 448 and 449 flops long, and no standard-cell site lies more than 19.7 um from an island.
+
+The register-file branch is chosen by its lead at both corners, because the grade's branch, chosen at SS alone, left
+the east group 13.6 ps of lead at FF behind its long wires (run spares-1). Five layouts were routed. The fifth meets
+the specification's windows and release 1.5's bounds at every pin, 48.0 to 51.6 ps at SS and 20.6 to 24.6 ps at FF.
+A first sign-off (run spares-2) passed every check but had +4.6 ps of hold at FF on a pass-through port, under the
+release's +5 ps, and the routed ECO's threshold went from 3 to 8 ps.
+
+Sign-off gives SIGNOFF PASS in run spares-3 (30 checks, goals 14 of 14, 4 of 4 planted faults) with +95.6 ps of setup
+at SS, hold +6.6 ps at FF, 69.10 mW, a static drop of 2.13% on VDD and 5,792.4 um2 of cells (49.47% of the die). Every pin of
+the clock trees keeps its slew within 60 ps (57.1 ps at worst), and the project's checks pass with no pending row. The
+final netlist was proved equal to revision B's RTL, and the pin order, the LEF's size and pins and the views are as
+release 1.2's.
+
+Run signoff-12 is one ``make signoff`` of ``807d267`` from a clean clone with an empty build folder and HOME, and
+``signoff run signoff/grimma_op_revb_spares.toml --release`` on ``807d267``; it is not finished at this commit.
 
 Release 1.4, the clock-branch ECO
 ---------------------------------
@@ -472,9 +514,9 @@ not change, so ``make signoff`` prints it as a listed miss on all three. A relea
 and the project's checks pass, so this miss stands against releases 1.0 to 1.2.
 
 The pending list (``signoff/pending``) holds four project rows. One is the routed utilization of releases 1.0 and
-1.1, 50.58% and 50.59% of the die against the specification's 50%, and releases 1.2 to 1.4 are judged without it.
-One is the clock slew at the register-file branch of releases 1.0 to 1.2, and releases 1.3 and 1.4 are judged
-without it. Two are release 1.4's lead windows at SS and FF.
+1.1, 50.58% and 50.59% of the die against the specification's 50%, and releases 1.2 to 1.5 are judged without it.
+One is the clock slew at the register-file branch of releases 1.0 to 1.2, and releases 1.3 to 1.5 are judged
+without it. Two are release 1.4's lead windows at SS and FF. Release 1.5 is judged with no pending row at all.
 
 .. list-table::
    :header-rows: 1
@@ -498,6 +540,14 @@ without it. Two are release 1.4's lead windows at SS and FF.
        at the register pins is 28.2 ps (release 1.2). Release 1.3 meets the item with a branch sized for its edges
        and a tree aimed at 30 ps (57.9 ps, runs speed-6 and speed-7), and release 1.4 with its rebuilt branch
        (55.3 ps, run clock-2).
+   * - FF lead of release 1.5
+     - 20.6 ps against its 20 ps floor at ``u_table_sram_1.u_macro/rclk``
+     - Met by 0.6 ps. Routed leads come out up to 5 ps under their estimates at FF, and the branch is chosen on
+       estimated wires with 4 ps in hand (run spares-1).
+   * - hold margin of release 1.5
+     - +6.6 ps at FF on a pass-through port
+     - Met with the 10 ps uncertainty and release 1.5's +5 ps floor. Sign-off times the pass-through ports about
+       1.7 ps lower than the flow, and the routed ECO mends every end under 8 ps (runs spares-2 and spares-3).
    * - thinnest clock slew of release 1.3
      - 57.9 ps against 60 ps at ``clkbuf_leaf_0__08035_/A``
      - Met by 2.1 ps. A ``BUFx5`` that the tree builder chose behind a clock gate drives 16 fF, and nothing in the
@@ -544,7 +594,8 @@ without it. Two are release 1.4's lead windows at SS and FF.
 Building the releases
 ---------------------
 
-``make signoff`` builds all four layouts. The ECOs and the grade can also be built and checked on their own:
+``make signoff`` builds all six layouts. The ECOs, the grade and release 1.5 can also be built and checked on their
+own:
 
 .. list-table::
    :header-rows: 1
@@ -569,13 +620,23 @@ Building the releases
        ``grade-place`` and the rest stop at a stage
    * - ``make grade-diagnosis``
      - revision B's layout timed by path group at the grade's constraints (run speed-1)
+   * - ``make clock-branch``, ``clock-branch-checks``, ``clock-branch-equivalence``, ``clock-branch-views``
+     - release 1.4: the ECO on release 1.2's routed database and its final stage in ``build/clock_branch``, its
+       checks, proof and views
+   * - ``make clock-branch-diagnosis``
+     - the branch's slews, leads and timing by group on a routed layout (run clock-1)
+   * - ``make spares-final``
+     - release 1.5 from revision B's sources to GDS in ``build/spares``, with its spare islands; ``spares-place`` and
+       the rest stop at a stage
    * - ``make doc/layout.png``
      - the picture of release 1.0, from the routed DEF
    * - ``make doc/layout_release_1_2.png``
      - the same picture of release 1.2, from the recovered DEF
    * - ``make doc/layout_release_1_3.png``
      - the same picture of release 1.3, the 900 MHz grade
+   * - ``make doc/layout_release_1_4.png``, ``make doc/layout_release_1_5.png``
+     - the same pictures of releases 1.4 and 1.5, the latter with its spare islands
 
 ``eco/`` holds revision B's patches and functional ECO, and the recovery's diagnosis, plan and physical ECO, whose
-routed hold check the 900 MHz grade's flow also runs. ``signoff/`` holds the sign-off configurations of the four
-releases, their locked limits and the pending list.
+routed hold check the 900 MHz grade's and release 1.5's flows also run, and release 1.4's clock-branch ECO.
+``signoff/`` holds the sign-off configurations of the six releases, their locked limits and the pending list.

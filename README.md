@@ -7,52 +7,47 @@ answered, and queues later writers behind it. The block `grimma_op` is one flat 
 0.63 V, 100 C) with ten two-port SRAM macros, full scan in 16 chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 A faster grade of the same function runs at 900 MHz in the same die and pins.
 
-![Placed cells of release 1.4](doc/layout_release_1_4.png)
+![Placed cells of release 1.5](doc/layout_release_1_5.png)
 
-Release 1.4 as routed in run clock-2, 165.888 by 103.68 um, drawn without its wires: register files dark, flops
-blue, other cells grey, pins red. The lock-table and wait-list macros stand in columns on both sides, and the grant
-queue sits at the south centre.
+Release 1.5 as routed in run spares-3, 165.888 by 103.68 um, drawn without its wires: register files dark, flops
+blue, other cells grey, spare islands orange, pins red. The lock-table and wait-list macros stand in columns on both
+sides, and the grant queue sits at the south centre.
 
 ## Status
 
-Release 1.4 (commit `1acc9da`) is the current 800 MHz release: revision B with its register-file clock branch
-rebuilt for its edges, as a physical ECO on release 1.2's routed database (runs clock-1 to clock-3). It gave SIGNOFF
-PASS in run clock-3 (30 checks, goals 19 of 19, planted faults 3 of 3), and every pin of its clock trees keeps its
-slew within 60 ps (55.3 ps at worst). It stays open on one target: the lead of each macro clock pin on the
-registers' mean is held to a window around release 1.2's own, and a branch of legal edges misses it at the grant
-queues at SS (by up to 4.5 ps) and at six pins at FF (by up to 1.2 ps). These are listed misses, after ten attempts
-over three structures of the branch (run clock-2). Run signoff-11 rebuilt all five layouts byte for byte from a clean
-clone, with SIGNOFF PASS and every project check passing in each, and `signoff run --release` gave SIGNOFF PASS on
-`1acc9da`.
+Release 1.5 (commit `807d267`) is the current 800 MHz release: revision B laid out anew with 24 islands of spare
+cells in release 1.2's die, pins and pin order, so that later fixes can be made in metal alone (runs spares-1 to
+spares-3; specification, section *Spare cells*). It gave SIGNOFF PASS in run spares-3 (30 checks, goals
+14 of 14, planted faults 4 of 4), every project check passes with no pending row, and every target of the table
+below is met. Its thinnest margin is the register files' lead at FF, 0.6 ps over its 20 ps floor. Its clean rebuild with the other five layouts from a clean clone, and `signoff run --release` on `807d267`, are run signoff-12, which is not finished at this commit.
 
-Release 1.3, the 900 MHz grade of revision B (commit `408e8d5`), is closed. Releases 1.0 to 1.2 stay as released and
-keep their listed misses (clock slew 108.0 ps at their register-file branch, and utilization for 1.0 and 1.1). The
-*Releases* document ([doc/releases.rst](doc/releases.rst)) gives every release with its commit, runs, full results and
-how it was made.
+Release 1.3, the 900 MHz grade of revision B (commit `408e8d5`), is closed. Release 1.4 (commit `1acc9da`), the
+clock-branch ECO on release 1.2, keeps its two lead windows as listed misses, and releases 1.0 to 1.2 keep theirs
+(clock slew 108.0 ps at their register-file branch, and utilization for 1.0 and 1.1). The *Releases* document
+([doc/releases.rst](doc/releases.rst)) gives every release with its commit, runs, full results and how it was made.
 
 ## Targets and results
 
-Each column's figures come from the runs in its head, the project's checks (`make clock-branch-checks`,
-`make grade-checks`) included, unless a cell names another run. Release 1.2's figures are in the *Releases* document. Figures that involve the register-file macros rest on their typical-only
-Liberty views and are estimates.
+Each column's figures come from the runs in its head, the project's checks (`make spares-checks`,
+`make grade-checks`) included. Figures that involve the register-file macros rest on their typical-only Liberty views
+and are estimates.
 
-| target | limit | release 1.4, 800 MHz (runs clock-2, clock-3) | release 1.3, 900 MHz (run speed-7) |
+| target | limit | release 1.5, 800 MHz (run spares-3) | release 1.3, 900 MHz (run speed-7) |
 |---|---|---|---|
-| setup at SS with 5% OCV and uncertainty | met at the release's clock | +49.1 ps (func, capture, bist), +1,248.3 ps (shift) | +83.3 ps, +1,235.4 ps (shift) |
-| hold at FF, TT, SS, every mode | met with 10 ps uncertainty | +2.3, +13.8, +24.2 ps | +5.2, +12.7, +21.5 ps |
+| setup at SS with 5% OCV and uncertainty | met; release 1.5 at least +44 ps | +95.6 ps (func, capture, bist), +1,251.2 ps (shift) | +83.3 ps, +1,235.4 ps (shift) |
+| hold at FF, TT, SS, every mode | met with 10 ps uncertainty; release 1.5 at least +5 ps at FF | +6.6, +16.9, +22.0 ps | +5.2, +12.7, +21.5 ps |
 | operations and grants per 1000 cycles; uncontended latency | 1000, 1000; at most 7 cycles | 1000, 1000; 6 cycles | 1000, 1000; 6 cycles |
-| cells | about 48,000 | 32,451 synthesized, 37,705 placed | 32,488 synthesized, 37,737 final |
-| cell area; utilization of the 165.888 x 103.68 um die | at most 5,884.3 um2; 50% | 5,789.8 um2; 49.45% | 5,775.1 um2; 49.37% |
-| SLVT share | at most 25% | 0.7% | 2.7% |
-| static IR drop at the workload's power | 2.4% (3% at 1.25 times) | 2.14% VDD, 2.07% VSS | 2.02% VDD, 1.98% VSS |
-| power of the workload | | 68.90 mW | 77.69 mW |
-| skew, `core_clk` registers | 30 ps | 19.3 ps SS, 16.4 ps FF | 24.9 ps SS, 15.6 ps FF |
-| register files' clock lead | 50 ps SS, 27 ps FF, within 10 ps | 44.3 to 58.4 ps SS, 18.9 to 30.9 ps FF | 50.4 to 54.6 ps SS, 20.1 to 25.0 ps FF |
-| each pin's lead against release 1.2's | at SS at most 5 ps more, at FF no less | 4 pins up to 4.5 ps over at SS, 6 up to 1.2 ps under at FF, listed misses | (not asked) |
-| clock slew at register pins | 60 ps | 28.2 ps | 22.1 ps |
-| clock slew at every pin of the trees | 60 ps | 55.3 ps | 57.9 ps |
-| `scan_en` reach | 2 ns | 928.7 ps SS, 416.0 ps FF | 1,050.5 ps SS, 488.0 ps FF |
-| chains | 16, within 5 flops | 445 to 446 flops, 1 lockup latch | 445 to 446 flops, 1 lockup latch |
+| cells | about 48,000 | 32,451 synthesized, 38,233 final | 32,488 synthesized, 37,737 final |
+| cell area; utilization of the 165.888 x 103.68 um die | at most 5,884.3 um2; 50% | 5,792.4 um2 (spares 58.5 um2); 49.47% | 5,775.1 um2; 49.37% |
+| SLVT share | at most 25% | 1.5% | 2.7% |
+| static IR drop at the workload's power | 2.4% (3% at 1.25 times) | 2.13% VDD, 2.08% VSS | 2.02% VDD, 1.98% VSS |
+| power of the workload | | 69.10 mW | 77.69 mW |
+| skew, `core_clk` registers | 30 ps | 25.8 ps SS, 17.0 ps FF | 24.9 ps SS, 15.6 ps FF |
+| register files' clock lead | 50 ps SS, 27 ps FF, within 10 ps; release 1.5 at most 55 ps SS, at least 20 ps FF | 48.0 to 51.6 ps SS, 20.6 to 24.6 ps FF | 50.4 to 54.6 ps SS, 20.1 to 25.0 ps FF |
+| clock slew at register pins; at every pin of the trees | 60 ps | 23.4 ps; 57.1 ps | 22.1 ps; 57.9 ps |
+| `scan_en` reach | 2 ns | 862.1 ps SS, 398.6 ps FF | 1,050.5 ps SS, 488.0 ps FF |
+| chains | 16, within 5 flops | 448 to 449 flops (46 spares), 1 lockup latch | 445 to 446 flops, 1 lockup latch |
+| spare islands | 24, no site more than about 20 um from one | 24 of 553 cells; 19.7 um | (none) |
 | shift, BIST and reset simulations on the final netlist | pass | pass | pass (BIST at 1.111 ns) |
 | coverage; mutants | 90%; 85% and 70% | 99.05%, 99.40%; 100%, 100% | 99.05%, 99.40%; 100%, 100% |
 | equivalence with revision B's RTL | proved | proved | proved |
@@ -63,17 +58,14 @@ Liberty views and are estimates.
 
 The *Releases* document, section *Open items*, lists them all with their causes.
 
-- Lead windows of release 1.4: the grant queues' four clock pins lead by 3.4 to 4.5 ps more at SS than release 1.2's
-  own plus 5 ps, and six pins lead by 0.02 to 1.21 ps less at FF than release 1.2 did; on the pending list
-  (`signoff/pending`) with their cause. Setup into the grant queues keeps more than 200 ps, and hold into the other
-  macros more than 45 ps at FF.
+- Lead windows of release 1.4: four pins lead up to 4.5 ps too much at SS, six up to 1.2 ps too little at FF,
+  against windows around release 1.2's own leads; on the pending list (`signoff/pending`) with their cause.
 - Clock slew at every pin of the trees, releases 1.0 to 1.2: 108.0 ps against 60 ps, on the pending list.
 - Utilization of releases 1.0 and 1.1: 50.58% and 50.59% against 50%, on the pending list.
-- Thin margins: release 1.3's clock slew 57.9 ps and hold +5.2 ps at FF; release 1.4's hold +2.3 ps at FF.
+- Thin margins: release 1.5's FF lead 20.6 ps against 20 ps and hold +6.6 ps at FF; release 1.3's clock slew
+  57.9 ps; release 1.4's hold +2.3 ps at FF.
 - Cell count: 32,451 against about 48,000, with `TRACKER_DEPTH` at its legal maximum of 48.
-- Planted faults: 3 in each configuration after release 1.0's, against release 1.0's 13.
-- Release 1.0's event counters need a `core_clk` period below about twice the `fabric_clk` period after a fabric
-  reset (review row W-12). Revision B lifts this.
+- Revision C in metal on release 1.5 (release 1.6) is not built yet.
 
 Not run: the Murphi models in CI (`make model` takes about four minutes and runs outside CI), and anything at chip
 level (see the integration notes).
@@ -83,7 +75,7 @@ level (see the integration notes).
 The test command is `make ci`, which CI runs from a clean checkout (`.ci/run`). It runs:
 
 - sign-off's lock, design, bench, mutants and coverage checks, revision B's lock, design and bench checks on the
-  patched sources, and the lock and design checks of the recovery, the grade and the clock-branch ECO
+  patched sources, and the lock and design checks of releases 1.2 to 1.5
 - the flow through placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal
   macro or an unconnected supply
 - the equivalence proof of the placed netlist against the RTL, in which anything but a proof fails
@@ -91,7 +83,7 @@ The test command is `make ci`, which CI runs from a clean checkout (`.ci/run`). 
   on the placed design
 - the grade's flow through placement, its floorplan check and `signoff run --early` on its placed DEF
 
-It took 16 min 28 s on a clean clone of commit `8370555`, with two sign-off runs sharing the machine.
+It took 11 min 43 s on a clean clone of commit `fadaab3`, with a sign-off run sharing the machine.
 
 | target | what it does |
 |---|---|
@@ -99,12 +91,12 @@ It took 16 min 28 s on a clean clone of commit `8370555`, with two sign-off runs
 | `make model` | the two Murphi protocol models |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow up to a stage; a stage reruns only when its inputs' content changes |
 | `make equivalence` | the placed netlist against the RTL |
-| `make check-floorplan` | the placed design against the outline, the floorplan, the pin order file and the scan targets |
+| `make check-floorplan`, `check-floorplan-final FINAL_DEF=FILE` | the placed or a final design against the outline, the floorplan, the pin order file and the scan targets |
 | `make checks` | scan shift, BIST and four-state reset simulations on a netlist, and the layout figures (utilization, SLVT share, chains, skew by group, register-file lead, clock slew) |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC per mode, DEF), each read back |
+| `make spares-final`, `spares-checks`, `spares-equivalence`, `spares-views` | the same for release 1.5 in `build/spares` (`spares-STAGE` for one stage) |
 | `make grade-final`, `grade-checks`, `grade-equivalence`, `grade-views` | the same for the 900 MHz grade in `build/grade_900` |
-| `make signoff` | the five layouts to GDS, sign-off in each configuration (`SIGNOFF_PARALLEL`, default 2, at a time), the checks, equivalence, pin order and views of each; `SIGNOFF_ARGS=--record SIGNOFF_PARALLEL=1` renews `runs/signoff.csv` |
-| `make clock-branch`, `clock-branch-checks`, `clock-branch-equivalence`, `clock-branch-views`, `clock-branch-diagnosis` | release 1.4: the ECO on release 1.2's routed database and its final stage in `build/clock_branch`, its checks, proof and views, and the branch's diagnosis |
+| `make signoff` | the six layouts to GDS, sign-off in each configuration (`SIGNOFF_PARALLEL`, default 2, at a time), the checks, equivalence, pin order and views of each; `SIGNOFF_ARGS=--record SIGNOFF_PARALLEL=1` renews `runs/signoff.csv` |
 | `make ir-estimate` | static IR drop with the specification's 1.5 mW per register file (integration notes, section *Power*) |
 | `make check-pin-order PIN_ORDER_DEF=FILE`, `make pin-order PIN_ORDER_RUN=NAME` | a routed layout's pins against `doc/pin_order.csv`, or that file written from a run |
 
