@@ -863,7 +863,10 @@ Release 1.5 follows the grade's practice (section *Speed grade at 900 MHz*, *Imp
 aimed 50 ps past the period from placement on, the kit's delay cells barred while the tree is built and freed for hold
 repair with 5 ps in hand, the chains stitched again along the tree's leaves, the register-file branch sized for its
 edges with a leaf for each macro clock pin, the tree's register pins aimed at 30 ps, and the routed ECO stage that
-gives every end under 3 ps of hold slack a delay cell.
+gives delay cells to the ends short of hold slack. That stage mends every end under 8 ps rather than the grade's 3 ps,
+because release 1.5 keeps at least 5 ps at FF and sign-off timed the pass-through ports 1.7 ps under the flow on its
+first signed-off layout (run spares-2). The power grid keeps release 1.0's straps, as this layout's own drop map
+allows: 2.13% on VDD at worst, at the west wait-list macro, against 2.4% (run spares-3).
 
 The lead of each macro clock pin must lie inside the windows of section *Clock tree* and also at most 55 ps at SS and
 at least 20 ps at FF (review rows SP-01 and SP-02). The grade's branch is chosen by its SS lead alone. On release
