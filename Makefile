@@ -19,6 +19,7 @@ help:
 	@echo "make grade-final   the 900 MHz grade to GDS in build/grade_900 (grade-STAGE for any stage)"
 	@echo "make spares-final  release 1.5, revision B with spare islands, to GDS in build/spares (spares-STAGE)"
 	@echo "make revb-eco   revision B: the patched sources, their synthesis, the ECO on release 1.0's routed database"
+	@echo "make revc-sources   revision C's patched sources and bench in build/revc"
 	@echo "make recovery   revision B's area and power recovery: routed timing, the plan, the ECO on revision B's layout"
 	@echo "make views      hand-off views of the routed block in build/views, each read back"
 	@echo "make ir-estimate   static IR drop of the routed block with 1.5 mW per register file, in build/power_estimate"
@@ -32,6 +33,7 @@ include scripts/pins.mk
 include scripts/views.mk
 include scripts/ir_estimate.mk
 include eco/revb.mk
+include eco/revc.mk
 include eco/revb_eco.mk
 include eco/recovery.mk
 include eco/clock_branch.mk
@@ -160,15 +162,16 @@ signoff-checks-spares: spares-final
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/function
 
-# revision B's bench on its patched sources, and the recovery's, the 900 MHz grade's, the clock-branch ECO's and
-# release 1.5's configurations against the lock. Where no lock is at hand the lock check has nothing to judge, so each run judges the
+# revision B's and revision C's benches on their patched sources, and the recovery's, the 900 MHz grade's, the
+# clock-branch ECO's and release 1.5's configurations against the lock. Where no lock is at hand the lock check has nothing to judge, so each run judges the
 # sources' design check too.
-check-function-revb: revb-sources
+check-function-revb: revb-sources revc-sources
 	signoff run signoff/grimma_op_revb.toml --only lock,design,bench -j 8 --out build/signoff/function_revb
 	signoff run signoff/grimma_op_revb_recovery.toml --only lock,design -j 8 --out build/signoff/lock_recovery
 	signoff run signoff/grimma_op_900.toml --only lock,design -j 8 --out build/signoff/lock_900
 	signoff run signoff/grimma_op_revb_clock_branch.toml --only lock,design -j 8 --out build/signoff/lock_clock_branch
 	signoff run signoff/grimma_op_revb_spares.toml --only lock,design -j 8 --out build/signoff/lock_spares
+	signoff run signoff/grimma_op_revc_metal.toml --only lock,design,bench -j 8 --out build/signoff/function_revc
 
 # constraints and taps of the placed design in every mode and corner
 early: $(FLOW_PLACED_DEF)

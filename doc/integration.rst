@@ -66,6 +66,20 @@ where they grew), added 14 delay cells and rerouted 5,235 nets. For the chip:
 * The workload's power is 68.84 mW (release 1.1: 69.10): the combinational part falls from 2.57 to 2.32 mW, the rest
   is unchanged. The static drop is 2.14% on VDD and 2.07% on VSS (release 1.1: 2.15% and 2.07%).
 
+Revision C
+----------
+
+Revision C, planned as release 1.6, adds ``STATUS.error_seen`` (bit 5), which is set whenever ``PROTOCOL_ERRORS`` or
+``PARITY_ERRORS`` counts an error and is cleared by writing one to it, so that a management controller polls one word
+per slice. Its IDCODE reads 32'h3475_2001 (version 3) and its AHB ``ID`` register 32'h4752_0003. It is to be made in
+metal on release 1.5's layout, keeping that release's ports, pins, pin order and outline. Release 1.6 is not built
+yet, so release 1.5 stays the 800 MHz release to take, and no figure in these notes is revision C's.
+
+Software tells the revisions apart by ``ID``. From revision C on, ``ID[15:0]`` equals the IDCODE's version field
+(``IDCODE[31:28]``). Revision B (releases 1.1 to 1.5) and release 1.0 read ``ID`` as 32'h4752_0001 and ``STATUS``
+bit 5 as 0, so firmware must not rely on ``STATUS`` bit 5 unless ``ID[15:0]`` is at least 3, and on an older part
+reads the two counters instead (interface document, section *Error summary*).
+
 Release 1.5
 -----------
 

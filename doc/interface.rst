@@ -350,16 +350,19 @@ being passed to the core waits and follows it; further writes in that time merge
    * - 0x000
      - ``ID``
      - RO
-     - 32'h4752_0001
+     - 32'h4752_0003 (revision B and release 1.0: 32'h4752_0001); [15:0] is the IDCODE's version field from
+       revision C on
    * - 0x004
      - ``CONFIG``
      - RW
      - [2:0] slice id, reset 0. Written only while no traffic is in flight.
    * - 0x008
      - ``STATUS``
-     - RO
+     - RO, [5] W1C
      - [0] core_reset: the core is in reset or sweeping; [1] bist_busy; [2] bist_done: the last run finished;
-       [3] bist_pass: it found no fault; [4] bist_refused: the last start from AHB-Lite was refused
+       [3] bist_pass: it found no fault; [4] bist_refused: the last start from AHB-Lite was refused;
+       [5] error_seen: an error was counted since the last clear (revision C; revision B and release 1.0 read 0),
+       reset 0
    * - 0x00C
      - ``BIST_CTRL``
      - RW
@@ -413,6 +416,27 @@ be below 14 ``core_clk`` periods, because the core passes each event bit to the 
 which wraps when 16 core edges fall between two fabric edges. There is no limit for a slow ``core_clk``. Counters wrap. A write clears
 the counter, and events that reach it in the same cycle are still counted.
 
+Error summary
+~~~~~~~~~~~~~
+
+``STATUS.error_seen`` (bit 5) is set in every ``fabric_clk`` cycle in which ``PROTOCOL_ERRORS`` or ``PARITY_ERRORS``
+adds events, so it is set from the cycle in which the counter first shows the new count. A write to ``STATUS`` with
+bit 5 set clears it (write one to clear). A count and a clear in the same cycle leave it set, just as the counter
+keeps events that meet its own clear, so an error that arrives between a read and its clear is not lost. A write
+with bit 5 clear, a write to any other register, an IDLE or BUSY transfer and a transfer that gets ERROR leave it as
+it is, and the other ``STATUS`` bits stay read-only. An event that the counters do not count after a fabric reset
+does not set it either. A fabric reset clears it, while a core reset or a TAP reset alone leaves it.
+
+A management controller can therefore poll one word per slice and read the two counters only when the bit is set.
+For example, an idle slice with no BIST result reads ``STATUS`` as 32'h0. After one parity error at a port it reads
+32'h20, and ``PARITY_ERRORS`` one more. A write of 32'h20 to ``STATUS`` then clears the bit and leaves the counter
+as it is.
+
+Software tells the revisions apart by ``ID``, whose low half from revision C on equals the IDCODE's version field
+(bits [31:28], 3 in revision C). Revision B and release 1.0 read ``ID`` as 32'h4752_0001 and ``STATUS`` bit 5 as 0, so firmware
+must not rely on ``STATUS`` bit 5 unless ``ID[15:0]`` is at least 3. On an older part it reads the two counters
+instead.
+
 Macros and BIST
 ---------------
 
@@ -464,7 +488,7 @@ the falling edge. Update-IR and Update-DR take effect at the rising edge that le
      - 4'b0001
      - IDCODE
      - 32
-     - 32'h2475_2001 (release 1.0: 32'h1475_2001)
+     - 32'h3475_2001 (revision B: 32'h2475_2001, release 1.0: 32'h1475_2001)
      - none
    * - ``BIST_CTRL``
      - 4'b0100

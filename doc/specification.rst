@@ -622,6 +622,23 @@ Release 1.3 is the 900 MHz grade of revision B (section *Speed grade at 900 MHz*
 revision B laid out anew at 800 MHz with spare cells, so that later fixes can be made in metal (section *Spare
 cells*).
 
+Revision C, planned as release 1.6, gives software one bit to poll for errors. ``STATUS`` bit 5, ``error_seen``, is
+set in every ``fabric_clk`` cycle in which ``PROTOCOL_ERRORS`` or ``PARITY_ERRORS`` adds events and cleared by
+writing one to it, and both version fields read 3: the IDCODE 32'h3475_2001 and the AHB ``ID`` register
+32'h4752_0003, whose low half from now on equals the IDCODE's version field, so that firmware can tell revision C
+from revision B before it relies on the bit (interface document, section *Error summary*). ``eco/revc`` holds the
+changes as patches that the build applies after revision B's to a copy in ``build/revc`` (``make revc-sources``).
+The bench's register run checks the bit and both version fields with the test ``error_seen``.
+
+Release 1.6 is to be made in metal on release 1.5's routed database, from that release's spare cells (section
+*Spare cells*), so we kept the new logic to one flop and a few gates. The flop will be a spare ``fabric_clk`` scan
+flop, which has no reset pin. The register file's synchronized reset therefore clears it through its D input, as it
+does the file's other registers, so D is 0 while that reset is low and otherwise the set term OR the flop's
+output gated by the clear term. The set term ORs the bits of the two error counters' increments (6 bits each, zero in
+a cycle that adds nothing), and the clear term is the ``STATUS`` write decode with ``ahb_hwdata[5]``, which has no
+load in revision B. The read terms put the bit onto bit 5 of ``STATUS`` and a 1 onto bit 1 of ``ID``, and the
+IDCODE changes in one bit. Ports and every other register stay as in revision B. Release 1.6 is not built yet.
+
 Speed grade at 900 MHz
 ----------------------
 

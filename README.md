@@ -74,8 +74,8 @@ level (see the integration notes).
 
 The test command is `make ci`, which CI runs from a clean checkout (`.ci/run`). It runs:
 
-- sign-off's lock, design, bench, mutants and coverage checks, revision B's lock, design and bench checks on the
-  patched sources, and the lock and design checks of releases 1.2 to 1.5
+- sign-off's lock, design, bench, mutants and coverage checks, the lock, design and bench checks of revisions B and
+  C on their patched sources, and the lock and design checks of releases 1.2 to 1.5
 - the flow through placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal
   macro or an unconnected supply
 - the equivalence proof of the placed netlist against the RTL, in which anything but a proof fails
