@@ -28,3 +28,4 @@ signoff-11,2026-12-25,releases 1.0 to 1.4: make signoff of 1acc9da from a clean 
 spares-1,2026-12-25,commits fa814cf to 2132f25 and their work tree: release 1.5 laid out with spare islands (five layouts),routed and extracted; layout figures,+95.1 (flow),0,+6.3 (flow),26 gcell edges (free tracks),0,5792,53.7,spares-1.rst
 spares-2,2026-12-25,layout 5 of spares-1 (49d55c2bda75) with the configuration of 2132f25,sign-off (FAIL: record only; hold +4.6 ps at FF under the release's 5 ps),+95.6,0,+4.6 (FF),,0,5792,53.7,spares-2.rst
 spares-3,2026-12-25,commit fadaab3: release 1.5's layout (afa55cc3b65d),sign-off --record (PASS),+95.6,0,+6.6 (FF),,0,5792,53.7,spares-3.rst
+revc-1,2026-12-25,commit fe34dec: revision C sources (eco/revc) and bench,bench on revision C and on revision B; 18 mutants of the new logic,,,,,,,,revc-1.rst
