@@ -29,3 +29,4 @@ spares-1,2026-12-25,commits fa814cf to 2132f25 and their work tree: release 1.5 
 spares-2,2026-12-25,layout 5 of spares-1 (49d55c2bda75) with the configuration of 2132f25,sign-off (FAIL: record only; hold +4.6 ps at FF under the release's 5 ps),+95.6,0,+4.6 (FF),,0,5792,53.7,spares-2.rst
 spares-3,2026-12-25,commit fadaab3: release 1.5's layout (afa55cc3b65d),sign-off --record (PASS),+95.6,0,+6.6 (FF),,0,5792,53.7,spares-3.rst
 revc-1,2026-12-25,commit fe34dec: revision C sources (eco/revc) and bench,bench on revision C and on revision B; 18 mutants of the new logic,,,,,,,,revc-1.rst
+revc-2,2026-12-25,release 1.5 final netlist and DEF (afa55cc3b65d) and revision C synthesized with its settings: a study of the metal-only change,netlist study (nets proved by exhaustive simulation; patched copy by simulation and the equivalence checker); no layout,,,,,,,,revc-2.rst
