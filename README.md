@@ -19,7 +19,7 @@ Release 1.5 (commit `807d267`) is the current 800 MHz release: revision B laid o
 cells in release 1.2's die, pins and pin order, so that later fixes can be made in metal alone (runs spares-1 to
 spares-3; specification, section *Spare cells*). It gave SIGNOFF PASS in run spares-3 (30 checks, goals
 14 of 14, planted faults 4 of 4), every project check passes with no pending row, and every target of the table
-below is met. Its thinnest margin is the register files' lead at FF, 0.6 ps over its 20 ps floor. Its clean rebuild with the other five layouts from a clean clone, and `signoff run --release` on `807d267`, are run signoff-12, which is not finished at this commit.
+below is met but the cell count, which no release meets. Its thinnest margin is the register files' lead at FF, 0.6 ps over its 20 ps floor. Its clean rebuild with the other five layouts from a clean clone, and `signoff run --release` on `807d267`, are run signoff-12, which is not finished at this commit.
 
 Release 1.3, the 900 MHz grade of revision B (commit `408e8d5`), is closed. Release 1.4 (commit `1acc9da`), the
 clock-branch ECO on release 1.2, keeps its two lead windows as listed misses, and releases 1.0 to 1.2 keep theirs
@@ -47,7 +47,7 @@ and are estimates.
 | clock slew at register pins; at every pin of the trees | 60 ps | 23.4 ps; 57.1 ps | 22.1 ps; 57.9 ps |
 | `scan_en` reach | 2 ns | 862.1 ps SS, 398.6 ps FF | 1,050.5 ps SS, 488.0 ps FF |
 | chains | 16, within 5 flops | 448 to 449 flops (46 spares), 1 lockup latch | 445 to 446 flops, 1 lockup latch |
-| spare islands | 24, no site more than about 20 um from one | 24 of 553 cells; 19.7 um | (none) |
+| spare islands | 24, no site more than about 20 um from one | 24 islands, 553 cells; farthest site 19.7 um | (none) |
 | shift, BIST and reset simulations on the final netlist | pass | pass | pass (BIST at 1.111 ns) |
 | coverage; mutants | 90%; 85% and 70% | 99.05%, 99.40%; 100%, 100% | 99.05%, 99.40%; 100%, 100% |
 | equivalence with revision B's RTL | proved | proved | proved |
@@ -65,7 +65,8 @@ The *Releases* document, section *Open items*, lists them all with their causes.
 - Thin margins: release 1.5's FF lead 20.6 ps against 20 ps and hold +6.6 ps at FF; release 1.3's clock slew
   57.9 ps; release 1.4's hold +2.3 ps at FF.
 - Cell count: 32,451 against about 48,000, with `TRACKER_DEPTH` at its legal maximum of 48.
-- Revision C in metal on release 1.5 (release 1.6) is not built yet.
+- Release 1.6, revision C in metal on release 1.5: revision C is specified and its bench passes (run revc-1), and
+  the nets and spares of the change are planned (run revc-2); the ECO itself is not built yet.
 
 Not run: the Murphi models in CI (`make model` takes about four minutes and runs outside CI), and anything at chip
 level (see the integration notes).
@@ -101,9 +102,8 @@ machine, and 11 min 43 s on `fadaab3` before revision C's bench joined it.
 | `make ir-estimate` | static IR drop with the specification's 1.5 mW per register file (integration notes, section *Power*) |
 | `make check-pin-order PIN_ORDER_DEF=FILE`, `make pin-order PIN_ORDER_RUN=NAME` | a routed layout's pins against `doc/pin_order.csv`, or that file written from a run |
 
-The ECO and picture targets are in the *Releases* document, section *Building the releases*. The design is one flat
-level, so no flat timing script across a hierarchy is needed. `build/` is never committed, and a link to a folder
-under /var/cache keeps long results.
+The ECO and picture targets are in the *Releases* document, section *Building the releases*. `build/` is never
+committed, and a link to a folder under /var/cache keeps long results.
 
 The project needs these installed tools: the sign-off command `signoff` (the project's sign-off, where only SIGNOFF
 PASS counts), the synthesis tool, router, simulator and equivalence checker named in [tools/](tools/README.rst),
