@@ -40,6 +40,7 @@ include eco/clock_branch.mk
 include eco/clock_branch_diagnosis.mk
 include flow/grade_900.mk
 include flow/spares.mk
+include eco/revc_metal.mk
 include scripts/grade_diagnosis.mk
 
 # The whole sign-off of the six layouts: release 1.0's layout, revision B's ECO on it, the recovery on that, the

@@ -30,3 +30,4 @@ spares-2,2026-12-25,layout 5 of spares-1 (49d55c2bda75) with the configuration o
 spares-3,2026-12-25,commit fadaab3: release 1.5's layout (afa55cc3b65d),sign-off --record (PASS),+95.6,0,+6.6 (FF),,0,5792,53.7,spares-3.rst
 revc-1,2026-12-25,commit fe34dec: revision C sources (eco/revc) and bench,bench on revision C and on revision B; 18 mutants of the new logic,,,,,,,,revc-1.rst
 revc-2,2026-12-25,release 1.5 final netlist and DEF (afa55cc3b65d) and revision C synthesized with its settings: a study of the metal-only change,netlist study (nets proved by exhaustive simulation; patched copy by simulation and the equivalence checker); no layout,,,,,,,,revc-2.rst
+revc-3,2026-12-25,release 1.5 (afa55cc3b65d) and the plan of revc-2: the metal-only ECO of revision C,ECO routed and extracted; sign-off --only (FAIL: structure and frozen),+95.1 (flow),0,+7.8 (flow),,0,5792,53.7,revc-3.rst
