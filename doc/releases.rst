@@ -45,7 +45,7 @@ Summary
      - ``signoff/grimma_op_revb.toml`` (``grimma_op_revb``)
      - ``signoff/grimma_op.toml`` (``grimma_op``)
    * - runs
-     - spares-1 (layouts), spares-2 (first sign-off), spares-3 (sign-off), signoff-12 (clean ``make signoff`` over the six layouts and ``signoff run --release``)
+     - spares-1 (layouts), spares-2 (first sign-off), spares-3 (sign-off), signoff-12 (clean ``make signoff`` over the six layouts and ``signoff run --release``: SIGNOFF PASS)
      - clock-1 (diagnosis, goals), clock-2 (the ECO's attempts and layout), clock-3 (sign-off), signoff-11
        (clean ``make signoff`` over the five layouts and ``signoff run --release``: SIGNOFF PASS)
      - speed-1 (diagnosis), speed-2 to speed-4 (layouts), speed-5 (first sign-off), signoff-9 (clean ``make signoff``
@@ -57,7 +57,8 @@ Summary
      - signoff-6, and SIGNOFF PASS again in signoff-7 to signoff-10
    * - verdicts
      - SIGNOFF PASS (30 checks, locked limits compared, goals 14 of 14, 4 of 4 planted faults), every project
-       check passes with no pending row, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS
+       check passes with no pending row, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS;
+       ``--release`` SIGNOFF PASS (31 checks, record 18 of 18)
      - SIGNOFF PASS (30 checks, locked limits compared, goals 19 of 19, 3 of 3 planted faults), project checks
        pass with the two lead windows as listed misses, equivalence proved, pin order as released, LEF pins as
        release 1.2's, VIEWS PASS
@@ -141,8 +142,13 @@ the clock trees keeps its slew within 60 ps (57.1 ps at worst), and the project'
 final netlist was proved equal to revision B's RTL, and the pin order, the LEF's size and pins and the views are as
 release 1.2's.
 
-Run signoff-12 is one ``make signoff`` of ``807d267`` from a clean clone with an empty build folder and HOME, and
-``signoff run signoff/grimma_op_revb_spares.toml --release`` on ``807d267``; it is not finished at this commit.
+Run signoff-12 is one ``make signoff`` of ``807d267`` from a clean clone with an empty build folder and HOME, which
+took 137 min with two sign-off runs at a time. It built releases 1.0 to 1.4 byte for byte (DEF sha256
+``f42ec9f721fd``, ``daf4ca6438b1``, ``9c28182c5d89``, ``d657e2aec3e8`` and ``9fa9c670a7e3``) and release 1.5 byte for
+byte as run spares-3's (``afa55cc3b65d``), gave SIGNOFF PASS in all six configurations with every project check,
+proof, pin order, LEF pin, views and floorplan check passing, and printed the listed misses of releases 1.0 to 1.4 as
+such. ``signoff run signoff/grimma_op_revb_spares.toml --release`` on ``807d267`` gave SIGNOFF PASS (31 checks,
+locked limits compared, record 18 of 18).
 
 Release 1.4, the clock-branch ECO
 ---------------------------------

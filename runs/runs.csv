@@ -31,3 +31,4 @@ spares-3,2026-12-25,commit fadaab3: release 1.5's layout (afa55cc3b65d),sign-off
 revc-1,2026-12-25,commit fe34dec: revision C sources (eco/revc) and bench,bench on revision C and on revision B; 18 mutants of the new logic,,,,,,,,revc-1.rst
 revc-2,2026-12-25,release 1.5 final netlist and DEF (afa55cc3b65d) and revision C synthesized with its settings: a study of the metal-only change,netlist study (nets proved by exhaustive simulation; patched copy by simulation and the equivalence checker); no layout,,,,,,,,revc-2.rst
 revc-3,2026-12-25,release 1.5 (afa55cc3b65d) and the plan of revc-2: the metal-only ECO of revision C,ECO routed and extracted; sign-off --only (FAIL: structure and frozen),+95.1 (flow),0,+7.8 (flow),,0,5792,53.7,revc-3.rst
+signoff-12,2026-12-25,releases 1.0 to 1.5: make signoff of 807d267 from a clean clone,make signoff over the six layouts and sign-off --release of release 1.5 (PASS),+95.6,0,+6.6 (FF),,0,5792,53.7,signoff-12.rst

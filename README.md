@@ -9,9 +9,8 @@ A faster grade of the same function runs at 900 MHz in the same die and pins.
 
 ![Placed cells of release 1.5](doc/layout_release_1_5.png)
 
-Release 1.5 as routed in run spares-3, 165.888 by 103.68 um, drawn without its wires: register files dark, flops
-blue, other cells grey, spare islands orange, pins red. The lock-table and wait-list macros stand in columns on both
-sides, and the grant queue sits at the south centre.
+Release 1.5 as routed in run spares-3, 165.888 by 103.68 um, without its wires: register files dark, flops blue,
+other cells grey, spare islands orange, pins red.
 
 ## Status
 
@@ -19,7 +18,8 @@ Release 1.5 (commit `807d267`) is the current 800 MHz release: revision B laid o
 cells in release 1.2's die, pins and pin order, so that later fixes can be made in metal alone (runs spares-1 to
 spares-3; specification, section *Spare cells*). It gave SIGNOFF PASS in run spares-3 (30 checks, goals
 14 of 14, planted faults 4 of 4), every project check passes with no pending row, and every target of the table
-below is met but the cell count, which no release meets. Its thinnest margin is the register files' lead at FF, 0.6 ps over its 20 ps floor. Its clean rebuild with the other five layouts from a clean clone, and `signoff run --release` on `807d267`, are run signoff-12, which is not finished at this commit.
+below is met but the cell count, which no release meets. Its thinnest margin is the register files' lead at FF, 0.6 ps over its 20 ps floor. Run signoff-12 rebuilt all six layouts byte for byte from a clean clone, with SIGNOFF PASS and every
+project check passing in each, and `signoff run --release` gave SIGNOFF PASS on `807d267`.
 
 Release 1.3, the 900 MHz grade of revision B (commit `408e8d5`), is closed. Release 1.4 (commit `1acc9da`), the
 clock-branch ECO on release 1.2, keeps its two lead windows as listed misses, and releases 1.0 to 1.2 keep theirs
