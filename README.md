@@ -85,8 +85,7 @@ The test command is `make ci`, which CI runs from a clean checkout (`.ci/run`). 
   on the placed design
 - the grade's flow through placement, its floorplan check and `signoff run --early` on its placed DEF
 
-It took 17 min 41 s on a clean clone of commit `fe34dec`, with a `make signoff` of two sign-off runs sharing the
-machine, and 11 min 43 s on `fadaab3` before revision C's bench joined it.
+It took 10 min 57 s on a clean clone of commit `88e737a` (17 min 41 s on `fe34dec` beside a `make signoff`).
 
 | target | what it does |
 |---|---|
