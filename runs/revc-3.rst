@@ -46,6 +46,9 @@ What this settles and what stays open:
 - The detailed router, fixing a violation of its first pass, moved a wire of a net that the change does not touch
   (``neighbor_wdata_out[118]``) and added a via between M5 and M6 to it. The masks from M6 up must keep their shapes,
   so the router must not touch other nets, or not above M5.
+- A try with the detailed router's top layer set to M5 made it take every existing wire above M5 for a fault: 10,503
+  violations were left after 9 rounds, and rerouted pass-through nets left 14 hold ends under 8 ps. It was taken out
+  again, and the stage, run once more, gave the same DEF as before (``7d960e2ad7a0``).
 - ``ahb_hwdata[5]`` is read in revision C, so the allowance for it as an unread input, which the configurations share
   in ``signoff/grimma_op_common.toml``, matches nothing in release 1.6 and fails. The shared list must move into the
   configurations that need it.
