@@ -51,7 +51,9 @@ What this settles and what stays open:
   again, and the stage, run once more, gave the same DEF as before (``7d960e2ad7a0``).
 - ``ahb_hwdata[5]`` is read in revision C, so the allowance for it as an unread input, which the configurations share
   in ``signoff/grimma_op_common.toml``, matches nothing in release 1.6 and fails. The shared list must move into the
-  configurations that need it.
+  configurations that need it. After this run it moved into ``signoff/grimma_op_status_reserved.toml``, which the
+  configurations of releases 1.0 to 1.5 include and release 1.6's leaves out, and ``--only structure`` passed in all
+  seven configurations on their layouts (release 1.6's on this run's layout).
 - Not run yet: the remaining sign-off groups (bench, gatesim, power, IR, clocks and the rest), revision C's bench and
   the shift, BIST and reset simulations on the ECO's netlist, the short simulation of ``ID``, IDCODE and ``STATUS``
   bit 5 on it, the record of changed masks, the planted faults and the picture with the changed nets.
