@@ -66,8 +66,8 @@ The *Releases* document, section *Open items*, lists them all with their causes.
   57.9 ps; release 1.4's hold +2.3 ps at FF.
 - Cell count: 32,451 against about 48,000, with `TRACKER_DEPTH` at its legal maximum of 48.
 - Release 1.6, revision C in metal on release 1.5: revision C is specified and its bench passes (run revc-1), the
-  change is planned (run revc-2), and a first ECO (run revc-3) fails sign-off on one neighbour's via above M5 and a
-  shared allowance; the project's own proof needs the spare flop's pairing.
+  change is planned (run revc-2), and a first ECO (run revc-3) fails sign-off's frozen check on one neighbour's via
+  above M5; the project's own proof needs the spare flop's pairing.
 
 Not run: the Murphi models in CI (`make model` takes about four minutes and runs outside CI), and anything at chip
 level (see the integration notes).
