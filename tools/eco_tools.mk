@@ -6,3 +6,6 @@ REVB_ECO_REPAIR_ARGS := -skip_cell_moves -skip_placing_again -skip_last_gasp -sk
 # The router's extraction reaches its own timer only with this option; without it the recovery's hold check would
 # time the layout with no wires
 RECOVERY_EXTRACT_ARGS := -for_timing
+
+# The router's own command that keeps the nets of a metal change to a range of layers
+ECO_NET_LAYERS_COMMAND := set_net_routing -layers
