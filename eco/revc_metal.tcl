@@ -102,13 +102,15 @@ foreach name [dict keys $::touched] {
     }
 }
 
-# Only the touched nets are routed again, on M2 to M5, so that the masks from M6 up keep their shapes
+# Only the touched nets are routed again, below M6, so that the masks from M6 up keep their shapes
 set_routing_layers -signal M2-M5
 set route_args {}
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# The changed nets keep to M2-M4: a new wire on M5 beside another net's via to M6 had the router move that via
+{*}$::env(REVC_METAL_NET_LAYERS_COMMAND) $::env(REVC_METAL_NET_LAYERS) [lmap name [dict keys $::touched] {get_nets $name}]
 set unwired [route_touched revc $route_args]
 puts $report "nets routed again: [dict size $::touched] ($unwired had wires)"
 

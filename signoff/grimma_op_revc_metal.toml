@@ -53,9 +53,37 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The nets whose pins the plan changes (eco/revc/metal_plan.tcl): 20 new nets, 24 nets of release 1.5 that gain or lose
+# a pin (the spare flop's output among them), and the 12 tie nets that the spares leave; no other net is routed again
+[[goal]]
+figure = "nets_rerouted"
+max = 56
+
 # Release 1.5's base layers stay, and so do the masks from M6 up, since the changed nets are routed on M1 to M5
 [frozen]
 start = "build/spares/flow/final/grimma_op.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "release 1.6 is revision C made in metal on release 1.5's routed database: spare gates and one spare fabric_clk flop are rewired on M1 to M5, and every cell, the clock tree and the upper masks stay"
+
+# The change left undone at one place each: the project's netlist simulation and shift test must see it
+[[fault]]
+name = "revc_flop_data_tied"
+build = "python3 tests/faults/rewire_pin.py build/revc_metal/flow/final/grimma_op.v spare_11_flop_0 D spare_11_low_0 build/revc_metal/flow/final/grimma_op.v"
+command = "make --no-print-directory check-revision NETLIST=build/revc_metal/flow/final/grimma_op.v CHECK_DIR=build/checks/fault"
+says = "STATUS reads 00000000 after a port parity error"
+needs = ["build/revc_metal/flow/final/grimma_op.v"]
+
+[[fault]]
+name = "revc_idcode_revision_b"
+build = "python3 tests/faults/rewire_pin.py build/revc_metal/flow/final/grimma_op.v _51534_ B _26440_ build/revc_metal/flow/final/grimma_op.v"
+command = "make --no-print-directory check-revision NETLIST=build/revc_metal/flow/final/grimma_op.v CHECK_DIR=build/checks/fault"
+says = "IDCODE reads 24752001"
+needs = ["build/revc_metal/flow/final/grimma_op.v"]
+
+[[fault]]
+name = "revc_scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py build/revc_metal/flow/final/grimma_op.v build/revc_metal/flow/eco/chains.rpt 9 build/revc_metal/flow/final/grimma_op.v"
+command = "make --no-print-directory check-scan NETLIST=build/revc_metal/flow/final/grimma_op.v CHAIN_REPORT=build/revc_metal/flow/eco/chains.rpt CHECK_DESIGN=build/revc/design.json CHECK_DIR=build/checks/fault"
+says = "chain 9: scan_out"
+needs = ["build/revc_metal/flow/final/grimma_op.v", "build/revc_metal/flow/eco/chains.rpt"]
