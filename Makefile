@@ -13,13 +13,14 @@ help:
 	@echo "make sim RUN=test=workload   one bench run in the team's simulator; make sim-all for every run"
 	@echo "make model      the two Murphi protocol models (outside CI)"
 	@echo "make synth | floorplan | place | equivalence | check-floorplan"
-	@echo "make signoff    the six layouts to GDS, sign-off in each configuration, the"
+	@echo "make signoff    the seven layouts to GDS, sign-off in each configuration, the"
 	@echo "                project's checks and the hand-off views"
 	@echo "make clock-branch   release 1.2's register-file clock branch rebuilt as a physical ECO, in build/clock_branch"
 	@echo "make grade-final   the 900 MHz grade to GDS in build/grade_900 (grade-STAGE for any stage)"
 	@echo "make spares-final  release 1.5, revision B with spare islands, to GDS in build/spares (spares-STAGE)"
 	@echo "make revb-eco   revision B: the patched sources, their synthesis, the ECO on release 1.0's routed database"
 	@echo "make revc-sources   revision C's patched sources and bench in build/revc"
+	@echo "make revc-metal   release 1.6, revision C in metal on release 1.5's routed database, in build/revc_metal"
 	@echo "make recovery   revision B's area and power recovery: routed timing, the plan, the ECO on revision B's layout"
 	@echo "make views      hand-off views of the routed block in build/views, each read back"
 	@echo "make ir-estimate   static IR drop of the routed block with 1.5 mW per register file, in build/power_estimate"
@@ -43,19 +44,19 @@ include flow/spares.mk
 include eco/revc_metal.mk
 include scripts/grade_diagnosis.mk
 
-# The whole sign-off of the six layouts: release 1.0's layout, revision B's ECO on it, the recovery on that, the
-# 900 MHz grade, the clock-branch ECO on the recovery and release 1.5 with its spare islands. Sign-off runs in each configuration, SIGNOFF_PARALLEL at a
-# time, then the project's checks on each final layout, its equivalence proof, pin order and hand-off views, one
+# The whole sign-off of the seven layouts: release 1.0's layout, revision B's ECO on it, the recovery on that, the
+# 900 MHz grade, the clock-branch ECO on the recovery, release 1.5 with its spare islands and revision C in metal on
+# it. Sign-off runs in each configuration, SIGNOFF_PARALLEL at a time, then the project's checks on each final layout, its equivalence proof, pin order and hand-off views, one
 # layout after the other. The target fails if any part does, after running the rest. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv; run it with SIGNOFF_PARALLEL=1, since every run rewrites that file.
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_PARTS := release revb recovery grade clock-branch spares
+SIGNOFF_PARTS := release revb recovery grade clock-branch spares revc-metal
 REVB_VIEWS := build/revb/views
 REVB_CHECKS := CHECK_DESIGN=$(REVB_DESIGN) NETLIST=$(REVB_FINAL_DIR)/$(FLOW_TOP).v DEF=$(REVB_FINAL_DIR)/$(FLOW_TOP).def \
 	CHAIN_REPORT=$(REVB_CHAIN_REPORT) CHECK_DIR=build/checks/revb
 
 signoff: $(FLOW_FINAL_GDS) $(REVB_FINAL_DIR)/$(FLOW_TOP).gds $(REC_FINAL_DIR)/$(FLOW_TOP).gds grade-final \
-	$(CB_FINAL_DIR)/$(FLOW_TOP).gds spares-final
+	$(CB_FINAL_DIR)/$(FLOW_TOP).gds spares-final revc-metal
 	status=0; \
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_PARALLEL) -O $(addprefix signoff-run-,$(SIGNOFF_PARTS)) || status=1; \
 	for part in $(SIGNOFF_PARTS); do $(MAKE) --no-print-directory signoff-checks-$$part || status=1; done; \
@@ -156,6 +157,23 @@ signoff-checks-spares: spares-final
 	    FINAL_CONFIGS="flow/config.mk flow/config_spares.mk" || status=1; \
 	exit $$status
 
+# Release 1.6 is revision C in metal on release 1.5: its own checks with the spares that the change took, the
+# proof, release 1.2's pins and LEF, the floorplan check and the record of the masks that changed
+signoff-run-revc-metal: revc-metal
+	signoff run signoff/grimma_op_revc_metal.toml -j 8 --out build/signoff/revc_metal $(SIGNOFF_ARGS)
+
+signoff-checks-revc-metal: revc-metal
+	status=0; \
+	$(MAKE) --no-print-directory revc-metal-checks || status=1; \
+	$(MAKE) --no-print-directory revc-metal-equivalence || status=1; \
+	$(MAKE) --no-print-directory check-pin-order PIN_ORDER_DEF=$(RM_FINAL_DIR)/$(FLOW_TOP).def || status=1; \
+	$(MAKE) --no-print-directory revc-metal-views || status=1; \
+	python3 scripts/lef_pins.py $(REC_VIEWS)/grimma_op.lef $(RM_VIEWS)/grimma_op.lef || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final FINAL_DEF=$(RM_FINAL_DIR)/$(FLOW_TOP).def \
+	    FINAL_CONFIGS="flow/config.mk flow/config_spares.mk" || status=1; \
+	$(MAKE) --no-print-directory revc-metal-masks || status=1; \
+	exit $$status
+
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_PARTS)) $(addprefix signoff-run-,$(SIGNOFF_PARTS)) \
 	$(addprefix signoff-checks-,$(SIGNOFF_PARTS))
 
@@ -211,6 +229,13 @@ doc/layout_release_1_3.png: flow/image.py
 doc/layout_release_1_5.png: flow/image.py
 	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_DEF=build/spares/flow/final/grimma_op.def FLOW_IMAGE=$@ \
 	    FLOW_IMAGE_SIZE=800x500 klayout -zz -r flow/image.py
+
+# the same picture of release 1.6, with the nets that revision C's metal change routed again
+doc/layout_release_1_6.png: flow/image.py eco/revc_masks.py
+	python3 eco/revc_masks.py --nets build/spares/flow/final/grimma_op.def build/revc_metal/flow/final/grimma_op.def \
+	    > build/revc_metal/changed_nets.txt
+	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_DEF=build/revc_metal/flow/final/grimma_op.def FLOW_IMAGE=$@ \
+	    FLOW_IMAGE_SIZE=800x500 FLOW_MARK_NETS=build/revc_metal/changed_nets.txt klayout -zz -r flow/image.py
 
 # the same picture of release 1.4, the clock-branch ECO
 doc/layout_release_1_4.png: flow/image.py

@@ -38,6 +38,36 @@ for instance in top.each_inst():
     top.shapes(kinds[kind]).insert(instance.bbox())
 top.clear_insts()
 
+# Wires of the nets that FLOW_MARK_NETS lists (a file, one name a line), drawn as centre lines over the cells
+marked = layout.layer(105, 0, "MARKED")
+if os.environ.get("FLOW_MARK_NETS"):
+    import re
+    with open(os.environ["FLOW_MARK_NETS"]) as stream:
+        names = set(stream.read().split())
+    with open(os.environ["FLOW_DEF"]) as stream:
+        text = stream.read()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    found = set()
+    half = int(0.25 / layout.dbu)
+    for entry in nets.split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[1] not in names:
+            continue
+        found.add(words[1])
+        for element in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+            points = re.findall(r"\( ([-\d*]+) ([-\d*]+)(?: -?\d+)? \)", element)
+            last = None
+            for x, y in points:
+                x = last[0] if x == "*" else int(round(int(x) / units / layout.dbu))
+                y = last[1] if y == "*" else int(round(int(y) / units / layout.dbu))
+                if last is not None:
+                    top.shapes(marked).insert(pya.Box(min(last[0], x) - half, min(last[1], y) - half,
+                                                      max(last[0], x) + half, max(last[1], y) + half))
+                last = (x, y)
+    if found != names:
+        raise SystemExit("image: no net %s in %s" % (" ".join(sorted(names - found)), os.environ["FLOW_DEF"]))
+
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.max_hier()
@@ -52,6 +82,7 @@ shown = {
     "TAPS": (0xd8d8d8, 0),
     "MACROS": (0x303848, 0),
     "SPARES": (0xe07010, 0),
+    "MARKED": (0x10a020, 0),
     "REGIONS": (0x2060d0, 1),
     "PLACEMENT_BLK": (0x20a040, 1),
     "M4.PIN": (0xd02020, 0),

@@ -63,6 +63,11 @@ check-reset-x: $(CHECK_DIR)/rtl.f $(CHECK_DIR)/netlist.f
 	$(call check_run,$(CHECK_DIR)/rtl.f,+test=reset,$(CHECK_DIR)/reset_rtl.log)
 	$(call check_run,$(CHECK_DIR)/netlist.f,+test=reset,$(CHECK_DIR)/reset_netlist.log)
 
+# Revision C's ID, IDCODE and STATUS.error_seen. Releases 1.0 to 1.5 are revision B and fail it, so it stays out of
+# the checks list.
+check-revision: $(CHECK_DIR)/netlist.f
+	$(call check_run,$(CHECK_DIR)/netlist.f,+test=revision,$(CHECK_DIR)/revision.log)
+
 # Utilization, SLVT share, chains and, once the clock tree is built, skew, insertion delay and the scan_en reach at SS
 # and FF. The router's SPEF beside the DEF is read where there is one; SPEF= on the command line estimates the wires
 # instead.
@@ -91,6 +96,8 @@ FIGURES_LEAD_BOUNDS ?=
 # the pass-through region may lie from one
 FIGURES_SPARES ?=
 FIGURES_SPARE_REACH_UM ?= 20
+# The plan of a metal change whose spares are in use, read for the names of the spares that it takes
+FIGURES_SPARE_PLAN ?=
 
 check-layout-figures:
 	@test -f $(DEF) || { echo "FAIL check-layout-figures: no DEF $(DEF)"; exit 1; }
@@ -101,7 +108,7 @@ check-layout-figures:
 	    FIGURES_ITEMS='$(FIGURES_ITEMS)' FIGURES_PENDING=$(FIGURES_PENDING) FIGURES_UTILIZATION=$(FIGURES_UTILIZATION) \
 	    FIGURES_UNEXCUSED='$(FIGURES_UNEXCUSED)' FIGURES_LEADS=$(FIGURES_LEADS) FIGURES_LEAD_WINDOWS=$(FIGURES_LEAD_WINDOWS) \
 	    FIGURES_LEAD_SS_ROOM=$(FIGURES_LEAD_SS_ROOM) FIGURES_LEAD_BOUNDS='$(FIGURES_LEAD_BOUNDS)' \
-	    FIGURES_SPARES=$(FIGURES_SPARES) FIGURES_SPARE_REACH_UM=$(FIGURES_SPARE_REACH_UM) \
+	    FIGURES_SPARES=$(FIGURES_SPARES) FIGURES_SPARE_REACH_UM=$(FIGURES_SPARE_REACH_UM) FIGURES_SPARE_PLAN=$(FIGURES_SPARE_PLAN) \
 	    timeout $(FIGURES_SECONDS) openroad -exit -no_init -threads $(FIGURES_THREADS) scripts/layout_figures.tcl \
 	    > $(CHECK_DIR)/layout_figures.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|NOTE|FIGURE|LAYOUT|Error)" $(CHECK_DIR)/layout_figures.log; \
@@ -111,5 +118,5 @@ check-layout-figures:
 
 checks: check-scan check-bist-netlist check-reset-x check-layout-figures
 
-.PHONY: check-scan check-bist-netlist check-reset-x check-layout-figures checks FORCE
+.PHONY: check-scan check-bist-netlist check-reset-x check-revision check-layout-figures checks FORCE
 FORCE:

@@ -418,6 +418,25 @@ if {$spare_target ne ""} {
         return $count
     }
 
+    # Spares that a metal change has taken (FIGURES_SPARE_PLAN, the change's plan) keep their kind and clock, but
+    # their pins are the change's; every one that the plan names must be a spare
+    set used {}
+    set plan_problems {}
+    if {[info exists ::env(FIGURES_SPARE_PLAN)] && $::env(FIGURES_SPARE_PLAN) ne ""} {
+        namespace eval spare_plan [list source $::env(FIGURES_SPARE_PLAN)]
+        if {![info exists spare_plan::revc_gates] || ![info exists spare_plan::revc_flop]} {
+            error "FIGURES_SPARE_PLAN $::env(FIGURES_SPARE_PLAN) lists no gates or flop"
+        }
+        foreach name [concat [lmap gate $spare_plan::revc_gates {lindex $gate 0}] [lindex $spare_plan::revc_flop 0]] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![regexp {^spare_\d+_[a-z0-9]+_\d+$} $name]} {
+                lappend plan_problems "$name is no spare of the layout"
+                continue
+            }
+            dict set used $name 1
+        }
+    }
+
     # Each island's cells, flops and connections
     set kind_problems {}
     set clock_problems {}
@@ -430,6 +449,8 @@ if {$spare_target ne ""} {
     set most_loads 0
     set crowded {}
     set scan_spares {}
+    set used_kinds {}
+    set left_kinds {}
     foreach island [lsort [dict keys $members]] {
         set found {}
         set flops {}
@@ -465,6 +486,11 @@ if {$spare_target ne ""} {
             }
 
             # Inputs tied, outputs open; scan flops keep SI, QN and CLK for the chains and the tree
+            if {[dict exists $used $name]} {
+                dict incr used_kinds $kind
+                continue
+            }
+            dict incr left_kinds $kind
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] in {POWER GROUND}} {
@@ -569,6 +595,24 @@ if {$spare_target ne ""} {
     judge "spare ties" [expr {[llength $tie_problems] == 0 && $tied_inputs > 0}] \
         "$tied_inputs inputs tied or on scan_en, $open_outputs outputs open, [llength $tie_problems]\
             problems[expr {[llength $tie_problems] ? ": [join [lrange $tie_problems 0 4] {; }]" : ""}]"
+    if {[dict size $used] > 0 || [llength $plan_problems] > 0} {
+        set kinds_text {}
+        foreach kind $kind_order {
+            if {[dict exists $used_kinds $kind]} {
+                lappend kinds_text "$kind [dict get $used_kinds $kind]"
+            }
+        }
+        judge "spares in use" [expr {[llength $plan_problems] == 0}] \
+            "[dict size $used] spares taken by the change ([join $kinds_text {, }])[expr {[llength $plan_problems] ?\
+                "; [join [lrange $plan_problems 0 4] {; }]" : ""}]"
+    }
+    set kinds_text {}
+    foreach kind $kind_order {
+        if {[dict exists $left_kinds $kind] && $kind ni {tielow tiehigh}} {
+            lappend kinds_text "$kind [dict get $left_kinds $kind]"
+        }
+    }
+    puts "FIGURE spares left: [join $kinds_text {, }]"
     judge "spare tie fanout" [expr {$tie_nets > 0 && $most_loads <= $tie_fanout_limit}] \
         "$tie_nets tie cells drive at most $most_loads inputs, limit $tie_fanout_limit[expr {[llength $crowded] ?\
             ": [join [lrange $crowded 0 4] {; }]" : ""}]"

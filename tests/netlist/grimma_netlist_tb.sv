@@ -1,4 +1,4 @@
-// Bench for the netlist checks (chain shift, memory BIST, four-state reset), one per +test run
+// Bench for the netlist checks (chain shift, memory BIST, four-state reset, revision), one per +test run
 
 `timescale 1ns/1ps
 
@@ -197,11 +197,15 @@ module grimma_netlist_tb;
     endtask
 
     // Register map
+    localparam logic [11:0] ID = 12'h000;
     localparam logic [11:0] STATUS = 12'h008;
     localparam logic [11:0] BIST_CTRL = 12'h00C;
     localparam logic [11:0] BIST_FAIL = 12'h010;
     localparam logic [11:0] BIST_ADDR = 12'h040;
     localparam logic [11:0] COUNTERS = 12'h080;
+    localparam logic [11:0] PROTOCOL_ERRORS = 12'h098;
+    localparam logic [11:0] PARITY_ERRORS = 12'h09C;
+    localparam logic [3:0]  IR_IDCODE = 4'b0001;
     localparam logic [3:0]  IR_BIST_CTRL = 4'b0100;
     localparam logic [3:0]  IR_BIST_STATUS = 4'b0101;
     localparam logic [3:0]  IR_SCAN_CTRL = 4'b0110;
@@ -450,6 +454,116 @@ module grimma_netlist_tb;
         bist_check("AHB-Lite, fault in macro 9 at 63", 9, 63);
     endtask
 
+    // Revision C: ID, IDCODE and the error summary in STATUS bit 5
+    localparam logic [31:0] REVISION_C_ID = 32'h4752_0003;
+    localparam logic [31:0] REVISION_C_IDCODE = 32'h3475_2001;
+    localparam logic [31:0] ERROR_SEEN = 32'h0000_0020;
+    localparam logic [3:0]  OPCODE_WRITE = 4'h1;
+    localparam logic [3:0]  OPCODE_BAD = 4'h0;
+
+    // A WRITE from host 1 to set 60 of slice 0 (CONFIG's reset value), with even parity
+    function automatic logic [95:0] request_word(input logic [3:0] opcode);
+        logic [95:0] word = '0;
+        word[9:3] = 7'd60;
+        word[40:10] = 31'h6060;
+        word[43:41] = 3'd1;
+        word[47:44] = opcode;
+        word[63:48] = 16'h6060;
+        word[95] = ^word[94:0];
+        return word;
+    endfunction
+
+    // The ready output comes from a register, so a 1 seen on the falling edge means the transfer happens at the
+    // next rising edge
+    task automatic request_transfer(input logic [95:0] word);
+        int waits = 0;
+        @(negedge core_clk);
+        xbar_req_data = word;
+        xbar_req_valid = 1'b1;
+        while (xbar_req_ready !== 1'b1 && waits < 1000) begin
+            @(negedge core_clk);
+            waits++;
+        end
+        @(negedge core_clk);
+        xbar_req_valid = 1'b0;
+        xbar_req_data = '0;
+        if (waits >= 1000) fail("the request port never took the request");
+    endtask
+
+    // A counter shows an event at most 16 fabric cycles after it happens in the core
+    task automatic counter_wait(input logic [11:0] address, input string name, input logic [31:0] expected);
+        logic [31:0] count;
+        int reads = 0;
+        do begin
+            ahb_read(address, count);
+            reads++;
+        end while (count !== expected && reads < 40);
+        if (count !== expected) fail($sformatf("%s reads %0d after %0d reads, expected %0d", name, count, reads,
+                                               expected));
+    endtask
+
+    task automatic status_check(input logic [31:0] expected, input string where);
+        logic [31:0] status;
+        ahb_read(STATUS, status);
+        if (status !== expected)
+            fail($sformatf("STATUS reads %h %s, expected %h (error_seen %b)", status, where, expected, expected[5]));
+        $display("error summary run: STATUS %h %s", status, where);
+    endtask
+
+    task automatic run_revision();
+        logic [31:0] status;
+        logic [31:0] id;
+        logic [31:0] count;
+        logic [83:0] idcode;
+        logic [95:0] word;
+        int polls = 0;
+
+        idle_inputs();
+        core_rst_n = 1'b0;
+        fabric_rst_n = 1'b0;
+        tap_reset();
+        repeat (32) @(posedge core_clk);
+        @(posedge fabric_clk);
+        #0.1;
+        fabric_rst_n = 1'b1;
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+
+        do begin
+            ahb_read(STATUS, status);
+            polls++;
+        end while (status[0] !== 1'b0 && polls < 200);
+        if (polls >= 200) fail($sformatf("the core never left reset, STATUS %h", status));
+
+        // Identification
+        ahb_read(ID, id);
+        if (id !== REVISION_C_ID) fail($sformatf("ID reads %h, expected %h", id, REVISION_C_ID));
+        tap_instruction(IR_IDCODE);
+        tap_data(32, '0, idcode);
+        if (idcode[31:0] !== REVISION_C_IDCODE)
+            fail($sformatf("IDCODE reads %h, expected %h", idcode[31:0], REVISION_C_IDCODE));
+        $display("identification run: ID %h, IDCODE %h", id, idcode[31:0]);
+        status_check('0, "after reset");
+
+        // Port parity error
+        word = request_word(OPCODE_WRITE);
+        word[95] = ~word[95];
+        request_transfer(word);
+        counter_wait(PARITY_ERRORS, "PARITY_ERRORS", 1);
+        status_check(ERROR_SEEN, "after a port parity error");
+
+        // Write one to clear
+        ahb_write(STATUS, ERROR_SEEN);
+        status_check('0, "after a write of one to bit 5");
+        ahb_read(PARITY_ERRORS, count);
+        if (count !== 1) fail($sformatf("PARITY_ERRORS reads %0d after the clear of STATUS, expected 1", count));
+
+        // Protocol error
+        request_transfer(request_word(OPCODE_BAD));
+        counter_wait(PROTOCOL_ERRORS, "PROTOCOL_ERRORS", 1);
+        status_check(ERROR_SEEN, "after a bad opcode");
+    endtask
+
     string test;
     real core_period;
 
@@ -464,6 +578,7 @@ module grimma_netlist_tb;
             "reset": run_reset();
             "scan":  run_scan();
             "bist":  run_bist();
+            "revision": run_revision();
             default: fail($sformatf("unknown test '%s'", test));
         endcase
         if (errors == 0) begin
