@@ -459,8 +459,8 @@ flow was written, against the grade's area and release 1.4's setup floor. The pl
      - medium
      - Revision C's ``ID`` reads 32'h4752_0003 (one bit, made in metal like the IDCODE bit), its low half equal to the
        IDCODE's version field, and the integration notes say how software tells the revisions apart.
-     - revision C's bench test of ``ID`` and IDCODE, and the same read on its final netlist (release 1.6, not yet
-       built)
+     - revision C's bench test of ``ID`` and IDCODE, and the same reads on release 1.6's final netlist
+       (``check-revision``, with the planted fault of the IDCODE bit left as revision B's)
    * - SP-04
      - The TAP island held plain scan flops, which have no reset pin. A later TAP control bit made from one could only
        reset through D on a TCK edge, so after ``tap_trst_n`` with TCK stopped it keeps its old value and test logic

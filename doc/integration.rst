@@ -7,14 +7,15 @@ between the host crossbar on its north edge and its memory controller on its sou
 power, clock, time and test the slices. The ports, registers and field maps are in the interface document
 (*Grimma-OP interface*), and each figure below names the run that measured it (see the runs table).
 
-Two revisions of the block exist in six releases, and the *Releases* document names each release with its commit
+Three revisions of the block exist in seven releases, and the *Releases* document names each release with its commit
 and runs. Release 1.0 is signed off on runs signoff-5 and signoff-6. Revision B (release 1.1, run signoff-7) is a
 functional ECO on release 1.0's layout. Release 1.2 is revision B after area and power recovery (runs recovery-1 and
 signoff-8), a physical ECO on release 1.1's layout. Release 1.3 is revision B at 900 MHz, a layout of its own in
 release 1.2's die and pins (runs speed-1 to speed-7). Release 1.4 is release 1.2 with its register-file clock branch
 rebuilt, a physical ECO on release 1.2's layout (runs clock-1 to clock-3). Release 1.5 is revision B laid out anew with
-spare cells in release 1.2's die and pins (runs spares-1 to spares-3), and is the 800 MHz release to take. Each has
-its own sign-off configuration; releases 1.3 to 1.5 have their own limits. The figures below are release 1.0's
+spare cells in release 1.2's die and pins (runs spares-1 to spares-3). Release 1.6 is revision C made in metal on
+release 1.5's layout (runs revc-1 to revc-5), and is the 800 MHz release to take. Each has its own sign-off
+configuration; releases 1.3 to 1.6 have their own limits. The figures below are release 1.0's
 unless they say otherwise.
 
 Revision B
@@ -66,14 +67,30 @@ where they grew), added 14 delay cells and rerouted 5,235 nets. For the chip:
 * The workload's power is 68.84 mW (release 1.1: 69.10): the combinational part falls from 2.57 to 2.32 mW, the rest
   is unchanged. The static drop is 2.14% on VDD and 2.07% on VSS (release 1.1: 2.15% and 2.07%).
 
-Revision C
-----------
+Release 1.6, revision C
+-----------------------
 
-Revision C, planned as release 1.6, adds ``STATUS.error_seen`` (bit 5), which is set whenever ``PROTOCOL_ERRORS`` or
-``PARITY_ERRORS`` counts an error and is cleared by writing one to it, so that a management controller polls one word
-per slice. Its IDCODE reads 32'h3475_2001 (version 3) and its AHB ``ID`` register 32'h4752_0003. It is to be made in
-metal on release 1.5's layout, keeping that release's ports, pins, pin order and outline. Release 1.6 is not built
-yet, so release 1.5 stays the 800 MHz release to take, and no figure in these notes is revision C's.
+Release 1.6 is revision C made in metal on release 1.5's routed database (runs revc-4 and revc-5). Revision C adds
+``STATUS.error_seen`` (bit 5), which is set whenever ``PROTOCOL_ERRORS`` or ``PARITY_ERRORS`` counts an error and is
+cleared by writing one to it, so that a management controller polls one word per slice. Its IDCODE reads
+32'h3475_2001 (version 3) and its AHB ``ID`` register 32'h4752_0003. Every cell, the fill and the clock tree stay
+where release 1.5 put them, and only wiring on M2 to M5 changes, so the chip needs new masks for V1, M2, V2, M3, V3,
+M4, V4 and M5 alone (``make revc-metal-masks``). For the chip:
+
+* Its views are in ``build/revc_metal/views``, from release 1.2's constraints. Ports, pins, pin order and outline are
+  release 1.5's, and the LEF abstract has release 1.2's size and 1,069 pins. Its obstructions on M2 to M5 differ from
+  release 1.5's where the new wires run, so the LEF goes with release 1.6's own GDS.
+* The Liberty models change on the AHB-Lite read data and on ``ahb_hwdata[5]``, which revision C reads. At SS, 24
+  pins move by more than 1 ps in some table entry: 23 ``ahb_hrdata`` bits and ``ahb_hwdata[5]``, most of all
+  ``ahb_hrdata[5]`` (up to 92 ps at the largest load and slew, through the spare AO22 that now drives it) and
+  ``ahb_hrdata[1]`` (up to 67 ps). Every other pin moves by under 0.5 ps. In ``port_timing.txt`` 9 of its 95 lines
+  change, the largest by 4.9 ps (``ahb_hrdata[31]``, latest at SS). Every port budget of the specification is met,
+  as sign-off's timing checks show.
+* Worst setup at SS +95.7 ps in every functional mode and +1,251.2 ps in shift; worst hold +7.4 ps at FF, +17.3 ps
+  at TT and +22.0 ps at SS. Skew, slew, the register files' lead and the chains are release 1.5's. The workload's
+  power is 69.10 mW and the static drop 2.13% on VDD and 2.08% on VSS, as before.
+* The spare flop that holds ``error_seen`` keeps its place in its chain, and the ECO stops if any chain's order
+  changes, so a test program takes release 1.5's chain lengths and order. 21 of the 553 spares are used.
 
 Software tells the revisions apart by ``ID``. From revision C on, ``ID[15:0]`` equals the IDCODE's version field
 (``IDCODE[31:28]``). Revision B (releases 1.1 to 1.5) and release 1.0 read ``ID`` as 32'h4752_0001 and ``STATUS``

@@ -1,14 +1,15 @@
 Releases
 ========
 
-Grimma-OP has been released six times from two revisions of its function. Release 1.0 is the frozen RTL. Revision B
+Grimma-OP has been released seven times from three revisions of its function. Release 1.0 is the frozen RTL. Revision B
 changes how the event counters restart after a fabric reset and the IDCODE, and was released as release 1.1, a
 functional ECO on release 1.0's routed database. Release 1.2 is revision B after area and power recovery, a physical
 ECO on release 1.1's routed database. Release 1.3 is a 900 MHz grade of revision B, a layout of its own in release
 1.2's die, pins and pin order. Release 1.4 is release 1.2 with its register-file clock branch rebuilt for its
 edges, a physical ECO on release 1.2's routed database. Release 1.5 is revision B laid out anew at 800 MHz with 24
-islands of spare cells in release 1.2's die and pins, the base for fixes in metal. Each release has its own commit,
-sign-off configuration and views, and one ``make signoff`` builds all six from a clean checkout. Every figure below names the run that made it, and the runs
+islands of spare cells in release 1.2's die and pins, the base for fixes in metal. Release 1.6 is revision C, which
+adds an error summary bit, made in metal alone on release 1.5's routed database. Each release has its own commit,
+sign-off configuration and views, and one ``make signoff`` builds all seven from a clean checkout. Every figure below names the run that made it, and the runs
 table and the run records hold the reports behind it.
 
 RTL freeze is declared at commit ``8fdcb1d``, the last commit that changed ``rtl/`` or ``macros/``. Later changes go
@@ -24,6 +25,7 @@ Summary
    :header-rows: 1
 
    * - item
+     - release 1.6 (revision C, in metal)
      - release 1.5 (revision B, spare cells)
      - release 1.4 (revision B, clock branch rebuilt)
      - release 1.3 (revision B, 900 MHz grade)
@@ -31,6 +33,7 @@ Summary
      - release 1.1 (revision B)
      - release 1.0
    * - commit
+     - the commit of run signoff-13
      - ``807d267``
      - ``1acc9da``
      - ``408e8d5`` (first recorded at ``1fe9df6``, run speed-5, superseded)
@@ -38,6 +41,7 @@ Summary
      - ``8853b14``
      - ``7f51cc7``
    * - sign-off configuration
+     - ``signoff/grimma_op_revc_metal.toml`` (``grimma_op_revc_metal``)
      - ``signoff/grimma_op_revb_spares.toml`` (``grimma_op_revb_spares``)
      - ``signoff/grimma_op_revb_clock_branch.toml`` (``grimma_op_revb_clock_branch``)
      - ``signoff/grimma_op_900.toml`` (``grimma_op_900``)
@@ -45,6 +49,9 @@ Summary
      - ``signoff/grimma_op_revb.toml`` (``grimma_op_revb``)
      - ``signoff/grimma_op.toml`` (``grimma_op``)
    * - runs
+     - revc-1 (revision C and its bench), revc-2 (netlist study and plan), revc-3 (first ECO), revc-4 (the ECO,
+       its checks, first full sign-off), revc-5 (sign-off), signoff-13 (clean ``make signoff`` over the seven
+       layouts and ``signoff run --release``)
      - spares-1 (layouts), spares-2 (first sign-off), spares-3 (sign-off), signoff-12 (clean ``make signoff`` over the six layouts and ``signoff run --release``: SIGNOFF PASS)
      - clock-1 (diagnosis, goals), clock-2 (the ECO's attempts and layout), clock-3 (sign-off), signoff-11
        (clean ``make signoff`` over the five layouts and ``signoff run --release``: SIGNOFF PASS)
@@ -56,6 +63,8 @@ Summary
      - eco-1, signoff-7, and SIGNOFF PASS again in signoff-8 to signoff-10
      - signoff-6, and SIGNOFF PASS again in signoff-7 to signoff-10
    * - verdicts
+     - SIGNOFF PASS (30 checks, locked limits compared, goals 17 of 17, 3 of 3 planted faults), every project
+       check passes with no pending row, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS
      - SIGNOFF PASS (30 checks, locked limits compared, goals 14 of 14, 4 of 4 planted faults), every project
        check passes with no pending row, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS;
        ``--release`` SIGNOFF PASS (31 checks, record 18 of 18)
@@ -72,6 +81,8 @@ Summary
        ``--release`` SIGNOFF PASS (31 checks)
      - SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; ``--release`` SIGNOFF PASS (30 checks)
    * - layout
+     - release 1.5's with 20 spare gates and a spare flop rewired: no cell added, removed, moved or resized, 56
+       nets rerouted, masks V1 to M5 changed (DEF sha256 ``c36ec7b645c1``)
      - a new layout of revision B at 1.25 ns with 24 spare islands (553 cells, 58.5 um2) in release 1.2's die and
        pins (DEF sha256 ``afa55cc3b65d``)
      - release 1.2's with its clock branch rebuilt: 13 cells added, 10 moved and 13 resized (the branch's own),
@@ -83,12 +94,14 @@ Summary
      - DEF sha256 ``f42ec9f721fd``
    * - utilization (cells and macros over the die)
      - 49.47%
+     - 49.47%
      - 49.45%
      - 49.37%
      - 49.44%
      - 50.59% (listed miss)
      - 50.58% (listed miss)
    * - views
+     - ``build/revc_metal/views``
      - ``build/spares/views``
      - ``build/clock_branch/views``
      - ``build/grade_900/views``
@@ -96,6 +109,7 @@ Summary
      - ``build/revb/views``
      - ``build/views``
    * - IDCODE
+     - 32'h3475_2001 (``ID`` 32'h4752_0003)
      - 32'h2475_2001
      - 32'h2475_2001
      - 32'h2475_2001
@@ -103,6 +117,7 @@ Summary
      - 32'h2475_2001
      - 32'h1475_2001
    * - core clock
+     - 800 MHz
      - 800 MHz
      - 800 MHz
      - 900 MHz (1.111 ns)
@@ -113,9 +128,36 @@ Summary
      - as release 1.2
      - as release 1.2
      - as release 1.2
+     - as release 1.2
      - any clock ratio, ``fabric_clk`` period below 14 ``core_clk`` periods
      - as release 1.2
      - ``core_clk`` period below about twice the ``fabric_clk`` period (W-12)
+
+Release 1.6, revision C in metal
+--------------------------------
+
+Release 1.6 is revision C made in metal on release 1.5's routed database. Revision C adds ``STATUS.error_seen`` and
+moves both version fields to 3 (specification, section *Revisions*); it was specified and its bench written first,
+and each new test failed on revision B (run revc-1). Run revc-2 mapped the change onto release 1.5's spares: the
+nets that it joins, each proved by simulating its whole support, 20 gates, a delay cell and one ``fabric_clk`` scan
+flop of the three register-file islands, and one AO22 of the TAP's island for the IDCODE bit
+(``eco/revc/metal_plan.tcl``).
+
+``make revc-metal`` rewires release 1.5's routed database as the plan lists it: the spares leave their ties, three
+loads of old cells move to new nets, and only the 56 nets whose pins changed are routed again. No cell is added,
+removed, moved or resized, fill included, and the chains keep their order. The first ECO (run revc-3) routed the new
+nets up to M5, and the router moved a neighbour's via to M6 to clear a spacing violation, which sign-off's frozen
+check caught. With the changed nets kept to M2 to M4 no other net moves (run revc-4): shapes change on V1 to M5 only,
+so eight masks are new. No end is left under 8 ps of hold, so no spare buffer was needed for hold.
+
+Sign-off gives SIGNOFF PASS in run revc-5 (30 checks, goals 17 of 17 with cells added, removed, moved and resized 0
+and 56 nets rerouted, 3 of 3 planted faults: the flop's D left tied, the IDCODE bit left as revision B's, a chain
+cut). Setup at SS is +95.7 ps, hold +7.4 ps at FF, and power, IR, skew, slew and leads are release 1.5's. The
+project's checks pass with no pending row on the final layout: the shift, BIST and four-state reset simulations, the
+simulation that reads ``ID``, IDCODE and ``STATUS`` bit 5 around an injected parity error and its clear, and the
+layout figures with the 21 spares in use held to the plan. The final netlist is proved equal to revision C's RTL,
+on a copy in which the spare flop alone takes the register's name, because the proof finds no partner for it under
+its own name (run revc-4).
 
 Release 1.5, spare cells
 ------------------------
@@ -520,9 +562,10 @@ not change, so ``make signoff`` prints it as a listed miss on all three. A relea
 and the project's checks pass, so this miss stands against releases 1.0 to 1.2.
 
 The pending list (``signoff/pending``) holds four project rows. One is the routed utilization of releases 1.0 and
-1.1, 50.58% and 50.59% of the die against the specification's 50%, and releases 1.2 to 1.5 are judged without it.
-One is the clock slew at the register-file branch of releases 1.0 to 1.2, and releases 1.3 to 1.5 are judged
-without it. Two are release 1.4's lead windows at SS and FF. Release 1.5 is judged with no pending row at all.
+1.1, 50.58% and 50.59% of the die against the specification's 50%, and releases 1.2 to 1.6 are judged without it.
+One is the clock slew at the register-file branch of releases 1.0 to 1.2, and releases 1.3 to 1.6 are judged
+without it. Two are release 1.4's lead windows at SS and FF. Releases 1.5 and 1.6 are judged with no pending row at
+all.
 
 .. list-table::
    :header-rows: 1
@@ -546,12 +589,12 @@ without it. Two are release 1.4's lead windows at SS and FF. Release 1.5 is judg
        at the register pins is 28.2 ps (release 1.2). Release 1.3 meets the item with a branch sized for its edges
        and a tree aimed at 30 ps (57.9 ps, runs speed-6 and speed-7), and release 1.4 with its rebuilt branch
        (55.3 ps, run clock-2).
-   * - FF lead of release 1.5
+   * - FF lead of releases 1.5 and 1.6
      - 20.6 ps against its 20 ps floor at ``u_table_sram_1.u_macro/rclk``
      - Met by 0.6 ps. Routed leads come out up to 5 ps under their estimates at FF, and the branch is chosen on
        estimated wires with 4 ps in hand (run spares-1).
-   * - hold margin of release 1.5
-     - +6.6 ps at FF on a pass-through port
+   * - hold margin of releases 1.5 and 1.6
+     - +6.6 ps and +7.4 ps at FF on a pass-through port
      - Met with the 10 ps uncertainty and release 1.5's +5 ps floor. Sign-off times the pass-through ports about
        1.7 ps lower than the flow, and the routed ECO mends every end under 8 ps (runs spares-2 and spares-3).
    * - thinnest clock slew of release 1.3
@@ -600,8 +643,8 @@ without it. Two are release 1.4's lead windows at SS and FF. Release 1.5 is judg
 Building the releases
 ---------------------
 
-``make signoff`` builds all six layouts. The ECOs, the grade and release 1.5 can also be built and checked on their
-own:
+``make signoff`` builds all seven layouts. The ECOs, the grade and releases 1.5 and 1.6 can also be built and
+checked on their own:
 
 .. list-table::
    :header-rows: 1
@@ -634,15 +677,24 @@ own:
    * - ``make spares-final``
      - release 1.5 from revision B's sources to GDS in ``build/spares``, with its spare islands; ``spares-place`` and
        the rest stop at a stage
+   * - ``make revc-sources``
+     - revision C's patched sources and bench in ``build/revc``
+   * - ``make revc-metal``, ``revc-metal-checks``, ``revc-metal-equivalence``, ``revc-metal-views``
+     - release 1.6: revision C synthesized with release 1.5's settings, the metal-only ECO on release 1.5's routed
+       database and its final stage in ``build/revc_metal``, its checks (``check-revision`` among them), proof and
+       views
+   * - ``make revc-metal-masks``
+     - the cells, nets and masks of release 1.6 that differ from release 1.5 (``build/revc_metal/masks.txt``)
    * - ``make doc/layout.png``
      - the picture of release 1.0, from the routed DEF
    * - ``make doc/layout_release_1_2.png``
      - the same picture of release 1.2, from the recovered DEF
    * - ``make doc/layout_release_1_3.png``
      - the same picture of release 1.3, the 900 MHz grade
-   * - ``make doc/layout_release_1_4.png``, ``make doc/layout_release_1_5.png``
-     - the same pictures of releases 1.4 and 1.5, the latter with its spare islands
+   * - ``make doc/layout_release_1_4.png``, ``make doc/layout_release_1_5.png``, ``make doc/layout_release_1_6.png``
+     - the same pictures of releases 1.4, 1.5 and 1.6, the last two with their spare islands and release 1.6 with
+       the nets that its change routed again
 
 ``eco/`` holds revision B's patches and functional ECO, and the recovery's diagnosis, plan and physical ECO, whose
-routed hold check the 900 MHz grade's and release 1.5's flows also run, and release 1.4's clock-branch ECO.
-``signoff/`` holds the sign-off configurations of the six releases, their locked limits and the pending list.
+routed hold check the 900 MHz grade's and release 1.5's flows also run, release 1.4's clock-branch ECO and
+revision C's patches and metal-only ECO. ``signoff/`` holds the sign-off configurations of the seven releases, their locked limits and the pending list.

@@ -622,7 +622,7 @@ Release 1.3 is the 900 MHz grade of revision B (section *Speed grade at 900 MHz*
 revision B laid out anew at 800 MHz with spare cells, so that later fixes can be made in metal (section *Spare
 cells*).
 
-Revision C, planned as release 1.6, gives software one bit to poll for errors. ``STATUS`` bit 5, ``error_seen``, is
+Revision C, released as release 1.6, gives software one bit to poll for errors. ``STATUS`` bit 5, ``error_seen``, is
 set in every ``fabric_clk`` cycle in which ``PROTOCOL_ERRORS`` or ``PARITY_ERRORS`` adds events and cleared by
 writing one to it, and both version fields read 3: the IDCODE 32'h3475_2001 and the AHB ``ID`` register
 32'h4752_0003, whose low half from now on equals the IDCODE's version field, so that firmware can tell revision C
@@ -630,14 +630,16 @@ from revision B before it relies on the bit (interface document, section *Error 
 changes as patches that the build applies after revision B's to a copy in ``build/revc`` (``make revc-sources``).
 The bench's register run checks the bit and both version fields with the test ``error_seen``.
 
-Release 1.6 is to be made in metal on release 1.5's routed database, from that release's spare cells (section
-*Spare cells*), so we kept the new logic to one flop and a few gates. The flop will be a spare ``fabric_clk`` scan
-flop, which has no reset pin. The register file's synchronized reset therefore clears it through its D input, as it
+Release 1.6 is made in metal on release 1.5's routed database, from that release's spare cells (section *Spare
+cells*), so we kept the new logic to one flop and a few gates. The flop is a spare ``fabric_clk`` scan flop, which
+has no reset pin. The register file's synchronized reset therefore clears it through its D input, as it
 does the file's other registers, so D is 0 while that reset is low and otherwise the set term OR the flop's
 output gated by the clear term. The set term ORs the bits of the two error counters' increments (6 bits each, zero in
 a cycle that adds nothing), and the clear term is the ``STATUS`` write decode with ``ahb_hwdata[5]``, which has no
 load in revision B. The read terms put the bit onto bit 5 of ``STATUS`` and a 1 onto bit 1 of ``ID``, and the
-IDCODE changes in one bit. Ports and every other register stay as in revision B. Release 1.6 is not built yet.
+IDCODE changes in one bit. Ports and every other register stay as in revision B. Release 1.6 takes 20 spare gates
+and one spare flop of the three register-file islands and one AO22 of the TAP's island, listed with the nets that
+they join in ``eco/revc/metal_plan.tcl`` (runs revc-2 and revc-4).
 
 Speed grade at 900 MHz
 ----------------------
@@ -872,6 +874,11 @@ so that the masks from M6 up stay. A gate's output is joined to the input that i
 is reused only where its function is proved. A spare scan flop keeps its place in its chain and its clock, so its D
 and Q are all that change. The islands nearest the register file hold 48 gates and 6 ``fabric_clk`` flops and the
 TAP's island two TCK flops with asynchronous set and reset, so that a fix there need not reach across the die.
+
+Release 1.6 routes its changed nets on M2 to M4 alone. On M5 a new wire ended next to another net's via to M6, and
+the router cured the spacing by moving that via, which changes the M6 mask (run revc-3). Below M5 the router finds
+room without moving any other net, so only the nets of the change are routed again, and the masks from V5 up keep
+their shapes. A pin that lies on M5, such as a port on the top edge, is still reached on M5.
 
 Release 1.5's branch and lead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -95,3 +95,19 @@ grimma_op_revb_spares,setup_slack_ns,0.095592
 grimma_op_revb_spares,synth_cells,32451
 grimma_op_revb_spares,timed_endpoints,65494
 grimma_op_revb_spares,wire_length_um,371527
+grimma_op_revc_metal,bench_grants_per_1000_cycles,1000
+grimma_op_revc_metal,bench_ops_per_1000_cycles,1000
+grimma_op_revc_metal,bench_uncontended_latency_cycles,6
+grimma_op_revc_metal,cell_area_um2,5792.42
+grimma_op_revc_metal,core_area_um2,16053.4
+grimma_op_revc_metal,die_area_um2,17199.3
+grimma_op_revc_metal,excepted_endpoints,12254
+grimma_op_revc_metal,exceptions,26
+grimma_op_revc_metal,hold_slack_ns,0.007425
+grimma_op_revc_metal,max_delays_ns,11.25
+grimma_op_revc_metal,period_ns,1.25
+grimma_op_revc_metal,power_mw,69.1009
+grimma_op_revc_metal,setup_slack_ns,0.095725
+grimma_op_revc_metal,synth_cells,32514
+grimma_op_revc_metal,timed_endpoints,65498
+grimma_op_revc_metal,wire_length_um,372109

@@ -7,35 +7,34 @@ answered, and queues later writers behind it. The block `grimma_op` is one flat 
 0.63 V, 100 C) with ten two-port SRAM macros, full scan in 16 chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 A faster grade of the same function runs at 900 MHz in the same die and pins.
 
-![Placed cells of release 1.5](doc/layout_release_1_5.png)
+![Placed cells of release 1.6](doc/layout_release_1_6.png)
 
-Release 1.5 as routed in run spares-3, 165.888 by 103.68 um, without its wires: register files dark, flops blue,
-other cells grey, spare islands orange, pins red.
+Release 1.6 as routed in run revc-4, 165.888 by 103.68 um: register files dark, flops blue, other cells grey, spare
+islands orange, pins red, and in green the wires of the 56 nets that its metal change routed again.
 
 ## Status
 
-Release 1.5 (commit `807d267`) is the current 800 MHz release: revision B laid out anew with 24 islands of spare
-cells in release 1.2's die, pins and pin order, so that later fixes can be made in metal alone (runs spares-1 to
-spares-3; specification, section *Spare cells*). It gave SIGNOFF PASS in run spares-3 (30 checks, goals
-14 of 14, planted faults 4 of 4), every project check passes with no pending row, and every target of the table
-below is met but the cell count, which no release meets. Its thinnest margin is the register files' lead at FF, 0.6 ps over its 20 ps floor. Run signoff-12 rebuilt all six layouts byte for byte from a clean clone, with SIGNOFF PASS and every
-project check passing in each, and `signoff run --release` gave SIGNOFF PASS on `807d267`.
+Release 1.6 is the 800 MHz product: revision C, which adds the error summary bit ``STATUS.error_seen`` and moves the
+IDCODE and ``ID`` to version 3, made in metal alone on release 1.5's routed database from its spare cells (runs revc-1
+to revc-5; *Releases* document). No cell is added, removed, moved or resized, 56 nets are routed again below M6, and
+eight masks (V1 to M5) change. It gave SIGNOFF PASS in run revc-5 (goals 17 of 17, faults 3 of 3), every project
+check passes with no pending row, and every target below is met but the cell count, which no release meets. Its thinnest margin is the register files' lead at FF, 0.6 ps over its 20 ps floor.
 
-Release 1.3, the 900 MHz grade of revision B (commit `408e8d5`), is closed. Release 1.4 (commit `1acc9da`), the
-clock-branch ECO on release 1.2, keeps its two lead windows as listed misses, and releases 1.0 to 1.2 keep theirs
-(clock slew 108.0 ps at their register-file branch, and utilization for 1.0 and 1.1). The *Releases* document
-([doc/releases.rst](doc/releases.rst)) gives every release with its commit, runs, full results and how it was made.
+Release 1.5 (commit `807d267`), revision B with 24 spare islands, and release 1.3, the 900 MHz grade of revision B
+(commit `408e8d5`), are closed. Release 1.4 (commit `1acc9da`) keeps its two lead windows as listed misses, and
+releases 1.0 to 1.2 keep theirs (clock slew 108.0 ps at their register-file branch, and utilization for 1.0 and
+1.1). The *Releases* document ([doc/releases.rst](doc/releases.rst)) gives every release with its commit, runs and results.
 
 ## Targets and results
 
-Each column's figures come from the runs in its head, the project's checks (`make spares-checks`,
+Each column's figures come from the runs in its head, the project's checks (`make revc-metal-checks`,
 `make grade-checks`) included. Figures that involve the register-file macros rest on their typical-only Liberty views
 and are estimates.
 
-| target | limit | release 1.5, 800 MHz (run spares-3) | release 1.3, 900 MHz (run speed-7) |
+| target | limit | release 1.6, 800 MHz (run revc-5) | release 1.3, 900 MHz (run speed-7) |
 |---|---|---|---|
-| setup at SS with 5% OCV and uncertainty | met; release 1.5 at least +44 ps | +95.6 ps (func, capture, bist), +1,251.2 ps (shift) | +83.3 ps, +1,235.4 ps (shift) |
-| hold at FF, TT, SS, every mode | met with 10 ps uncertainty; release 1.5 at least +5 ps at FF | +6.6, +16.9, +22.0 ps | +5.2, +12.7, +21.5 ps |
+| setup at SS with 5% OCV and uncertainty | met; releases 1.5 and 1.6 at least +44 ps | +95.7 ps (func, capture, bist), +1,251.2 ps (shift) | +83.3 ps, +1,235.4 ps (shift) |
+| hold at FF, TT, SS, every mode | met with 10 ps uncertainty; releases 1.5 and 1.6 at least +5 ps at FF | +7.4, +17.3, +22.0 ps | +5.2, +12.7, +21.5 ps |
 | operations and grants per 1000 cycles; uncontended latency | 1000, 1000; at most 7 cycles | 1000, 1000; 6 cycles | 1000, 1000; 6 cycles |
 | cells | about 48,000 | 32,451 synthesized, 38,233 final | 32,488 synthesized, 37,737 final |
 | cell area; utilization of the 165.888 x 103.68 um die | at most 5,884.3 um2; 50% | 5,792.4 um2 (spares 58.5 um2); 49.47% | 5,775.1 um2; 49.37% |
@@ -43,14 +42,15 @@ and are estimates.
 | static IR drop at the workload's power | 2.4% (3% at 1.25 times) | 2.13% VDD, 2.08% VSS | 2.02% VDD, 1.98% VSS |
 | power of the workload | | 69.10 mW | 77.69 mW |
 | skew, `core_clk` registers | 30 ps | 25.8 ps SS, 17.0 ps FF | 24.9 ps SS, 15.6 ps FF |
-| register files' clock lead | 50 ps SS, 27 ps FF, within 10 ps; release 1.5 at most 55 ps SS, at least 20 ps FF | 48.0 to 51.6 ps SS, 20.6 to 24.6 ps FF | 50.4 to 54.6 ps SS, 20.1 to 25.0 ps FF |
+| register files' clock lead | 50 ps SS, 27 ps FF, within 10 ps; at most 55 ps SS, at least 20 ps FF from release 1.5 | 48.0 to 51.6 ps SS, 20.6 to 24.6 ps FF | 50.4 to 54.6 ps SS, 20.1 to 25.0 ps FF |
 | clock slew at register pins; at every pin of the trees | 60 ps | 23.4 ps; 57.1 ps | 22.1 ps; 57.9 ps |
 | `scan_en` reach | 2 ns | 862.1 ps SS, 398.6 ps FF | 1,050.5 ps SS, 488.0 ps FF |
 | chains | 16, within 5 flops | 448 to 449 flops (46 spares), 1 lockup latch | 445 to 446 flops, 1 lockup latch |
-| spare islands | 24, no site more than about 20 um from one | 24 islands, 553 cells; farthest site 19.7 um | (none) |
-| shift, BIST and reset simulations on the final netlist | pass | pass | pass (BIST at 1.111 ns) |
+| spare islands | 24, no site more than about 20 um from one | 24 islands, 553 cells, 21 used; farthest site 19.7 um | (none) |
+| metal-only change | no cell changed, only the change's nets routed, masks from V5 up kept | 0 cells, 56 nets, masks V1 to M5 | |
+| shift, BIST, reset and (1.6) revision simulations on the final netlist | pass | pass | pass (BIST at 1.111 ns) |
 | coverage; mutants | 90%; 85% and 70% | 99.05%, 99.40%; 100%, 100% | 99.05%, 99.40%; 100%, 100% |
-| equivalence with revision B's RTL | proved | proved | proved |
+| equivalence with the revision's RTL | proved | proved (revision C) | proved (revision B) |
 | DRC, LVS, router violations | none | 0, pass, 0 | 0, pass, 0 |
 | hand-off views, each read back | all | VIEWS PASS, LEF pins as release 1.2's | VIEWS PASS |
 
@@ -62,12 +62,11 @@ The *Releases* document, section *Open items*, lists them all with their causes.
   against windows around release 1.2's own leads; on the pending list (`signoff/pending`) with their cause.
 - Clock slew at every pin of the trees, releases 1.0 to 1.2: 108.0 ps against 60 ps, on the pending list.
 - Utilization of releases 1.0 and 1.1: 50.58% and 50.59% against 50%, on the pending list.
-- Thin margins: release 1.5's FF lead 20.6 ps against 20 ps and hold +6.6 ps at FF; release 1.3's clock slew
-  57.9 ps; release 1.4's hold +2.3 ps at FF.
+- Thin margins: the FF lead of releases 1.5 and 1.6, 20.6 ps against 20 ps, and their hold at FF (+6.6 and
+  +7.4 ps); release 1.3's clock slew 57.9 ps; release 1.4's hold +2.3 ps at FF.
 - Cell count: 32,451 against about 48,000, with `TRACKER_DEPTH` at its legal maximum of 48.
-- Release 1.6, revision C in metal on release 1.5: revision C is specified and its bench passes (run revc-1), the
-  change is planned (run revc-2), and a first ECO (run revc-3) fails sign-off's frozen check on one neighbour's via
-  above M5; the project's own proof needs the spare flop's pairing.
+- Release 1.6's proof: the equivalence checker finds no partner for the spare flop under its own name, so the
+  project's proof reads a copy of the netlist in which that one instance is renamed (run revc-4).
 
 Not run: the Murphi models in CI (`make model` takes about four minutes and runs outside CI), and anything at chip
 level (see the integration notes).
@@ -77,7 +76,7 @@ level (see the integration notes).
 The test command is `make ci`, which CI runs from a clean checkout (`.ci/run`). It runs:
 
 - sign-off's lock, design, bench, mutants and coverage checks, the lock, design and bench checks of revisions B and
-  C on their patched sources, and the lock and design checks of releases 1.2 to 1.5
+  C on their patched sources, and the lock and design checks of releases 1.2 to 1.6
 - the flow through placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal
   macro or an unconnected supply
 - the equivalence proof of the placed netlist against the RTL, in which anything but a proof fails
@@ -96,9 +95,9 @@ It took 10 min 57 s on a clean clone of commit `88e737a` (17 min 41 s on `fe34de
 | `make check-floorplan`, `check-floorplan-final FINAL_DEF=FILE` | the placed or a final design against the outline, the floorplan, the pin order file and the scan targets |
 | `make checks` | scan shift, BIST and four-state reset simulations on a netlist, and the layout figures (utilization, SLVT share, chains, skew by group, register-file lead, clock slew) |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC per mode, DEF), each read back |
-| `make spares-final`, `spares-checks`, `spares-equivalence`, `spares-views` | the same for release 1.5 in `build/spares` (`spares-STAGE` for one stage) |
+| `make revc-metal`, `revc-metal-checks`, `revc-metal-equivalence`, `revc-metal-views` | the same for release 1.6 in `build/revc_metal` (`spares-final` first builds release 1.5 in `build/spares`) |
 | `make grade-final`, `grade-checks`, `grade-equivalence`, `grade-views` | the same for the 900 MHz grade in `build/grade_900` |
-| `make signoff` | the six layouts to GDS, sign-off in each configuration (`SIGNOFF_PARALLEL`, default 2, at a time), the checks, equivalence, pin order and views of each; `SIGNOFF_ARGS=--record SIGNOFF_PARALLEL=1` renews `runs/signoff.csv` |
+| `make signoff` | the seven layouts to GDS, sign-off in each configuration (`SIGNOFF_PARALLEL`, default 2, at a time), the checks, equivalence, pin order and views of each; `SIGNOFF_ARGS=--record SIGNOFF_PARALLEL=1` renews `runs/signoff.csv` |
 | `make ir-estimate` | static IR drop with the specification's 1.5 mW per register file (integration notes, section *Power*) |
 | `make check-pin-order PIN_ORDER_DEF=FILE`, `make pin-order PIN_ORDER_RUN=NAME` | a routed layout's pins against `doc/pin_order.csv`, or that file written from a run |
 
