@@ -37,6 +37,38 @@ V4, three old nets that were routed again lost their M5 pieces (six wires, nine 
 read by a spare delay cell, gained a 0.17 um M5 stub and a VIA45 at its pin on the top edge, which lies on M5. M1 and
 everything from V5 up keep their shapes, so release 1.6 needs eight new masks.
 
+The spares used (21) and the nets whose wiring changed (56):
+
+.. code-block:: text
+
+   spare_04_ao22_0 spare_05_ao22_0 spare_05_aoi22_0 spare_05_nand2_0 spare_05_nand2_1 spare_05_nand2_2
+   spare_05_nor2_0 spare_05_nor2_1 spare_05_nor2_2 spare_05_oai21_0 spare_10_nand2_0 spare_10_nor2_0
+   spare_11_aoi21_0 spare_11_aoi22_0 spare_11_delay_0 spare_11_flop_0 spare_11_inv_0 spare_11_nand2_0
+   spare_11_nor2_0 spare_11_nor2_1 spare_11_nor2_2
+
+   _08134_ _08166_ _08196_ _08306_ _12138_ _12158_ _12170_ _12182_ _12190_ _12196_ _12293_ _12311_ _12323_
+   _12335_ _12343_ _12349_ _26391_ _26440_ ahb_hwdata[5] net1241 net1257 net4275 net4316 revc_counted_a
+   revc_counted_b revc_counted_c revc_counted_e revc_counted_f revc_counted_g revc_counted_k revc_counted_m
+   revc_counted_p revc_counted_r revc_error_kept revc_error_low revc_error_next revc_error_seen
+   revc_idcode_hold28 revc_read_data1 revc_read_data5 revc_status_read revc_status_write revc_write_data5
+   spare_04_low_3 spare_05_low_0 spare_05_low_1 spare_05_low_2 spare_05_low_3 spare_10_low_0 spare_10_low_1
+   spare_11_flop_0__scan_q spare_11_low_0 spare_11_low_1 spare_11_low_2 spare_11_low_3 spare_11_low_4
+
+.. code-block:: text
+
+   layer    added  removed   nets  mask
+   V1          97       80     56  changed
+   M2         184      138     56  changed
+   V2         191      105     55  changed
+   M3         197      101     55  changed
+   V3         128       33     34  changed
+   M4          68       26     34  changed
+   V4           1        9      4  changed
+   M5           1        6      4  changed
+   M1, V5 to V9, M6 to M9, Pad: 0 added, 0 removed, unchanged
+
+The counts are the DEF's wire elements (segments, vias and patches) of the changed nets on each layer.
+
 The project's proof
 -------------------
 

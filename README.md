@@ -84,7 +84,7 @@ The test command is `make ci`, which CI runs from a clean checkout (`.ci/run`). 
   on the placed design
 - the grade's flow through placement, its floorplan check and `signoff run --early` on its placed DEF
 
-It took 10 min 57 s on a clean clone of commit `88e737a` (17 min 41 s on `fe34dec` beside a `make signoff`).
+It took 13 min 56 s on a clean clone of commit `cd56e05` beside a `make signoff` (10 min 57 s on `88e737a` alone).
 
 | target | what it does |
 |---|---|
