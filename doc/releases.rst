@@ -33,7 +33,7 @@ Summary
      - release 1.1 (revision B)
      - release 1.0
    * - commit
-     - the commit of run signoff-13
+     - ``cd56e05``
      - ``807d267``
      - ``1acc9da``
      - ``408e8d5`` (first recorded at ``1fe9df6``, run speed-5, superseded)
@@ -64,7 +64,8 @@ Summary
      - signoff-6, and SIGNOFF PASS again in signoff-7 to signoff-10
    * - verdicts
      - SIGNOFF PASS (30 checks, locked limits compared, goals 17 of 17, 3 of 3 planted faults), every project
-       check passes with no pending row, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS
+       check passes with no pending row, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS;
+       ``--release`` SIGNOFF PASS (31 checks, record 18 of 18)
      - SIGNOFF PASS (30 checks, locked limits compared, goals 14 of 14, 4 of 4 planted faults), every project
        check passes with no pending row, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS;
        ``--release`` SIGNOFF PASS (31 checks, record 18 of 18)
@@ -158,6 +159,13 @@ simulation that reads ``ID``, IDCODE and ``STATUS`` bit 5 around an injected par
 layout figures with the 21 spares in use held to the plan. The final netlist is proved equal to revision C's RTL,
 on a copy in which the spare flop alone takes the register's name, because the proof finds no partner for it under
 its own name (run revc-4).
+
+Release 1.6 is commit ``cd56e05``. Run signoff-13 is one ``make signoff`` of it from a clean clone with an empty
+build folder and HOME, which took 146 min with two sign-off runs at a time. It built releases 1.0 to 1.5 byte for
+byte and release 1.6 byte for byte as run revc-4's (``c36ec7b645c1``), gave SIGNOFF PASS in all seven configurations
+with every project check, proof, pin order, LEF pin, views and floorplan check passing, and printed the listed misses
+of releases 1.0 to 1.4 as such. ``signoff run signoff/grimma_op_revc_metal.toml --release`` on ``cd56e05`` gave
+SIGNOFF PASS (31 checks, locked limits compared, record 18 of 18).
 
 Release 1.5, spare cells
 ------------------------

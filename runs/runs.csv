@@ -34,3 +34,4 @@ revc-3,2026-12-25,release 1.5 (afa55cc3b65d) and the plan of revc-2: the metal-o
 signoff-12,2026-12-25,releases 1.0 to 1.5: make signoff of 807d267 from a clean clone,make signoff over the six layouts and sign-off --release of release 1.5 (PASS),+95.6,0,+6.6 (FF),,0,5792,53.7,signoff-12.rst
 revc-4,2026-12-25,the ECO and checks of 89c2120 and 790e726: release 1.6's ECO with the changed nets on M2-M4 (c36ec7b645c1),ECO routed and extracted; project checks; full sign-off without the record (PASS but record),+95.7,0,+7.4 (FF),,0,5792,53.7,revc-4.rst
 revc-5,2026-12-25,commit 790e726: release 1.6's layout (c36ec7b645c1),sign-off --record (PASS),+95.7,0,+7.4 (FF),,0,5792,53.7,revc-5.rst
+signoff-13,2026-12-25,releases 1.0 to 1.6: make signoff of cd56e05 from a clean clone,make signoff over the seven layouts and sign-off --release of release 1.6 (PASS),+95.7,0,+7.4 (FF),,0,5792,53.7,signoff-13.rst

@@ -14,11 +14,13 @@ islands orange, pins red, and in green the wires of the 56 nets that its metal c
 
 ## Status
 
-Release 1.6 is the 800 MHz product: revision C, which adds the error summary bit ``STATUS.error_seen`` and moves the
-IDCODE and ``ID`` to version 3, made in metal alone on release 1.5's routed database from its spare cells (runs revc-1
-to revc-5; *Releases* document). No cell is added, removed, moved or resized, 56 nets are routed again below M6, and
-eight masks (V1 to M5) change. It gave SIGNOFF PASS in run revc-5 (goals 17 of 17, faults 3 of 3), every project
-check passes with no pending row, and every target below is met but the cell count, which no release meets. Its thinnest margin is the register files' lead at FF, 0.6 ps over its 20 ps floor.
+Release 1.6 (commit `cd56e05`) is the 800 MHz product: revision C, which adds the error summary bit
+`STATUS.error_seen` and moves the IDCODE and `ID` to version 3, made in metal alone on release 1.5's routed database
+from its spare cells (runs revc-1 to revc-5). No cell is added, removed, moved or resized, 56 nets are routed again
+below M6, and eight masks (V1 to M5) change. It gave SIGNOFF PASS in run revc-5 (goals 17 of 17, faults 3 of 3), and
+every target below is met but the cell count, which no release meets. Run signoff-13 rebuilt all seven layouts byte
+for byte from a clean clone, with SIGNOFF PASS and every project check passing in each (release 1.6 with no pending
+row), and `signoff run --release` passed on `cd56e05`.
 
 Release 1.5 (commit `807d267`), revision B with 24 spare islands, and release 1.3, the 900 MHz grade of revision B
 (commit `408e8d5`), are closed. Release 1.4 (commit `1acc9da`) keeps its two lead windows as listed misses, and
@@ -68,8 +70,7 @@ The *Releases* document, section *Open items*, lists them all with their causes.
 - Release 1.6's proof: the equivalence checker finds no partner for the spare flop under its own name, so the
   project's proof reads a copy of the netlist in which that one instance is renamed (run revc-4).
 
-Not run: the Murphi models in CI (`make model` takes about four minutes and runs outside CI), and anything at chip
-level (see the integration notes).
+Not run: the Murphi models in CI (`make model` runs outside it), and anything at chip level (integration notes).
 
 ## Building and sign-off
 
