@@ -85,7 +85,7 @@ The test command is `make ci`, which CI runs from a clean checkout (`.ci/run`). 
   on the placed design
 - the grade's flow through placement, its floorplan check and `signoff run --early` on its placed DEF
 
-It took 13 min 56 s on a clean clone of commit `cd56e05` beside a `make signoff` (10 min 57 s on `88e737a` alone).
+It took 10 min 19 s on a clean clone of commit `ac423ee` (13 min 56 s on `cd56e05` beside a `make signoff`).
 
 | target | what it does |
 |---|---|
