@@ -63,8 +63,50 @@ Antenna is not applicable because the kit's LEF has no antenna rules.
 
 The worst setup end (``mc_grant_ready`` to ``u_core.u_grant_engine.credits[6]``) and the worst hold end at FF
 (``neighbor_wdata_in[164]`` to ``u_passthrough.data_out[164]``) are release 1.5's, and neither lies on a changed net.
-Their slacks moved by +0.1 and +0.8 ps; the cause of the shift was not traced.
+Their slacks moved by +0.1 and +0.8 ps, for the reason given below.
 
 The three planted faults of the configuration each failed the check that they aim at: the spare flop's D left on its
 tie (``STATUS reads 00000000 after a port parity error``), the IDCODE bit left as revision B's (``IDCODE reads
 24752001``) and chain 9 cut at its first flop (``chain 9: scan_out``).
+
+Shift of the worst ends
+-----------------------
+
+Neither end moved because of its own wiring. The port budgets count from the core_clk register whose clock arrival,
+midway between early and late, lies nearest the mean of the 6,561 core_clk register clock pins at that corner. The
+ECO changed the extracted capacitance of 47 clock nets by at most 0.08 fF, each within 0.4 um of a rerouted wire on the
+same or the next layer, and 1,380 register clock pins moved by at most 0.03 ps at FF. The mean moved by 1.6 fs at SS
+and 0.8 fs at FF, which was enough to pass the reference to a register with the same midway arrival (within 2 fs) but
+a different early and late latency. Sign-off's reports of release 1.5 (``build/signoff/spares``, run spares-3) and of
+this run (``build/signoff/revc_record``) show the swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - reference, release 1.5
+     - reference, release 1.6
+     - latency used, 1.5 and 1.6
+     - worst slack, 1.5 and 1.6
+   * - setup at SS
+     - ``u_core.u_free_list.g_bank[2].in_use[101]``
+     - ``u_core.u_free_list.g_bank[1].in_use[15]``
+     - late, 273.666 and 273.540 ps
+     - +95.592 and +95.725 ps
+   * - hold at FF
+     - ``u_core.u_tracker.g_line[1].tag_q[9]``
+     - ``u_core.u_replay_queue.slot_request[2][55]``
+     - early, 120.024 and 120.872 ps
+     - +6.578 and +7.425 ps
+
+We timed both final layouts again with OpenROAD's STA, sign-off's extraction, the kit's Liberty and
+``constraints/func.sdc``, and got the same slacks. With the reference forced to the other release's register, each
+layout gives exactly the other's worst hold at FF, so none of the 0.85 ps comes from parasitics. At SS the swap gives
++0.127 ps and the wiring +0.006 ps, through ``clknet_3_1_0_core_clk`` on the capture clock (25.735 fF before, 25.745 fF
+after). The ECO removed the M5 piece of ``_26391_`` that crossed this net and moved an M3 wire of ``_08196_`` 0.25 um
+closer to it. The other 26 nets of the setup path and the 15 of the hold path, clocks included, have the same
+capacitance and coupling in both extractions and in the flow's own SPEF. No net on either path couples to a rerouted
+net, although the extraction lumps couplings under 0.1 fF to ground and so hides smaller ones. Both sign-off runs read
+the same Liberty copies, extraction settings and constraints apart from the reference pins. The TT hold shift
+(+16.911 to +17.331 ps) has the same cause. The references of fabric_clk and tap_tck changed too, and their ends were
+not traced.
