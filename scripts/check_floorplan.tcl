@@ -21,9 +21,18 @@ foreach file $::env(FLOW_CONFIG) {
     close $config
 }
 
-# Targets, with the outline fixed at RTL freeze
-set fixed_width 165.888
-set fixed_height 103.68
+# Targets. The block's wide outline is fixed at RTL freeze, and release 1.7's tall one is its quarter turn. A level
+# names its own in FLOW_OUTLINE.
+set outlines {
+    wide {width 165.888 height 103.68}
+    tall {width 103.68 height 165.888}
+}
+set outline [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : "wide"}]
+if {![dict exists $outlines $outline]} {
+    error "FLOW_OUTLINE is '$outline', not wide or tall"
+}
+set fixed_width [dict get $outlines $outline width]
+set fixed_height [dict get $outlines $outline height]
 set target_aspect 1.6
 set target_utilization 50.0
 set target_signal_top M7
@@ -48,23 +57,29 @@ proc um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Outline: the fixed die, at 1.6:1 with the long side east-west
+# Outline: the level's fixed die, at 1.6:1 with the long side east-west (wide) or north-south (tall)
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 result "die size" [expr {[$die xMin] == 0 && [$die yMin] == 0 && \
         [$die dx] == round($fixed_width * $dbu) && [$die dy] == round($fixed_height * $dbu)}] \
-    [format "die %.3f x %.3f um from (%s, %s), fixed at %.3f x %.3f um" \
-        $die_width $die_height [um [$die xMin]] [um [$die yMin]] $fixed_width $fixed_height]
+    [format "die %.3f x %.3f um from (%s, %s), fixed at %.3f x %.3f um%s" \
+        $die_width $die_height [um [$die xMin]] [um [$die yMin]] $fixed_width $fixed_height \
+        [expr {$outline eq "tall" ? " (tall outline)" : ""}]]
 
-# The floorplan rounds the core width down to 0.432 um (eight sites), so the width may miss 1.6 times the height by
-# less than one such step
+# The floorplan rounds the wide core's width down to 0.432 um (eight sites), so the long side may miss 1.6 times the
+# short one by less than one such step. The tall outline is held to the same step.
 set aspect_step 0.432
-set aspect_error [expr {round(($die_width - $target_aspect * $die_height) * $dbu) / double($dbu)}]
+if {$outline eq "wide"} {
+    lassign [list width $die_width height $die_height] long_side long short_side short
+} else {
+    lassign [list height $die_height width $die_width] long_side long short_side short
+}
+set aspect_error [expr {round(($long - $target_aspect * $short) * $dbu) / double($dbu)}]
 result "aspect ratio" [expr {abs($aspect_error) < $aspect_step}] \
-    [format "%.4f:1, width %+.3f um from %s times the height, within %.3f um" \
-        [expr {$die_width / $die_height}] $aspect_error $target_aspect $aspect_step]
+    [format "%.4f:1, %s %+.3f um from %s times the %s, within %.3f um" \
+        [expr {$long / $short}] $long_side $aspect_error $target_aspect $short_side $aspect_step]
 lassign [dict get $settings FLOORPLAN_DIE] set_width set_height
 result "outline setting" [expr {$set_width == $fixed_width && $set_height == $fixed_height}] \
     "FLOORPLAN_DIE [dict get $settings FLOORPLAN_DIE]"
@@ -301,7 +316,7 @@ result "pass-through pins" [expr {$uneven == 0 && [dict size [dict get $heights 
 # Pin order: each pin on the edge, in the order along it and on the layer that the committed pin order gives, and
 # within half a track (0.024 um) of its position, so that no pin leaves its track. The supply straps are listed as
 # the top face, one row per strap.
-if {[info exists ::env(FLOW_PIN_ORDER)]} {
+if {[info exists ::env(FLOW_PIN_ORDER)] && $::env(FLOW_PIN_ORDER) ne ""} {
     set pin_order_file $::env(FLOW_PIN_ORDER)
 } else {
     set pin_order_file [file normalize [file join [file dirname [info script]] .. doc pin_order.csv]]

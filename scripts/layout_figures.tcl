@@ -12,6 +12,11 @@ read_def $::env(FIGURES_DEF)
 # Targets
 set utilization_target 50.0
 set target_aspect 1.6
+# The level's outline, wide (long side east-west) or tall (long side north-south)
+set outline [expr {[info exists ::env(FIGURES_OUTLINE)] ? $::env(FIGURES_OUTLINE) : "wide"}]
+if {$outline ni {wide tall}} {
+    error "FIGURES_OUTLINE is '$outline', not wide or tall"
+}
 set slvt_limit 25.0
 set chain_count 16
 set chain_spread 5
@@ -102,10 +107,11 @@ proc has_signal_pin {master} {
 
 # Utilization as the specification defines it: macros and cells with a signal pin over the die, so taps, fillers
 # and decaps are left out. The die is the smallest 1.6:1 outline on the row grid that holds the routed design at
-# 50%, so a routed design must fill at most 50% of it and more than 50% of the outline one row height smaller. An
-# unrouted design still lacks the clock tree and hold buffers, and is held to the ceiling alone. A layout that keeps
-# a released die and pins (FIGURES_UTILIZATION=ceiling), such as a recovery of a released block, did not size the
-# die and is held to the ceiling alone.
+# 50%, so a routed design must fill at most 50% of it and more than 50% of the outline one row height lower. That
+# outline keeps the aspect, so it is narrower by 1.6 row heights in the wide outline and by a row height over 1.6 in
+# the tall one. An unrouted design still lacks the clock tree and hold buffers, and is held to the ceiling alone. A
+# layout that keeps a released die and pins (FIGURES_UTILIZATION=ceiling), such as a recovery of a released block,
+# did not size the die and is held to the ceiling alone.
 set cell_area 0.0
 set macro_area 0.0
 set physical_area 0.0
@@ -143,7 +149,11 @@ set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 set die_area [expr {$die_width * $die_height}]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-set smaller_width [expr {$die_width - $target_aspect * $row_height}]
+if {$outline eq "wide"} {
+    set smaller_width [expr {$die_width - $target_aspect * $row_height}]
+} else {
+    set smaller_width [expr {$die_width - $row_height / $target_aspect}]
+}
 set smaller_height [expr {$die_height - $row_height}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $die_area}]
 set utilization_floor [expr {$utilization_target * $smaller_width * $smaller_height / $die_area}]

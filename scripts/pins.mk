@@ -1,7 +1,7 @@
 # Pin order for chip integration, from the routed layout of a recorded run
 
 PIN_ORDER_DEF ?= build/flow/final/grimma_op.def
-PIN_ORDER_FILE := doc/pin_order.csv
+PIN_ORDER_FILE ?= doc/pin_order.csv
 
 # The run's name goes into the file's first line, so it must be given: make pin-order PIN_ORDER_RUN=signoff-5
 pin-order:
