@@ -41,6 +41,7 @@ include eco/clock_branch.mk
 include eco/clock_branch_diagnosis.mk
 include flow/grade_900.mk
 include flow/spares.mk
+include flow/tall.mk
 include eco/revc_metal.mk
 include scripts/grade_diagnosis.mk
 

@@ -38,15 +38,19 @@ if {[llength $table_macros] != 4 || [llength $node_macros] != 4 || [llength $que
 set tall_width [microns [[[lindex $table_macros 0] getMaster] getWidth]]
 set tall_height [microns [[[lindex $table_macros 0] getMaster] getHeight]]
 
-# Bands and channels, um
-set pass_column 6.48
+# Bands and channels, um; the tall outline sets its own (flow/config_tall.mk)
+proc floorplan_setting {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set pass_column [floorplan_setting FLOORPLAN_PASS_COLUMN 6.48]
+set east_column [floorplan_setting FLOORPLAN_EAST_COLUMN $pass_column]
 set edge_gap 1.08
 set pin_channel 5.0
 set stack_gap 2.16
-set north_band 2.16
+set north_band [floorplan_setting FLOORPLAN_NORTH_BAND 2.16]
 set south_band 2.16
 set under_band 10.8
-set engine_gap 12.96
+set engine_gap [floorplan_setting FLOORPLAN_ENGINE_GAP 12.96]
 set pipeline_min 40.0
 set keepout 1.0
 
@@ -79,7 +83,8 @@ if {[llength [$block getRows]] == 0} {
     set core_width [expr {$die_width - 2 * $margin}]
     set core_height [expr {$die_height - 2 * $margin}]
     set min_height [expr {$north_band + 2 * $tall_height + $stack_gap + $under_band}]
-    set min_width [expr {2 * ($pass_column + $edge_gap + 2 * $tall_width + $pin_channel + 2 * $keepout) + max($pipeline_min, $engine_gap + 2 * $tall_width)}]
+    set min_width [expr {$pass_column + $east_column + max(2 * ($edge_gap + 2 * $tall_width + $pin_channel + 2 * $keepout) + \
+        $pipeline_min, $engine_gap + 2 * ($tall_width + $keepout))}]
     if {$core_height < $min_height || $core_width < $min_width} {
         error [format "floorplan: the core of %.2f x %.2f um can't hold the macro plan (%.2f x %.2f um)" \
             $core_width $core_height $min_width $min_height]
@@ -103,7 +108,7 @@ set y1 [microns [$core yMax]]
 # image; the grant queue sits at the south edge between the lock-table columns, either side of the grant engine
 set west_node_x [snap [expr {$x0 + $pass_column + $edge_gap}] $x_grid up]
 set west_table_x [snap [expr {$west_node_x + $tall_width + $pin_channel}] $x_grid up]
-set east_node_x [snap [expr {$x1 - $pass_column - $edge_gap - $tall_width}] $x_grid down]
+set east_node_x [snap [expr {$x1 - $east_column - $edge_gap - $tall_width}] $x_grid down]
 set east_table_x [snap [expr {$east_node_x - $pin_channel - $tall_width}] $x_grid down]
 set upper_y [snap [expr {$y1 - $north_band - $tall_height}] $y_grid down]
 set lower_y [snap [expr {$upper_y - $stack_gap - $tall_height}] $y_grid down]

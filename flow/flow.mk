@@ -38,7 +38,7 @@ FLOW_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
 FLOW_PLACED_NETLIST := $(FLOW_DIR)/place/$(FLOW_TOP).v
 FLOW_PLACED_DEF := $(FLOW_DIR)/place/$(FLOW_TOP).def
 
-FLOW_FLOORPLAN_HOOKS := $(addprefix flow/,read_constraints.tcl pre_floorplan.tcl floorplan.tcl pins.tcl pdn.tcl scan.tcl checks.tcl post_floorplan.tcl post_pdn.tcl)
+FLOW_FLOORPLAN_HOOKS := $(addprefix flow/,read_constraints.tcl pre_floorplan.tcl floorplan.tcl pins.tcl pin_procs.tcl pdn.tcl scan.tcl checks.tcl post_floorplan.tcl post_pdn.tcl)
 FLOW_PLACE_HOOKS := $(addprefix flow/,scan.tcl checks.tcl post_global_place.tcl post_detail_place.tcl)
 FLOW_CTS_HOOKS := $(addprefix flow/,read_constraints.tcl cts.tcl post_cts.tcl clock_branch_procs.tcl macro_clock_branch.tcl scan.tcl \
 	slack.tcl)
@@ -121,18 +121,24 @@ place: $(FLOW_PLACED_DEF)
 equivalence: $(FLOW_PLACED_DEF)
 	$(flow_equivalence)
 
-# Floorplan and scan targets on the placed design
+# Floorplan and scan targets on the placed design, against the level's outline (wide or tall) and, where
+# FLOW_PIN_ORDER names one, its own pin order file
+FLOW_OUTLINE ?= wide
+FLOW_PIN_ORDER ?=
+
 check-floorplan: $(FLOW_PLACED_DEF)
-	FLOW_DEF=$(FLOW_PLACED_DEF) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CONFIG="$(FLOW_CONFIGS)" \
-	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+	FLOW_DEF=$(FLOW_PLACED_DEF) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CONFIG="$(FLOW_CONFIGS)" FLOW_OUTLINE=$(FLOW_OUTLINE) \
+	    $(if $(FLOW_PIN_ORDER),FLOW_PIN_ORDER=$(FLOW_PIN_ORDER) )openroad -exit -no_init -threads $(FLOW_THREADS) \
+	    scripts/check_floorplan.tcl
 
 # The same check on a final layout (FINAL_DEF), with the settings of the flow that made it (FINAL_CONFIGS)
 FINAL_CONFIGS ?= $(FLOW_CONFIGS)
 
 check-floorplan-final:
 	@test -f "$(FINAL_DEF)" || { echo "FAIL check-floorplan-final: no DEF '$(FINAL_DEF)'"; exit 1; }
-	FLOW_DEF=$(FINAL_DEF) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CONFIG="$(FINAL_CONFIGS)" \
-	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+	FLOW_DEF=$(FINAL_DEF) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CONFIG="$(FINAL_CONFIGS)" FLOW_OUTLINE=$(FLOW_OUTLINE) \
+	    $(if $(FLOW_PIN_ORDER),FLOW_PIN_ORDER=$(FLOW_PIN_ORDER) )openroad -exit -no_init -threads $(FLOW_THREADS) \
+	    scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan-final
 
