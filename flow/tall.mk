@@ -81,3 +81,13 @@ port-slack:
 	sort -k3 -n $(FLOW_REPORTS)/$(PORT_SLACK_STAGE)_crossbar_ports.rpt | head -n 5
 
 .PHONY: tall-port-slack port-slack
+
+# The drop at the eight bump phases of eight abutted slices, at 1.25 times the workload's power (review row TL-02)
+TALL_IR_SETTINGS = IR_DIR=build/tall/ir IR_DEF=$(TALL_FINAL_DIR)/$(FLOW_TOP).def IR_SPEF=$(TALL_FINAL_DIR)/$(FLOW_TOP).spef \
+	IR_NETLIST=$(TALL_FINAL_DIR)/$(FLOW_TOP).v IR_DESIGN=$(REVC_DESIGN) IR_SOURCES_CONFIG=signoff/grimma_op_bumps_tall.toml \
+	CHECK_DIR=build/checks/tall_ir
+
+tall-ir-phases: $(REVC_DESIGN)
+	$(MAKE) --no-print-directory -j4 ir-phases $(TALL_IR_SETTINGS)
+
+.PHONY: tall-ir-phases
