@@ -32,8 +32,10 @@ endef
 # paths to 30 ps of the mean arrival, so the whole skew is bounded at 50 ps. A bound of 25 ps made the tree about
 # 60 ps deeper, which costs more in on-chip variation than it saves in skew. Where a layout's settings give
 # FLOW_CTS_SLEW (ps), the tree aims its register clock pins at that slew in place of the libraries' pace (37.5 ps),
-# which also sharpens the trunk's edges.
-FLOW_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50$(if $(FLOW_CTS_SLEW), -max_slew $(FLOW_CTS_SLEW))
+# which also sharpens the trunk's edges. FLOW_CTS_SKEW (ps) sets another bound: release 1.7's tall tree, whose trunk is
+# 31 um longer, came out 30 to 47 ps wide at 50 and 30.1 ps at 25, 12 ps deeper (run tall-2).
+FLOW_CTS_SKEW ?= 50
+FLOW_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew $(FLOW_CTS_SKEW)$(if $(FLOW_CTS_SLEW), -max_slew $(FLOW_CTS_SLEW))
 
 # Place and route: the stock flow's Makefile, with the router for OpenROAD
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
