@@ -13,7 +13,7 @@ help:
 	@echo "make sim RUN=test=workload   one bench run in the team's simulator; make sim-all for every run"
 	@echo "make model      the two Murphi protocol models (outside CI)"
 	@echo "make synth | floorplan | place | equivalence | check-floorplan"
-	@echo "make signoff    the seven layouts to GDS, sign-off in each configuration, the"
+	@echo "make signoff    the eight layouts to GDS, sign-off in each configuration, the"
 	@echo "                project's checks and the hand-off views"
 	@echo "make clock-branch   release 1.2's register-file clock branch rebuilt as a physical ECO, in build/clock_branch"
 	@echo "make grade-final   the 900 MHz grade to GDS in build/grade_900 (grade-STAGE for any stage)"
@@ -21,6 +21,7 @@ help:
 	@echo "make revb-eco   revision B: the patched sources, their synthesis, the ECO on release 1.0's routed database"
 	@echo "make revc-sources   revision C's patched sources and bench in build/revc"
 	@echo "make revc-metal   release 1.6, revision C in metal on release 1.5's routed database, in build/revc_metal"
+	@echo "make tall-final   release 1.7, revision C in the tall outline, to GDS in build/tall (tall-STAGE for any stage)"
 	@echo "make recovery   revision B's area and power recovery: routed timing, the plan, the ECO on revision B's layout"
 	@echo "make views      hand-off views of the routed block in build/views, each read back"
 	@echo "make ir-estimate   static IR drop of the routed block with 1.5 mW per register file, in build/power_estimate"
@@ -45,19 +46,19 @@ include flow/tall.mk
 include eco/revc_metal.mk
 include scripts/grade_diagnosis.mk
 
-# The whole sign-off of the seven layouts: release 1.0's layout, revision B's ECO on it, the recovery on that, the
-# 900 MHz grade, the clock-branch ECO on the recovery, release 1.5 with its spare islands and revision C in metal on
-# it. Sign-off runs in each configuration, SIGNOFF_PARALLEL at a time, then the project's checks on each final layout, its equivalence proof, pin order and hand-off views, one
+# The whole sign-off of the eight layouts: release 1.0's layout, revision B's ECO on it, the recovery on that, the
+# 900 MHz grade, the clock-branch ECO on the recovery, release 1.5 with its spare islands, revision C in metal on it
+# and revision C in the tall outline. Sign-off runs in each configuration, SIGNOFF_PARALLEL at a time, then the project's checks on each final layout, its equivalence proof, pin order and hand-off views, one
 # layout after the other. The target fails if any part does, after running the rest. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv; run it with SIGNOFF_PARALLEL=1, since every run rewrites that file.
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_PARTS := release revb recovery grade clock-branch spares revc-metal
+SIGNOFF_PARTS := release revb recovery grade clock-branch spares revc-metal tall
 REVB_VIEWS := build/revb/views
 REVB_CHECKS := CHECK_DESIGN=$(REVB_DESIGN) NETLIST=$(REVB_FINAL_DIR)/$(FLOW_TOP).v DEF=$(REVB_FINAL_DIR)/$(FLOW_TOP).def \
 	CHAIN_REPORT=$(REVB_CHAIN_REPORT) CHECK_DIR=build/checks/revb
 
 signoff: $(FLOW_FINAL_GDS) $(REVB_FINAL_DIR)/$(FLOW_TOP).gds $(REC_FINAL_DIR)/$(FLOW_TOP).gds grade-final \
-	$(CB_FINAL_DIR)/$(FLOW_TOP).gds spares-final revc-metal
+	$(CB_FINAL_DIR)/$(FLOW_TOP).gds spares-final revc-metal tall-final
 	status=0; \
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_PARALLEL) -O $(addprefix signoff-run-,$(SIGNOFF_PARTS)) || status=1; \
 	for part in $(SIGNOFF_PARTS); do $(MAKE) --no-print-directory signoff-checks-$$part || status=1; done; \
@@ -175,6 +176,22 @@ signoff-checks-revc-metal: revc-metal
 	$(MAKE) --no-print-directory revc-metal-masks || status=1; \
 	exit $$status
 
+# Release 1.7 is revision C laid out anew in the tall outline: its own checks, the proof, its pin order file, views,
+# the floorplan check against the tall outline and the drop at the eight bump phases
+signoff-run-tall: tall-final
+	signoff run signoff/grimma_op_revc_tall.toml -j 8 --out build/signoff/tall $(SIGNOFF_ARGS)
+
+signoff-checks-tall: tall-final
+	status=0; \
+	$(MAKE) --no-print-directory tall-checks || status=1; \
+	$(MAKE) --no-print-directory tall-equivalence || status=1; \
+	$(MAKE) --no-print-directory check-pin-order PIN_ORDER_DEF=$(TALL_FINAL_DIR)/$(FLOW_TOP).def \
+	    PIN_ORDER_FILE=$(TALL_PIN_ORDER) || status=1; \
+	$(MAKE) --no-print-directory tall-views || status=1; \
+	$(MAKE) --no-print-directory tall-check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory tall-ir-phases || status=1; \
+	exit $$status
+
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_PARTS)) $(addprefix signoff-run-,$(SIGNOFF_PARTS)) \
 	$(addprefix signoff-checks-,$(SIGNOFF_PARTS))
 
@@ -182,9 +199,9 @@ signoff-checks-revc-metal: revc-metal
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/function
 
-# revision B's and revision C's benches on their patched sources, and the recovery's, the 900 MHz grade's, the
-# clock-branch ECO's and release 1.5's configurations against the lock. Where no lock is at hand the lock check has nothing to judge, so each run judges the
-# sources' design check too.
+# Revision B's and revision C's benches on their patched sources, and the configurations of the recovery, the 900 MHz
+# grade, the clock-branch ECO, release 1.5 and release 1.7 against the lock. Where no lock is at hand the lock check
+# has nothing to judge, so each run judges the sources' design check too.
 check-function-revb: revb-sources revc-sources
 	signoff run signoff/grimma_op_revb.toml --only lock,design,bench -j 8 --out build/signoff/function_revb
 	signoff run signoff/grimma_op_revb_recovery.toml --only lock,design -j 8 --out build/signoff/lock_recovery
@@ -192,6 +209,7 @@ check-function-revb: revb-sources revc-sources
 	signoff run signoff/grimma_op_revb_clock_branch.toml --only lock,design -j 8 --out build/signoff/lock_clock_branch
 	signoff run signoff/grimma_op_revb_spares.toml --only lock,design -j 8 --out build/signoff/lock_spares
 	signoff run signoff/grimma_op_revc_metal.toml --only lock,design,bench -j 8 --out build/signoff/function_revc
+	signoff run signoff/grimma_op_revc_tall.toml --only lock,design -j 8 --out build/signoff/lock_tall
 
 # constraints and taps of the placed design in every mode and corner
 early: $(FLOW_PLACED_DEF)
@@ -205,11 +223,15 @@ equivalence-ci:
 grade-early: grade-place
 	signoff run signoff/grimma_op_900.toml --early $(GRADE_FLOW)/place/$(FLOW_TOP).def --out build/signoff/early_900
 
+# Release 1.7's constraints and taps on its placed design
+tall-early: tall-place
+	signoff run signoff/grimma_op_revc_tall.toml --early $(TALL_FLOW)/place/$(FLOW_TOP).def --out build/signoff/early_tall
+
 # what CI runs, in order of cost
 ci: check-function check-function-revb place equivalence-ci check-floorplan early checks grade-place grade-check-floorplan \
-	grade-early
+	grade-early tall-place tall-check-floorplan tall-early
 
-.PHONY: help check-function check-function-revb early ci equivalence-ci grade-early
+.PHONY: help check-function check-function-revb early ci equivalence-ci grade-early tall-early
 
 # the README's picture: the routed design's cells, macros, regions and pins, without its wires
 doc/layout.png: flow/image.py

@@ -17,6 +17,14 @@ export FLOORPLAN_NORTH_BAND   = 41.04
 # not on them: with the narrow gap both islands moved off the macros, and the engine's sites between the queues lay
 # 21.3 um from the nearest island (run tall-1)
 export FLOORPLAN_ENGINE_GAP   = 30.24
+
+# Power grid from the tall layouts' drop maps (runs tall-1 and tall-2). Eight abutted slices see the bumps at eight
+# phases, and at 14.72 um the west third of the die lies 40 um and more from every VSS bump: VSS dropped 3.60% at 1.25
+# times the workload's power at the west grant queue on release 1.5's grid. M8 and M9 at their least spacing for 2 um
+# straps (1 um) gave 3.48%, risers every 5.4 um as well 2.97%, every 3.6 um 2.76%, against 3%.
+export PDN_RISER_PITCH        = 3.6
+export PDN_M8_SPACING         = 1.0
+export PDN_M9_SPACING         = 1.0
 export FOOTPRINT_TCL          = $(FLOW_SCRIPTS)/pins_tall.tcl
 export MACRO_PLACEMENT_TCL    = $(FLOW_SCRIPTS)/floorplan_tall.tcl
 
@@ -34,6 +42,24 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/tall_post_global_place.tcl
 export SPARE_GRID             = 4 6
 
 # Clock tree
+# The branch aims 4 ps lower at SS than release 1.5's: on the tall layouts the routed leads came out up to 3.4 ps over
+# their estimates, and the east wait-list macro's wclk led by 55.4 ps against 55 (run tall-1)
+export MACRO_CLOCK_OFFSET     = 48
+export MACRO_CLOCK_SS_CEILING = 50
+
+# A tracker line's clock gate drove six leaf buffers spread over 44 um from one BUFx8, whose routed edges reached
+# 63.1 ps against 60 (run tall-1); tree buffers are sized up until their loads see at most 45 ps on estimated wires
+export CLOCK_TREE_SLEW_AIM    = 45
+
+# The chip's driver reaches the root over 83 um of wire: a buffer at the core_clk pin drives it instead, and one at
+# fabric_clk's pin keeps its port's net free of clock pins
+export CLOCK_ENTRY_BUFFER     = core_clk BUFx16f fabric_clk BUFx8
+
+# Each lockup latch moves to the leaf nearest the registers' mean arrival once the chains are stitched again
+export LOCKUP_AT_MEAN         = 1
+
+# Each scan input gets a buffer of its own once the chains are stitched again (flow/post_cts.tcl)
+export SCAN_IN_BUFFERS        = 1
 
 # Global route
 

@@ -151,7 +151,7 @@ place-image: $(FLOW_DIR)/place/$(FLOW_TOP).png
 
 # Clock tree, with timing repaired at both corners against the built tree
 $(FLOW_DIR)/hash/cts: $(FLOW_PLACED_DEF) FORCE
-	$(call flow_hash,$(FLOW_RESULTS)/3_place.odb $(FLOW_CONSTRAINT_FILES) $(FLOW_CTS_HOOKS) tools/flow_tools.mk,$(FLOW_REPAIR_DONT_USE)$(if $(FLOW_CTS_SLEW), cts_slew=$(FLOW_CTS_SLEW)),Global route)
+	$(call flow_hash,$(FLOW_RESULTS)/3_place.odb $(FLOW_CONSTRAINT_FILES) $(FLOW_CTS_HOOKS) tools/flow_tools.mk,$(FLOW_REPAIR_DONT_USE)$(if $(FLOW_CTS_SLEW), cts_slew=$(FLOW_CTS_SLEW))$(if $(filter-out 50,$(FLOW_CTS_SKEW)), cts_skew=$(FLOW_CTS_SKEW)),Global route)
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_DIR)/hash/cts
 	rm -f $(FLOW_RESULTS)/4_*

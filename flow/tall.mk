@@ -7,6 +7,9 @@ TALL_FLOW := $(CURDIR)/$(TALL_DIR)/flow
 REVC_SOURCES := $(addprefix $(REVC_DIR)/rtl/,$(notdir $(FLOW_SOURCES)))
 TALL_PIN_ORDER := doc/pin_order_tall.csv
 
+# The tree builder's skew bound for the tall tree (tools/flow_tools.mk)
+TALL_CTS_SKEW := 25
+
 TALL_SETTINGS = FLOW_DIR=$(TALL_FLOW) \
 	FLOW_ROUTED_ECO=grade_routed_eco \
 	FLOW_ROUTED_ECO_FILES="$(GRADE_ECO_FILES)" \
@@ -17,6 +20,7 @@ TALL_SETTINGS = FLOW_DIR=$(TALL_FLOW) \
 	FLOW_SOURCES="$(REVC_SOURCES)" \
 	FLOW_REPAIR_DONT_USE="$(GRADE_REPAIR_DONT_USE)" \
 	FLOW_CTS_SLEW=$(GRADE_CTS_SLEW) \
+	FLOW_CTS_SKEW=$(TALL_CTS_SKEW) \
 	FLOW_FLOORPLAN_EXTRA="flow/pins_tall.tcl flow/floorplan_tall.tcl" \
 	FLOW_PLACE_EXTRA="flow/tall_post_global_place.tcl flow/spares_post_global_place.tcl flow/spare_islands.tcl" \
 	FLOW_OUTLINE=tall \
@@ -82,8 +86,12 @@ port-slack:
 
 .PHONY: tall-port-slack port-slack
 
-# The drop at the eight bump phases of eight abutted slices, at 1.25 times the workload's power (review row TL-02)
-TALL_IR_SETTINGS = IR_DIR=build/tall/ir IR_DEF=$(TALL_FINAL_DIR)/$(FLOW_TOP).def IR_SPEF=$(TALL_FINAL_DIR)/$(FLOW_TOP).spef \
+# The drop at the eight bump phases of eight abutted slices, at 1.25 times the workload's power (review row TL-02),
+# with sign-off's own setup: each register file's Liberty power and the specification's 1.5 mW on top, and sign-off's
+# M8 and M9 resistance. With the specification's 1.5 mW alone, phase 0 read 1.07% where sign-off read 2.50% at the
+# west grant queue (run tall-1).
+TALL_IR_DIR ?= build/tall/ir
+TALL_IR_SETTINGS = IR_DIR=$(TALL_IR_DIR) IR_MACRO_ADD=1 IR_M8_M9_RESISTANCE=0.01 IR_DEF=$(TALL_FINAL_DIR)/$(FLOW_TOP).def IR_SPEF=$(TALL_FINAL_DIR)/$(FLOW_TOP).spef \
 	IR_NETLIST=$(TALL_FINAL_DIR)/$(FLOW_TOP).v IR_DESIGN=$(REVC_DESIGN) IR_SOURCES_CONFIG=signoff/grimma_op_bumps_tall.toml \
 	CHECK_DIR=build/checks/tall_ir
 
