@@ -190,6 +190,7 @@ signoff-checks-tall: tall-final
 	$(MAKE) --no-print-directory tall-views || status=1; \
 	$(MAKE) --no-print-directory tall-check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory tall-ir-phases || status=1; \
+	$(MAKE) --no-print-directory tall-check-bumps || status=1; \
 	exit $$status
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_PARTS)) $(addprefix signoff-run-,$(SIGNOFF_PARTS)) \

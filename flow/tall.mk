@@ -65,7 +65,7 @@ tall-views: $(REVC_DESIGN)
 
 # The pin order file of the tall outline, from the routed layout of a recorded run
 tall-pin-order:
-	$(MAKE) --no-print-directory pin-order PIN_ORDER_DEF=$(TALL_FINAL_DIR)/$(FLOW_TOP).def PIN_ORDER_FILE=$(TALL_PIN_ORDER)
+	$(MAKE) --no-print-directory pin-order PIN_ORDER_DEF=$(TALL_DIR)/flow/final/$(FLOW_TOP).def PIN_ORDER_FILE=$(TALL_PIN_ORDER)
 
 .PHONY: tall-check-floorplan-final tall-checks tall-equivalence tall-views tall-pin-order
 
@@ -98,4 +98,13 @@ TALL_IR_SETTINGS = IR_DIR=$(TALL_IR_DIR) IR_MACRO_ADD=1 IR_M8_M9_RESISTANCE=0.01
 tall-ir-phases: $(REVC_DESIGN)
 	$(MAKE) --no-print-directory -j4 ir-phases $(TALL_IR_SETTINGS)
 
-.PHONY: tall-ir-phases
+# Sign-off's feed points must be those of the final layout's M9 straps at phase 0
+tall-check-bumps:
+	@test -f $(TALL_FINAL_DIR)/$(FLOW_TOP).def || { echo "FAIL tall-check-bumps: no final DEF"; exit 1; }
+	@mkdir -p build/checks
+	python3 scripts/bumps.py $(TALL_FINAL_DIR)/$(FLOW_TOP).def --centre-row | grep '^sources' > build/checks/bumps_tall.txt
+	@if diff <(grep '^sources' signoff/grimma_op_bumps_tall.toml) build/checks/bumps_tall.txt > /dev/null; then \
+	    echo "PASS tall-check-bumps: signoff/grimma_op_bumps_tall.toml holds the final layout's feed points"; \
+	else echo "FAIL tall-check-bumps: signoff/grimma_op_bumps_tall.toml differs from the final layout's feed points"; exit 1; fi
+
+.PHONY: tall-ir-phases tall-check-bumps

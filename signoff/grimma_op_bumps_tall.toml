@@ -2,5 +2,5 @@
 # chip's 50 um array with the die's centre between two columns and on a row, two columns by three rows, each bump
 # feeding the M9 straps of its net under its 16 um pad. The project's IR check judges the other seven phases.
 [power]
-sources.VDD = [["M9", 32.32, 24.944], ["M9", 32.32, 32.944], ["M9", 32.32, 40.944], ["M9", 25.84, 24.944], ["M9", 25.84, 32.944], ["M9", 25.84, 40.944], ["M9", 19.36, 24.944], ["M9", 19.36, 32.944], ["M9", 19.36, 40.944], ["M9", 32.32, 124.944], ["M9", 32.32, 132.944], ["M9", 32.32, 140.944], ["M9", 25.84, 124.944], ["M9", 25.84, 132.944], ["M9", 25.84, 140.944], ["M9", 19.36, 124.944], ["M9", 19.36, 132.944], ["M9", 19.36, 140.944], ["M9", 84.16, 74.944], ["M9", 84.16, 82.944], ["M9", 84.16, 90.944], ["M9", 77.68, 74.944], ["M9", 77.68, 82.944], ["M9", 77.68, 90.944], ["M9", 71.2, 74.944], ["M9", 71.2, 82.944], ["M9", 71.2, 90.944]]
-sources.VSS = [["M9", 29.08, 74.944], ["M9", 29.08, 82.944], ["M9", 29.08, 90.944], ["M9", 22.6, 74.944], ["M9", 22.6, 82.944], ["M9", 22.6, 90.944], ["M9", 80.92, 24.944], ["M9", 80.92, 32.944], ["M9", 80.92, 40.944], ["M9", 74.44, 24.944], ["M9", 74.44, 32.944], ["M9", 74.44, 40.944], ["M9", 80.92, 124.944], ["M9", 80.92, 132.944], ["M9", 80.92, 140.944], ["M9", 74.44, 124.944], ["M9", 74.44, 132.944], ["M9", 74.44, 140.944]]
+sources.VDD = [["M9", 30.16, 24.944], ["M9", 30.16, 32.944], ["M9", 30.16, 40.944], ["M9", 24.16, 24.944], ["M9", 24.16, 32.944], ["M9", 24.16, 40.944], ["M9", 30.16, 124.944], ["M9", 30.16, 132.944], ["M9", 30.16, 140.944], ["M9", 24.16, 124.944], ["M9", 24.16, 132.944], ["M9", 24.16, 140.944], ["M9", 84.16, 74.944], ["M9", 84.16, 82.944], ["M9", 84.16, 90.944], ["M9", 78.16, 74.944], ["M9", 78.16, 82.944], ["M9", 78.16, 90.944], ["M9", 72.16, 74.944], ["M9", 72.16, 82.944], ["M9", 72.16, 90.944]]
+sources.VSS = [["M9", 33.16, 74.944], ["M9", 33.16, 82.944], ["M9", 33.16, 90.944], ["M9", 27.16, 74.944], ["M9", 27.16, 82.944], ["M9", 27.16, 90.944], ["M9", 21.16, 74.944], ["M9", 21.16, 82.944], ["M9", 21.16, 90.944], ["M9", 81.16, 24.944], ["M9", 81.16, 32.944], ["M9", 81.16, 40.944], ["M9", 75.16, 24.944], ["M9", 75.16, 32.944], ["M9", 75.16, 40.944], ["M9", 69.16, 24.944], ["M9", 69.16, 32.944], ["M9", 69.16, 40.944], ["M9", 81.16, 124.944], ["M9", 81.16, 132.944], ["M9", 81.16, 140.944], ["M9", 75.16, 124.944], ["M9", 75.16, 132.944], ["M9", 75.16, 140.944], ["M9", 69.16, 124.944], ["M9", 69.16, 132.944], ["M9", 69.16, 140.944]]
