@@ -265,3 +265,8 @@ doc/layout_release_1_6.png: flow/image.py eco/revc_masks.py
 doc/layout_release_1_4.png: flow/image.py
 	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_DEF=build/clock_branch/flow/final/grimma_op.def FLOW_IMAGE=$@ \
 	    FLOW_IMAGE_SIZE=800x500 klayout -zz -r flow/image.py
+
+# the same picture of release 1.7, the tall outline
+doc/layout_release_1_7.png: flow/image.py
+	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_DEF=build/tall/flow/final/grimma_op.def FLOW_IMAGE=$@ \
+	    FLOW_IMAGE_SIZE=500x800 klayout -zz -r flow/image.py

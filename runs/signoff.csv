@@ -111,3 +111,19 @@ grimma_op_revc_metal,setup_slack_ns,0.095725
 grimma_op_revc_metal,synth_cells,32514
 grimma_op_revc_metal,timed_endpoints,65498
 grimma_op_revc_metal,wire_length_um,372109
+grimma_op_revc_tall,bench_grants_per_1000_cycles,1000
+grimma_op_revc_tall,bench_ops_per_1000_cycles,1000
+grimma_op_revc_tall,bench_uncontended_latency_cycles,6
+grimma_op_revc_tall,cell_area_um2,5872.65
+grimma_op_revc_tall,core_area_um2,16042.7
+grimma_op_revc_tall,die_area_um2,17199.3
+grimma_op_revc_tall,excepted_endpoints,12254
+grimma_op_revc_tall,exceptions,26
+grimma_op_revc_tall,hold_slack_ns,0.008814
+grimma_op_revc_tall,max_delays_ns,11.25
+grimma_op_revc_tall,period_ns,1.25
+grimma_op_revc_tall,power_mw,69.1466
+grimma_op_revc_tall,setup_slack_ns,0.102819
+grimma_op_revc_tall,synth_cells,32514
+grimma_op_revc_tall,timed_endpoints,65502
+grimma_op_revc_tall,wire_length_um,372863
