@@ -469,3 +469,74 @@ flow was written, against the grade's area and release 1.4's setup floor. The pl
      - The TAP island's two flops are the kit's asynchronous set and reset flop with both tied inactive, outside the
        chains.
      - the spare item of the layout figures on release 1.5 (cell kinds and clock of each island, ties)
+
+Review of the tall derivative
+-----------------------------
+
+The plan for release 1.7, revision C laid out anew in a tall outline, was reviewed against the requirements and
+against release 1.2's floorplan, clock and power plans. Five faults were shown, and the plan was fixed as below. The
+review left the heights of the north band and the macro block to the design, and the specification derives them
+(section *A tall derivative*, *Floorplan*). It also left open where the chip's bump array lands on the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - TL-01
+     - The specification's outline is 1.6:1 with the long side east-west, and no target may be relaxed. The tall die
+       (103.68 by 165.888 um, 0.625:1) fails every outline check that judges each level against that outline, and
+       reads as a relaxed target.
+     - high
+     - The tall outline is the derivative's own requirement, given in the specification beside the block's outline,
+       which it does not change. Release 1.6 stays the product in the wide outline. Each level's outline and edges
+       are judged against its own, and the locked limits hold the tall die's width and height.
+     - sign-off's die width and height goals in ``grimma_op_revc_tall``; the floorplan check on release 1.7's placed
+       and final layouts against the tall outline, and on release 1.6's against the wide outline, unchanged
+   * - TL-02
+     - Eight tall slices abutted at 103.68 um meet the chip's 50 um bump array at eight phases, 3.68 um apart (0 to
+       25.76 um), since 50 um does not divide the width. A grid sized at one phase can be fed by bumps 48.9 um from an
+       edge in another slice.
+     - medium
+     - The M9 straps are offered whole as supply pins, so a bump feeds the straps that it lands on. The grid is sized
+       for the worst phase, and the project's IR check judges the drop at all eight phases at 1.25 times the
+       workload's power with sign-off's register-file power and fails above 3% (2.4% at the workload's power).
+     - sign-off's IR check at the block's own pins; the project's IR check at the eight phases (``make
+       tall-ir-phases``), seen to fail on release 1.6's layout with VSS's M9 straps taken out and on run tall-1's
+       grid (3.60% at phase 14.72 um against 3% at 1.25 times the power); the kept grid's worst phase 2.77% (run
+       tall-2)
+   * - TL-03
+     - The farthest registers stay 134.8 um from a root at the die's centre, but the trunk from the north pin grows
+       from 51.8 to 82.9 um, so the path from the pin to the farthest leaf grows from 186.6 to 217.7 um. The crossbar
+       outputs leave from registers under the north pins with 562.5 ps (1,250 ps less 650 ps and 37.5 ps of
+       uncertainty), and the plan did not recheck them against the longer insertion delay.
+     - medium
+     - The insertion delay is estimated from the pin before the tree is built, and every crossbar output is checked
+       against its budget on the first tree.
+     - run tall-1 (insertion delay estimated at 292 ps at SS before the tree, 266.5 ps in sign-off; worst crossbar
+       output +211.4 ps at SS on the first tree); sign-off's port timing
+   * - TL-04
+     - The plan put the tracker and the snoop scheduler below the macro block, north of which lie 83 um and the
+       crossbar pins. The 49 snoop output bits and ``xbar_snoop_ready`` then cross about 71 um of macro block, with
+       repeaters only in the 45 um centre column, inside the same 562.5 ps, while every other crossbar interface ends
+       in the north band.
+     - medium
+     - The snoop scheduler's output and spare registers, which ``xbar_snoop_ready`` steers, stand under the snoop
+       pins. The tracker and the scheduler's queue are left to the placer: a placement region acts as a fence, and
+       fencing whole units in the north band kept out the synthesized logic between them and cost up to 470 ps of
+       setup at placement. The tracker settles at the band's south edge and the queue south of the block.
+     - run tall-1 (the placement tries, the 49 output registers at most 18.7 um from their pins against 40.7 um in
+       release 1.6, every crossbar port's slack on the first tree); sign-off's port timing of the crossbar at SS
+   * - TL-05
+     - ``fakeregfile_64x64`` has all its pins on M4 along one 28 um side, at x = 0 in R0. With the two grant-queue
+       macros side by side and the engine north of them, no pin faces the engine, and the 416 nets must turn north in
+       a gap of about 11 um or climb over the macros, whose M5 carries the macro straps.
+     - medium
+     - The grant engine stands between the two grant-queue macros, the west one mirrored so that both pin sides face
+       it, as in release 1.2.
+     - macro orientation in the floorplan check; the global route's congestion at the grant queues (run tall-1: one
+       gcell edge one track over at the west queue's pins, cleared by the router)

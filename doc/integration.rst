@@ -7,16 +7,17 @@ between the host crossbar on its north edge and its memory controller on its sou
 power, clock, time and test the slices. The ports, registers and field maps are in the interface document
 (*Grimma-OP interface*), and each figure below names the run that measured it (see the runs table).
 
-Three revisions of the block exist in seven releases, and the *Releases* document names each release with its commit
+Three revisions of the block exist in eight releases, and the *Releases* document names each release with its commit
 and runs. Release 1.0 is signed off on runs signoff-5 and signoff-6. Revision B (release 1.1, run signoff-7) is a
 functional ECO on release 1.0's layout. Release 1.2 is revision B after area and power recovery (runs recovery-1 and
 signoff-8), a physical ECO on release 1.1's layout. Release 1.3 is revision B at 900 MHz, a layout of its own in
 release 1.2's die and pins (runs speed-1 to speed-7). Release 1.4 is release 1.2 with its register-file clock branch
 rebuilt, a physical ECO on release 1.2's layout (runs clock-1 to clock-3). Release 1.5 is revision B laid out anew with
 spare cells in release 1.2's die and pins (runs spares-1 to spares-3). Release 1.6 is revision C made in metal on
-release 1.5's layout (runs revc-1 to revc-5), and is the 800 MHz release to take. Each has its own sign-off
-configuration; releases 1.3 to 1.6 have their own limits. The figures below are release 1.0's
-unless they say otherwise.
+release 1.5's layout (runs revc-1 to revc-5), and is the 800 MHz release to take in the wide outline. Release 1.7 is
+revision C laid out anew in a tall outline of 103.68 by 165.888 um, for chips that place the slices side by side
+(runs tall-1 to tall-3). Each has its own sign-off configuration; releases 1.3 to 1.7 have their own limits. The
+figures below are release 1.0's unless they say otherwise.
 
 Revision B
 ----------
@@ -66,6 +67,193 @@ where they grew), added 14 delay cells and rerouted 5,235 nets. For the chip:
   before.
 * The workload's power is 68.84 mW (release 1.1: 69.10): the combinational part falls from 2.57 to 2.32 mW, the rest
   is unchanged. The static drop is 2.14% on VDD and 2.07% on VSS (release 1.1: 2.15% and 2.07%).
+
+Release 1.7, the tall outline
+-----------------------------
+
+Release 1.7 is revision C laid out anew for a chip that places the eight slices side by side between its crossbar and
+its memory controllers, in about 830 um of edge. Its die is release 1.2's turned a quarter, 103.68 um east-west by
+165.888 um north-south, and every interface keeps its edge. The function, the IDCODE (32'h3475_2001) and the AHB
+``ID`` register (32'h4752_0003) are release 1.6's, so software cannot tell the two apart. Release 1.6 remains the
+release for the wide outline. Everything inside release 1.7 is new, so its LEF, Liberty models, netlists, SPEF and GDS
+all come from its own layout, and the LEF goes with its own GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die, the LEF's SIZE
+     - 103.68 x 165.888 um (17,199 um2), a 1.6:1 rectangle with the long side north-south, origin at the lower left
+   * - core (standard-cell rows)
+     - 99.36 x 161.568 um from (2.16, 2.16) um, so the cells keep 2.16 um from every die edge
+   * - orientation
+     - R0 only
+   * - pins
+     - 1,067 signal pins and the VDD and VSS straps
+
+Slices side by side abut at 103.68 um, which is 2,160 steps of the 0.048 um track grid, so slices abutted from an
+origin on a multiple of 0.048 um keep every pin on the chip's tracks, as for release 1.6.
+
+Pins
+~~~~
+
+The pins keep release 1.6's names, pin shapes (0.024 um wide, reaching 0.192 um into the die) and layers by edge,
+M5 on the north and south edges and M4 on the west and east edges. Their places are new. The tall outline has a pin
+order file of its own, ``doc/pin_order_tall.csv``, written by ``make pin-order`` from release 1.7's routed layout,
+and the floorplan check fails when the placed pins leave it. The file gives every pin's centre. The table below gives
+the rule that placed them, with the places rounded to 0.1 um, counted from the west end of the north and south edges
+and from the south end of the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins in order
+     - count
+     - step (um)
+     - place (um)
+   * - north
+     - ``xbar_req_*``, ``xbar_rel_*``, ``core_clk``, ``core_rst_n``, ``xbar_birsp_*``, ``xbar_snoop_*``
+     - 234
+     - 0.192
+     - 23.4 to 68.2, ``core_clk`` on the die's centre line (51.84)
+   * - north
+     - ``ahb_*``, with ``fabric_clk`` and ``fabric_rst_n`` after the first 43
+     - 88
+     - 0.192
+     - 69.4 to 86.1
+   * - south
+     - ``tap_*``, ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``
+     - 39
+     - 0.576
+     - 6.2 to 28.1
+   * - south
+     - ``mc_grant_data[0]`` to ``[127]``, ``mc_grant_ready``, ``mc_grant_valid``
+     - 130
+     - 0.288
+     - 33.1 to 70.3, centred on the die's centre line
+   * - west
+     - ``neighbor_wdata_in[0]`` to ``[287]``
+     - 288
+     - 0.576
+     - bit *i* on the M4 track nearest 0.288 + 0.576 *i*
+   * - east
+     - ``neighbor_wdata_out[0]`` to ``[287]``
+     - 288
+     - 0.576
+     - bit *i* at the height of input bit *i*
+
+Within a bus the bits run in index order along the edge. Bit *i* of the pass-through bus leaves one slice and enters
+the next at the same height, so between abutted slices it runs straight across the join on M4. The bus now crosses
+103.68 um of each slice instead of 165.888 um.
+
+Supply pins and bumps
+~~~~~~~~~~~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are the block's M9 straps, which the LEF offers whole as its supply pins. They run north-south,
+2.0 um wide at 6.0 um pitch for each net, over the core. A bump feeds whichever straps its pad lands on, so the chip
+need not line its bumps up with the straps. The grid below them has the layers described under *Power*.
+
+The chip keeps its 50 um array with VDD and VSS in a checkerboard and 16 um pads. Because 50 um does not divide
+103.68 um, each slice of a row sees the array 3.68 um further east than its east neighbour does, so the eight slices
+see it at eight phases.
+
+.. list-table:: Bump phases of eight abutted slices, counted westward from the eastmost
+   :header-rows: 1
+
+   * - slice
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - phase (um)
+     - 0
+     - 3.68
+     - 7.36
+     - 11.04
+     - 14.72
+     - 18.40
+     - 22.08
+     - 25.76
+
+Sign-off judges the drop with the feed points at the block's own pins. The project's IR check judges it again at the
+workload's power, with the feed points under the bumps at each of the eight phases, against the specification's 2.4%.
+A row with a gap between slices, or with more than eight
+slices, puts some slice at another phase, which needs its own analysis.
+
+Liberty against release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7's models are written as release 1.6's, one mode and corner to a session, from release 1.2's constraints
+on release 1.7's routed layout (``make tall-views``, VIEWS PASS, ``build/tall/views``). The port budgets are the same,
+but every path behind a port is new, so all 54 rows of ``port_timing.txt`` change. The ``core_clk`` registers' mean
+arrival at SS, from which the budgets count, is 298.5 ps against release 1.6's 250.7 ps (run tall-2, flow's
+extraction), because the trunk from the pin to the tree's root is 31 um longer and starts at a buffer at the pin.
+The chip's registers that talk to a slice must be clocked one mean arrival after the slice's clock pin (section
+*Timing at the ports*), which is therefore later than for release 1.6.
+
+Most rows move with that later arrival. The largest moves at SS, on the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - check
+     - release 1.6 (ps)
+     - release 1.7 (ps)
+   * - ``neighbor_wdata_out[0]``
+     - earliest, latest
+     - 369.3, 435.2
+     - 573.9, 603.3
+   * - ``mc_grant_valid``
+     - earliest, latest
+     - 485.4, 517.9
+     - 611.8, 666.3
+   * - ``scan_in[0]``
+     - setup, hold
+     - 76.9, 47.5
+     - 258.1, -116.3
+   * - ``neighbor_wdata_in[287]``
+     - setup
+     - 6.7
+     - -66.5
+   * - ``mc_grant_ready``
+     - setup
+     - 418.7
+     - 339.2
+
+Every output still arrives inside its budget counted from the mean arrival, and sign-off's port timing passes at
+every corner (run tall-3).
+
+Power against release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 has release 1.6's function, workload, corner and register-file power (1.5 mW each on top of their Liberty
+power in sign-off). It draws 69.15 mW at the workload, 3.06 mW of it in the clock tree, against release 1.6's 69.10 mW
+(run tall-3). Its grid has release 1.5's layers with its straps set from release 1.7's own drop maps: M7 risers every
+3.6 um and M8 and M9 straps 1 um apart (runs tall-1 and tall-2), so the M9 straps stand every 6.0 um for each net,
+not every 6.48 um as in release 1.6, and the LEF's supply pins follow them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - drop
+     - release 1.7
+     - release 1.6
+   * - sign-off, feed points at the block's own pins (phase 0), workload's power
+     - 1.73% (12.1 mV, run tall-3)
+     - 2.13% VDD, 2.08% VSS (run revc-5)
+   * - project's check, worst of the eight phases, 1.25 times the power
+     - 2.77% VSS at phase 14.72 um (run tall-2), limit 3%
+     - not judged
+
+The chip should plan with the project's worst phase, which leaves 0.23% of the 3% at 1.25 times the power for the
+chip's own grid, against about 0.3% that release 1.6 leaves at its one phase.
 
 Release 1.6, revision C
 -----------------------
@@ -810,6 +998,8 @@ Not run or not checked
   the die edge, IR drop with the chip's own grid, coupling to chip wires over the block, and the timing of the
   pass-through bus from slice to slice.
 * Orientations other than R0 have not been analysed.
+* Release 1.7's drop is judged only at the eight bump phases of eight abutted slices, with the die's centre on a
+  bump row, and no slice of it has been abutted to another.
 * The register-file macros have no layout, so LVS treats them as black boxes and the GDS holds empty cells for them.
 * ``scan_en`` is timed in no mode. Only its reach is checked, by ``make check-layout-figures`` at nominal delays
   without on-chip variation (930 ps at SS and 421 ps at FF against 2 ns, measured by make checks on the release 1.0

@@ -1,16 +1,17 @@
 Releases
 ========
 
-Grimma-OP has been released seven times from three revisions of its function. Release 1.0 is the frozen RTL. Revision B
+Grimma-OP has been released eight times from three revisions of its function. Release 1.0 is the frozen RTL. Revision B
 changes how the event counters restart after a fabric reset and the IDCODE, and was released as release 1.1, a
 functional ECO on release 1.0's routed database. Release 1.2 is revision B after area and power recovery, a physical
 ECO on release 1.1's routed database. Release 1.3 is a 900 MHz grade of revision B, a layout of its own in release
 1.2's die, pins and pin order. Release 1.4 is release 1.2 with its register-file clock branch rebuilt for its
 edges, a physical ECO on release 1.2's routed database. Release 1.5 is revision B laid out anew at 800 MHz with 24
 islands of spare cells in release 1.2's die and pins, the base for fixes in metal. Release 1.6 is revision C, which
-adds an error summary bit, made in metal alone on release 1.5's routed database. Each release has its own commit,
-sign-off configuration and views, and one ``make signoff`` builds all seven from a clean checkout. Every figure below names the run that made it, and the runs
-table and the run records hold the reports behind it.
+adds an error summary bit, made in metal alone on release 1.5's routed database. Release 1.7 is revision C laid out
+anew in a tall outline, release 1.2's die turned a quarter, for chips that place the slices side by side. Each release
+has its own commit, sign-off configuration and views, and one ``make signoff`` builds all eight from a clean checkout.
+Every figure below names the run that made it, and the runs table and the run records hold the reports behind it.
 
 RTL freeze is declared at commit ``8fdcb1d``, the last commit that changed ``rtl/`` or ``macros/``. Later changes go
 through ``eco/`` patches with a reason from a report, a review or a failing test.
@@ -25,6 +26,7 @@ Summary
    :header-rows: 1
 
    * - item
+     - release 1.7 (revision C, tall outline)
      - release 1.6 (revision C, in metal)
      - release 1.5 (revision B, spare cells)
      - release 1.4 (revision B, clock branch rebuilt)
@@ -33,6 +35,7 @@ Summary
      - release 1.1 (revision B)
      - release 1.0
    * - commit
+     - ``b939274``
      - ``cd56e05``
      - ``807d267``
      - ``1acc9da``
@@ -41,6 +44,7 @@ Summary
      - ``8853b14``
      - ``7f51cc7``
    * - sign-off configuration
+     - ``signoff/grimma_op_revc_tall.toml`` (``grimma_op_revc_tall``)
      - ``signoff/grimma_op_revc_metal.toml`` (``grimma_op_revc_metal``)
      - ``signoff/grimma_op_revb_spares.toml`` (``grimma_op_revb_spares``)
      - ``signoff/grimma_op_revb_clock_branch.toml`` (``grimma_op_revb_clock_branch``)
@@ -49,6 +53,8 @@ Summary
      - ``signoff/grimma_op_revb.toml`` (``grimma_op_revb``)
      - ``signoff/grimma_op.toml`` (``grimma_op``)
    * - runs
+     - tall-1 (floorplans, first layout and sign-off), tall-2 (grid, clock tree and scan inputs), tall-3
+       (sign-off with the record)
      - revc-1 (revision C and its bench), revc-2 (netlist study and plan), revc-3 (first ECO), revc-4 (the ECO,
        its checks, first full sign-off), revc-5 (sign-off), signoff-13 (clean ``make signoff`` over the seven
        layouts and ``signoff run --release``)
@@ -63,6 +69,9 @@ Summary
      - eco-1, signoff-7, and SIGNOFF PASS again in signoff-8 to signoff-10
      - signoff-6, and SIGNOFF PASS again in signoff-7 to signoff-10
    * - verdicts
+     - SIGNOFF PASS (29 checks, locked limits compared, goals 14 of 14, 3 of 3 planted faults), every project
+       check passes with no pending row, equivalence proved, pin order as ``doc/pin_order_tall.csv``, the drop at
+       the eight bump phases, VIEWS PASS
      - SIGNOFF PASS (30 checks, locked limits compared, goals 17 of 17, 3 of 3 planted faults), every project
        check passes with no pending row, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS;
        ``--release`` SIGNOFF PASS (31 checks, record 18 of 18)
@@ -82,6 +91,8 @@ Summary
        ``--release`` SIGNOFF PASS (31 checks)
      - SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; ``--release`` SIGNOFF PASS (30 checks)
    * - layout
+     - a new layout of revision C at 1.25 ns in the tall die of 103.68 x 165.888 um with its own pins and 24
+       spare islands (DEF sha256 ``9b665d2b5e86``)
      - release 1.5's with 20 spare gates and a spare flop rewired: no cell added, removed, moved or resized, 56
        nets rerouted, masks V1 to M5 changed (DEF sha256 ``c36ec7b645c1``)
      - a new layout of revision B at 1.25 ns with 24 spare islands (553 cells, 58.5 um2) in release 1.2's die and
@@ -94,6 +105,7 @@ Summary
      - release 1.0's with 44 cells added, 12 removed, none moved, 107 nets rerouted (DEF sha256 ``daf4ca6438b1``)
      - DEF sha256 ``f42ec9f721fd``
    * - utilization (cells and macros over the die)
+     - 49.93%
      - 49.47%
      - 49.47%
      - 49.45%
@@ -102,6 +114,7 @@ Summary
      - 50.59% (listed miss)
      - 50.58% (listed miss)
    * - views
+     - ``build/tall/views``
      - ``build/revc_metal/views``
      - ``build/spares/views``
      - ``build/clock_branch/views``
@@ -111,6 +124,7 @@ Summary
      - ``build/views``
    * - IDCODE
      - 32'h3475_2001 (``ID`` 32'h4752_0003)
+     - 32'h3475_2001 (``ID`` 32'h4752_0003)
      - 32'h2475_2001
      - 32'h2475_2001
      - 32'h2475_2001
@@ -118,6 +132,7 @@ Summary
      - 32'h2475_2001
      - 32'h1475_2001
    * - core clock
+     - 800 MHz
      - 800 MHz
      - 800 MHz
      - 800 MHz
@@ -130,9 +145,63 @@ Summary
      - as release 1.2
      - as release 1.2
      - as release 1.2
+     - as release 1.2
      - any clock ratio, ``fabric_clk`` period below 14 ``core_clk`` periods
      - as release 1.2
      - ``core_clk`` period below about twice the ``fabric_clk`` period (W-12)
+
+Release 1.7, the tall outline
+-----------------------------
+
+Release 1.7 is revision C, the product's function, laid out anew in a die of 103.68 um east-west by 165.888 um
+north-south, so that eight slices side by side take 829 um of a chip's edge instead of 1,327 um. The tall outline is
+this derivative's own requirement (specification, section *A tall derivative*); release 1.6 stays the product in the
+wide outline. The RTL, the bench, the IDCODE and the ``ID`` register are release 1.6's, and every interface keeps its
+edge. It is built by ``make tall-final`` with the settings of ``flow/config_tall.mk`` over release 1.5's.
+
+Run tall-1 judged the floorplan at placement: fencing whole units in the north band cost up to 470 ps of setup, so
+only the snoop scheduler's output and spare registers are held under their pins, the register file under the
+AHB-Lite pins and the TAP and BIST in the south west. Its first routed layout failed sign-off on the drop (2.50% on
+VSS at the west grant queue) and on one unbuffered scan input. Run tall-2 set the grid from the drop at the eight
+bump phases (risers every 3.6 um, M8 and M9 at their least spacing), put buffers at the clock pins and on the scan
+inputs, and tightened the tree (skew bound 25 ps, the lockup latch on a leaf at the mean). Run tall-3 signed it off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - release 1.7 (run tall-3, project's checks run tall-2)
+   * - setup at SS, func, capture, bist; shift
+     - at least +44 ps
+     - +102.8 ps; +1,246.3 ps
+   * - hold at FF, TT, SS
+     - met with 10 ps uncertainty, at least +5 ps at FF
+     - +8.8, +13.9, +26.2 ps
+   * - ``core_clk`` skew; clock slew at every tree pin
+     - 30 ps; 60 ps
+     - 27.4 ps SS, 21.3 ps FF; 48.6 ps
+   * - register-file lead
+     - 50 ps SS, 27 ps FF, each within 10 ps; at most 55 ps SS, at least 20 ps FF
+     - 41.8 to 50.5 ps SS, 23.5 to 28.0 ps FF
+   * - cell area, spares included
+     - at most 5,884.3 um2
+     - 5,872.6 um2 (49.93% of the die with the macros)
+   * - static drop at the workload's power
+     - 2.4%; at each of the eight bump phases in the project's check
+     - 1.73% (sign-off, phase 0); worst phase 14.72 um, 2.77% at 1.25 times the power against 3% (2.22%)
+   * - power
+     - near release 1.6's 69.1 mW (goal at most 70.1 mW)
+     - 69.15 mW
+   * - chains; SLVT
+     - 16 within 5 flops; at most 25%
+     - 448 and 449 flops, 1 lockup latch; 0.9%
+   * - simulations on the final netlist; equivalence
+     - shift, BIST, four-state reset, revision; proved
+     - pass; proved
+   * - DRC, LVS, router violations; views
+     - none; VIEWS PASS with the LEF at 103.68 by 165.888 um
+     - 0, pass, 0; VIEWS PASS
 
 Release 1.6, revision C in metal
 --------------------------------
@@ -572,7 +641,7 @@ and the project's checks pass, so this miss stands against releases 1.0 to 1.2.
 The pending list (``signoff/pending``) holds four project rows. One is the routed utilization of releases 1.0 and
 1.1, 50.58% and 50.59% of the die against the specification's 50%, and releases 1.2 to 1.6 are judged without it.
 One is the clock slew at the register-file branch of releases 1.0 to 1.2, and releases 1.3 to 1.6 are judged
-without it. Two are release 1.4's lead windows at SS and FF. Releases 1.5 and 1.6 are judged with no pending row at
+without it. Two are release 1.4's lead windows at SS and FF. Releases 1.5 to 1.7 are judged with no pending row at
 all.
 
 .. list-table::
@@ -605,6 +674,19 @@ all.
      - +6.6 ps and +7.4 ps at FF on a pass-through port
      - Met with the 10 ps uncertainty and release 1.5's +5 ps floor. Sign-off times the pass-through ports about
        1.7 ps lower than the flow, and the routed ECO mends every end under 8 ps (runs spares-2 and spares-3).
+   * - release 1.7's tracker and snoop queue
+     - the tracker centres at y = 113.5 um (run tall-1 layout), in the macro block's upper half, and the snoop
+       scheduler's queue south of the block; the scheduler's 98 output and spare registers stand under their pins
+     - Review row TL-04 puts the tracker and the whole scheduler in the north band. A placement region acts as a
+       fence, and fencing whole units there kept out the synthesized logic between them and cost up to 470 ps of
+       setup at placement (run tall-1). The snoop outputs' registers stand at most 18.7 um from their pins, and the
+       crossbar ports keep at least +155 ps at SS on the first tree.
+   * - release 1.7's thin margins
+     - cell area 5,872.6 um2 against 5,884.3 um2; worst bump phase 2.77% against 3% at 1.25 times the power; hold
+       +8.8 ps at FF
+     - The entry and scan-input buffers, the larger tree buffers and the deeper tree took about 60 um2 (run tall-2).
+       The drop at phase 14.72 um is set by the bump array: the west third of the die lies 40 um and more from every
+       VSS bump, and the M8 and M9 straps are at their least spacing.
    * - thinnest clock slew of release 1.3
      - 57.9 ps against 60 ps at ``clkbuf_leaf_0__08035_/A``
      - Met by 2.1 ps. A ``BUFx5`` that the tree builder chose behind a clock gate drives 16 fF, and nothing in the

@@ -378,6 +378,8 @@ to the same 50% ceiling, and the floor does not apply to it (``make check-layout
 ``make check-floorplan`` judges the placed design and ``make check-layout-figures`` the routed one. The released
 layout (run signoff-5) fills 48.0% placed and 50.6% routed, so the routed design is 100 um2 over the ceiling. The
 density that the flow reports counts the taps as well and divides by the core area (54.9% routed). It is not judged.
+Release 1.7 has a tall outline of its own, a requirement of that derivative alone, which leaves this one as it is
+(section *A tall derivative*).
 
 The plan estimated about 48,000 cells, with ``TRACKER_DEPTH`` set after the first synthesis to come nearest. Each
 step of 16 tracker entries adds about 4,000 cells (27,627 at 32 entries and 31,691 at 48 in the first synthesis), so
@@ -641,6 +643,9 @@ IDCODE changes in one bit. Ports and every other register stay as in revision B.
 and one spare flop of the three register-file islands and one AO22 of the TAP's island, listed with the nets that
 they join in ``eco/revc/metal_plan.tcl`` (runs revc-2 and revc-4).
 
+Release 1.7 is revision C laid out anew in a tall outline, for chips that place the slices side by side (section *A
+tall derivative*).
+
 Speed grade at 900 MHz
 ----------------------
 
@@ -903,3 +908,356 @@ driving part of the long wire. On estimated wires the aim at SS sits at 52 ps, s
 under the estimates at FF and from 3 ps under to 1 ps over them at SS (run spares-1). The settings are
 ``MACRO_CLOCK_OFFSET``, ``MACRO_CLOCK_FF_FLOOR``, ``MACRO_CLOCK_SS_CEILING`` and ``MACRO_CLOCK_STAGE_SPREAD``.
 
+A tall derivative
+-----------------
+
+A chip that places the eight slices side by side between its crossbar and its memory controllers has about 830 um of
+edge for them. Eight slices of release 1.6 side by side take 1,327 um. Release 1.7 is therefore revision C laid out
+anew in release 1.2's die turned a quarter, 103.68 um east-west by 165.888 um north-south, so that eight of them take
+829.4 um. The RTL and the bench are revision C's and every interface keeps its edge, so the IDCODE stays
+32'h3475_2001 and the AHB ``ID`` register 32'h4752_0003, and software cannot tell the two layouts apart.
+
+The tall outline is a requirement of this derivative alone. It stands beside the block's outline of section
+*Floorplan*, 1.6:1 with the long side east-west, and does not change it. Release 1.6 remains the product in the wide
+outline, and release 1.7 is the product only where a chip asks for the tall one. Every check of the outline, the
+floorplan check and the layout figures included, judges a level against the outline and edges of that level, and the
+locked limits of release 1.7 hold the tall die's width and height as goals (TL-01).
+
+Revision C's sources (``rtl/`` with the patches of ``eco/revb`` and ``eco/revc``) are synthesized at 1.25 ns with
+release 1.2's constraints and taken through the whole flow in ``build/tall`` (``make tall-final``). The settings of
+``flow/config_tall.mk`` sit over release 1.5's, and the flow follows release 1.5's practice (section *Spare cells*,
+*Release 1.5's branch and lead*). ``flow/pins_tall.tcl`` places the pins, and the floorplan script places the macros
+with the tall settings. The sign-off configuration is ``grimma_op_revc_tall``. Releases 1.0 to 1.6 are built beside
+it unchanged.
+
+Die and rows
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - die
+     - 103.68 x 165.888 um
+     - release 1.2's 165.888 x 103.68 um turned a quarter, with the same 17,199.3 um2 and 1.6:1 and the long side
+       north-south
+   * - core
+     - 99.36 x 161.568 um from (2.16, 2.16) um
+     - the die less 2.16 um on every side, as in the wide outline
+   * - rows
+     - 598 of 0.27 um (161.46 um)
+     - 161.568 / 0.27 = 598.4, so 0.108 um is left at the top of the core
+   * - cell area
+     - at most 5,884.3 um2, spares included
+     - 50% of the die less the macros' 2,715.3 um2
+   * - eight slices side by side
+     - 829.4 um
+     - 8 x 103.68 um, against 1,327.1 um in the wide outline
+
+This die was not sized from release 1.7's layout, so its routed design is held to the 50% ceiling alone, as the
+recovery of revision B is (section *Floorplan*).
+
+Pins
+~~~~
+
+Every interface keeps the edge it has in the wide outline. North and south pins are on M5 and west and east pins on
+M4, each on the track nearest its place. At release 1.0's steps of 0.288 um for the crossbar and 0.432 um for
+AHB-Lite the north pins would need about 105 um, more than the edge, so every north pin moves to 0.192 um, four M5
+tracks. ``core_clk`` stands on the die's centre line, so that the clock runs straight south to the tree's root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, west to east or south to north
+     - count
+     - step (um)
+     - place (um)
+   * - north
+     - ``xbar_req_*``, ``xbar_rel_*``, then ``core_clk`` and ``core_rst_n``, then ``xbar_birsp_*``,
+       ``xbar_snoop_*``
+     - 232 and 2
+     - 0.192
+     - x = 23.4 to 68.2, ``core_clk`` at x = 51.84
+   * - north
+     - ``ahb_*`` with ``fabric_clk`` and ``fabric_rst_n`` in their middle
+     - 86 and 2
+     - 0.192
+     - x = 69.4 to 86.1, 1 um east of the crossbar
+   * - south
+     - ``tap_*``, then ``scan_en``, ``scan_in``, ``scan_out``
+     - 6 and 33
+     - 0.576
+     - x = 6.2 to 28.1
+   * - south
+     - ``mc_grant_data``, ``mc_grant_ready``, ``mc_grant_valid``
+     - 130
+     - 0.288
+     - x = 33.1 to 70.3, centred on x = 51.84 under the grant engine
+   * - west
+     - ``neighbor_wdata_in[0]`` to ``[287]``
+     - 288
+     - 0.576
+     - bit *i* on the track nearest y = 0.288 + 0.576 *i*
+   * - east
+     - ``neighbor_wdata_out[0]`` to ``[287]``
+     - 288
+     - 0.576
+     - bit *i* at the height of input bit *i*
+
+The north pins take 62.6 um of the 103.68 um edge (321 steps of 0.192 um and the 1 um gap), and the pass-through bits
+165.3 um of the 165.888 um edge. The places above follow from the rules of ``flow/pins_tall.tcl``. The tall outline
+has its own pin order file, ``doc/pin_order_tall.csv``, which is written from release 1.7's routed layout, and the
+floorplan check fails when the placed pins leave it.
+
+Floorplan
+~~~~~~~~~
+
+Data still flows from the crossbar on the north edge to the memory controller on the south edge, now along the long
+side. The macro block of release 1.2 stands just north of the die's centre, under a band that holds the logic of the
+crossbar's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - north band
+     - ingress and its input registers under the crossbar pins, the snoop scheduler's output and spare registers
+       under the snoop pins, and the register file under the AHB-Lite pins
+   * - macro block's upper half and the band's south edge
+     - the back-invalidate tracker, between the crossbar's logic and the lock pipeline
+   * - macro block, north of the die's centre
+     - four macro columns of two: lock-table columns on either side of the centre column of lock pipeline, wait-list
+       columns outside them with their 5 um pin channels, the west columns mirrored
+   * - below the block
+     - the lock pipeline's grant stages and the free list
+   * - south centre
+     - the grant engine between the two grant-queue macros, the west one mirrored, above the ``mc_`` pins
+   * - south west
+     - TAP and BIST, near the TAP and scan pins
+   * - west edge
+     - the 288 pass-through flops in a column region along the whole edge, each beside its input pin
+   * - east edge
+     - a strip kept free of macros for the buffers that drive the pass-through outputs
+
+The columns, west to east, fill the core's 99.36 um as below. Macro columns are snapped to 0.432 um in x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - width (um)
+     - derivation
+   * - pass-through flops
+     - 4.32
+     - 288 flops of 1.35 x 0.27 um take 105 um2 of its 698 um2, each beside its input pin, about two rows apart
+   * - gap
+     - 1.08
+     -
+   * - west wait-list macros (MY)
+     - 8.36
+     - ``fakeregfile_128x64`` width
+   * - pin channel
+     - 5
+     - as in the wide outline
+   * - west lock-table macros (MY)
+     - 8.36
+     -
+   * - centre column
+     - about 47
+     - 99.36 - 4.32 - 2 x 1.08 - 4 x 8.36 - 2 x 5 - 2.16 = 47.28, 46.94 once the macro columns are snapped, and about
+       45 inside the macros' 1 um halos
+   * - east lock-table macros (R0)
+     - 8.36
+     -
+   * - pin channel
+     - 5
+     -
+   * - east wait-list macros (R0)
+     - 8.36
+     -
+   * - gap
+     - 1.08
+     -
+   * - pass-through port buffers
+     - 2.16
+     - no flops here, only the output buffers
+
+The centre column is about 45 um wide beside the macros, against about 103 um in the wide outline. The stages of the
+lock pipeline that read and write the macros stay in it, level with the macros, and the rest spills north and south
+of the block, where the whole width is free. The heights, north to south, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - y (um)
+     - height (um)
+     - derivation
+   * - north band
+     - 122.16 to 163.728
+     - 41.57
+     - ``FLOORPLAN_NORTH_BAND = 41.04`` from the core top, the upper macros snapped down to the 2.16 um grid
+   * - macro block
+     - 51.84 to 122.16
+     - 70.32
+     - two ``fakeregfile_128x64`` of 33.6 um at 88.56 um (41 steps) and 51.84 um (24 steps), so the 2.16 um gap
+       between them rounds to 3.12 um
+   * - below the block
+     - 32.32 to 51.84
+     - 19.52
+     - grant stages and free list, over the grant queues
+   * - grant queues
+     - 4.32 to 32.32
+     - 28
+     - ``fakeregfile_64x64`` of 8.36 x 28 um, 2.16 um above the core's south edge
+
+The block's centre stands at y = 87.0 um, 4.1 um north of the die's centre (82.944 um). The north band is 41 um deep
+because it holds the logic of the crossbar's ports and the register file, about 1,600 um2 of named cells with their
+share of the synthesized logic. With a 30.8 um band it stood at 65% density, and the tracker's paths to the snoop
+scheduler missed setup by 136 ps at placement (run tall-1).
+
+The snoop scheduler's output and spare registers (``xbar_snoop_data``, ``xbar_snoop_valid``, ``spare_data`` and
+``spare_valid``, 98 flops) stand in an 8.64 um strip under the snoop pins, so that the 49 snoop outputs leave from
+registers under their pins and ``xbar_snoop_ready``, which steers both registers, stays in the north band. Below the
+block these outputs would cross about 70 um of macro block, with repeaters only in the centre column, inside the
+562.5 ps of a crossbar path (TL-04). The register file stands under the AHB-Lite pins and the TAP and BIST beside
+their pins in the south west. These three groups are placement regions for global placement only, and are taken out
+before the spare islands go in. A region acts as a fence in global placement and keeps every other cell out, so
+regions around whole units (tracker, scheduler, ingress) also kept out the synthesized logic between them and cost up
+to 470 ps of setup at placement (run tall-1). The tracker and the scheduler's queue are therefore placed by the
+placer between their pins and the lock pipeline, and the scheduler's registers alone are held under the pins. The
+registers' distance from their pins and the crossbar ports' slack are recorded in run tall-1.
+
+``fakeregfile_64x64`` has all its pins on M4 along one 28 um side. The grant engine therefore stands between the two
+grant-queue macros, with the west macro mirrored so that both pin sides face it, as in release 1.2. Side by side with
+the engine north of them, the queues would turn their 416 nets north through a gap of about 11 um or send them over
+the macros, whose M5 carries the macro straps (TL-05). The two macros stand 30.52 um apart (28.08 and 66.96 um), not
+about 13 um as in the wide outline (``FLOORPLAN_ENGINE_GAP = 30.24``), so that the two middle columns of the spare
+grid fall beside them. With the narrow gap both islands moved off the macros, and the engine's sites between the
+queues lay 21.3 um from the nearest island. The floorplan check holds the orientations, and the placed layout's
+congestion at the grant queues is recorded in run tall-1.
+
+The pass-through bus crosses 103.68 um instead of 165.888 um, on M6 over the macro columns, whose obstructions stop at
+M4.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters on the north edge at x = 51.84 um, and the tree's root stands at the die's centre, as in the wide
+outline. The farthest registers lie 134.8 um from the root in either outline (82.944 + 51.84 um to a corner), but the
+trunk from the pin to the root grows from 51.8 um to 82.9 um. The path from the pin to the farthest leaf therefore
+grows from 186.6 um to 217.7 um, and every register's insertion delay grows with the longer trunk.
+
+The crossbar's outputs leave from registers under the north pins, whose clock comes down the trunk to the root and
+back north. Their share of the path is 562.5 ps (1,250 ps less 650 ps outside and 37.5 ps of uncertainty). The port
+budgets count from the registers' mean arrival, so the longer trunk reaches the chip as a later mean arrival, which
+its tree must match (integration notes, section *Timing at the ports*), and a crossbar register that the tree clocks
+later than the mean loses the difference from its 562.5 ps. We therefore estimate the insertion delay from the pin
+before the tree is built, and check every crossbar output against its budget on the first tree (TL-03). The
+insertion delay at SS and FF and the worst crossbar output slack at SS are recorded in the first tree's run record.
+
+The insertion delay was estimated at 292 ps at SS before the first tree, release 1.5's 250.7 ps scaled by the path
+from the pin to the farthest leaf. The first tree came to 266.5 ps in sign-off, since the trunk's buffers are the
+large ones (run tall-1). The crossbar's outputs kept at least +211 ps at SS on that tree.
+
+The chip's driver of the constraints cannot drive 83 um of trunk with clean edges: the root buffers' inputs saw
+edges of 56 to 64 ps. A BUFx16f therefore stands at the ``core_clk`` pin and drives the trunk, and a BUFx8 at the
+``fabric_clk`` pin keeps the tree builder from hanging a clock gate on the port itself. The tree builder works to a
+skew bound of 25 ps rather than 50 ps, tree buffers are sized until their loads see at most 45 ps on estimated wires,
+and the lockup latch moves to the leaf whose falling edge arrives nearest the registers' mean (run tall-2). The
+kept tree's mean arrival is 298.5 ps at SS.
+
+The register-file branch reaches the grant queues from the root over about 55 um instead of 35 um. Its lead is
+chosen at both corners as in release 1.5, aiming at 48 ps with a ceiling of 50 ps at SS on estimated wires, because
+the tall layouts' routed leads came out up to 3.4 ps over their estimates.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid has release 1.5's layers: rails on M1 and M2, straps on M5 and M6, M7 risers and the M8 and M9 mesh, with
+the macro block under the mesh. Its straps are set from the tall layouts' own drop maps (runs tall-1 and tall-2):
+the M7 risers stand every 3.6 um instead of 10.8 um, and the M8 and M9 straps, 2.0 um wide, stand 1.0 um apart, the
+least that the rules allow for that width, so each net has a strap every 6.0 um. The M9 straps run north-south, and
+the block offers them whole as its VDD and VSS pins, so that a bump feeds whichever straps it lands on.
+
+The chip keeps its 50 um bump array with VDD and VSS in a checkerboard and 16 um pads. The die spans a little over two
+pitches of the array east-west and three north-south. Abutted at 103.68 um, which is two pitches and 3.68 um, the
+eight slices see the array at eight east-west phases, because 50 um does not divide the width. Each slice sees the
+array 3.68 um further east than its east neighbour does, so counted westward from the eastmost slice, slice *j* sees
+it shifted east by 3.68 *j* um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - phase (um)
+     - 0
+     - 3.68
+     - 7.36
+     - 11.04
+     - 14.72
+     - 18.40
+     - 22.08
+     - 25.76
+
+A grid sized at one phase could be fed by bumps far from where another slice draws its current, so the grid is sized
+for the worst phase. Sign-off judges the drop with the feed points at the block's own pins at phase 0. The project's
+IR check (``make tall-ir-phases``) judges it again with the feed points under the bumps at each of the eight phases,
+at 1.25 times the workload's power against 3% (the same as 2.4% at the workload's power), with sign-off's power for
+the register files and sign-off's M8 and M9 resistance (TL-02). On release 1.5's grid the worst phase, 14.72 um,
+dropped 3.60% on VSS at the west grant queue, where the west third of the die lies 40 um and more from every VSS bump.
+On the kept grid it drops 2.77% (run tall-2).
+
+Spare islands
+~~~~~~~~~~~~~
+
+The 24 islands of release 1.5 go in on a grid of 4 columns by 6 rows (``SPARE_GRID = 4 6``), release 1.5's grid turned
+with the die, with the same cells in each island. A cell of the grid is 24.84 by 26.93 um, so no site lies more than
+18.3 um from its cell's centre, and the layout figures hold every standard-cell site within 20 um of an island. The
+three islands nearest the register file hold ``fabric_clk`` scan flops and the one nearest the TAP the TCK flops,
+found by query as in release 1.5.
+
+Targets
+~~~~~~~
+
+Release 1.7 keeps release 1.6's limits, with the tall die's width and height as goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - setup at SS in func, capture, bist and shift
+     - at least +44 ps
+   * - hold at FF, TT and SS in every mode, with 10 ps uncertainty
+     - met, and at least +5 ps at FF
+   * - slew at every pin of the clock trees, SS and FF
+     - at most 60 ps
+   * - ``core_clk`` register skew
+     - at most 30 ps
+   * - register-file lead on the registers' mean
+     - 50 ps at SS and 27 ps at FF, each within 10 ps, at most 55 ps at SS and at least 20 ps at FF
+   * - cell area, spares included
+     - at most 5,884.3 um2
+   * - static IR drop at the workload's power
+     - at most 2.4% per rail, at the block's pins (sign-off) and at each of the eight phases (project's check)
+   * - die
+     - 103.68 um wide and 165.888 um high
+   * - scan
+     - 16 chains within 5 flops, lockup latches where a chain crosses clocks
+   * - SLVT
+     - at most 25% of instances
+   * - spare islands
+     - 24, with every standard-cell site within 20 um of one
