@@ -110,8 +110,11 @@ The first tree and global route
      - +75.8 ps
      - +8.1 ps
 
-Every crossbar port's setup slack at SS on the first tree (``make tall-port-slack``, estimated wires): the worst output
-is ``xbar_snoop_data[44]`` at +211.4 ps and the worst input ``xbar_req_valid`` at +155.0 ps. The register-file branch
+Every crossbar port's setup slack at SS on the first tree (``make tall-port-slack``, estimated wires, report
+``4_cts_crossbar_ports.rpt``): the 49 snoop outputs kept +211.4 ps (``xbar_snoop_data[44]``) to +373.1 ps, with
+``xbar_snoop_valid`` at +305.6 ps; the three ready outputs ``xbar_req_ready``, ``xbar_rel_ready`` and
+``xbar_birsp_ready`` kept +8,647 ps and more, which was not traced further. The worst of the 180 inputs was
+``xbar_req_valid`` at +155.0 ps, then ``xbar_snoop_ready`` at +183.9 ps. The register-file branch
 led by 50.7 to 53.6 ps at SS and 25.2 to 28.5 ps at FF on the tree stage's estimates.
 
 Global route left 12 gcell edges one track over capacity after repair, at the lower end of the west lock-table column
