@@ -675,12 +675,13 @@ all.
      - Met with the 10 ps uncertainty and release 1.5's +5 ps floor. Sign-off times the pass-through ports about
        1.7 ps lower than the flow, and the routed ECO mends every end under 8 ps (runs spares-2 and spares-3).
    * - release 1.7's tracker and snoop queue
-     - the tracker centres at y = 113.5 um (run tall-1 layout), in the macro block's upper half, and the snoop
-       scheduler's queue south of the block; the scheduler's 98 output and spare registers stand under their pins
+     - on the released layout the tracker's cells centre at y = 113.1 um, in the macro block's upper half, and the
+       snoop scheduler's at y = 58.4 um; its 98 output and spare registers stand under their pins, the 49 outputs'
+       at most 18.2 um from them (run tall-2)
      - Review row TL-04 puts the tracker and the whole scheduler in the north band. A placement region acts as a
        fence, and fencing whole units there kept out the synthesized logic between them and cost up to 470 ps of
-       setup at placement (run tall-1). The snoop outputs' registers stand at most 18.7 um from their pins, and the
-       crossbar ports keep at least +155 ps at SS on the first tree.
+       setup at placement (run tall-1). The crossbar ports kept at least +155 ps at SS on the first tree, and
+       sign-off's port timing passes (run tall-3).
    * - release 1.7's thin margins
      - cell area 5,872.6 um2 against 5,884.3 um2; worst bump phase 2.77% against 3% at 1.25 times the power; hold
        +8.8 ps at FF
