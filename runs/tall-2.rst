@@ -84,8 +84,9 @@ The kept layout
 ---------------
 
 All of the above in ``build/tall`` (``make tall-final``, commit 6e852de): setup at SS +89.4 ps at placement and
-+73.9 ps at global route, with 19 gcell edges one track over capacity, all at the lower west lock-table macro's pin
-side (x = 28 to 30 um, y = 55 to 73 um) but one, and none at the grant queues (TL-05); routed and extracted, the flow's
++73.9 ps at global route, with 19 gcell edges one track over capacity, 15 of them at the lower lock-table macros' pin sides
+(x = 28 to 30 um and 76 to 78 um, y = 55 to 71 um), three in the centre column and one in the north band, and none at
+the grant queues (TL-05); routed and extracted, the flow's
 setup +94.2 ps at SS and hold +9.0 ps, no delay cell needed by the routed ECO, 0 router violations, cells
 5,872.6 um2. ``make tall-checks``: all pass.
 
