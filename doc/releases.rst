@@ -54,7 +54,8 @@ Summary
      - ``signoff/grimma_op.toml`` (``grimma_op``)
    * - runs
      - tall-1 (floorplans, first layout and sign-off), tall-2 (grid, clock tree and scan inputs), tall-3
-       (sign-off with the record)
+       (sign-off with the record), signoff-14 (clean ``make signoff`` over the eight layouts and ``signoff run
+       --release``)
      - revc-1 (revision C and its bench), revc-2 (netlist study and plan), revc-3 (first ECO), revc-4 (the ECO,
        its checks, first full sign-off), revc-5 (sign-off), signoff-13 (clean ``make signoff`` over the seven
        layouts and ``signoff run --release``)
@@ -71,7 +72,7 @@ Summary
    * - verdicts
      - SIGNOFF PASS (29 checks, locked limits compared, goals 14 of 14, 3 of 3 planted faults), every project
        check passes with no pending row, equivalence proved, pin order as ``doc/pin_order_tall.csv``, the drop at
-       the eight bump phases, VIEWS PASS
+       the eight bump phases, VIEWS PASS; ``--release`` SIGNOFF PASS (30 checks, record 18 of 18)
      - SIGNOFF PASS (30 checks, locked limits compared, goals 17 of 17, 3 of 3 planted faults), every project
        check passes with no pending row, equivalence proved, pin order and LEF pins as release 1.2's, VIEWS PASS;
        ``--release`` SIGNOFF PASS (31 checks, record 18 of 18)

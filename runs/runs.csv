@@ -38,3 +38,4 @@ signoff-13,2026-12-25,releases 1.0 to 1.6: make signoff of cd56e05 from a clean 
 tall-1,2026-12-26,commit 3f31935: revision C in the tall outline (103.68 x 165.888 um),floorplan tries at placement; first routed layout; sign-off (FAIL: ir 2.50% VSS and one unbuffered scan input),+91.7,0,+6.6 (FF),12 gcell edges one track over at global route,0,5812,49.58,tall-1.rst
 tall-2,2026-12-26,commits 6e852de and e665851: grid from the tall drop maps and clock-tree and scan-input fixes,eleven whole layouts; kept layout to GDS with project checks and the drop at eight bump phases (worst 2.77% at 1.25 times),+94.2 (flow),0,+9.0 (flow),,0,5873,49.93,tall-2.rst
 tall-3,2026-12-26,commit e665851: release 1.7's layout (9b665d2b5e86),sign-off --record (PASS),+102.8,0,+8.8 (FF),,0,5873,49.93,tall-3.rst
+signoff-14,2026-12-26,releases 1.0 to 1.7: make signoff of b939274 from a clean clone,eight layouts byte for byte; sign-off in all eight (PASS) and every project check; sign-off --release of release 1.7 (PASS),+102.8,0,+8.8 (FF),,0,5873,49.93,signoff-14.rst

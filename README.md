@@ -23,8 +23,8 @@ all seven layouts of that time byte for byte from a clean clone with SIGNOFF PAS
 Release 1.7 (commit `b939274`) is revision C laid out anew in a tall outline, 103.68 um east-west by 165.888 um
 north-south, for chips that place the eight slices side by side (runs tall-1 to tall-3). It gave SIGNOFF PASS in run
 tall-3 (goals 14 of 14, faults 3 of 3) with every project check passing, the drop at the eight bump phases of abutted
-slices included. The clean `make signoff` over all eight layouts and `--release` on `b939274` are recorded in the
-*Releases* document when they end.
+slices included. Run signoff-14 rebuilt all eight layouts byte for byte from a clean clone of `b939274`, with SIGNOFF
+PASS in each and every project check passing (listed misses as before), and `signoff run --release` passed on it.
 
 Release 1.5 (commit `807d267`), revision B with 24 spare islands, and release 1.3, the 900 MHz grade of revision B
 (commit `408e8d5`), are closed. Release 1.4 (commit `1acc9da`) keeps its two lead windows as listed misses, and
