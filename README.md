@@ -94,7 +94,7 @@ The test command is `make ci`, which CI runs from a clean checkout (`.ci/run`). 
 - the grade's and release 1.7's flows through placement, their floorplan checks and `signoff run --early` on their
   placed DEFs
 
-It took 10 min 19 s on a clean clone of commit `ac423ee` (13 min 56 s on `cd56e05` beside a `make signoff`).
+It took 17 min 13 s on a clean clone of commit `89116fa` (the tall layout's placement and early sign-off added), with one sign-off run beside it for its first two minutes, and 20 min 6 s beside two sign-off runs; the 20 minute limit leaves little room when the machine is shared.
 
 | target | what it does |
 |---|---|
