@@ -828,7 +828,7 @@ and ``BIST_ADDR`` 0 to 9 (the first failing address of each macro).
      - register length
    * - ``IDCODE``, selected after reset
      - 4'b0001
-     - 32, reads 32'h2475_2001 (release 1.0: 32'h1475_2001)
+     - 32, reads 32'h3475_2001 (revision B: 32'h2475_2001, release 1.0: 32'h1475_2001)
    * - ``BIST_CTRL``
      - 4'b0100
      - 32

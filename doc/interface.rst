@@ -34,7 +34,8 @@ Clocks and resets
      - TRST*, active low, asynchronous
 
 The three clocks are asynchronous to each other in the functional modes. In scan shift ``core_clk`` and ``fabric_clk``
-run at 100 MHz in phase.
+run at 100 MHz in phase. Each clock may run at any period above its rated one, and between ``core_clk`` and
+``fabric_clk`` only the limit under *Counters* applies.
 
 Core reset
 ~~~~~~~~~~
@@ -49,8 +50,9 @@ Let edge *k* be the first ``core_clk`` edge at which the second stage samples 0.
   transfers not yet granted, snoops not yet sent, the lock table's contents, wait lists, tracker entries and queued
   grants. ``xbar_snoop_valid`` and ``mc_grant_valid`` are 0 after edge *k*+2 until the reset is over.
 * After ``core_rst_n`` rises, the logic leaves reset three edges later and runs the init sweep, which writes an empty
-  entry into each of the 128 sets of the four ways (128 cycles). The ready outputs rise at the edge after the sweep
-  ends, and a transfer in that first ready cycle is accepted and served normally.
+  entry into each of the 128 sets of the four ways (128 cycles). The ready outputs rise right after the edge that
+  follows the sweep, which is edge *r*\ +132 when edge *r* is the last ``core_clk`` edge that samples ``core_rst_n``
+  low (*r*\ +129 in test mode). A transfer at edge *r*\ +133, the first ready edge, is accepted and served normally.
 
 The minimum core reset is 16 ``core_clk`` cycles with the clock running. In addition, the crossbar must discard every
 snoop that the slice sent before the reset and every response to such a snoop: no ``xbar_birsp`` transfer after the
@@ -61,8 +63,9 @@ names (see below), which catches most stale responses, but not one for the same 
 A core reset alone leaves the register file, the counters and the TAP's registers as they are. ``STATUS.core_reset``
 reads 1 while the core is in reset or sweeping. A BIST run in progress is abandoned, and the BIST controller's done,
 pass and fail results are cleared, so ``bist_done`` then reads 0 in ``STATUS`` and ``BIST_STATUS`` while the copies
-of the fail flags and addresses already taken by the register file and the TAP stay. A start request that was not yet
-answered is answered after the reset. A start is never carried out twice.
+of the fail flags and addresses already taken by the register file and the TAP stay. A start is answered when the core
+refuses it or begins its run, and a core reset before that lets it be answered after the reset. A start is never
+carried out twice.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -78,7 +81,8 @@ from the end of the core reset. This holds at any ratio of the two clock periods
 *Counters*. Release 1.0 restarts the counters correctly only while the ``core_clk`` period is below twice the
 ``fabric_clk`` period, and may count too many events after a fabric reset with a slower ``core_clk``. The BIST results in ``STATUS``, ``BIST_FAIL`` and ``BIST_ADDR`` read 0 after a fabric
 reset and are taken again from the BIST controller if its last run is still marked done. The minimum fabric reset is
-4 ``fabric_clk`` cycles. While ``fabric_rst_n`` is low ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
+4 ``fabric_clk`` cycles. From the first ``fabric_clk`` edge at which ``fabric_rst_n`` is low until its release,
+``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
 
 At power-up both resets must be applied with both clocks running, and ``fabric_rst_n`` must stay low until at least
 5 ``core_clk`` cycles plus 4 ``fabric_clk`` cycles after ``core_rst_n`` falls. The counters' restart takes its first
@@ -302,26 +306,32 @@ Snoops
 ~~~~~~
 
 Snoops leave one per cycle at most, each to one host. Tracker entries are served in the order in which they first
-had a snoop to send, and within an entry the lowest host number goes first. The order between lines is therefore
-not the order of the requests. A stalled
-``xbar_snoop_ready`` stalls only the snoop output. Requests that need no tracker entry go on, and requests that need a
-new one are replayed once the tracker is full.
+had a snoop to send, and within an entry the lowest host number goes first. An entry that gets a new snoop after all
+of its snoops were sent takes its turn again behind entries that already have snoops to send. The order between lines
+is therefore not the order of the requests. The order holds as snoops enter the slice's output queue of two (the
+output register and a spare behind it), so a host added while the output is stalled follows the snoops already
+queued. A stalled ``xbar_snoop_ready`` stalls only the snoop output. Requests that need no tracker entry go on, and
+requests that need a new one are replayed once the tracker is full.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An uncontended request without sharers, to a line with no entry, reaches ``mc_grant_valid`` at most 7 ``core_clk``
-cycles after the cycle in which the port accepts it, when no other port competes in that cycle and ``mc_grant_ready``
-is 1. A stream of such ``WRITE`` requests is accepted and granted at one per cycle. ``xbar_req_ready`` falls when the
-grant queue cannot take one grant for every operation in flight, or when the replay queue could not take every request
-in flight.
+An uncontended request without sharers, to a line with no entry, reaches ``mc_grant_valid`` within 7 ``core_clk``
+cycles, counted from the edge at which the port accepts the request to the first edge at which ``mc_grant_valid`` is
+sampled 1 (6 in the RTL). Uncontended means that no wake, replay or grant is queued, no other port competes in the
+cycle after the acceptance and ``mc_grant_ready`` is 1. A stream of such ``WRITE`` requests is accepted and granted at
+one per cycle. After the first, the waiters of one line are granted by wakes at one every 3 cycles. Wakes of different
+lines interleave, up to one grant a cycle. ``xbar_req_ready`` falls when the grant queue cannot take one grant for
+every operation in flight, or when the replay queue could not take every request in flight.
 
 Memory parity
 ~~~~~~~~~~~~~
 
-Lock-table entries and wait-list nodes carry even parity, checked on every read in traffic. A parity error is counted
-in ``PARITY_ERRORS``, at most once per operation, and the operation goes on with the data as read. ``ERR_INJECT`` flips the parity bit of the next
-entry or node write, so that the check can be seen to act.
+Lock-table entries and wait-list nodes carry even parity, checked on every read in traffic. Every operation checks all
+four ways of its set, so a corrupted entry, in use or free, is counted by each operation on the set until it is written
+again. A parity error is counted in ``PARITY_ERRORS`` once for each of the port, the lock table and the wait list in
+which an operation finds one, and the operation goes on with the data as read. ``ERR_INJECT`` flips the parity bit of
+the next entry or node write, so that the check can be seen to act.
 
 Pass-through (west to east, ``core_clk``)
 -----------------------------------------
@@ -338,7 +348,8 @@ transfers (``hsize`` 2) to word addresses in the map are accepted, with zero wai
 other NONSEQ or SEQ transfer gets the two-cycle ERROR response and changes nothing. IDLE and BUSY transfers get a
 zero-wait OKAY. A write to a read-only register is accepted with OKAY and changes nothing, ``ERR_INJECT`` reads 0,
 and bits that the table does not name read 0. A start or an injection written while an earlier one is still
-being passed to the core waits and follows it; further writes in that time merge with the waiting one.
+being passed to the core waits and follows it. Further writes in that time merge with the waiting one, and merged
+``ERR_INJECT`` writes act as one with their bits ORed.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +425,8 @@ being passed to the core waits and follows it; further writes in that time merge
 A counter shows an event at most 16 ``fabric_clk`` cycles after it happens in the core. The ``fabric_clk`` period must
 be below 14 ``core_clk`` periods, because the core passes each event bit to the fabric side as a 4-bit Gray count,
 which wraps when 16 core edges fall between two fabric edges. There is no limit for a slow ``core_clk``. Counters wrap. A write clears
-the counter, and events that reach it in the same cycle are still counted.
+the counter, and events that reach it in the same cycle are still counted. A read returns the count as it stands at
+the start of its data phase.
 
 Error summary
 ~~~~~~~~~~~~~
@@ -428,6 +440,7 @@ it is, and the other ``STATUS`` bits stay read-only. An event that the counters 
 does not set it either. A fabric reset clears it, while a core reset or a TAP reset alone leaves it.
 
 A management controller can therefore poll one word per slice and read the two counters only when the bit is set.
+Firmware clears the bit before it reads the counters, so an error counted after the clear sets it again.
 For example, an idle slice with no BIST result reads ``STATUS`` as 32'h0. After one parity error at a port it reads
 32'h20, and ``PARITY_ERRORS`` one more. A write of 32'h20 to ``STATUS`` then clears the bit and leaves the counter
 as it is.
@@ -466,7 +479,13 @@ records for each macro a fail flag and the first failing address. With inject se
 address *inject address* of macro *inject macro* is inverted, so that March C- fails there. After the run the init
 sweep clears the sets and the free list, tracker and grant queue are reset. The ready outputs stay low from the start
 to the end of that sweep. A start is in service from its acceptance to its refusal or to the end of the init sweep
-after its run. A start from the other source that arrives in that time is refused at once as busy.
+after its run. A start from either source that reaches the core in that time is refused at once as busy.
+
+After a start's write, ``STATUS`` keeps the last run's done and pass until busy rises, and shows the start's answer
+(busy, or ``bist_refused`` for a start refused at once as busy) within 3 ``core_clk`` cycles plus 4 ``fabric_clk``
+cycles, which is 5 ``fabric_clk`` cycles at the rated clocks. A start that finds the slice not idle drops busy again
+after the drain, and ``bist_refused`` follows one ``fabric_clk`` cycle later. At a run's end busy falls one
+``fabric_clk`` cycle before done rises, so firmware waits for done.
 
 TAP (south edge, ``tap_tck``)
 -----------------------------
@@ -506,7 +525,7 @@ the falling edge. Update-IR and Update-DR take effect at the rising edge that le
      - 4'b0110
      - SCAN_CTRL
      - 32
-     - current value
+     - the 32 bits last written, whether or not they took effect
      - written when at least 32 bits were shifted
    * - ``BYPASS``
      - 4'b1111 and every unlisted code
@@ -523,9 +542,10 @@ than the register, still writes the last 32 bits shifted in.
 
 ``BIST_CTRL`` has the layout of the AHB-Lite register. A write with bit 0 set issues one start request, and the bit
 reads back as written, so a later scan that captures and writes the same value starts again only if it was shifted in
-full. ``SCAN_CTRL`` [0] is test mode, which takes effect only when [31:16] is 16'h5CA7 and [15:1] is 0 in the same
-write. ``BIST_STATUS`` holds [9:0] the fail flags, [10] busy, [11] done, [12] pass, [13] refused (the last start
-from the TAP) and [83:14] the first failing address of macro *n* in bits [14 + 7 *n* +: 7].
+full. ``SCAN_CTRL`` [0] is test mode. Every full write sets test mode to bit 0 if [31:16] holds the key 16'h5CA7 and
+[15:1] is 0, and clears it otherwise. ``BIST_STATUS`` holds [9:0] the fail flags, [10] busy, [11] done, [12] pass,
+[13] refused (the last start from the TAP) and [83:14] the first failing address of macro *n* in bits
+[14 + 7 *n* +: 7].
 
 Scan (south edge)
 -----------------
