@@ -1,4 +1,4 @@
-include = ["signoff/grimma_op.limits.toml", "signoff/grimma_op_common.toml", "signoff/grimma_op_bumps.toml", "signoff/grimma_op_status_reserved.toml", "signoff/grimma_op_modes.toml"]
+include = ["signoff/grimma_op.limits.toml", "signoff/grimma_op_common.toml", "signoff/grimma_op_crossings.toml", "signoff/grimma_op_bumps.toml", "signoff/grimma_op_status_reserved.toml", "signoff/grimma_op_modes.toml"]
 design = "design.json"
 
 [files]

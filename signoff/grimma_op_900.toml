@@ -1,6 +1,6 @@
 # The 900 MHz grade of revision B: revision B's RTL and bench laid out anew at 1.111 ns, in release 1.2's die and
 # pins
-include = ["signoff/grimma_op_900.limits.toml", "signoff/grimma_op_common.toml", "signoff/grimma_op_bumps.toml", "signoff/grimma_op_status_reserved.toml"]
+include = ["signoff/grimma_op_900.limits.toml", "signoff/grimma_op_common.toml", "signoff/grimma_op_crossings.toml", "signoff/grimma_op_bumps.toml", "signoff/grimma_op_status_reserved.toml"]
 design = "build/revb/design.json"
 
 [files]

@@ -1,6 +1,6 @@
 # Revision B: release 1.0 with the counter restart handshake and IDCODE version 2, made as a functional ECO on the
 # release's routed database
-include = ["signoff/grimma_op_revb.limits.toml", "signoff/grimma_op_common.toml", "signoff/grimma_op_bumps.toml", "signoff/grimma_op_status_reserved.toml", "signoff/grimma_op_modes.toml"]
+include = ["signoff/grimma_op_revb.limits.toml", "signoff/grimma_op_common.toml", "signoff/grimma_op_crossings.toml", "signoff/grimma_op_bumps.toml", "signoff/grimma_op_status_reserved.toml", "signoff/grimma_op_modes.toml"]
 design = "build/revb/design.json"
 
 [files]

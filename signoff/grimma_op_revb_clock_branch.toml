@@ -1,6 +1,6 @@
 # Revision B with its register-file clock branch rebuilt for its edges: release 1.2's routed layout with the branch
 # of the 900 MHz grade in place of the first one, as a physical ECO
-include = ["signoff/grimma_op_revb_clock_branch.limits.toml", "signoff/grimma_op_common.toml", "signoff/grimma_op_bumps.toml", "signoff/grimma_op_status_reserved.toml", "signoff/grimma_op_modes.toml"]
+include = ["signoff/grimma_op_revb_clock_branch.limits.toml", "signoff/grimma_op_common.toml", "signoff/grimma_op_crossings.toml", "signoff/grimma_op_bumps.toml", "signoff/grimma_op_status_reserved.toml", "signoff/grimma_op_modes.toml"]
 design = "build/revb/design.json"
 
 [files]

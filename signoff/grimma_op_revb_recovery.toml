@@ -1,6 +1,6 @@
 # Revision B after area and power recovery: revision B's RTL and bench, with its routed layout's hold buffers taken
 # out where the routed parasitics show them unneeded and the rest made the kit's delay cells, as a physical ECO
-include = ["signoff/grimma_op_revb_recovery.limits.toml", "signoff/grimma_op_common.toml", "signoff/grimma_op_bumps.toml", "signoff/grimma_op_status_reserved.toml", "signoff/grimma_op_modes.toml"]
+include = ["signoff/grimma_op_revb_recovery.limits.toml", "signoff/grimma_op_common.toml", "signoff/grimma_op_crossings.toml", "signoff/grimma_op_bumps.toml", "signoff/grimma_op_status_reserved.toml", "signoff/grimma_op_modes.toml"]
 design = "build/revb/design.json"
 
 [files]

@@ -1,6 +1,6 @@
 # Release 1.5: revision B laid out anew at 800 MHz with 24 spare islands, in release 1.2's die and pins, so that the
 # chip takes it in release 1.4's place and later fixes can be made in metal
-include = ["signoff/grimma_op_revb_spares.limits.toml", "signoff/grimma_op_common.toml", "signoff/grimma_op_bumps.toml", "signoff/grimma_op_status_reserved.toml", "signoff/grimma_op_modes.toml"]
+include = ["signoff/grimma_op_revb_spares.limits.toml", "signoff/grimma_op_common.toml", "signoff/grimma_op_crossings.toml", "signoff/grimma_op_bumps.toml", "signoff/grimma_op_status_reserved.toml", "signoff/grimma_op_modes.toml"]
 design = "build/revb/design.json"
 
 [files]

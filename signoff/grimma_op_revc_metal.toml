@@ -1,6 +1,6 @@
 # Release 1.6: revision C (STATUS.error_seen, ID and IDCODE version 3) made in metal only on release 1.5's routed
 # database, whose spare cells take the change
-include = ["signoff/grimma_op_revc_metal.limits.toml", "signoff/grimma_op_common.toml", "signoff/grimma_op_bumps.toml", "signoff/grimma_op_modes.toml"]
+include = ["signoff/grimma_op_revc_metal.limits.toml", "signoff/grimma_op_common.toml", "signoff/grimma_op_crossings.toml", "signoff/grimma_op_bumps.toml", "signoff/grimma_op_modes.toml"]
 design = "build/revc/design.json"
 
 [files]

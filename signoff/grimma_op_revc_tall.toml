@@ -1,6 +1,6 @@
 # Release 1.7: revision C laid out anew in the tall outline, release 1.2's die turned a quarter, for chips that put
 # the eight slices side by side between the crossbar and the memory controllers
-include = ["signoff/grimma_op_revc_tall.limits.toml", "signoff/grimma_op_common.toml", "signoff/grimma_op_modes.toml", "signoff/grimma_op_bumps_tall.toml"]
+include = ["signoff/grimma_op_revc_tall.limits.toml", "signoff/grimma_op_common.toml", "signoff/grimma_op_crossings.toml", "signoff/grimma_op_modes.toml", "signoff/grimma_op_bumps_tall.toml"]
 design = "build/revc/design.json"
 
 [files]

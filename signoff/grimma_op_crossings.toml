@@ -1,0 +1,73 @@
+# Clock and reset crossings of revisions A to C, shared by releases 1.0 to 1.7 and the 900 MHz grade
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func", "bist"]
+reason = "core reset pin, sampled on both edges by the three-stage core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the synchronizer so that the tester controls the core reset, and holds it across each capture"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+reason = "TRST* clears the TAP asynchronously; TMS is held high across the release, so the controller stays in Test-Logic-Reset whichever TCK edge a flop first sees it at"
+
+# BIST start handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_req", "u_fabric.u_registers.u_bist_request.request"]
+reason = "BIST start requests from the TAP and from AHB-Lite, four-phase handshakes into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.tap_start_ack", "u_bist.ahb_start_ack"]
+reason = "acknowledges of the BIST start handshakes back to the TAP and to the register file"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.request_inject", "u_tap.request_macro", "u_tap.request_address", "u_tap.request_bit", "u_fabric.u_registers.u_bist_request.fields"]
+reason = "start fields, held with their request and loaded in the core when the synchronized request is accepted"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.tap_start_refused", "u_bist.ahb_start_refused"]
+reason = "refused flags, held while the acknowledge is up and read when the synchronized acknowledge arrives"
+
+# BIST status and results
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.busy", "u_bist.done", "u_core_reset.status_reset"]
+reason = "BIST and core reset status levels into the TAP and the register file"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.fail", "u_bist.fail_addr"]
+reason = "BIST results, stable while done is high and captured when the synchronized done rises"
+
+# Register file to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric.u_registers.slice_id_value"]
+reason = "CONFIG slice id, written only while no traffic is in flight"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric.u_registers.u_entry_inject.request", "u_fabric.u_registers.u_node_inject.request"]
+reason = "parity injection pulse requests"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric.u_registers.u_entry_inject.acknowledge", "u_fabric.u_registers.u_node_inject.acknowledge"]
+reason = "acknowledges of the parity injection handshakes"
+
+# Event counters
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric.u_registers.g_counter*.u_counter.core_gray"]
+reason = "Gray-coded event lanes, of which one bit changes per core edge"
