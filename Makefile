@@ -36,6 +36,7 @@ include scripts/views.mk
 include scripts/ir_estimate.mk
 include eco/revb.mk
 include eco/revc.mk
+include eco/revd.mk
 include eco/revb_eco.mk
 include eco/recovery.mk
 include eco/clock_branch.mk

@@ -441,7 +441,7 @@ end;
 
 ruleset h: host_t do
   rule "request"
-    request_port[h].full & replay_count = 0
+    request_port[h].full & replay_count < REPLAYS
   ==>
   var request: request_t;
   begin
@@ -451,7 +451,11 @@ ruleset h: host_t do
     host_state[h][request.line] := WAITING;
     order[request.line][order_count[request.line]] := h;
     order_count[request.line] := order_count[request.line] + 1;
-    if !process_request(request) then
+    -- a request to a set with replays waiting follows them into the queue
+    if replay_count > 0 then
+      replays[replay_count] := request;
+      replay_count := replay_count + 1;
+    elsif !process_request(request) then
       replays[replay_count] := request;
       replay_count := replay_count + 1;
     end;

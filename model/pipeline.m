@@ -99,6 +99,9 @@ var
     full: boolean;
     operation: operation_t;
     read: ways_t;
+    from_queue: boolean;
+    behind: boolean;
+    triggered: boolean;
   end;
   p3: record
     full: boolean;
@@ -114,7 +117,7 @@ var
   -- internal queues
   replay_count: 0..REPLAYS;
   replays: array [0..REPLAYS - 1] of operation_t;
-  retry: boolean;
+  armed: array [0..REPLAYS - 1] of boolean;
   wake_count: 0..WAKES;
   wakes: array [0..WAKES - 1] of line_t;
   grants_queued: 0..GRANT_SLOTS;
@@ -166,10 +169,24 @@ begin
   return REPLAYS - replay_count;
 end;
 
-procedure push_replay(operation: operation_t);
+-- A request from the port is the youngest and goes to the back. A retried request is older than every
+-- request still in the queue, so it goes back to the front, after a retried request of this cycle.
+procedure push_replay(operation: operation_t; front: 0..REPLAYS; ready: boolean);
 begin
   assert replay_count < REPLAYS "replay queue overflow";
-  replays[replay_count] := operation;
+  for i := REPLAYS - 1 to 1 by -1 do
+    if i > front & i <= replay_count then
+      replays[i] := replays[i - 1];
+      armed[i] := armed[i - 1];
+    end;
+  end;
+  if front < replay_count then
+    replays[front] := operation;
+    armed[front] := ready;
+  else
+    replays[replay_count] := operation;
+    armed[replay_count] := ready;
+  end;
   replay_count := replay_count + 1;
 end;
 
@@ -185,8 +202,10 @@ begin
   for i := 0 to REPLAYS - 1 do
     if i + 1 < replay_count then
       replays[i] := replays[i + 1];
+      armed[i] := armed[i + 1];
     else
       undefine replays[i];
+      armed[i] := false;
     end;
   end;
   replay_count := replay_count - 1;
@@ -237,8 +256,8 @@ function request_port_drains(port: 0..2): boolean;
 begin
   return request_slot.full & port = 0
          & grants_queued + in_flight() + 1 <= GRANT_SLOTS
-         & wake_count = 0 & !(retry & replay_count > 0)
-         & replay_count = 0 & queue_free() >= requests_in_p2() + 1;
+         & wake_count = 0 & !(replay_count > 0 & armed[0])
+         & queue_free() >= requests_in_p2() + 1;
 end;
 
 
@@ -514,7 +533,9 @@ begin
 
   replay_count := 0;
   undefine replays;
-  retry := false;
+  for i := 0 to REPLAYS - 1 do
+    armed[i] := false;
+  end;
   wake_count := 0;
   undefine wakes;
   grants_queued := 0;
@@ -559,6 +580,8 @@ ruleset port: 0..2; ready: boolean; offer: offer_t; h: host_t; l: line_t; opcode
     from_port: 0..3;
     credit: boolean;
     held_set: boolean;
+    from_queue: boolean;
+    front: 0..REPLAYS;
     new_entry: entry_t;
     write_entry: boolean;
     p3_full: boolean;
@@ -598,6 +621,7 @@ ruleset port: 0..2; ready: boolean; offer: offer_t; h: host_t; l: line_t; opcode
 
     -- P1: arbitration, wake first, then replay, then the ports
     credit := grants_queued + in_flight() + 1 <= GRANT_SLOTS;
+    -- a request issued while replays of its set wait follows them into the queue
     held_set := replay_count > 0;
     issue := false;
     from_port := 3;
@@ -607,10 +631,10 @@ ruleset port: 0..2; ready: boolean; offer: offer_t; h: host_t; l: line_t; opcode
         issue := true;
         issued.kind := WAKE;
         issued.line := wakes[0];
-      elsif retry & replay_count > 0 then
+      elsif replay_count > 0 & armed[0] then
         issue := true;
         issued := replays[0];
-      elsif port = 0 & request_slot.full & !held_set & queue_free() >= requests_in_p2() + 1 then
+      elsif port = 0 & request_slot.full & queue_free() >= requests_in_p2() + 1 then
         issue := true;
         issued := request_slot.operation;
         from_port := 0;
@@ -709,7 +733,9 @@ ruleset port: 0..2; ready: boolean; offer: offer_t; h: host_t; l: line_t; opcode
         end;
       end;
 
-      if operation.kind = REQUEST then
+      if operation.kind = REQUEST & p2.behind then
+        replay := true;
+      elsif operation.kind = REQUEST then
         -- resource checks
         snoop_needed := false;
         holder_named := hit & view[hit_way].held & operation.sharers[view[hit_way].holder]
@@ -735,10 +761,22 @@ ruleset port: 0..2; ready: boolean; offer: offer_t; h: host_t; l: line_t; opcode
       end;
 
       if replay then
-        -- the request and a younger request to the set in P1 go to the replay queue
-        push_replay(operation);
-        if issue & issued.kind = REQUEST then
-          push_replay(issued);
+        -- the request and a younger request to the set in P1 go to the replay queue, in age order. A
+        -- request that was forced behind an older one, or that a release, response or wake leaving P3
+        -- may have helped, is retried without waiting for the next one.
+        from_queue := issue & issued.kind = REQUEST & from_port = 3;
+        front := 0;
+        if !p2.from_queue then
+          front := REPLAYS;
+        end;
+        push_replay(operation, front, p2.behind | p2.triggered | trigger);
+        if issue & issued.kind = REQUEST & (from_port = 0 | p2.from_queue) then
+          if from_queue then
+            front := 1;
+          else
+            front := REPLAYS;
+          end;
+          push_replay(issued, front, true);
           diverted := true;
         end;
         p3.full := false;
@@ -799,6 +837,9 @@ ruleset port: 0..2; ready: boolean; offer: offer_t; h: host_t; l: line_t; opcode
       p2.full := true;
       p2.operation := issued;
       p2.read := next_p2_read;
+      p2.from_queue := issued.kind = REQUEST & from_port = 3;
+      p2.behind := issued.kind = REQUEST & from_port = 0 & held_set;
+      p2.triggered := trigger;
       if p4.entry_written then
         undefine p2.read[p4.way];
       end;
@@ -806,9 +847,18 @@ ruleset port: 0..2; ready: boolean; offer: offer_t; h: host_t; l: line_t; opcode
       p2.full := false;
       undefine p2.operation;
       undefine p2.read;
+      undefine p2.from_queue;
+      undefine p2.behind;
+      undefine p2.triggered;
     end;
     -- replays retry after every release, response or wake leaves P3
-    retry := trigger | (retry & !replay & replay_count > 0);
+    if trigger then
+      for i := 0 to REPLAYS - 1 do
+        if i < replay_count then
+          armed[i] := true;
+        end;
+      end;
+    end;
 
     -- snoops leave one per cycle
     sent := false;
@@ -897,7 +947,7 @@ invariant "the holder in the table is the owner"
 -- With every event source quiet, nothing may be left waiting: a replay that never
 -- retries, a waiter that is never woken or a leaked node, entry or tracker entry.
 invariant "no deadlock"
-  (!p2.full & !p3.full & !p4.grant & wake_count = 0 & !retry
+  (!p2.full & !p3.full & !p4.grant & wake_count = 0 & !(replay_count > 0 & armed[0])
    & !release_slot.full & !response_slot.full
    & (forall t: tracker_t do !trackers[t].used end)
    & (forall x: line_t do !owner[x].held end))
