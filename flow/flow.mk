@@ -59,12 +59,13 @@ FLOW_LAYOUT_THREADS ?= 4
 flow_settings = { $(foreach config,$(FLOW_CONFIGS),sed -n '1,/^\# $(1)/p' $(config);) } | sha256sum
 
 # Writes the hash of files, settings and the config.mk part named by the third argument; the file changes only
-# when the hash does. A stage removes only its own results: make has already looked at the later stages' files,
+# when the hash does, and each call writes its own temporary file, so that makes running side by side may hash the
+# same inputs. A stage removes only its own results: make has already looked at the later stages' files,
 # which stay valid while the database they hash is unchanged.
 define flow_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; $(if $(3),$(call flow_settings,$(3));) } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; $(if $(3),$(call flow_settings,$(3));) } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "$(notdir $@) changed"; fi
 endef
 
 # Wall time of each stage, in build/flow/runtimes.txt
