@@ -22,6 +22,9 @@ help:
 	@echo "make revc-sources   revision C's patched sources and bench in build/revc"
 	@echo "make revc-metal   release 1.6, revision C in metal on release 1.5's routed database, in build/revc_metal"
 	@echo "make tall-final   release 1.7, revision C in the tall outline, to GDS in build/tall (tall-STAGE for any stage)"
+	@echo "make revd-sources   revision D's patched sources and bench in build/revd"
+	@echo "make revd-final   release 1.8, revision D in release 1.2's die, to GDS in build/revd_wide (revd-STAGE)"
+	@echo "make revd-tall-final   release 1.9, revision D in the tall outline, to GDS in build/revd_tall (revd-tall-STAGE)"
 	@echo "make recovery   revision B's area and power recovery: routed timing, the plan, the ECO on revision B's layout"
 	@echo "make views      hand-off views of the routed block in build/views, each read back"
 	@echo "make ir-estimate   static IR drop of the routed block with 1.5 mW per register file, in build/power_estimate"
@@ -44,22 +47,26 @@ include eco/clock_branch_diagnosis.mk
 include flow/grade_900.mk
 include flow/spares.mk
 include flow/tall.mk
+include flow/revd.mk
 include eco/revc_metal.mk
 include scripts/grade_diagnosis.mk
 
-# The whole sign-off of the eight layouts: release 1.0's layout, revision B's ECO on it, the recovery on that, the
-# 900 MHz grade, the clock-branch ECO on the recovery, release 1.5 with its spare islands, revision C in metal on it
-# and revision C in the tall outline. Sign-off runs in each configuration, SIGNOFF_PARALLEL at a time, then the project's checks on each final layout, its equivalence proof, pin order and hand-off views, one
-# layout after the other. The target fails if any part does, after running the rest. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv; run it with SIGNOFF_PARALLEL=1, since every run rewrites that file.
+# The whole sign-off of the eight layouts that the build makes: release 1.0's layout, revision B's ECO on it, the
+# recovery on that, the 900 MHz grade, release 1.5 with its spare islands, revision C in the tall outline, and
+# revision D in release 1.2's die and in the tall outline. The clock-branch ECO (release 1.4) and revision C in metal
+# (release 1.6) keep their targets but are no longer built here, since no later layout starts from them. Sign-off
+# runs in each configuration, SIGNOFF_PARALLEL at a time, then the project's checks on each final layout, its
+# equivalence proof, pin order and hand-off views, one layout after the other. The target fails if any part does,
+# after running the rest. SIGNOFF_ARGS=--record renews runs/signoff.csv; run it with SIGNOFF_PARALLEL=1, since every
+# run rewrites that file.
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_PARTS := release revb recovery grade clock-branch spares revc-metal tall
+SIGNOFF_PARTS := release revb recovery grade spares tall revd revd-tall
 REVB_VIEWS := build/revb/views
 REVB_CHECKS := CHECK_DESIGN=$(REVB_DESIGN) NETLIST=$(REVB_FINAL_DIR)/$(FLOW_TOP).v DEF=$(REVB_FINAL_DIR)/$(FLOW_TOP).def \
 	CHAIN_REPORT=$(REVB_CHAIN_REPORT) CHECK_DIR=build/checks/revb
 
 signoff: $(FLOW_FINAL_GDS) $(REVB_FINAL_DIR)/$(FLOW_TOP).gds $(REC_FINAL_DIR)/$(FLOW_TOP).gds grade-final \
-	$(CB_FINAL_DIR)/$(FLOW_TOP).gds spares-final revc-metal tall-final
+	spares-final tall-final revd-final revd-tall-final
 	status=0; \
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_PARALLEL) -O $(addprefix signoff-run-,$(SIGNOFF_PARTS)) || status=1; \
 	for part in $(SIGNOFF_PARTS); do $(MAKE) --no-print-directory signoff-checks-$$part || status=1; done; \
@@ -194,6 +201,37 @@ signoff-checks-tall: tall-final
 	$(MAKE) --no-print-directory tall-check-bumps || status=1; \
 	exit $$status
 
+# Release 1.8 is revision D in release 1.2's die and pins with release 1.5's flow: its own checks with revision C's
+# registers, the proof, release 1.2's pin order and LEF pins, and the floorplan check
+signoff-run-revd: revd-final
+	signoff run signoff/grimma_op_revd.toml -j 8 --out build/signoff/revd $(SIGNOFF_ARGS)
+
+signoff-checks-revd: revd-final
+	status=0; \
+	$(MAKE) --no-print-directory revd-checks || status=1; \
+	$(MAKE) --no-print-directory revd-equivalence || status=1; \
+	$(MAKE) --no-print-directory check-pin-order PIN_ORDER_DEF=$(REVD_WIDE_FINAL_DIR)/$(FLOW_TOP).def || status=1; \
+	$(MAKE) --no-print-directory revd-views || status=1; \
+	python3 scripts/lef_pins.py $(REC_VIEWS)/grimma_op.lef $(REVD_WIDE_VIEWS)/grimma_op.lef || status=1; \
+	$(MAKE) --no-print-directory revd-check-floorplan-final || status=1; \
+	exit $$status
+
+# Release 1.9 is revision D in the tall outline with release 1.7's flow: the same checks as release 1.7's
+signoff-run-revd-tall: revd-tall-final
+	signoff run signoff/grimma_op_revd_tall.toml -j 8 --out build/signoff/revd_tall $(SIGNOFF_ARGS)
+
+signoff-checks-revd-tall: revd-tall-final
+	status=0; \
+	$(MAKE) --no-print-directory revd-tall-checks || status=1; \
+	$(MAKE) --no-print-directory revd-tall-equivalence || status=1; \
+	$(MAKE) --no-print-directory check-pin-order PIN_ORDER_DEF=$(REVD_TALL_FINAL_DIR)/$(FLOW_TOP).def \
+	    PIN_ORDER_FILE=$(TALL_PIN_ORDER) || status=1; \
+	$(MAKE) --no-print-directory revd-tall-views || status=1; \
+	$(MAKE) --no-print-directory revd-tall-check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory revd-tall-ir-phases || status=1; \
+	$(MAKE) --no-print-directory revd-tall-check-bumps || status=1; \
+	exit $$status
+
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_PARTS)) $(addprefix signoff-run-,$(SIGNOFF_PARTS)) \
 	$(addprefix signoff-checks-,$(SIGNOFF_PARTS))
 
@@ -201,17 +239,17 @@ signoff-checks-tall: tall-final
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/function
 
-# Revision B's and revision C's benches on their patched sources, and the configurations of the recovery, the 900 MHz
-# grade, the clock-branch ECO, release 1.5 and release 1.7 against the lock. Where no lock is at hand the lock check
-# has nothing to judge, so each run judges the sources' design check too.
-check-function-revb: revb-sources revc-sources
+# Revision B's and revision D's benches on their patched sources, and the configurations of the recovery, the 900 MHz
+# grade, releases 1.5 and 1.7 and revision D's tall layout against the lock. Where no lock is at hand the lock check has
+# nothing to judge, so each run judges the sources' design check too.
+check-revisions: revb-sources revc-sources revd-sources
 	signoff run signoff/grimma_op_revb.toml --only lock,design,bench -j 8 --out build/signoff/function_revb
 	signoff run signoff/grimma_op_revb_recovery.toml --only lock,design -j 8 --out build/signoff/lock_recovery
 	signoff run signoff/grimma_op_900.toml --only lock,design -j 8 --out build/signoff/lock_900
-	signoff run signoff/grimma_op_revb_clock_branch.toml --only lock,design -j 8 --out build/signoff/lock_clock_branch
 	signoff run signoff/grimma_op_revb_spares.toml --only lock,design -j 8 --out build/signoff/lock_spares
-	signoff run signoff/grimma_op_revc_metal.toml --only lock,design,bench -j 8 --out build/signoff/function_revc
 	signoff run signoff/grimma_op_revc_tall.toml --only lock,design -j 8 --out build/signoff/lock_tall
+	signoff run signoff/grimma_op_revd.toml --only lock,design,bench -j 8 --out build/signoff/function_revd
+	signoff run signoff/grimma_op_revd_tall.toml --only lock,design -j 8 --out build/signoff/lock_revd_tall
 
 # constraints and taps of the placed design in every mode and corner
 early: $(FLOW_PLACED_DEF)
@@ -225,15 +263,37 @@ equivalence-ci:
 grade-early: grade-place
 	signoff run signoff/grimma_op_900.toml --early $(GRADE_FLOW)/place/$(FLOW_TOP).def --out build/signoff/early_900
 
-# Release 1.7's constraints and taps on its placed design
+# Release 1.7's and release 1.9's constraints and taps on their placed designs
 tall-early: tall-place
 	signoff run signoff/grimma_op_revc_tall.toml --early $(TALL_FLOW)/place/$(FLOW_TOP).def --out build/signoff/early_tall
 
-# what CI runs, in order of cost
-ci: check-function check-function-revb place equivalence-ci check-floorplan early checks grade-place grade-check-floorplan \
-	grade-early tall-place tall-check-floorplan tall-early
+revd-tall-early: revd-tall-place
+	signoff run signoff/grimma_op_revd_tall.toml --early $(REVD_TALL_FLOW)/place/$(FLOW_TOP).def --out build/signoff/early_revd_tall
 
-.PHONY: help check-function check-function-revb early ci equivalence-ci grade-early tall-early
+# What CI runs: the patched sources first, then five groups side by side, each in order. The groups share no build
+# folder, and the sources they hash are made before them.
+CI_PARALLEL ?= 3
+CI_GROUPS := ci-function ci-revisions ci-release ci-grade ci-revd-tall
+
+ci: revb-sources revc-sources revd-sources
+	$(MAKE) --no-print-directory -j$(CI_PARALLEL) -O $(CI_GROUPS)
+
+ci-function:
+	$(MAKE) --no-print-directory -j1 check-function
+
+ci-revisions:
+	$(MAKE) --no-print-directory -j1 check-revisions
+
+ci-release:
+	$(MAKE) --no-print-directory -j1 place equivalence-ci check-floorplan early checks
+
+ci-grade:
+	$(MAKE) --no-print-directory -j1 grade-place grade-check-floorplan grade-early
+
+ci-revd-tall:
+	$(MAKE) --no-print-directory -j1 revd-tall-place revd-tall-check-floorplan revd-tall-early
+
+.PHONY: help check-function check-revisions early ci $(CI_GROUPS) equivalence-ci grade-early tall-early revd-tall-early
 
 # the README's picture: the routed design's cells, macros, regions and pins, without its wires
 doc/layout.png: flow/image.py
