@@ -433,6 +433,12 @@ proc restitch_scan_chains {chain_count report} {
             }
             set input [[$driver getInst] findITerm A]
             set net [$input getNet]
+
+            # A chain end's QN may also feed logic through a buffer: the port's path leaves that net here, and
+            # the buffer before it stays with the logic
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 2 || [llength [$net getBTerms]] > 0)} {
+                break
+            }
         }
         if {$input eq ""} {
             error "scan: scan_out\[$chain\] has no buffer to take off its chain"
