@@ -1,14 +1,17 @@
 # Revision D: revision C's sources with the patches of eco/revd applied after those of eco/revb and eco/revc, in
-# build/revd. Its bench adds the runs of revision D's tests. make sim SIM_DESIGN=build/revd/design.json runs it.
+# build/revd. Its bench runs revision D's tests within sign-off's twelve runs: the errors test joins the basic run and
+# the new tests join the runs of their kind, but for bist_resets, which takes a run of its own. make sim
+# SIM_DESIGN=build/revd/design.json runs it.
 
 REVD_DIR := build/revd
 REVD_PATCHES := $(sort $(wildcard eco/revd/*.patch))
 REVD_DESIGN := $(REVD_DIR)/design.json
-REVD_BENCH_RUNS := +test=fabric_reset_traffic +test=progress +test=bist_resets +test=reset_counts +test=bist_ready
+REVD_BENCH_DROPPED := +test=errors
+REVD_BENCH_RUNS := +test=bist_resets
 
 $(REVD_DIR)/hash/sources: FORCE
 	$(call flow_hash,$(REVB_PATCHES) $(REVC_PATCHES) $(REVD_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv)) design.json \
-	    eco/revb.mk eco/revc.mk eco/revd.mk,$(REVD_BENCH_RUNS))
+	    eco/revb.mk eco/revc.mk eco/revd.mk,$(REVD_BENCH_DROPPED) $(REVD_BENCH_RUNS))
 
 $(REVD_DESIGN): $(REVD_DIR)/hash/sources
 	rm -rf $(REVD_DIR)/rtl $(REVD_DIR)/tb
@@ -18,7 +21,8 @@ $(REVD_DESIGN): $(REVD_DIR)/hash/sources
 	python3 -c "import json, sys; d = json.load(open('design.json')); \
 	    fix = lambda f: '$(REVD_DIR)/' + f if f.startswith(('rtl/', 'tb/')) else f; \
 	    d['files'] = [fix(f) for f in d['files']]; d['bench']['files'] = [fix(f) for f in d['bench']['files']]; \
-	    d['bench']['plusargs'] += '$(REVD_BENCH_RUNS)'.split(); \
+	    runs = [run for run in d['bench']['plusargs'] if run not in '$(REVD_BENCH_DROPPED)'.split()]; \
+	    d['bench']['plusargs'] = runs + '$(REVD_BENCH_RUNS)'.split(); \
 	    json.dump(d, open('$@', 'w'), indent=2); open('$@', 'a').write('\n')"
 
 revd-sources: $(REVD_DESIGN)
