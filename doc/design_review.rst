@@ -51,8 +51,8 @@ First review
      - R1 (``LOCK``, line L) finds its set full in P2 and is replayed while R2 (``WRITE``, L, no sharers) is in P1. R2
        finds no entry and is granted first.
      - high
-     - Younger requests to the set in P1 or P2 are replayed too, in order; requests to that set are held at the port
-       while replays wait.
+     - Younger requests to the set in P1 or P2 are replayed too, in order, and later requests to that set follow the
+       replays into the queue (see W-13).
      - bench test=full (full set and full tracker, then same-line requests); pipeline model
    * - DR-06
      - With TCK stopped and ``tap_trst_n`` low at power-up, a synchronously reset TAP comes up with random registers,
@@ -86,9 +86,11 @@ First review
      - A core reset clears the core's start-edge detector while the TAP's start bit stays 1, so a finished run starts
        again, or a start written during the reset is lost.
      - medium
-     - Each source passes its start by four-phase request and acknowledge; the core's acknowledge survives the core
-       reset.
-     - bench test=bist (core reset during and after runs from each source)
+     - Each source passes its start by four-phase request and acknowledge, and the core's acknowledge survives the
+       core reset. A start whose request falls before the core's decision is withdrawn, and the start fields have no
+       reset at either source.
+     - bench test=bist (core reset during and after runs from each source); revision D's bench test=bist_resets
+       (resets of each source around a start)
    * - DR-11
      - With VDD and VSS alternating on the 50 um bump array, each rail's bumps are 71 um apart, and the ten macros alone
        drop about 3.5% with one source point per bump.
@@ -100,9 +102,10 @@ First review
      - A replay waiting on a full tracker held every new request, and fixed priority put many responses ahead of
        requests, so an uncontended request to another set could wait without bound.
      - high
-     - Only requests to the replay's set are held; the three ports are served round-robin behind wake and replay.
+     - No request is held at the port for a replay, and later requests to its set follow it into the replay queue
+       (see W-13). The three ports are served round-robin behind wake and replay.
      - bench test=workload figure ``uncontended_latency_cycles``; bench test=full (replay pending, uncontended requests
-       to other sets)
+       to other sets); revision D's bench test=progress
    * - DR-13
      - At 175 by 110 um the outline leaves about 185 um2 free at 50%, while hold buffers, scan, tree and repair add 8 to
        24% to the cells.
@@ -264,6 +267,23 @@ Found during the work
        handshake with the core (specification, section *Resets*), and the interface document drops the ratio.
      - revision B's bench test=counter_restart, whose W-12 round (0.60 ns against 1.25 ns) and rounds at core periods
        of 2 to 10 times the fabric period fail on release 1.0's RTL and pass on revision B's (run eco-1)
+   * - W-13
+     - Hosts 1 to 4 each hold a ``LOCK`` on a line of set S, which is then full. Host 5's ``LOCK`` for a fifth line
+       of S waits as a replay, and host 6's ``WRITE`` to S is held behind it at the head of the in-order request
+       port. Hosts 1 to 4 then each ask for a line of another set before they release their lines of S, and none of
+       those requests is ever issued. A full tracker blocks the port in the same way. Found in simulation of
+       revision C.
+     - high
+     - Revision D holds no request at the port for a replay. A port request to a set with a replay waiting is issued
+       with a flag and replayed by P2 behind the older entries, armed to retry, and the queue's age matrix keeps the
+       set's order. The hazard is a request passing an older one of its set (DR-05). The flag is taken from the
+       queue's waiting entries in the issue cycle, and a replay that is in P2 or P3 then replays the port request
+       through the younger-request path. The port waits only for room in the queue, which with three requests
+       waiting still issues one every third cycle, so the interface document guarantees progress for traffic with
+       at most three waiting and no host that waits on itself.
+     - revision D's bench test=progress (the case above, the same with a full tracker, and random traffic within the
+       progress condition), which fails on revision C's RTL; bench test=full (replay order, ``REPLAYS`` 2); the
+       pipeline and message models, which report a grant out of order without the new rule
 
 Third review (revision B)
 -------------------------

@@ -769,7 +769,14 @@ views and the wire.
 Grants leave in decision order. The memory controller must execute them in the order received, because the slice
 forgets a ``WRITE`` once it is granted. ``mc_grant_ready`` may be held low for any time, since the slice's 64-entry
 queue absorbs grants and the request port stops accepting once it is nearly full. Software writes each slice's id into
-``CONFIG`` before traffic starts and after every fabric reset, while no traffic is in flight.
+``CONFIG`` after power-up, before traffic starts, and again only after a core reset that meets a fabric reset
+(interface document, section *Fabric reset*). A fabric reset alone keeps the id, and traffic may go on through it.
+
+The slice makes progress only for traffic within the interface document's condition (section *Latency and
+throughput*). In particular, at most three requests at a time may wait in the replay queue for a way, a node or a
+tracker entry, and no host may wait on itself, as a host does that keeps a ``LOCK`` until one of its own requests
+that needs the locked line is granted. A request to a set with a replay waiting follows the replay into the queue and
+is counted in ``REPLAYS``, and requests to other sets go on.
 
 Test
 ----
@@ -818,7 +825,13 @@ The memory BIST runs March C- on all ten macros of a slice at once. It starts fr
 ``BIST_CTRL``, bit 0 of the shifted word) or from AHB-Lite (bit 0 of ``BIST_CTRL`` at 0x00C), and a start is refused
 unless the slice is idle (interface document, section *Macros and BIST*). Results are read through the TAP from
 ``BIST_STATUS``, or over AHB-Lite from ``STATUS`` (busy, done, pass, refused), ``BIST_FAIL`` (a fail flag per macro)
-and ``BIST_ADDR`` 0 to 9 (the first failing address of each macro).
+and ``BIST_ADDR`` 0 to 9 (the first failing address of each macro). Each run on an idle slice holds the ready outputs
+low for 908 ``core_clk`` cycles (about 1.14 us at 800 MHz). After a core reset ``bist_done`` reads 0, but the last
+finished run's results stay readable in ``STATUS.bist_pass``, ``BIST_FAIL``, ``BIST_ADDR`` and ``BIST_STATUS``. A
+start whose source, the fabric or the TAP, is reset before the core has answered it does not run, so after such a
+reset the test program checks ``bist_busy`` or ``bist_done`` before it reads results. With a ``tap_tck`` period of
+80 ns or more and runs started from AHB-Lite, the results are read over AHB-Lite (interface document, section *TAP
+reset*).
 
 .. list-table:: TAP instructions (4-bit instruction register, captures 4'b0001)
    :header-rows: 1

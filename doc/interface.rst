@@ -34,8 +34,9 @@ Clocks and resets
      - TRST*, active low, asynchronous
 
 The three clocks are asynchronous to each other in the functional modes. In scan shift ``core_clk`` and ``fabric_clk``
-run at 100 MHz in phase. Each clock may run at any period above its rated one, and between ``core_clk`` and
-``fabric_clk`` only the limit under *Counters* applies.
+run at 100 MHz in phase. Each clock may run at any period above its rated one. Between ``core_clk`` and
+``fabric_clk`` only the limit under *Counters* applies, and between ``tap_tck`` and ``core_clk`` only the one under
+*TAP reset*.
 
 Core reset
 ~~~~~~~~~~
@@ -48,7 +49,9 @@ Let edge *k* be the first ``core_clk`` edge at which the second stage samples 0.
   is accepted and then discarded by the reset.
 * The core logic is reset at edge *k*+2 and held in reset from then on. Everything in flight is discarded: accepted
   transfers not yet granted, snoops not yet sent, the lock table's contents, wait lists, tracker entries and queued
-  grants. ``xbar_snoop_valid`` and ``mc_grant_valid`` are 0 after edge *k*+2 until the reset is over.
+  grants. ``xbar_snoop_valid`` and ``mc_grant_valid`` are 0 after edge *k*\ +2 until the reset is over. Every
+  transfer up to then is counted, a snoop or grant transfer at edge *k*\ +2 included, but errors and replays of the
+  operations that the reset discards may go uncounted.
 * After ``core_rst_n`` rises, the logic leaves reset three edges later and runs the init sweep, which writes an empty
   entry into each of the 128 sets of the four ways (128 cycles). The ready outputs rise right after the edge that
   follows the sweep, which is edge *r*\ +132 when edge *r* is the last ``core_clk`` edge that samples ``core_rst_n``
@@ -61,32 +64,47 @@ generation count. The slice also drops any response whose set and tag bits do no
 names (see below), which catches most stale responses, but not one for the same set and low tag bits.
 
 A core reset alone leaves the register file, the counters and the TAP's registers as they are. ``STATUS.core_reset``
-reads 1 while the core is in reset or sweeping. A BIST run in progress is abandoned, and the BIST controller's done,
-pass and fail results are cleared, so ``bist_done`` then reads 0 in ``STATUS`` and ``BIST_STATUS`` while the copies
-of the fail flags and addresses already taken by the register file and the TAP stay. A start is answered when the core
-refuses it or begins its run, and a core reset before that lets it be answered after the reset. A start is never
-carried out twice.
+reads 1 while the core is in reset or sweeping. A BIST run in progress is abandoned. The core reset clears the BIST
+controller's busy and done flags but not its results, so ``bist_busy`` and ``bist_done`` then read 0 in ``STATUS`` and
+``BIST_STATUS``, while ``STATUS.bist_pass``, ``BIST_FAIL``, ``BIST_ADDR`` and the fail flags, pass bit and addresses
+of ``BIST_STATUS`` keep the results of the last finished run. The register file and the TAP each take the results when
+they see done rise, so a run that ends shortly before edge *k*\ +2 may be shown by one of them while the other still
+shows the run before. Neither shows cleared results. A start is answered when the core refuses it or begins its run,
+and a core reset before that lets it be answered after the reset. A start is never carried out twice.
 
 Fabric reset
 ~~~~~~~~~~~~
 
 ``fabric_rst_n`` is AHB-Lite's HRESETn. The AHB front end leaves reset with the pin, so an address phase in the first
 cycle after the release is captured. The register file behind it leaves reset two ``fabric_clk`` edges later, and
-the front end holds ``ahb_hreadyout`` low in the data phase until then. A fabric reset alone returns every register to
-its reset value (``CONFIG`` included, so the slice id reads 0 until it is written again) and clears the counters.
-The core is not reset. Events in the core during the fabric reset, and in the first 12 ``core_clk`` cycles plus 12
-``fabric_clk`` cycles after the register file leaves reset, may go uncounted, and every later event is counted
-exactly once. Where a core reset overlaps the fabric reset or those cycles and ends later, the 12 plus 12 cycles count
-from the end of the core reset. This holds at any ratio of the two clock periods within the limit given under
-*Counters*. Release 1.0 restarts the counters correctly only while the ``core_clk`` period is below twice the
-``fabric_clk`` period, and may count too many events after a fabric reset with a slower ``core_clk``. The BIST results in ``STATUS``, ``BIST_FAIL`` and ``BIST_ADDR`` read 0 after a fabric
-reset and are taken again from the BIST controller if its last run is still marked done. The minimum fabric reset is
-4 ``fabric_clk`` cycles. From the first ``fabric_clk`` edge at which ``fabric_rst_n`` is low until its release,
-``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
+the front end holds ``ahb_hreadyout`` low in the data phase until then. A fabric reset alone returns every register
+except ``CONFIG`` to its reset value and clears the counters. The core is not reset, and it goes on checking requests
+and releases and building grants with the slice id that ``CONFIG`` keeps, so traffic may run through a fabric reset.
+``CONFIG`` returns to 0 only where a fabric reset meets a core reset. It reads 0 once both reset pins have been low
+together for at least 4 ``core_clk`` cycles plus 3 ``fabric_clk`` cycles, and it keeps its value through a fabric
+reset that ends before ``core_rst_n`` falls or starts at least 4 ``core_clk`` cycles plus 1 ``fabric_clk`` cycle
+after ``core_rst_n`` rises. Between those cases it reads either its old value or 0, never a mix of the two, and must
+be written again before traffic.
+
+Events in the core during the fabric reset, and in the first 12 ``core_clk`` cycles plus 12 ``fabric_clk`` cycles
+after the register file leaves reset, may go uncounted, and every later event is counted exactly once. Where a core
+reset overlaps the fabric reset or those cycles and ends later, the 12 plus 12 cycles count from the end of the core
+reset. This holds at any ratio of the two clock periods within the limit given under *Counters*. Release 1.0 restarts
+the counters correctly only while the ``core_clk`` period is below twice the ``fabric_clk`` period, and may count too
+many events after a fabric reset with a slower ``core_clk``.
+
+The BIST results in ``STATUS``, ``BIST_FAIL`` and ``BIST_ADDR`` read 0 after a fabric reset and are taken again from
+the BIST controller if its last run is still marked done, which it is from the run's end until the next run begins or
+a core reset. The fabric reset withdraws a start from AHB-Lite that the core has not yet answered (section *Macros and
+BIST*). A start written after the reset is taken afresh with its own fields if the fabric reset lasted at least one
+``core_clk`` period. After a shorter one a slow ``core_clk`` may miss the withdrawal and answer the new start with the
+old start's run. The minimum fabric reset is 4 ``fabric_clk`` cycles. From the first ``fabric_clk`` edge at which
+``fabric_rst_n`` is low until its release, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
 
 At power-up both resets must be applied with both clocks running, and ``fabric_rst_n`` must stay low until at least
 5 ``core_clk`` cycles plus 4 ``fabric_clk`` cycles after ``core_rst_n`` falls. The counters' restart takes its first
-state from the core reset, and with a shorter overlap they may read unknown or count too many.
+state from the core reset, and with a shorter overlap they may read unknown or count too many. This overlap also
+returns ``CONFIG`` to 0.
 
 TAP reset
 ~~~~~~~~~
@@ -95,7 +113,14 @@ TAP reset
 must be 1 at the first rising ``tap_tck`` edge after ``tap_trst_n`` rises and at every edge while it is low, so that
 the controller stays in Test-Logic-Reset across the release. The controller then follows TMS from the first edge
 after the release. The minimum TAP reset is 1 TCK period. A TAP reset alone, or Test-Logic-Reset reached through TMS,
-clears ``SCAN_CTRL`` (test mode off) and ``BIST_CTRL``. It does not stop a BIST run in progress.
+clears ``SCAN_CTRL`` (test mode off) and ``BIST_CTRL``. It does not stop a BIST run in progress and leaves ``STATUS``
+as it is.
+
+``tap_trst_n`` also clears ``BIST_STATUS``, which then takes busy and done again from the BIST controller, and the
+results if the last run is still marked done. It withdraws a start from the TAP that the core has not yet answered
+(section *Macros and BIST*). The TAP takes the results correctly while the ``tap_tck`` period is below 64 ``core_clk``
+periods (80 ns at the rated ``core_clk``). With a slower TCK, a run started from AHB-Lite just after a TAP reset, or
+just after the run before, can leave ``BIST_STATUS`` reading no fail flags and pass 1 until that run ends.
 
 Crossbar ports (north edge, ``core_clk``)
 -----------------------------------------
@@ -275,9 +300,9 @@ three, ``PARITY_ERRORS`` for parity). A correct request for line L from host H w
    added to the entry's pending vector and sent through L's tracker entry (allocated if L has none).
 4. If the set has no free way, the wait lists no free node, or the tracker no free entry when one is needed, the
    request is replayed: it is retried after a later release, response or wake. Replays keep the port's order on each
-   set, and a later request to a set that has replays waiting is held at the head of the request port until they are
-   served. Requests to other sets that are already past the port go on, and the held request blocks the port only
-   until the replays of its set have been served.
+   set. A later request to a set that has a replay waiting is replayed too, behind it, and retried once the replays
+   ahead of it have been served. The request port waits only while the replay queue could not take every request in
+   flight, so a replay never holds up requests to other sets.
 
 The head waiter of L is granted when L has no holder and no pending host. One operation grants at most one waiter. If
 the next waiter is grantable too, a wake operation grants it in a later cycle. A granted ``WRITE`` leaves the list
@@ -324,6 +349,20 @@ one per cycle. After the first, the waiters of one line are granted by wakes at 
 lines interleave, up to one grant a cycle. ``xbar_req_ready`` falls when the grant queue cannot take one grant for
 every operation in flight, or when the replay queue could not take every request in flight.
 
+Progress is guaranteed for traffic in which the memory controller takes every grant, the crossbar takes every snoop,
+every host answers every snoop and in the end releases every line it locks, at most three requests at a time wait in
+the replay queue (rule 4 of *Request*, requests that follow a replay of their set included) and no host waits on
+itself. A host waits on itself when it keeps a ``LOCK``, or holds back a release or response, until one of its own
+requests is granted that needs that release or response, directly or through requests of other hosts that wait in the
+same way. A request needs the releases and responses on its own line. While it waits for a way, or behind an older
+request of its set, it also needs those on every line of its set, and while it waits for a node or a tracker entry,
+those on every line that has waiters or a tracker entry. In such traffic every request is granted once the hosts stop
+sending new requests, and a request that needs no way, node or tracker entry, to a set without a waiting replay, is
+never held up by a replay. A request that waits for a node or a tracker entry can still be passed by later requests to
+other sets that take a freed one first. For example, four hosts that hold the four lines of a full set, and each ask
+for a line of another set before they release their own, are granted those lines while a fifth request waits for a way
+of the full set and a sixth waits behind it.
+
 Memory parity
 ~~~~~~~~~~~~~
 
@@ -331,7 +370,10 @@ Lock-table entries and wait-list nodes carry even parity, checked on every read 
 four ways of its set, so a corrupted entry, in use or free, is counted by each operation on the set until it is written
 again. A parity error is counted in ``PARITY_ERRORS`` once for each of the port, the lock table and the wait list in
 which an operation finds one, and the operation goes on with the data as read. ``ERR_INJECT`` flips the parity bit of
-the next entry or node write, so that the check can be seen to act.
+the next entry or node write, so that the check can be seen to act. An injection that has reached the core waits for
+that write across a BIST run and a fabric reset alone. A core reset drops it, and drops one that reaches the core
+while the reset lasts. An ``ERR_INJECT`` write that has not yet reached the core when a fabric reset puts the register
+file into reset may be dropped. No injection is carried out twice.
 
 Pass-through (west to east, ``core_clk``)
 -----------------------------------------
@@ -366,7 +408,9 @@ being passed to the core waits and follows it. Further writes in that time merge
    * - 0x004
      - ``CONFIG``
      - RW
-     - [2:0] slice id, reset 0. Written only while no traffic is in flight.
+     - [2:0] slice id, 0 after power-up and kept through a fabric reset alone (see *Fabric reset*). Written only
+       while no traffic is in flight. A write reaches the core's checks at most 4 ``core_clk`` edges after the
+       ``fabric_clk`` edge that ends its data phase.
    * - 0x008
      - ``STATUS``
      - RO, [5] W1C
@@ -416,15 +460,17 @@ being passed to the core waits and follows it. Further writes in that time merge
    * - 0x090
      - ``SNOOPS``: snoop transfers
    * - 0x094
-     - ``REPLAYS``: requests put into the replay queue, each counted at its first replay only
+     - ``REPLAYS``: requests put into the replay queue, each counted at its first replay only, including requests
+       that follow a replay of their set into the queue
    * - 0x098
      - ``PROTOCOL_ERRORS``
    * - 0x09C
      - ``PARITY_ERRORS``: port and memory parity errors
 
-A counter shows an event at most 16 ``fabric_clk`` cycles after it happens in the core. The ``fabric_clk`` period must
-be below 14 ``core_clk`` periods, because the core passes each event bit to the fabric side as a 4-bit Gray count,
-which wraps when 16 core edges fall between two fabric edges. There is no limit for a slow ``core_clk``. Counters wrap. A write clears
+A counter shows an event at most 2 ``core_clk`` cycles plus 16 ``fabric_clk`` cycles after it happens in the core.
+The ``fabric_clk`` period must be below 14 ``core_clk`` periods, because the core passes each event bit to the fabric
+side as a 4-bit Gray count, which wraps when 16 core edges fall between two fabric edges. The counters set no limit
+for a slow ``core_clk``. Counters wrap. A write clears
 the counter, and events that reach it in the same cycle are still counted. A read returns the count as it stands at
 the start of its data phase.
 
@@ -446,9 +492,9 @@ For example, an idle slice with no BIST result reads ``STATUS`` as 32'h0. After 
 as it is.
 
 Software tells the revisions apart by ``ID``, whose low half from revision C on equals the IDCODE's version field
-(bits [31:28], 3 in revision C). Revision B and release 1.0 read ``ID`` as 32'h4752_0001 and ``STATUS`` bit 5 as 0, so firmware
-must not rely on ``STATUS`` bit 5 unless ``ID[15:0]`` is at least 3. On an older part it reads the two counters
-instead.
+(bits [31:28], 3 in revisions C and D). Revision B and release 1.0 read ``ID`` as 32'h4752_0001 and ``STATUS`` bit 5
+as 0, so firmware must not rely on ``STATUS`` bit 5 unless ``ID[15:0]`` is at least 3. On an older part it reads the
+two counters instead.
 
 Macros and BIST
 ---------------
@@ -476,10 +522,20 @@ is not idle, the start is refused (``bist_refused``), the ready outputs rise aga
 March C- runs on all ten macros at once: ⇑(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇑(r0), with whole-word
 backgrounds of zeros and ones, writing through the write port and reading through the read port at 800 MHz. It
 records for each macro a fail flag and the first failing address. With inject set, bit *inject bit* of every write to
-address *inject address* of macro *inject macro* is inverted, so that March C- fails there. After the run the init
-sweep clears the sets and the free list, tracker and grant queue are reset. The ready outputs stay low from the start
-to the end of that sweep. A start is in service from its acceptance to its refusal or to the end of the init sweep
-after its run. A start from either source that reaches the core in that time is refused at once as busy.
+address *inject address* of macro *inject macro* is inverted, so that March C- fails there. A run uses the inject
+fields that its source's ``BIST_CTRL`` holds when the start is passed to the core. Those are the fields written with
+the start, or, for a start that waited behind an earlier one, those of the last write before it was passed on. After
+the run the init sweep clears the sets and the free list, tracker and grant queue are reset. The ready outputs stay
+low from the start to the end of that sweep. On an idle slice at the rated clocks they fall 5 ``core_clk`` cycles
+after the TCK edge that leaves Update-DR, or about 7 after the ``fabric_clk`` edge that ends the AHB-Lite write. They
+then stay low for 908 ``core_clk`` cycles in one stretch, of which March C- takes 773 (six elements of 128 addresses
+with an idle cycle between them) and the init sweep 128.
+
+A start is withdrawn when its source drops the request, through a fabric reset or ``tap_trst_n``, before the core
+has refused it or begun its run. It then does not run and is not answered, and the ready outputs rise again as after a
+refusal. A run that has begun uses its own start's fields, whatever happens to the source. A start is in service from
+its acceptance to its refusal or withdrawal, or to the end of the init sweep after its run. A start from either source
+that reaches the core in that time is refused at once as busy.
 
 After a start's write, ``STATUS`` keeps the last run's done and pass until busy rises, and shows the start's answer
 (busy, or ``bist_refused`` for a start refused at once as busy) within 3 ``core_clk`` cycles plus 4 ``fabric_clk``

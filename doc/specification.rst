@@ -176,17 +176,23 @@ Replays
 ~~~~~~~
 
 A request that finds no free way, node or tracker entry is replayed. When P2 decides a replay, every younger request
-to the same set already in P1 is replayed too, in order, into the replay queue. While replays wait, a request to their
-set is held at the head of the request port, so no later request passes an earlier one on a line (DR-05). Requests to
-other sets go on (DR-12). A replay that found no free way, no free node at all or no free tracker entry is retried
-after the next release, response or wake leaves P3, because only those free such resources. A replay that missed
-only because a bank's ready free node was still being refilled, or that was replayed only to stay behind an older
-replay of its set, is retried at once. Waiting for a release there could hang the queue once traffic stops.
+to the same set already in P1 is replayed too, in order, into the replay queue. A port request to a set that has a
+replay waiting in the queue is replayed behind it as well, so no later request passes an earlier one on a line
+(DR-05). The queue compares the set of the request at the head of the port with its waiting entries, and the result
+travels with the request as a flag (``p2_behind``), so P2's decision gains no compare. A replay that is in P2 or P3 is
+not counted as waiting, because the pipeline replays a younger request behind it if it misses again. The request port
+waits only for room in the queue, and a replay never holds up requests to other sets (DR-12, W-13). A replay that
+found no free way, no free node at all or no free tracker entry is retried after the next release, response or wake
+leaves P3, because only those free such resources. A replay that missed only because a bank's ready free node was
+still being refilled, or that was replayed only to stay behind an older replay of its set, is retried at once. Waiting
+for a release there could hang the queue once traffic stops.
 
 A port request enters P1 only when the replay queue has a free slot for it and for every request already in P1 or P2.
 Requests to different sets can all fail in P2 in consecutive cycles, so a queue that only covered one set's replays
 could overflow and lose an accepted request. The queue is four deep, which lets a stream of requests run at one per
-cycle while it is empty.
+cycle while it is empty. With three requests waiting, the slot kept for the port still lets one request issue every
+third cycle, and a fourth waiting request stops the port until one of them is served. This is where the interface
+document's limit of three waiting requests for progress comes from (section *Latency and throughput*).
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -220,6 +226,18 @@ document's section *Clocks and resets*. The reasoning behind them:
   output registers) and the handshakes into the core with margin.
 * ``fabric_rst_n`` is HRESETn, already synchronous. The AHB front end leaves reset with the pin and holds
   ``ahb_hreadyout`` low in the first data phase until the register file, two stages later, is out of reset (DR-08).
+* ``CONFIG`` survives a fabric reset alone, because the core goes on serving with its slice id. Its three flops clear
+  only while the register file is in reset and a two-flop synchronizer of the core reset, which has no reset of its
+  own and so works while the register file is in reset, shows the core in reset. The clear therefore lands while the
+  core is in reset or in its init sweep, with every ready low, and otherwise the core's synchronized copy changes only
+  on a ``CONFIG`` write. The rule that software writes ``CONFIG`` only while no traffic is in flight is then all that
+  the plain synchronizer into the core needs. That synchronizer shows a core reset at most 4 ``core_clk`` plus 4
+  ``fabric_clk`` cycles after ``core_rst_n`` falls, and the register file's reset follows ``fabric_rst_n`` by two
+  edges, which gives the interface document's bounds for clearing and keeping ``CONFIG``. A core reset of 16 cycles
+  spans at least one fabric edge, since the ``fabric_clk`` period is below 14 ``core_clk`` periods, so the power-up
+  rule clears ``CONFIG`` at every allowed ratio of the clocks. The core's synchronizer takes a new value at the second
+  ``core_clk`` edge after the write, or at the third where its first stage goes metastable, and a check registers it
+  one edge later, which gives the interface document's 4 edges.
 * The event counters survive a fabric reset alone without a core reset. The core's event lanes are 4-bit Gray
   counters that the fabric side reads through a synchronizer and turns into differences, so a count never depends on
   the lanes' absolute value. A fabric reset starts a four-phase handshake with the core. ``clear_request`` is up while
@@ -251,7 +269,20 @@ document's section *Clocks and resets*. The reasoning behind them:
   TAP miss the first TCK edges and lose step with its controller.
 * BIST starts cross into the core by four-phase request and acknowledge. The core's acknowledge flop is not cleared
   by the core reset, so a reset between acknowledge and the source's drop of its request neither repeats a finished
-  run nor loses a start (DR-10).
+  run nor loses a start (DR-10). The start fields have no reset at either source and load only as the request rises,
+  so they hold while the core's synchronized request shows them, and the core loads them when it accepts the
+  request. A source reset drops the request, and the core withdraws a start whose request falls between its
+  acceptance and its decision, because a new request from that source would otherwise take the old start's answer
+  and run with its fields.
+* The BIST controller's fail flags and first failing addresses have no reset, and the core reset clears only busy
+  and done. A run clears the flags and addresses at the end of its w0 element, 129 ``core_clk`` cycles after done
+  fell and before its first read, so they change at the earliest 264 cycles after the last run's done rose. The
+  register file and the TAP copy them two of their own edges after the edge that first samples done high, and again
+  when their own reset ends while done is high. Every copy therefore finds a finished run's results at any allowed
+  ``fabric_clk`` period, and with a ``tap_tck`` period below 64 ``core_clk`` periods (two TCK periods within the 129
+  cycles).
+* The event register between the core's event sources and the counters' Gray lanes has no reset, so a snoop or grant
+  transfer at edge *k*\ +2 of a core reset is still counted. From that edge the reset holds every event source at 0.
 
 Clocks and modes
 ----------------
@@ -300,14 +331,17 @@ Test
 
 Full scan uses 16 chains of nearly equal length (within 5 flops), stitched by location after the first global
 placement, with a lockup latch wherever a chain passes between ``core_clk`` and ``fabric_clk``. The pass-through flops
-are in the chains. The TAP's own flops are not scanned, because they hold test mode during shift and reset
-asynchronously. Clock gates are ``ICGx1`` cells behind a wrapper, with their test enable driven by ``scan_en``.
+are in the chains. The TAP's own flops are not scanned, because they hold test mode during shift, and all but the BIST
+start fields reset asynchronously. Clock gates are ``ICGx1`` cells behind a wrapper, with their test enable driven by
+``scan_en``.
 
 The memory BIST runs March C- on all ten macros at once at 800 MHz, writing through the write port and reading through
 the read port. Its start and refusal rules are in the interface document's section *Macros and BIST*. Starting only on
 an idle slice, after the skid buffers and pipeline have drained, keeps a run from wiping a line that a host holds or
 waits for (DR-07). The readiness drop comes first and the idle test after the drain, so a request accepted one cycle
-before the start is either served before the test or makes the test fail.
+before the start is either served before the test or makes the test fail. After a run the controller keeps its quiesce
+request up through the reinit cycle, until the sweep holds the ports, so the ready outputs stay low from the start to
+the end of the sweep.
 
 TAP control registers capture their current value, so a zero-bit scan changes nothing. The 1149.7 adapter sends its
 commands as data-register scans of 0 to 31 shifts, so a control register is written only when at least its own length
@@ -645,6 +679,16 @@ they join in ``eco/revc/metal_plan.tcl`` (runs revc-2 and revc-4).
 
 Release 1.7 is revision C laid out anew in a tall outline, for chips that place the slices side by side (section *A
 tall derivative*).
+
+Revision D mends five faults of revision C and adds no feature. ``CONFIG`` keeps the slice id through a fabric reset
+alone, and the request port no longer holds a request for a replay of its set (section *Replays*). The BIST results
+survive a core reset, a start whose source is reset before the core's decision is withdrawn, and a snoop or grant
+transfer at edge *k*\ +2 of a core reset is counted (section *Resets*). The ready outputs no longer rise for one cycle
+between March C- and the init sweep (section *Test*). Ports, registers and both version fields are revision C's, so
+software cannot tell the two revisions apart. ``eco/revd`` holds the changes as patches that the build applies after
+revision B's and C's to a copy in ``build/revd`` (``make revd-sources``). Its bench adds the tests
+``fabric_reset_traffic``, ``progress``, ``bist_resets``, ``reset_counts`` and ``bist_ready``, each of which fails on
+revision C's RTL, and both protocol models follow the new rule at the request port.
 
 Speed grade at 900 MHz
 ----------------------
