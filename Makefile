@@ -331,3 +331,12 @@ doc/layout_release_1_4.png: flow/image.py
 doc/layout_release_1_7.png: flow/image.py
 	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_DEF=build/tall/flow/final/grimma_op.def FLOW_IMAGE=$@ \
 	    FLOW_IMAGE_SIZE=500x800 klayout -zz -r flow/image.py
+
+# the same pictures of releases 1.8 and 1.9, revision D in the wide and the tall outline
+doc/layout_release_1_8.png: flow/image.py
+	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_DEF=build/revd_wide/flow/final/grimma_op.def FLOW_IMAGE=$@ \
+	    FLOW_IMAGE_SIZE=800x500 klayout -zz -r flow/image.py
+
+doc/layout_release_1_9.png: flow/image.py
+	FLOW_PLATFORM=$(FLOW_HOME)/platforms/asap7 FLOW_DEF=build/revd_tall/flow/final/grimma_op.def FLOW_IMAGE=$@ \
+	    FLOW_IMAGE_SIZE=500x800 klayout -zz -r flow/image.py

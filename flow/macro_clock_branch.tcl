@@ -12,6 +12,9 @@ set slew_aim $::env(MACRO_CLOCK_SLEW)
 set leaf_sizes {BUFx12 BUFx12f BUFx16f BUFx24}
 set trunk_sizes {BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set stage_sizes {BUFx2 BUFx3 BUFx4 BUFx6f}
+if {[info exists ::env(MACRO_CLOCK_STAGE_SIZES)]} {
+    set stage_sizes $::env(MACRO_CLOCK_STAGE_SIZES)
+}
 set most_stages 3
 
 # The branch root drives the long net to the three trunks. BUFx24 loads the port's net as BUFx12f does (2.2 fF).

@@ -51,9 +51,10 @@ set failures 0
 set selection [split $::env(FIGURES_ITEMS) ,]
 set selected 0
 
-# Items that the pending list names as known misses (rows layout_figures:ITEM) still fail in print, but leave the
-# verdict alone. FIGURES_UNEXCUSED, items separated by commas, keeps the rows of those items from excusing a miss on
-# this layout, such as utilization on a layout that the specification holds to the ceiling alone.
+# Items that the pending list names as known misses (rows layout_figures:ITEM, spaces written as underscores) still
+# fail in print, but leave the verdict alone. FIGURES_UNEXCUSED, items separated by commas, keeps the rows of those
+# items from excusing a miss on this layout, such as utilization on a layout that the specification holds to the
+# ceiling alone.
 set listed {}
 set listed_misses 0
 set unexcused [expr {[info exists ::env(FIGURES_UNEXCUSED)] ? [split $::env(FIGURES_UNEXCUSED) ,] : {}}]
@@ -82,7 +83,7 @@ proc judge {name ok detail} {
     incr selected
     if {$ok} {
         puts "PASS $name: $detail"
-    } elseif {[lsearch -exact $listed $name] >= 0} {
+    } elseif {[lsearch -exact $listed [string map {" " _} $name]] >= 0} {
         puts "FAIL $name: $detail (listed miss, see the pending list)"
         incr listed_misses
     } else {
@@ -418,6 +419,25 @@ if {$spare_target ne ""} {
         }
         return ""
     }
+    # The port behind a net through buffers and inverters, if the inverters are even in number; repair may
+    # rebuffer a net such as scan_en with inverter pairs
+    proc port_behind_even {net} {
+        set inverted 0
+        for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+            foreach bterm [$net getBTerms] {
+                return [expr {$inverted % 2 ? "" : [$bterm getName]}]
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+                return ""
+            }
+            if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
+                incr inverted
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        return ""
+    }
     proc load_count {net} {
         set count [llength [$net getBTerms]]
         foreach iterm [$net getITerms] {
@@ -538,7 +558,7 @@ if {$spare_target ne ""} {
                 }
                 switch $wanted {
                     scan_en {
-                        set ok [expr {[port_behind $net {^(BUF|HB)}] eq "scan_en"}]
+                        set ok [expr {[port_behind_even $net] eq "scan_en"}]
                     }
                     low - high {
                         set ok [expr {[tie_level $net] eq $wanted}]
