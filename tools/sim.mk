@@ -15,7 +15,7 @@ $(SIM_DIR)/files.f: $(SIM_DESIGN) scripts/filelist.py FORCE
 # make sim-all                  every run of design.json, in sequence
 # The simulator exits 0 after a failed check that only prints, so a run passes only on BENCH PASS as its last line
 sim: $(SIM_DIR)/files.f
-	@poppy sim -f $(SIM_DIR)/files.f --top grimma_op_tb --seed $(SIM_SEED) $(addprefix +,$(subst $(comma), ,$(RUN))) +period_ns=1.25 \
+	@poppy sim -f $(SIM_DIR)/files.f --top grimma_op_tb $(addprefix --top ,$(SIM_EXTRA_TOPS)) --seed $(SIM_SEED) $(addprefix +,$(subst $(comma), ,$(RUN))) +period_ns=1.25 \
 	    2>&1 | tee $(SIM_DIR)/sim.log; status=$${PIPESTATUS[0]}; \
 	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(SIM_DIR)/sim.log)" != "BENCH PASS" ]; then echo "FAIL $(RUN)"; exit 1; fi
 
