@@ -239,9 +239,9 @@ signoff-checks-revd-tall: revd-tall-final
 check-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/function
 
-# Revision B's and revision D's benches on their patched sources, and the configurations of the recovery, the 900 MHz
-# grade, releases 1.5 and 1.7 and revision D's tall layout against the lock. Where no lock is at hand the lock check has
-# nothing to judge, so each run judges the sources' design check too.
+# Revision B's and revision D's benches on their patched sources, revision D's stuck-cell run, and the configurations
+# of the recovery, the 900 MHz grade, releases 1.5 and 1.7 and revision D's tall layout against the lock. Where no lock
+# is at hand the lock check has nothing to judge, so each run judges the sources' design check too.
 check-revisions: revb-sources revc-sources revd-sources
 	signoff run signoff/grimma_op_revb.toml --only lock,design,bench -j 8 --out build/signoff/function_revb
 	signoff run signoff/grimma_op_revb_recovery.toml --only lock,design -j 8 --out build/signoff/lock_recovery
@@ -250,6 +250,7 @@ check-revisions: revb-sources revc-sources revd-sources
 	signoff run signoff/grimma_op_revc_tall.toml --only lock,design -j 8 --out build/signoff/lock_tall
 	signoff run signoff/grimma_op_revd.toml --only lock,design,bench -j 8 --out build/signoff/function_revd
 	signoff run signoff/grimma_op_revd_tall.toml --only lock,design -j 8 --out build/signoff/lock_revd_tall
+	$(MAKE) --no-print-directory revd-stuck-cells
 
 # constraints and taps of the placed design in every mode and corner
 early: $(FLOW_PLACED_DEF)

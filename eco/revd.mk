@@ -28,3 +28,12 @@ $(REVD_DESIGN): $(REVD_DIR)/hash/sources
 revd-sources: $(REVD_DESIGN)
 
 .PHONY: revd-sources
+
+# Revision D's bench run test=bist with two stuck cells held in macro 5 by tests/bist/stuck_cells.sv, a second top
+# module that reaches into the macro model, as sign-off's bench may not
+revd-stuck-cells: $(REVD_DESIGN)
+	$(MAKE) --no-print-directory sim SIM_DESIGN=$(REVD_DESIGN) SIM_DIR=build/sim_stuck_cells \
+	    SIM_MODELS=tests/bist/stuck_cells.sv SIM_EXTRA_TOPS=grimma_stuck_cells RUN=test=bist,stuck_cells > /dev/null
+	@tail -n 2 build/sim_stuck_cells/sim.log
+
+.PHONY: revd-stuck-cells
