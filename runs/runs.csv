@@ -39,3 +39,6 @@ tall-1,2026-12-26,commit 3f31935: revision C in the tall outline (103.68 x 165.8
 tall-2,2026-12-26,commits 6e852de and e665851: grid from the tall drop maps and clock-tree and scan-input fixes,eleven whole layouts; kept layout to GDS with project checks and the drop at eight bump phases (worst 2.77% at 1.25 times),+94.2 (flow),0,+9.0 (flow),,0,5873,49.93,tall-2.rst
 tall-3,2026-12-26,commit e665851: release 1.7's layout (9b665d2b5e86),sign-off --record (PASS),+102.8,0,+8.8 (FF),,0,5873,49.93,tall-3.rst
 signoff-14,2026-12-26,releases 1.0 to 1.7: make signoff of b939274 from a clean clone,eight layouts byte for byte; sign-off in all eight (PASS) and every project check; sign-off --release of release 1.7 (PASS),+102.8,0,+8.8 (FF),,0,5873,49.93,signoff-14.rst
+revd-1,2026-12-26,revision D's RTL and bench (eco/revd) on commits 758e6da to 04b231f,bench: five tests that fail on revision C and pass on revision D; 36 hand-made mutants (30 caught),,,,,,,,revd-1.rst
+revd-2,2026-12-26,revision D's layouts in both outlines on commits e8b034f to 88e3a7b,restitch fault found and mended; fifteen whole layouts judged on their clock trees; kept db9f4e5f06ce and 7f847ae368d8,+81.0 / +95.3 (sign-off),0,+8.6 / +11.4 (FF),,0,5823 / 5884,49.64 / 50.00,revd-2.rst
+revd-3,2026-12-26,commit 88e3a7b (layouts) and 04b231f (bench): releases 1.8 and 1.9,sign-off --record of both (PASS) and of the final bench (PASS); project checks with listed misses,+81.0 / +95.3,0,+8.6 / +11.4 (FF),,0,5823 / 5884,49.64 / 50.00,revd-3.rst

@@ -127,3 +127,37 @@ grimma_op_revc_tall,setup_slack_ns,0.102819
 grimma_op_revc_tall,synth_cells,32514
 grimma_op_revc_tall,timed_endpoints,65502
 grimma_op_revc_tall,wire_length_um,372863
+grimma_op_revd,bench_grants_per_1000_cycles,1000
+grimma_op_revd,bench_ops_per_1000_cycles,1000
+grimma_op_revd,bench_progress_free_wait_cycles,31
+grimma_op_revd,bench_uncontended_latency_cycles,6
+grimma_op_revd,cell_area_um2,5822.52
+grimma_op_revd,core_area_um2,16053.4
+grimma_op_revd,die_area_um2,17199.3
+grimma_op_revd,excepted_endpoints,11778
+grimma_op_revd,exceptions,26
+grimma_op_revd,hold_slack_ns,0.008595
+grimma_op_revd,max_delays_ns,11.25
+grimma_op_revd,period_ns,1.25
+grimma_op_revd,power_mw,69.2475
+grimma_op_revd,setup_slack_ns,0.080987
+grimma_op_revd,synth_cells,32272
+grimma_op_revd,timed_endpoints,65454
+grimma_op_revd,wire_length_um,380162
+grimma_op_revd_tall,bench_grants_per_1000_cycles,1000
+grimma_op_revd_tall,bench_ops_per_1000_cycles,1000
+grimma_op_revd_tall,bench_progress_free_wait_cycles,31
+grimma_op_revd_tall,bench_uncontended_latency_cycles,6
+grimma_op_revd_tall,cell_area_um2,5884.27
+grimma_op_revd_tall,core_area_um2,16042.7
+grimma_op_revd_tall,die_area_um2,17199.3
+grimma_op_revd_tall,excepted_endpoints,11778
+grimma_op_revd_tall,exceptions,26
+grimma_op_revd_tall,hold_slack_ns,0.01142
+grimma_op_revd_tall,max_delays_ns,11.25
+grimma_op_revd_tall,period_ns,1.25
+grimma_op_revd_tall,power_mw,69.3367
+grimma_op_revd_tall,setup_slack_ns,0.095321
+grimma_op_revd_tall,synth_cells,32272
+grimma_op_revd_tall,timed_endpoints,65454
+grimma_op_revd_tall,wire_length_um,398238
