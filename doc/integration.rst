@@ -7,17 +7,18 @@ between the host crossbar on its north edge and its memory controller on its sou
 power, clock, time and test the slices. The ports, registers and field maps are in the interface document
 (*Grimma-OP interface*), and each figure below names the run that measured it (see the runs table).
 
-Three revisions of the block exist in eight releases, and the *Releases* document names each release with its commit
+Four revisions of the block exist in ten releases, and the *Releases* document names each release with its commit
 and runs. Release 1.0 is signed off on runs signoff-5 and signoff-6. Revision B (release 1.1, run signoff-7) is a
 functional ECO on release 1.0's layout. Release 1.2 is revision B after area and power recovery (runs recovery-1 and
 signoff-8), a physical ECO on release 1.1's layout. Release 1.3 is revision B at 900 MHz, a layout of its own in
 release 1.2's die and pins (runs speed-1 to speed-7). Release 1.4 is release 1.2 with its register-file clock branch
 rebuilt, a physical ECO on release 1.2's layout (runs clock-1 to clock-3). Release 1.5 is revision B laid out anew with
 spare cells in release 1.2's die and pins (runs spares-1 to spares-3). Release 1.6 is revision C made in metal on
-release 1.5's layout (runs revc-1 to revc-5), and is the 800 MHz release to take in the wide outline. Release 1.7 is
-revision C laid out anew in a tall outline of 103.68 by 165.888 um, for chips that place the slices side by side
-(runs tall-1 to tall-3). Each has its own sign-off configuration; releases 1.3 to 1.7 have their own limits. The
-figures below are release 1.0's unless they say otherwise.
+release 1.5's layout (runs revc-1 to revc-5). Release 1.7 is revision C laid out anew in a tall outline of 103.68 by
+165.888 um, for chips that place the slices side by side (runs tall-1 to tall-3). Releases 1.8 and 1.9 are revision
+D, which mends five faults of revision C, laid out anew in the wide and the tall outline (runs revd-1 to revd-3): they
+are the 800 MHz releases to take. Each has its own sign-off configuration; releases 1.3 to 1.9 have their own limits.
+The figures below are release 1.0's unless they say otherwise.
 
 Revision B
 ----------
@@ -68,14 +69,67 @@ where they grew), added 14 delay cells and rerouted 5,235 nets. For the chip:
 * The workload's power is 68.84 mW (release 1.1: 69.10): the combinational part falls from 2.57 to 2.32 mW, the rest
   is unchanged. The static drop is 2.14% on VDD and 2.07% on VSS (release 1.1: 2.15% and 2.07%).
 
+Releases 1.8 and 1.9, revision D
+--------------------------------
+
+Revision D has revision C's ports, registers, IDCODE (32'h3475_2001) and ``ID`` (32'h4752_0003), so software cannot
+tell it from revision C. What the chip sees change (interface document, sections *Fabric reset*, *Core reset*, *TAP
+reset*, *Request* and *Macros and BIST*):
+
+* ``CONFIG`` keeps the slice id through a fabric reset alone, so traffic may run through one. Revision C reset it,
+  and the slice then dropped requests and releases as slice errors and sent wait-list grants with slice bits 0.
+* A request to a set with a replay waiting follows the replay into the replay queue instead of holding the request
+  port, so ``REPLAYS`` counts it. The crossbar and the hosts must keep to the progress condition (section *Timing at
+  the ports*).
+* After a core reset ``BIST_FAIL``, ``BIST_ADDR``, ``STATUS.bist_pass`` and ``BIST_STATUS`` keep the last finished
+  run's results, a start whose source is reset before the core decides it does not run, and the ready outputs stay
+  low for the whole run (908 ``core_clk`` cycles on an idle slice).
+* ``GRANTS`` and ``SNOOPS`` count a transfer at edge *k*\ +2 of a core reset.
+
+Release 1.8 takes release 1.6's place: release 1.2's die, pins, pin order and outline (sign-off's frozen check
+against release 1.2's layout passes), with 24 spare islands as in release 1.5. Release 1.9 takes release 1.7's: the
+tall die, its pins as ``doc/pin_order_tall.csv``, its grid, its feed points and its bump phases. Both are laid out
+anew, so each LEF, Liberty model, netlist, SPEF and GDS comes from its own layout and the LEF goes with its own GDS.
+Their views are in ``build/revd_wide/views`` and ``build/revd_tall/views``. Sign-off figures (run revd-3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.8 (wide)
+     - release 1.9 (tall)
+   * - worst setup at SS, functional modes; shift
+     - +81.0 ps; +1,242.4 ps
+     - +95.3 ps; +1,234.1 ps
+   * - worst hold at FF, TT, SS
+     - +8.6, +15.5, +25.4 ps
+     - +11.4, +17.4, +32.0 ps
+   * - clock latency, skew at sign-off, port skew
+     - 231.3 ps, 30.4 ps, 15.9 ps
+     - 326.0 ps, 29.8 ps, 13.5 ps
+   * - workload power; static drop
+     - 69.25 mW; 2.13%
+     - 69.34 mW; 1.68%
+   * - cell area, spares included
+     - 5,822.5 um2
+     - 5,884.3 um2
+
+The project's own checks list three misses (signoff/pending and the *Releases* document): the ``core_clk`` registers
+spread over 32.1 ps (release 1.8) and 33.5 ps (release 1.9) at SS against the specification's 30 ps, release 1.9's
+clock edge of 63.6 ps at two pins of a gated tracker line's subtree against 60 ps, and in both hand-off views the hold
+model of a few outputs (``ahb_hrdata[31]`` in release 1.8, 2.6 ps; ``neighbor_wdata_out[287]`` and ``[0]`` in
+release 1.9, 5.3 and 2.1 ps) reads later than the routed block's earliest arrival, beyond the views check's 2 ps. A
+chip that times hold at those outputs from the models should keep 6 ps of margin there.
+
 Release 1.7, the tall outline
 -----------------------------
 
 Release 1.7 is revision C laid out anew for a chip that places the eight slices side by side between its crossbar and
 its memory controllers, in about 830 um of edge. Its die is release 1.2's turned a quarter, 103.68 um east-west by
 165.888 um north-south, and every interface keeps its edge. The function, the IDCODE (32'h3475_2001) and the AHB
-``ID`` register (32'h4752_0003) are release 1.6's, so software cannot tell the two apart. Release 1.6 remains the
-release for the wide outline. Everything inside release 1.7 is new, so its LEF, Liberty models, netlists, SPEF and GDS
+``ID`` register (32'h4752_0003) are release 1.6's, so software cannot tell the two apart. Release 1.9 keeps release
+1.7's die, pins, grid and bump phases, and what this section gives of them holds for it. Everything inside release
+1.7 is new, so its LEF, Liberty models, netlists, SPEF and GDS
 all come from its own layout, and the LEF goes with its own GDS.
 
 .. list-table::
@@ -999,7 +1053,8 @@ latest is the output's arrival after the clock, all against the mean arrival.
      - 226.2
      - 225.9
 
-At the sampled inputs the models match the flat block exactly. Outputs are at most 2 ps optimistic, and on some ports
+At the sampled inputs the models match the flat block exactly. Outputs are at most 2 ps optimistic (up to 5.3 ps at
+a few outputs of releases 1.8 and 1.9, section *Releases 1.8 and 1.9, revision D*), and on some ports
 up to 23 ps pessimistic, because the model gives the output a lumped pin load. Every figure that involves a
 register-file macro pin, the macros' share of the clock arrival, the power and the IR drop rest on the macros'
 typical-only timing views and are estimates, and so are those parts of the Liberty views.
@@ -1011,8 +1066,8 @@ Not run or not checked
   the die edge, IR drop with the chip's own grid, coupling to chip wires over the block, and the timing of the
   pass-through bus from slice to slice.
 * Orientations other than R0 have not been analysed.
-* Release 1.7's drop is judged only at the eight bump phases of eight abutted slices, with the die's centre on a
-  bump row, and no slice of it has been abutted to another.
+* The drop of releases 1.7 and 1.9 is judged only at the eight bump phases of eight abutted slices, with the die's
+  centre on a bump row, and no slice of them has been abutted to another.
 * The register-file macros have no layout, so LVS treats them as black boxes and the GDS holds empty cells for them.
 * ``scan_en`` is timed in no mode. Only its reach is checked, by ``make check-layout-figures`` at nominal delays
   without on-chip variation (930 ps at SS and 421 ps at FF against 2 ns, measured by make checks on the release 1.0

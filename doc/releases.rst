@@ -1,7 +1,7 @@
 Releases
 ========
 
-Grimma-OP has been released eight times from three revisions of its function. Release 1.0 is the frozen RTL. Revision B
+Grimma-OP has been released ten times from four revisions of its function. Release 1.0 is the frozen RTL. Revision B
 changes how the event counters restart after a fabric reset and the IDCODE, and was released as release 1.1, a
 functional ECO on release 1.0's routed database. Release 1.2 is revision B after area and power recovery, a physical
 ECO on release 1.1's routed database. Release 1.3 is a 900 MHz grade of revision B, a layout of its own in release
@@ -9,9 +9,13 @@ ECO on release 1.1's routed database. Release 1.3 is a 900 MHz grade of revision
 edges, a physical ECO on release 1.2's routed database. Release 1.5 is revision B laid out anew at 800 MHz with 24
 islands of spare cells in release 1.2's die and pins, the base for fixes in metal. Release 1.6 is revision C, which
 adds an error summary bit, made in metal alone on release 1.5's routed database. Release 1.7 is revision C laid out
-anew in a tall outline, release 1.2's die turned a quarter, for chips that place the slices side by side. Each release
-has its own commit, sign-off configuration and views, and one ``make signoff`` builds all eight from a clean checkout.
-Every figure below names the run that made it, and the runs table and the run records hold the reports behind it.
+anew in a tall outline, release 1.2's die turned a quarter, for chips that place the slices side by side. Releases
+1.8 and 1.9 are revision D, which mends five faults of revision C, laid out anew with the flows of releases 1.5 and
+1.7 in the wide and the tall outline, and they are the 800 MHz product. Each release has its own commit, sign-off
+configuration and views. One ``make signoff`` builds eight layouts from a clean checkout, all but the two ECOs that no
+later layout starts from (releases 1.4 and 1.6), whose targets stay and were last rebuilt with the others at commit
+``b939274`` (run signoff-14). Every figure below names the run that made it, and the runs table and the run records
+hold the reports behind it.
 
 RTL freeze is declared at commit ``8fdcb1d``, the last commit that changed ``rtl/`` or ``macros/``. Later changes go
 through ``eco/`` patches with a reason from a report, a review or a failing test.
@@ -26,6 +30,8 @@ Summary
    :header-rows: 1
 
    * - item
+     - release 1.9 (revision D, tall outline)
+     - release 1.8 (revision D, wide outline)
      - release 1.7 (revision C, tall outline)
      - release 1.6 (revision C, in metal)
      - release 1.5 (revision B, spare cells)
@@ -35,6 +41,8 @@ Summary
      - release 1.1 (revision B)
      - release 1.0
    * - commit
+     - ``055cbc6``
+     - ``055cbc6``
      - ``b939274``
      - ``cd56e05``
      - ``807d267``
@@ -44,6 +52,8 @@ Summary
      - ``8853b14``
      - ``7f51cc7``
    * - sign-off configuration
+     - ``signoff/grimma_op_revd_tall.toml`` (``grimma_op_revd_tall``)
+     - ``signoff/grimma_op_revd.toml`` (``grimma_op_revd``)
      - ``signoff/grimma_op_revc_tall.toml`` (``grimma_op_revc_tall``)
      - ``signoff/grimma_op_revc_metal.toml`` (``grimma_op_revc_metal``)
      - ``signoff/grimma_op_revb_spares.toml`` (``grimma_op_revb_spares``)
@@ -53,6 +63,8 @@ Summary
      - ``signoff/grimma_op_revb.toml`` (``grimma_op_revb``)
      - ``signoff/grimma_op.toml`` (``grimma_op``)
    * - runs
+     - revd-1 (revision D and its bench), revd-2 (layouts and tree settings), revd-3 (sign-off with the record)
+     - revd-1, revd-2, revd-3, as release 1.9
      - tall-1 (floorplans, first layout and sign-off), tall-2 (grid, clock tree and scan inputs), tall-3
        (sign-off with the record), signoff-14 (clean ``make signoff`` over the eight layouts and ``signoff run
        --release``)
@@ -70,6 +82,12 @@ Summary
      - eco-1, signoff-7, and SIGNOFF PASS again in signoff-8 to signoff-10
      - signoff-6, and SIGNOFF PASS again in signoff-7 to signoff-10
    * - verdicts
+     - SIGNOFF PASS (29 checks, locked limits compared, goals 14 of 14, 3 of 3 planted faults); project checks
+       pass but for three listed misses (``core_clk`` skew at SS, clock slew, the views' hold model at two outputs),
+       equivalence proved, pin order as ``doc/pin_order_tall.csv``, the drop at the eight bump phases
+     - SIGNOFF PASS (30 checks, locked limits compared, goals 14 of 14, 3 of 3 planted faults, release 1.2's pins
+       frozen); project checks pass but for two listed misses (``core_clk`` skew at SS, the views' hold model at one
+       output), equivalence proved, pin order and LEF pins as release 1.2's
      - SIGNOFF PASS (29 checks, locked limits compared, goals 14 of 14, 3 of 3 planted faults), every project
        check passes with no pending row, equivalence proved, pin order as ``doc/pin_order_tall.csv``, the drop at
        the eight bump phases, VIEWS PASS; ``--release`` SIGNOFF PASS (30 checks, record 18 of 18)
@@ -92,6 +110,10 @@ Summary
        ``--release`` SIGNOFF PASS (31 checks)
      - SIGNOFF PASS (29 checks), project checks pass, VIEWS PASS; ``--release`` SIGNOFF PASS (30 checks)
    * - layout
+     - a new layout of revision D at 1.25 ns in the tall die with release 1.7's pins and 24 spare islands (DEF
+       sha256 ``7f847ae368d8``)
+     - a new layout of revision D at 1.25 ns in release 1.2's die and pins with 24 spare islands (DEF sha256
+       ``db9f4e5f06ce``)
      - a new layout of revision C at 1.25 ns in the tall die of 103.68 x 165.888 um with its own pins and 24
        spare islands (DEF sha256 ``9b665d2b5e86``)
      - release 1.5's with 20 spare gates and a spare flop rewired: no cell added, removed, moved or resized, 56
@@ -106,6 +128,8 @@ Summary
      - release 1.0's with 44 cells added, 12 removed, none moved, 107 nets rerouted (DEF sha256 ``daf4ca6438b1``)
      - DEF sha256 ``f42ec9f721fd``
    * - utilization (cells and macros over the die)
+     - 50.00%
+     - 49.64%
      - 49.93%
      - 49.47%
      - 49.47%
@@ -115,6 +139,8 @@ Summary
      - 50.59% (listed miss)
      - 50.58% (listed miss)
    * - views
+     - ``build/revd_tall/views``
+     - ``build/revd_wide/views``
      - ``build/tall/views``
      - ``build/revc_metal/views``
      - ``build/spares/views``
@@ -126,6 +152,8 @@ Summary
    * - IDCODE
      - 32'h3475_2001 (``ID`` 32'h4752_0003)
      - 32'h3475_2001 (``ID`` 32'h4752_0003)
+     - 32'h3475_2001 (``ID`` 32'h4752_0003)
+     - 32'h3475_2001 (``ID`` 32'h4752_0003)
      - 32'h2475_2001
      - 32'h2475_2001
      - 32'h2475_2001
@@ -133,6 +161,8 @@ Summary
      - 32'h2475_2001
      - 32'h1475_2001
    * - core clock
+     - 800 MHz
+     - 800 MHz
      - 800 MHz
      - 800 MHz
      - 800 MHz
@@ -147,9 +177,81 @@ Summary
      - as release 1.2
      - as release 1.2
      - as release 1.2
+     - as release 1.2
+     - as release 1.2
      - any clock ratio, ``fabric_clk`` period below 14 ``core_clk`` periods
      - as release 1.2
      - ``core_clk`` period below about twice the ``fabric_clk`` period (W-12)
+
+Releases 1.8 and 1.9, revision D
+--------------------------------
+
+Revision D is revision C with five faults mended (run revd-1; specification, section *Revisions*): ``CONFIG`` kept
+through a fabric reset alone, no request held at the port for a replay of its set, BIST results and start fields safe
+against the resets of either side, a transfer at edge *k*\ +2 of a core reset counted, and the ready outputs low for
+the whole of a BIST run. Its ports, registers, IDCODE and ``ID`` are revision C's. The change reaches the core, the
+register file, the BIST controller and the TAP, more than the spare islands hold, so both outlines are laid out anew.
+Release 1.8 (``make revd-final``, build/revd_wide) takes release 1.5's flow with ``flow/config_revd.mk`` in release
+1.2's die and pins, and takes release 1.6's place. Release 1.9 (``make revd-tall-final``, build/revd_tall) takes
+release 1.7's flow and outline with a sharper aim for the tree builder, and takes release 1.7's place.
+
+Run revd-2 found and mended a fault in the flow's restitching of the chains, which had handed a chain end's shared
+buffer to the new chain end in the first layouts of both (sign-off's equivalence check failed), and judged nine tall
+and six wide layouts on their clock trees. Run revd-3 signed both off with the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - release 1.8 (runs revd-3, revd-2)
+     - release 1.9 (runs revd-3, revd-2)
+   * - setup at SS, func, capture, bist; shift
+     - at least +44 ps
+     - +81.0 ps; +1,242.4 ps
+     - +95.3 ps; +1,234.1 ps
+   * - hold at FF, TT, SS
+     - met with 10 ps uncertainty, at least +5 ps at FF
+     - +8.6, +15.5, +25.4 ps
+     - +11.4, +17.4, +32.0 ps
+   * - ``core_clk`` skew; clock slew at every tree pin
+     - 30 ps; 60 ps
+     - 32.1 ps SS (listed miss), 20.3 ps FF; 55.8 ps
+     - 33.5 ps SS (listed miss), 19.5 ps FF; 63.6 ps at 2 of 9,247 pins (listed miss)
+   * - register-file lead
+     - 50 ps SS, 27 ps FF, each within 10 ps; at most 55 ps SS, at least 20 ps FF
+     - 45.6 to 51.0 ps SS, 21.4 to 28.5 ps FF
+     - 43.3 to 49.7 ps SS, 23.3 to 29.8 ps FF
+   * - cell area, spares included; utilization
+     - at most 5,884.3 um2; 50%
+     - 5,822.5 um2; 49.64%
+     - 5,884.27 um2; 50.00%
+   * - static drop at the workload's power
+     - 2.4% (release 1.9 also at each of the eight bump phases)
+     - 2.13%
+     - 1.68% (sign-off, phase 0); worst phase 14.72 um, 2.75% on VSS at 1.25 times the power against 3%
+   * - power
+     - at most 70.1 mW
+     - 69.25 mW
+     - 69.34 mW
+   * - chains; SLVT; spare reach
+     - 16 within 5 flops; at most 25%; about 20 um
+     - 448 and 449 flops, 1 lockup latch; 0.7%; 19.87 um
+     - 448 and 449 flops, 1 lockup latch; 1.2%; 17.17 um
+   * - ``scan_en`` reach at SS
+     - 2 ns
+     - 1,042.5 ps
+     - 1,205.2 ps
+   * - simulations on the final netlist; equivalence
+     - shift, BIST, four-state reset, revision; proved
+     - pass; proved
+     - pass; proved
+   * - hand-off views
+     - VIEWS PASS
+     - listed miss: the hold model of ``ahb_hrdata[31]`` is 2.6 ps later than the flat block's earliest arrival at
+       SS, against 2 ps
+     - listed miss: the same for ``neighbor_wdata_out[287]`` (5.3 ps at SS and FF) and ``neighbor_wdata_out[0]``
+       (2.1 ps at SS)
 
 Release 1.7, the tall outline
 -----------------------------
@@ -639,11 +741,18 @@ of releases 1.0 to 1.2 misses the 60 ps with 108.0 ps. The item joined after the
 not change, so ``make signoff`` prints it as a listed miss on all three. A release is signed off when sign-off passes
 and the project's checks pass, so this miss stands against releases 1.0 to 1.2.
 
-The pending list (``signoff/pending``) holds four project rows. One is the routed utilization of releases 1.0 and
+The pending list (``signoff/pending``) holds six project rows. One is the routed utilization of releases 1.0 and
 1.1, 50.58% and 50.59% of the die against the specification's 50%, and releases 1.2 to 1.6 are judged without it.
 One is the clock slew at the register-file branch of releases 1.0 to 1.2, and releases 1.3 to 1.6 are judged
 without it. Two are release 1.4's lead windows at SS and FF. Releases 1.5 to 1.7 are judged with no pending row at
-all.
+all. Two name releases 1.8 and 1.9, the ``core_clk`` skew at SS of both and the clock slew of release 1.9, and only
+those rows may excuse a miss on them.
+
+Releases 1.6 and 1.7 carry revision C's five faults, which revision D mends (run revd-1): a fabric reset alone in
+traffic drops requests and releases and sends grants with slice bits 0, requests to free lines can wait for ever
+behind a request held for a full set or tracker, BIST copies can take cleared results and a start can run without
+its fields after a reset of its source, a transfer at edge *k*\ +2 of a core reset goes uncounted, and the ready
+outputs rise for one cycle between March C- and the init sweep.
 
 .. list-table::
    :header-rows: 1
@@ -651,6 +760,33 @@ all.
    * - item
      - figure
      - cause and state
+   * - ``core_clk`` skew at SS of releases 1.8 and 1.9
+     - 32.1 ps and 33.5 ps against 30 ps (FF 20.3 and 19.5 ps)
+     - The clock gates of the 48 tracker lines hang early off the tree, and under each the tree builder puts three
+       levels of small buffers to registers spread over tens of microns, which come out later than the ungated
+       registers by an amount that changes from layout to layout. In release 1.8 the sizing that keeps every tree
+       edge under 60 ps moves the snoop scheduler's registers about 5 ps earlier, and in release 1.9 a sharper aim
+       for the tree builder took the skew from 41.7 to 33.5 ps. Fifteen layouts with five kinds of change to the tree
+       are in run revd-2. Listed in ``signoff/pending``. Sign-off's own clock and timing checks pass (its clock skew
+       30.4 and 29.8 ps). Not tried: sizing the tree on routed wires, and placing each tracker line's registers
+       together.
+   * - clock slew of release 1.9
+     - 63.6 ps at ``clkbuf_leaf_0__08084_/A``, 2 of 9,247 tree pins over 60 ps
+     - Behind the root buffer of a gated tracker line, whose routed edges come out up to 18 ps slower than estimated.
+       The sharper aim that meets the item (56.8 ps at 22 ps) takes the cells to 5,956 um2, over the ceiling (run
+       revd-2). Listed in ``signoff/pending``.
+   * - hold model at one output of releases 1.8 and 1.9
+     - ``ahb_hrdata[31]`` 2.6 ps (SS) and 2.3 ps (FF) later than the flat block's earliest arrival in release 1.8,
+       ``neighbor_wdata_out[287]`` 5.3 ps and ``[0]`` 2.1 ps in release 1.9, against the views check's 2 ps
+     - The early companion library moves each clock-to-output table by the flat block's earliest less latest arrival,
+       at the input slew of the latest path, and at these outputs the two paths' slews differ more than elsewhere.
+       The views check fails on both, a listed miss with no pending row, so ``make signoff`` ends in an error for
+       them. Release 1.7's views pass with the same scripts. A chip that times hold at those outputs from the models
+       keeps 6 ps of margin there (integration notes).
+   * - release 1.9's thin margins
+     - cell area 5,884.27 um2 against 5,884.306 um2 (utilization 50.00%); hold +11.4 ps at FF
+     - The sharper tree aim took 23 um2 more than release 1.7's settings (5,861 um2). The next sharper aim crossed the
+       ceiling (run revd-2).
    * - lead windows of release 1.4
      - SS: the grant queues' four pins 3.4 to 4.5 ps over release 1.2's own lead plus 5 ps; FF: six pins 0.02 to
        1.21 ps under release 1.2's own
@@ -735,8 +871,9 @@ all.
 Building the releases
 ---------------------
 
-``make signoff`` builds all seven layouts. The ECOs, the grade and releases 1.5 and 1.6 can also be built and
-checked on their own:
+``make signoff`` builds eight layouts: releases 1.0 to 1.3, 1.5 and 1.7 to 1.9. Releases 1.4 and 1.6, ECOs that no
+later layout starts from, keep their targets, which ran with all the others at commit ``b939274`` (run signoff-14).
+The ECOs, the grade and the later releases can also be built and checked on their own:
 
 .. list-table::
    :header-rows: 1
@@ -777,6 +914,15 @@ checked on their own:
        views
    * - ``make revc-metal-masks``
      - the cells, nets and masks of release 1.6 that differ from release 1.5 (``build/revc_metal/masks.txt``)
+   * - ``make revd-sources``, ``revd-stuck-cells``
+     - revision D's patched sources and bench in ``build/revd``, and its bench's BIST run with two stuck cells held
+       in one macro from outside the bench
+   * - ``make revd-final``, ``revd-checks``, ``revd-equivalence``, ``revd-views``, ``revd-check-floorplan-final``
+     - release 1.8 from revision D's sources to GDS in ``build/revd_wide``, and its checks, proof, views and floorplan
+       check; ``revd-place`` and the rest stop at a stage
+   * - ``make revd-tall-final``, ``revd-tall-checks``, ``revd-tall-equivalence``, ``revd-tall-views``,
+       ``revd-tall-ir-phases``, ``revd-tall-check-bumps``
+     - release 1.9 the same in ``build/revd_tall``, with its drop at the eight bump phases and its feed points
    * - ``make doc/layout.png``
      - the picture of release 1.0, from the routed DEF
    * - ``make doc/layout_release_1_2.png``
@@ -786,7 +932,10 @@ checked on their own:
    * - ``make doc/layout_release_1_4.png``, ``make doc/layout_release_1_5.png``, ``make doc/layout_release_1_6.png``
      - the same pictures of releases 1.4, 1.5 and 1.6, the last two with their spare islands and release 1.6 with
        the nets that its change routed again
+   * - ``make doc/layout_release_1_7.png``, ``make doc/layout_release_1_8.png``, ``make doc/layout_release_1_9.png``
+     - the same pictures of releases 1.7 to 1.9
 
 ``eco/`` holds revision B's patches and functional ECO, and the recovery's diagnosis, plan and physical ECO, whose
 routed hold check the 900 MHz grade's and release 1.5's flows also run, release 1.4's clock-branch ECO and
-revision C's patches and metal-only ECO. ``signoff/`` holds the sign-off configurations of the seven releases, their locked limits and the pending list.
+revision C's patches and metal-only ECO, and revision D's patches. ``signoff/`` holds the sign-off configurations of
+the ten releases, their locked limits and the pending list.

@@ -688,7 +688,16 @@ between March C- and the init sweep (section *Test*). Ports, registers and both 
 software cannot tell the two revisions apart. ``eco/revd`` holds the changes as patches that the build applies after
 revision B's and C's to a copy in ``build/revd`` (``make revd-sources``). Its bench adds the tests
 ``fabric_reset_traffic``, ``progress``, ``bist_resets``, ``reset_counts`` and ``bist_ready``, each of which fails on
-revision C's RTL, and both protocol models follow the new rule at the request port.
+revision C's RTL, and both protocol models follow the new rule at the request port. Sign-off's bench holds twelve runs,
+so the new tests join the runs of their kind and ``bist_resets`` takes a run of its own, with ``errors`` inside the
+``basic`` run. One BIST case holds two stuck cells in a macro model from outside the bench and runs only in
+``make revd-stuck-cells``, since sign-off's bench may not reach inside the design.
+
+Revision D is laid out anew in both outlines, with the flows of releases 1.5 and 1.7 (releases 1.8 and 1.9). Two
+settings differ, both set from run revd-2's layouts. Release 1.8 sizes the tree's buffers for 45 ps edges and lets
+the register-file branch take delay stages of BUFx8 to BUFx12f, whose smaller steps keep the west and east groups'
+leads in their window (``flow/config_revd.mk``). Release 1.9 has the tree builder aim its register pins at 25 ps
+instead of 30 ps, which gives the gated tracker lines' subtrees stronger buffers (``REVD_TALL_CTS_SLEW``).
 
 Speed grade at 900 MHz
 ----------------------
