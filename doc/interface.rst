@@ -346,8 +346,10 @@ cycles, counted from the edge at which the port accepts the request to the first
 sampled 1 (6 in the RTL). Uncontended means that no wake, replay or grant is queued, no other port competes in the
 cycle after the acceptance and ``mc_grant_ready`` is 1. A stream of such ``WRITE`` requests is accepted and granted at
 one per cycle. After the first, the waiters of one line are granted by wakes at one every 3 cycles. Wakes of different
-lines interleave, up to one grant a cycle. ``xbar_req_ready`` falls when the grant queue cannot take one grant for
-every operation in flight, or when the replay queue could not take every request in flight.
+lines interleave, up to one grant a cycle. ``xbar_req_ready`` falls when the request port's buffer fills because its
+head does not issue: while a wake or a replay issues in its place, while another port wins the round-robin, while
+the grant queue cannot take one grant for every operation in flight, or while the replay queue could not take every
+request in flight.
 
 Progress is guaranteed for traffic in which the memory controller takes every grant, the crossbar takes every snoop,
 every host answers every snoop and in the end releases every line it locks, at most three requests at a time wait in
