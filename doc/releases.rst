@@ -63,8 +63,10 @@ Summary
      - ``signoff/grimma_op_revb.toml`` (``grimma_op_revb``)
      - ``signoff/grimma_op.toml`` (``grimma_op``)
    * - runs
-     - revd-1 (revision D and its bench), revd-2 (layouts and tree settings), revd-3 (sign-off with the record)
-     - revd-1, revd-2, revd-3, as release 1.9
+     - revd-1 (revision D and its bench), revd-2 (layouts and tree settings), revd-3 (sign-off with the record),
+       signoff-15 (clean rebuild of the eight layouts, ``signoff run --release``: SIGNOFF PASS, 30 checks, record 19
+       of 19)
+     - revd-1, revd-2, revd-3, signoff-15 (``--release``: SIGNOFF PASS, 31 checks, record 19 of 19)
      - tall-1 (floorplans, first layout and sign-off), tall-2 (grid, clock tree and scan inputs), tall-3
        (sign-off with the record), signoff-14 (clean ``make signoff`` over the eight layouts and ``signoff run
        --release``)

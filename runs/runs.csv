@@ -42,3 +42,4 @@ signoff-14,2026-12-26,releases 1.0 to 1.7: make signoff of b939274 from a clean 
 revd-1,2026-12-26,revision D's RTL and bench (eco/revd) on commits 758e6da to 04b231f,bench: five tests that fail on revision C and pass on revision D; 36 hand-made mutants (30 caught),,,,,,,,revd-1.rst
 revd-2,2026-12-26,revision D's layouts in both outlines on commits e8b034f to 88e3a7b,restitch fault found and mended; fifteen whole layouts judged on their clock trees; kept db9f4e5f06ce and 7f847ae368d8,+81.0 / +95.3 (sign-off),0,+8.6 / +11.4 (FF),,0,5823 / 5884,49.64 / 50.00,revd-2.rst
 revd-3,2026-12-26,commit 88e3a7b (layouts) and 04b231f (bench): releases 1.8 and 1.9,sign-off --record of both (PASS) and of the final bench (PASS); project checks with listed misses,+81.0 / +95.3,0,+8.6 / +11.4 (FF),,0,5823 / 5884,49.64 / 50.00,revd-3.rst
+signoff-15,2026-12-26,commit 055cbc6: the eight layouts of make signoff from a clean clone; --release of releases 1.8 and 1.9,eight layouts byte for byte; sign-off --release of both (PASS),+81.0 / +95.3,0,+8.6 / +11.4 (FF),,0,5823 / 5884,49.64 / 50.00,signoff-15.rst

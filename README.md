@@ -18,7 +18,9 @@ islands orange, pins red. Release 1.9, the tall outline, is drawn in
 Releases 1.8 and 1.9 (commit `055cbc6`) are the 800 MHz product: revision D, which mends five faults of revision C
 (a fabric reset alone in traffic, requests held behind a full set, BIST data against resets, a transfer at the core
 reset's edge *k*+2 left uncounted, a one-cycle rise of the ready outputs in a BIST run), laid out anew in release
-1.2's die and pins (release 1.8) and in the tall outline (release 1.9). Both gave SIGNOFF PASS in run revd-3. The
+1.2's die and pins (release 1.8) and in the tall outline (release 1.9). Both gave SIGNOFF PASS in run revd-3, and
+`signoff run --release` passed on both in run signoff-15, which also rebuilt all eight layouts of the build byte for
+byte from a clean clone. The
 project's own checks pass on both but for listed misses: the `core_clk` skew at SS (32.1 and 33.5 ps against
 30 ps), release 1.9's clock slew at two tree pins (63.6 ps against 60 ps), and the hand-off views' hold model at a
 few outputs (2.6 ps optimistic in release 1.8, 5.3 ps in release 1.9, against the views check's 2 ps). The
@@ -96,7 +98,8 @@ revisions B to D, then runs five groups, three at a time:
 - release 1.9's flow through placement, its floorplan check and `signoff run --early`
 
 It took 11 min 18 s on a clean clone of commit `04b231f` with an empty HOME, beside a partial sign-off run and the
-project's checks of release 1.9, where the single-file CI of commit `89116fa` had taken 17 min 13 s.
+project's checks of release 1.9, and 19 min 57 s on `2297f3d` beside two full sign-off runs and three layout builds,
+so the 20 minute limit leaves little room on a loaded machine.
 
 | target | what it does |
 |---|---|
