@@ -258,10 +258,10 @@ and six wide layouts on their clock trees. Run revd-3 signed both off with the r
 Release 1.7, the tall outline
 -----------------------------
 
-Release 1.7 is revision C, the product's function, laid out anew in a die of 103.68 um east-west by 165.888 um
-north-south, so that eight slices side by side take 829 um of a chip's edge instead of 1,327 um. The tall outline is
-this derivative's own requirement (specification, section *A tall derivative*); release 1.6 stays the product in the
-wide outline. The RTL, the bench, the IDCODE and the ``ID`` register are release 1.6's, and every interface keeps its
+Release 1.7 is revision C laid out anew in a die of 103.68 um east-west by 165.888 um north-south, so that eight
+slices side by side take 829 um of a chip's edge instead of 1,327 um. The tall outline is this derivative's own
+requirement (specification, section *A tall derivative*); release 1.6 was the product in the wide outline, and
+releases 1.8 and 1.9 take the places of both. The RTL, the bench, the IDCODE and the ``ID`` register are release 1.6's, and every interface keeps its
 edge. It is built by ``make tall-final`` with the settings of ``flow/config_tall.mk`` over release 1.5's.
 
 Run tall-1 judged the floorplan at placement: fencing whole units in the north band cost up to 470 ps of setup, so

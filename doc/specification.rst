@@ -971,8 +971,8 @@ anew in release 1.2's die turned a quarter, 103.68 um east-west by 165.888 um no
 32'h3475_2001 and the AHB ``ID`` register 32'h4752_0003, and software cannot tell the two layouts apart.
 
 The tall outline is a requirement of this derivative alone. It stands beside the block's outline of section
-*Floorplan*, 1.6:1 with the long side east-west, and does not change it. Release 1.6 remains the product in the wide
-outline, and release 1.7 is the product only where a chip asks for the tall one. Every check of the outline, the
+*Floorplan*, 1.6:1 with the long side east-west, and does not change it. The wide outline stays the product's
+(releases 1.6 and 1.8), and the tall one (releases 1.7 and 1.9) serves only a chip that asks for it. Every check of the outline, the
 floorplan check and the layout figures included, judges a level against the outline and edges of that level, and the
 locked limits of release 1.7 hold the tall die's width and height as goals (TL-01).
 
