@@ -97,9 +97,9 @@ revisions B to D, then runs five groups, three at a time:
 - the grade's flow through placement, its floorplan check and `signoff run --early`
 - release 1.9's flow through placement, its floorplan check and `signoff run --early`
 
-It took 11 min 18 s on a clean clone of commit `04b231f` with an empty HOME, beside a partial sign-off run and the
-project's checks of release 1.9, and 19 min 57 s on `2297f3d` beside two full sign-off runs and three layout builds,
-so the 20 minute limit leaves little room on a loaded machine.
+It took 9 min 58 s on a clean clone of commit `402296d` with an empty HOME on an otherwise idle machine, and 19 min
+57 s on `2297f3d` beside two full sign-off runs and three layout builds, so the 20 minute limit leaves little room
+on a loaded machine.
 
 | target | what it does |
 |---|---|
